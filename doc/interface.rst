@@ -1,0 +1,208 @@
+===================
+Tukums-BPD interface
+===================
+
+This note gives what is seen at the ports and registers of both levels, fully enough to verify from.
+Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.
+The function behind the ports is in the design plan.
+
+Block ports (``bpd_top``)
+=========================
+
+Budgets count from the mean clock arrival at the registers.
+Every input is driven by ``sg13g2_buf_4`` and every output sees 20 fF.
+
+=====================  =====  ======  ===========  ===============  ============================================
+Port                   Dir    Width   Clock        Delay max / min  Edge
+=====================  =====  ======  ===========  ===============  ============================================
+``clk_smp``            in     1                                     north
+``clk_rpt``            in     1                                     north
+``s_smp_tdata``        in     32      clk_smp      3.9 / 0.4 ns     north
+``s_smp_tvalid``       in     1       clk_smp      3.9 / 0.4 ns     north
+``rdK_req``            in     1       clk_rpt      6.9 / 0.8 ns     south, below partition K (K = 0 to 3)
+``rdK_addr``           in     9       clk_rpt      6.9 / 0.8 ns     south, below partition K
+``rdK_data``           out    64      clk_rpt      6.9 / 0.8 ns     south, below partition K
+``rdK_valid``          out    1       clk_rpt      6.9 / 0.8 ns     south, below partition K
+``m_rpt_tdata``        out    48      clk_rpt      7.8 / 0.0 ns     south, below the top column
+``m_rpt_tvalid``       out    1       clk_rpt      7.8 / 0.0 ns     south, below the top column
+``pclk``               in     1                                     west
+``presetn``            in     1       async                         west
+``apb_psel``           in     1       pclk         10 / 0 ns        west
+``apb_penable``        in     1       pclk         10 / 0 ns        west
+``apb_pwrite``         in     1       pclk         10 / 0 ns        west
+``apb_paddr``          in     12      pclk         10 / 0 ns        west
+``apb_pwdata``         in     32      pclk         10 / 0 ns        west
+``apb_prdata``         out    32      pclk         10 / 0 ns        west
+``apb_pready``         out    1       pclk         10 / 0 ns        west
+``apb_pslverr``        out    1       pclk         10 / 0 ns        west
+``clk_ncr``            in     1                                     west
+``rst_ncr_n``          in     1       async                         west
+``rst_n``              in     1       async                         west
+``scan_clk``           in     1                                     west
+``scan_mode``          in     1       static                        west
+``scan_en``            in     1       scan_clk                      west
+``scan_in``            in     4       scan_clk                      west
+``scan_out``           out    4       scan_clk                      west
+=====================  =====  ======  ===========  ===============  ============================================
+
+Channelizer port
+----------------
+
+A word is taken at each ``clk_smp`` edge with ``s_smp_tvalid`` high, unless the sample domain is in reset.
+There is no TREADY.
+The word format and the drop of malformed words are given in the design plan.
+
+Readout ports
+-------------
+
+``rdK_*`` connect straight to partition K's ``rd_*`` pins.
+
+* A request is ``rdK_req`` high at a ``clk_rpt`` edge, with the word address on ``rdK_addr``.
+  The address is ``{carrier[2:0], tag[7:2]}`` for the partition's local carrier, and the word holds the samples with tags ``{tag[7:2], 0}`` to ``{tag[7:2], 3}``, sample ``l`` as ``{Q, I}`` in bits ``[16l+15:16l]``.
+* The response is ``rdK_valid`` high with ``rdK_data`` at the third ``clk_rpt`` edge after the one that took the request (launch to capture, 4 cycles).
+  Requests can be made on every cycle, and responses come in order with the same spacing.
+* A response holds every sample written up to and including the ``clk_smp`` edge that coincides with the request's capture edge.
+  A sample written at a later edge is not in it, even when it falls in the same word.
+  The write and the read of one word therefore never collide, and their order is fixed.
+* A lane never written since reset reads an undefined value.
+* ``rdK_valid`` is low in every other cycle, and ``rdK_data`` is then undefined.
+* A request is ignored, with no ``rdK_valid``, while ``rst_n`` is asserted or in the two ``clk_rpt`` cycles after it, and while the partition's ``cfg_clock_en`` is low.
+
+Report port
+-----------
+
+A report is one beat, ``m_rpt_tvalid`` high for one ``clk_rpt`` cycle with ``m_rpt_tdata``.
+Reports can come on consecutive cycles.
+
+=========  ============  =====================================================
+Bits       Field         Meaning
+=========  ============  =====================================================
+[15:0]     power         ``P`` of the best hit, 0 when not found
+[23:16]    tag           tag of the best hit's last UW sample, 0 when not found
+[27:24]    bin           frequency bin of the best hit, 0 when not found
+[32:28]    carrier       carrier 0 to 31
+[37:33]    demodulator   from the plan entry
+[40:38]    slot          slot 0 to 7
+[41]       page          page of the plan entry
+[42]       found         a hit lay in the window
+[47:43]    reserved      zero
+=========  ============  =====================================================
+
+Reports leave in the order in which slots close.
+A report that finds the 32-entry queue full is dropped, and ``DROPPED`` counts it.
+
+APB port
+--------
+
+The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``.
+Every access has at least one wait state.
+Accesses to registers held on ``pclk`` and to the plan end in the second access cycle.
+Accesses to registers in the sample domain cross by handshake and end within 16 ``pclk`` cycles.
+``paddr[1:0]`` are ignored.
+An access to an address not listed ends with ``apb_pslverr`` and changes nothing.
+
+Registers
+=========
+
+=============  ==========  ======  ======  ===========================================================
+Address        Name        Access  Domain  Content
+=============  ==========  ======  ======  ===========================================================
+0x000          ID          RO      pclk    0x42504401
+0x004          CARRIER_EN  RW      smp     bit c enables carrier c, reset 0
+0x008          UW_LO       RW      smp     ``cfg_uw[31:0]``, reset 0
+0x00C          UW_HI       RW      smp     ``cfg_uw[63:32]``, reset 0
+0x010          SCALE       RW      smp     [7:0] ``cfg_scale``, 4 fractional bits, reset 0
+0x014          PAGE_SW     WO      smp     [0] page to make active at the next marker
+0x018          PAGE_STATE  RO      pclk    [0] active valid, [1] active page, [2] pending valid, [3] pending page, [4] copy valid
+0x01C          MALFORMED   RO      smp     [15:0] malformed words dropped, held at 65,535
+0x020          DROPPED     RO      smp     [15:0] reports dropped on a full queue, held at 65,535
+0x024          NCR_TIME    RO      smp     NCR counter as seen in ``clk_smp``
+0x028          NCR_MARK    RO      smp     NCR counter at the last marker
+0x02C          CLOCK_EN    RO      smp     [3:0] ``cfg_clock_en`` of partitions 0 to 3
+0x800 - 0xFFC  PLAN        RW      pclk    entry ``paddr[10:2]`` = ``{page, carrier[4:0], slot[2:0]}``
+=============  ==========  ======  ======  ===========================================================
+
+Unlisted bits read as zero and are ignored on write.
+A write to a read-only register ends with ``apb_pslverr``.
+
+Plan entry
+----------
+
+=========  =============  ======================================================
+Bits       Field          Meaning
+=========  =============  ======================================================
+[16:0]     end            expected last UW sample, as a count since the marker
+[23:17]    half_width     window half-width ``h``, at most 80
+[28:24]    demodulator    demodulator that owns the slot
+[30:29]    reserved       zero
+[31]       valid          the slot holds a burst
+=========  =============  ======================================================
+
+A carrier's slots must be in increasing order of ``end``.
+
+Write outcomes
+--------------
+
+* A plan write ends with ``apb_pslverr`` and writes nothing when its page is the active or the pending page, when the ``pclk`` copy of the page state is not valid, while a ``PAGE_SW`` write is waiting for the copy to show it, or when ``valid`` is set with ``half_width`` over 80.
+* A plan read of either page is always served.
+* A ``PAGE_SW`` write ends with ``apb_pslverr`` when a switch is already pending, or when it names the active page.
+  Otherwise the page becomes pending, and at the next marker it becomes active.
+* A write to ``CARRIER_EN``, ``UW_LO``, ``UW_HI`` or ``SCALE`` is in force in every partition within 64 ``clk_smp`` cycles of its ``apb_pready``.
+  Offsets computed in between may use old or new bytes.
+* While the sample domain is in reset, an access to a sample-domain register ends at once with ``apb_pslverr`` and does nothing.
+  From the ``pclk`` edge at which the synchronized ``rst_n`` is released, such accesses are served.
+
+Meeting requests
+================
+
+==============================================  =============================================================
+Requests                                        Outcome
+==============================================  =============================================================
+readout and history write, same word            the response holds the writes up to the capture edge
+port A write and port B read                    never the same address, because port A may not write the live pages
+``PAGE_SW`` and a plan write                    the write is refused from the ``PAGE_SW`` access until the copy shows the pending page, and after that whenever it targets the pending page
+``PAGE_SW`` and a marker in the same cycle      the marker sees the switch only when ``PAGE_SW`` was in force before the marker's word; the order is free within 64 ``clk_smp`` cycles of ``apb_pready``
+report and a full queue                         the report is dropped and ``DROPPED`` counts it
+settings write in mid-traffic                   in force within 64 cycles, offsets in between may mix bytes
+carrier disabled in mid-traffic                 its open slot closes at its next sample with one report, flagged by what was found so far; hits after the disable are ignored
+carrier enabled in mid-traffic                  no report before the next marker, and no hit before its 65th sample
+partition gated while a readout is pending      cannot happen: requests stop with ``cfg_clock_en`` and the clocks run 8 more cycles
+two hits of one carrier in one window           the stronger is kept, the earlier on a tie
+==============================================  =============================================================
+
+Partition ports (``bpd_part``)
+==============================
+
+L = B/4 bin lanes.
+Every port is registered on the partition side, except the static settings and the clock, reset and scan pins.
+
+=====================  =====  ========  ==========  =====================================================
+Port                   Dir    Width     Clock       Meaning
+=====================  =====  ========  ==========  =====================================================
+``clk_smp``            in     1                     sample clock
+``clk_rpt``            in     1                     readout clock
+``scan_clk``           in     1                     shift clock
+``rst_n``              in     1         async       raw reset, synchronized in the partition
+``smp_valid``          in     1         clk_smp     a sample this cycle
+``smp_data``           in     27        clk_smp     [7:0] I, [15:8] Q, [18:16] local carrier, [26:19] tag
+``cfg_uw``             in     64        static      UW pattern
+``cfg_scale``          in     8         static      CFAR scale
+``cfg_carrier_en``     in     8         static      carrier enables
+``cfg_clock_en``       in     1         static      root gate enable
+``det_valid``          out    1         clk_smp     a detection beat this cycle
+``det_first``          out    1         clk_smp     first beat of an offset
+``det_carrier``        out    3         clk_smp     local carrier
+``det_tag``            out    8         clk_smp     tag of the last UW sample
+``det_hit``            out    L         clk_smp     hit flag of each lane
+``det_power``          out    16L       clk_smp     bin power of each lane
+``rd_req``             in     1         clk_rpt     readout request
+``rd_addr``            in     9         clk_rpt     word address
+``rd_data``            out    64        clk_rpt     readout word
+``rd_valid``           out    1         clk_rpt     readout response
+``scan_in``            in     4         scan_clk    chain inputs, west edge
+``scan_out``           out    4         scan_clk    chain outputs, east edge
+``scan_en``            in     1         scan_clk    shift enable
+``scan_mode``          in     1         static      selects ``scan_clk`` at every root
+=====================  =====  ========  ==========  =====================================================
+
+Static settings change only by a write from the top's relay station, and the partition takes each setting at the offset it starts.

@@ -112,7 +112,7 @@ Address        Name        Access  Domain  Content
 0x008          UW_LO       RW      smp     ``cfg_uw[31:0]``, reset 0
 0x00C          UW_HI       RW      smp     ``cfg_uw[63:32]``, reset 0
 0x010          SCALE       RW      smp     [7:0] ``cfg_scale``, 4 fractional bits, reset 0
-0x014          PAGE_SW     WO      smp     [0] page to make active at the next marker
+0x014          PAGE_SW     WO      smp     [0] page to make active at the next marker, reads as zero
 0x018          PAGE_STATE  RO      pclk    [0] active valid, [1] active page, [2] pending valid, [3] pending page, [4] copy valid
 0x01C          MALFORMED   RO      smp     [15:0] malformed words dropped, held at 65,535
 0x020          DROPPED     RO      smp     [15:0] reports dropped on a full queue, held at 65,535
@@ -139,6 +139,8 @@ Bits       Field          Meaning
 =========  =============  ======================================================
 
 A carrier's slots must be in increasing order of ``end``.
+The plan memory is not cleared by any reset, so software must write all 256 entries of a page, unused slots with ``valid`` clear, before it switches to that page.
+After either reset, plan writes are refused until ``PAGE_STATE`` shows the copy valid (bit 4), which takes about 8 ``pclk`` cycles, so software polls that bit first.
 
 Write outcomes
 --------------

@@ -208,7 +208,8 @@ It is found from the carrier's current count and tag, because a hit is less than
 
 Each sample event of a carrier (one a cycle, from the ingest unit) drives that carrier's slot state:
 
-1. At the carrier's first sample after a marker, its open slot is closed and slot 0 of the active page is loaded.
+1. At the carrier's first sample after a marker, its open slot is closed, and slot 0 of the active page is loaded if a page is active and the carrier is enabled.
+   A hit still in flight when its slot is closed by a marker is not counted.
 2. A slot of a carrier that has been disabled is closed at its next sample event, and the carrier then waits for the next marker.
 3. An open slot closes when the count reaches ``E + h + 4``.
    The four samples (128 cycles) cover the detection latency, which is under 64 cycles, so every hit whose count lies in the window is counted.

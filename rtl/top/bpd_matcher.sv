@@ -1,0 +1,496 @@
+// Slot matcher: per-carrier slot windows, strongest hit, slot close and page switch.
+module bpd_matcher
+  import bpd_pkg::*;
+#(
+  parameter int BEAT_WIDTH = 13 + 17 * LANES
+) (
+  input                              clk,
+  input                              rst_n,
+  input        [31:0]                carrier_en,
+
+  input                              event_valid,
+  input        [4:0]                 event_carrier,
+  input        [16:0]                event_count,
+  input                              event_restart,
+  input                              event_marker,
+  input        [31:0][7:0]           next_tag,
+  input        [31:0][16:0]          next_count,
+
+  input        [3:0][BEAT_WIDTH-1:0] beats,
+
+  output logic                       plan_men,
+  output logic                       plan_ren,
+  output logic [8:0]                 plan_addr,
+  input        [31:0]                plan_dout,
+
+  input                              page_sw_valid,
+  input                              page_sw_page,
+  output logic                       page_sw_refused,
+  output logic [3:0]                 page_state,
+
+  output logic                       report_valid,
+  output logic [42:0]                report_data,
+  output logic [3:0]                 close_part
+);
+
+  localparam logic [1:0] SLOT_IDLE = 2'd0;   // waiting for a marker
+  localparam logic [1:0] SLOT_LOAD = 2'd1;   // entry to be read at the next sample
+  localparam logic [1:0] SLOT_READ = 2'd2;   // entry read in flight
+  localparam logic [1:0] SLOT_OPEN = 2'd3;
+  localparam int BIN_BITS = (LANES == 4) ? 2 : 1;
+
+  // PER-CARRIER STATE
+  logic [31:0][1:0]  slot_state;
+  logic [31:0][2:0]  slot;
+  logic [31:0]       slot_page;
+  logic [31:0][16:0] window_low;
+  logic [31:0][17:0] close_at;    // E + h + 4
+  logic [31:0][4:0]  demod;
+  logic [31:0]       best_found;
+  logic [31:0][15:0] best_power;
+  logic [31:0][7:0]  best_tag;
+  logic [31:0][3:0]  best_bin;
+  logic [31:0]       was_disabled;
+
+  // PAGE STATE
+  logic active_valid;
+  logic active_page;
+  logic pending_valid;
+  logic pending_page;
+
+  assign page_state = {pending_page, pending_valid, active_page, active_valid};
+  assign page_sw_refused = pending_valid || (active_valid && active_page == page_sw_page);
+
+  // EVENT STAGE 1: close test
+  logic       ev_valid;
+  logic [4:0] ev_carrier;
+  logic       ev_restart;
+  logic       ev_marker;
+  logic       ev_was_open;
+  logic       ev_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      ev_carrier <= '0;
+      ev_restart <= 1'b0;
+      ev_marker <= 1'b0;
+      ev_was_open <= 1'b0;
+      ev_due <= 1'b0;
+    end else begin
+      ev_valid <= event_valid;
+      ev_carrier <= event_carrier;
+      ev_restart <= event_restart;
+      ev_marker <= event_marker;
+      ev_was_open <= slot_state[event_carrier] == SLOT_OPEN;
+      ev_due <= {1'b0, event_count} >= close_at[event_carrier];
+    end
+  end
+
+  // EVENT STAGE 2: decide
+  logic       cur_open;
+  logic       cur_enabled;
+  logic       switch_now;
+  logic       use_valid;
+  logic       use_page;
+  logic       dec_write;
+  logic       dec_close;
+  logic       dec_read;
+  logic [1:0] dec_state;
+  logic [2:0] dec_slot;
+  logic       dec_page;
+
+  assign cur_open = slot_state[ev_carrier] == SLOT_OPEN;
+  assign cur_enabled = carrier_en[ev_carrier] && !was_disabled[ev_carrier];
+  assign switch_now = ev_valid && ev_marker && pending_valid;
+  assign use_valid = active_valid || switch_now;
+  assign use_page = switch_now ? pending_page : active_page;
+
+  always_comb begin
+    dec_write = 1'b0;
+    dec_close = 1'b0;
+    dec_read = 1'b0;
+    dec_state = slot_state[ev_carrier];
+    dec_slot = slot[ev_carrier];
+    dec_page = slot_page[ev_carrier];
+    if (ev_restart) begin
+      // First sample after a marker: the old slot closes, slot 0 of the active page loads.
+      dec_write = 1'b1;
+      dec_close = cur_open;
+      dec_slot = 3'd0;
+      dec_page = use_page;
+      if (carrier_en[ev_carrier] && use_valid) begin
+        dec_read = 1'b1;
+        dec_state = SLOT_READ;
+      end else begin
+        dec_state = SLOT_IDLE;
+      end
+    end else if (!cur_enabled) begin
+      dec_write = 1'b1;
+      dec_close = cur_open;
+      dec_state = SLOT_IDLE;
+    end else if (slot_state[ev_carrier] == SLOT_LOAD) begin
+      dec_write = 1'b1;
+      dec_read = 1'b1;
+      dec_state = SLOT_READ;
+    end else if (cur_open && ev_was_open && ev_due) begin
+      dec_write = 1'b1;
+      dec_close = 1'b1;
+      if (slot[ev_carrier] == 3'd7) begin
+        dec_state = SLOT_IDLE;
+      end else begin
+        dec_read = 1'b1;
+        dec_state = SLOT_READ;
+        dec_slot = slot[ev_carrier] + 3'd1;
+      end
+    end
+  end
+
+  logic write_event;
+  logic close_event;
+
+  assign write_event = ev_valid && dec_write;
+  assign close_event = ev_valid && dec_close;
+
+  // Page switch at the marker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_page <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_page <= 1'b0;
+    end else begin
+      if (switch_now) begin
+        active_valid <= 1'b1;
+        active_page <= pending_page;
+        pending_valid <= 1'b0;
+        pending_page <= 1'b0;
+      end
+      if (page_sw_valid && !page_sw_refused) begin
+        pending_valid <= 1'b1;
+        pending_page <= page_sw_page;
+      end
+    end
+  end
+
+  // Report of a closed slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_data <= '0;
+      close_part <= '0;
+    end else begin
+      report_valid <= close_event;
+      report_data <= {best_found[ev_carrier],
+                      slot_page[ev_carrier],
+                      slot[ev_carrier],
+                      demod[ev_carrier],
+                      ev_carrier,
+                      best_bin[ev_carrier],
+                      best_tag[ev_carrier],
+                      best_power[ev_carrier]};
+      close_part <= '0;
+      if (close_event) begin
+        close_part[ev_carrier[4:3]] <= 1'b1;
+      end
+    end
+  end
+
+  // PLAN READ
+  logic       read_carrier_valid;
+  logic [4:0] read_carrier;
+  logic [2:0] read_slot;
+  logic       read_page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_carrier_valid <= 1'b0;
+      read_carrier <= '0;
+      read_slot <= '0;
+      read_page <= 1'b0;
+    end else begin
+      read_carrier_valid <= ev_valid && dec_read;
+      read_carrier <= ev_carrier;
+      read_slot <= dec_slot;
+      read_page <= dec_page;
+    end
+  end
+
+  assign plan_men = read_carrier_valid;
+  assign plan_ren = read_carrier_valid;
+  assign plan_addr = {read_page, read_carrier, read_slot};
+
+  // Read in the macro
+  logic       issued_valid;
+  logic [4:0] issued_carrier;
+  logic [2:0] issued_slot;
+  logic       issued_page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      issued_carrier <= '0;
+      issued_slot <= '0;
+      issued_page <= 1'b0;
+    end else begin
+      issued_valid <= read_carrier_valid;
+      issued_carrier <= read_carrier;
+      issued_slot <= read_slot;
+      issued_page <= read_page;
+    end
+  end
+
+  // Port B output goes straight into a register.
+  logic        entry_valid;
+  logic [4:0]  entry_carrier;
+  logic [2:0]  entry_slot;
+  logic        entry_page;
+  logic [31:0] entry_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_carrier <= '0;
+      entry_slot <= '0;
+      entry_page <= 1'b0;
+      entry_word <= '0;
+    end else begin
+      entry_valid <= issued_valid;
+      entry_carrier <= issued_carrier;
+      entry_slot <= issued_slot;
+      entry_page <= issued_page;
+      entry_word <= plan_dout;
+    end
+  end
+
+  // Window bounds
+  logic [16:0] entry_end;
+  logic [6:0]  entry_half;
+  logic        entry_used;
+
+  assign entry_end = entry_word[16:0];
+  assign entry_half = entry_word[23:17];
+  assign entry_used = entry_word[31];
+
+  // Reserved bits of the entry
+  logic unused_entry;
+
+  assign unused_entry = ^entry_word[30:29];
+
+  logic        load_valid;
+  logic [4:0]  load_carrier;
+  logic [2:0]  load_slot;
+  logic        load_page;
+  logic        load_used;
+  logic [16:0] load_low;
+  logic [17:0] load_close;
+  logic [4:0]  load_demod;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+      load_carrier <= '0;
+      load_slot <= '0;
+      load_page <= 1'b0;
+      load_used <= 1'b0;
+      load_low <= '0;
+      load_close <= '0;
+      load_demod <= '0;
+    end else begin
+      load_valid <= entry_valid;
+      load_carrier <= entry_carrier;
+      load_slot <= entry_slot;
+      load_page <= entry_page;
+      load_used <= entry_used;
+      load_low <= (entry_end > 17'(entry_half)) ? entry_end - 17'(entry_half) : 17'd0;
+      load_close <= {1'b0, entry_end} + 18'(entry_half) + 18'd4;
+      load_demod <= entry_word[28:24];
+    end
+  end
+
+  // The entry is taken only if its slot is still waiting for it and no sample event changes it now.
+  logic load_apply;
+
+  assign load_apply = load_valid
+                   && slot_state[load_carrier] == SLOT_READ
+                   && slot[load_carrier] == load_slot
+                   && slot_page[load_carrier] == load_page
+                   && !(write_event && ev_carrier == load_carrier);
+
+  // HIT LANES
+  logic [3:0]       hit_write;
+  logic [3:0][4:0]  hit_carrier;
+  logic [3:0][15:0] hit_power;
+  logic [3:0][7:0]  hit_tag;
+  logic [3:0][3:0]  hit_bin;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic                  beat_valid;
+    logic                  beat_first;
+    logic [2:0]            beat_carrier;
+    logic [7:0]            beat_tag;
+    logic [LANES-1:0]      beat_hit;
+    logic [16*LANES-1:0]   beat_power;
+    logic [1:0]            beat_index;
+    logic [1:0]            beat_count;
+    logic [BIN_BITS-1:0]   hit_lane;
+    logic [15:0]           lane_power;
+
+    assign {beat_power, beat_hit, beat_tag, beat_carrier, beat_first, beat_valid} = beats[k];
+    assign beat_index = beat_first ? 2'd0 : beat_count;
+
+    always_comb begin
+      hit_lane = '0;
+      lane_power = beat_power[15:0];
+      for (int j = 0; j < LANES; j++) begin
+        if (beat_hit[j]) begin
+          hit_lane = BIN_BITS'(j);
+          lane_power = beat_power[16*j +: 16];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_count <= '0;
+      end else if (beat_valid) begin
+        beat_count <= beat_index + 2'd1;
+      end
+    end
+
+    // Stage 1: hit of this beat
+    logic        h1_valid;
+    logic [2:0]  h1_carrier;
+    logic [7:0]  h1_tag;
+    logic [3:0]  h1_bin;
+    logic [15:0] h1_power;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h1_valid <= 1'b0;
+        h1_carrier <= '0;
+        h1_tag <= '0;
+        h1_bin <= '0;
+        h1_power <= '0;
+      end else begin
+        h1_valid <= beat_valid && (beat_hit != '0);
+        h1_carrier <= beat_carrier;
+        h1_tag <= beat_tag;
+        h1_bin <= 4'(beat_index * LANES) + 4'(hit_lane);
+        h1_power <= lane_power;
+      end
+    end
+
+    // Stage 2: count of the hit from the carrier's current count and tag
+    logic [4:0]  h1_global;
+    logic [7:0]  age;
+    logic [17:0] base_count;
+    logic        h2_valid;
+    logic [4:0]  h2_carrier;
+    logic [7:0]  h2_tag;
+    logic [3:0]  h2_bin;
+    logic [15:0] h2_power;
+    logic [17:0] h2_count;
+    logic [17:0] h2_count_late;
+
+    assign h1_global = {2'(k), h1_carrier};
+    assign age = next_tag[h1_global] - h1_tag;
+    assign base_count = {1'b0, next_count[h1_global]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h2_valid <= 1'b0;
+        h2_carrier <= '0;
+        h2_tag <= '0;
+        h2_bin <= '0;
+        h2_power <= '0;
+        h2_count <= '0;
+        h2_count_late <= '0;
+      end else begin
+        h2_valid <= h1_valid;
+        h2_carrier <= h1_global;
+        h2_tag <= h1_tag;
+        h2_bin <= h1_bin;
+        h2_power <= h1_power;
+        h2_count <= base_count - 18'(age);
+        h2_count_late <= base_count + 18'd4 - 18'(age);
+      end
+    end
+
+    // Stage 3: window test and strongest hit
+    logic in_window;
+    logic stronger;
+
+    // A negative count belongs to the previous superframe and never matches.
+    assign in_window = !h2_count[17]
+                    && h2_count[16:0] >= window_low[h2_carrier]
+                    && h2_count_late <= close_at[h2_carrier];
+    assign stronger = !best_found[h2_carrier] || h2_power > best_power[h2_carrier];
+    assign hit_write[k] = h2_valid
+                       && slot_state[h2_carrier] == SLOT_OPEN
+                       && carrier_en[h2_carrier]
+                       && !was_disabled[h2_carrier]
+                       && in_window
+                       && stronger
+                       && !(write_event && ev_carrier == h2_carrier);
+    assign hit_carrier[k] = h2_carrier;
+    assign hit_power[k] = h2_power;
+    assign hit_tag[k] = h2_tag;
+    assign hit_bin[k] = h2_bin;
+  end
+
+  // STATE UPDATE
+  logic [31:0] hit_here;
+
+  for (genvar c = 0; c < 32; c++) begin : g_hit_here
+    assign hit_here[c] = hit_write[c / 8] && (hit_carrier[c / 8][2:0] == 3'(c % 8));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_state <= '0;
+      slot <= '0;
+      slot_page <= '0;
+      window_low <= '0;
+      close_at <= '0;
+      demod <= '0;
+      best_found <= '0;
+      best_power <= '0;
+      best_tag <= '0;
+      best_bin <= '0;
+      was_disabled <= '0;
+    end else begin
+      was_disabled <= was_disabled | ~carrier_en;
+      for (int c = 0; c < 32; c++) begin
+        if (write_event && ev_carrier == 5'(c)) begin
+          slot_state[c] <= dec_state;
+          slot[c] <= dec_slot;
+          slot_page[c] <= dec_page;
+          best_found[c] <= 1'b0;
+          best_power[c] <= '0;
+          best_tag[c] <= '0;
+          best_bin[c] <= '0;
+          was_disabled[c] <= !carrier_en[c];
+        end else if (load_apply && load_carrier == 5'(c)) begin
+          if (load_used) begin
+            slot_state[c] <= SLOT_OPEN;
+            window_low[c] <= load_low;
+            close_at[c] <= load_close;
+            demod[c] <= load_demod;
+          end else if (load_slot == 3'd7) begin
+            slot_state[c] <= SLOT_IDLE;
+          end else begin
+            slot_state[c] <= SLOT_LOAD;
+            slot[c] <= load_slot + 3'd1;
+          end
+        end else if (hit_here[c]) begin
+          best_found[c] <= 1'b1;
+          best_power[c] <= hit_power[c / 8];
+          best_tag[c] <= hit_tag[c / 8];
+          best_bin[c] <= hit_bin[c / 8];
+        end
+      end
+    end
+  end
+
+endmodule

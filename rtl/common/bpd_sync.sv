@@ -1,0 +1,26 @@
+// Two-flop synchronizer with asynchronous reset to zero.
+module bpd_sync #(
+  parameter int WIDTH = 1
+) (
+  input              clk,
+  input              rst_n,
+  input  [WIDTH-1:0] d,
+  output [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule

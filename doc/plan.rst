@@ -297,6 +297,7 @@ The ``clk_rpt`` gate's enable is a timed 2:1 path from that root.
 * When a carrier of a gated partition is enabled, ``cfg_clock_en`` rises at once and the carrier's enable reaches the partition 4 cycles later.
 * A newly enabled carrier reports nothing until its window has been refilled and its noise average started (65 samples).
 * With all its carriers disabled and its pipeline empty, a partition holds ``det_valid`` and ``rd_valid`` low.
+* While ``rst_n`` is asserted the gates are open, so that every register of the partition sees clock edges in reset.
 * While its clocks are stopped, a partition takes no sample and writes nothing, whatever its carrier enables say.
   In mode ``shift`` and in capture (``scan_mode`` high) the gates are forced open, and the whole partition runs on ``scan_clk``.
   A readout of a gated partition gets no ``rd_valid``.

@@ -75,14 +75,16 @@ module bpd_part
   // The gates pass eight more clk_smp edges after cfg_clock_en falls, so a
   // readout already taken completes and rd_valid is low again before the
   // clocks stop. The clk_rpt gate takes its enable from the same clk_smp
-  // register over a timed 2:1 path.
+  // register over a timed 2:1 path. The gates are open during reset, so that
+  // every register behind them is also cleared by a clock edge where a
+  // simulation from a random start sees no falling edge of its reset.
   logic [2:0] drain_count;
   logic       gate_enable;
 
   always_ff @(posedge smp_root or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       drain_count <= 3'd0;
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       if (cfg_clock_en) begin
         drain_count <= 3'd7;

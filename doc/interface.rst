@@ -154,7 +154,9 @@ Write outcomes
   Otherwise the page becomes pending, and at the next marker it becomes active.
 * A write to ``CARRIER_EN``, ``UW_LO``, ``UW_HI`` or ``SCALE`` is in force in every partition within 64 ``clk_smp`` cycles of its ``apb_pready``.
   Offsets computed in between may use old or new bytes.
-* While the sample domain is in reset, an access to a sample-domain register ends at once with ``apb_pslverr`` and does nothing.
+* While the sample domain is in reset, an access to a sample-domain register ends in its second access cycle with ``apb_pslverr`` and does nothing.
+  The sample domain counts as in reset from 4 ``pclk`` cycles after ``rst_n`` falls.
+* An access whose setup phase begins within 3 ``pclk`` cycles after ``presetn`` rises is served, but may take up to 16 access cycles.
   From the ``pclk`` edge at which the synchronized ``rst_n`` is released, such accesses are served.
 
 Meeting requests

@@ -349,8 +349,21 @@ Parameter
 ---------
 
 ``NUM_BINS`` (B) sets the size.
-Legal values are 4, 8 and 16, and 8 is planned.
-After the first synthesis we set it to the legal value nearest to 17,000 cells per partition.
+Legal values are 4, 8 and 16, and 8 was planned.
+After the first synthesis we set it to the legal value nearest to 17,000 cells per partition, which is 4.
+
+=========  ====================  ==================
+B          Partition logic cells  Top logic cells
+=========  ====================  ==================
+4          17,443
+8          23,365                33,897
+16         48,679
+=========  ====================  ==================
+
+The counts are those of the project's synthesis (``make part-synth``), without ABC's buffers and tie cells.
+A flat, area-mapped synthesis gives 12,451, 18,107 and 41,903, which would have picked 8.
+We count with the synthesis that the flow uses, because that is the netlist we place.
+With B = 4 each beat carries one bin (L = 1).
 
 Area
 ----
@@ -377,8 +390,8 @@ From west to east it holds:
 
 East-west top wires can run only in the strip, because partitions use Metal1 to Metal5, TopMetal1 runs north-south and TopMetal2 is power.
 The strip is sized from its wire count at no more than half of the Metal3 and Metal5 tracks.
-West of partition 0 it carries the sample bus (30 wires), the settings bus (16) and four beat streams of 13 + 17L wires (188 at B = 8, 324 at B = 16).
-That is about 235 wires at B = 8 and 370 at B = 16, hence about 120 um and 180 um of strip.
+West of partition 0 it carries the sample bus (30 wires), the settings bus (15) and four beat streams of 13 + 17L wires (120 at B = 4, 188 at B = 8).
+That is about 165 wires at B = 4 and 235 at B = 8, hence about 85 um and 120 um of strip.
 
 Macros keep R0 or MX, never a 90-degree turn, because their supply pins run upright on Metal4 and are crossed by Metal5 straps.
 Their pins face the logic that uses them, and each has a halo of at least 10 um.

@@ -31,7 +31,7 @@
     "data": ["tests/cases/part"],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=reset", "+test=gating", "+test=carrier_en", "+test=overflow"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=gating", "+test=carrier_en", "+test=overflow", "+test=stop", "+test=scan"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bpd_part_model.py",

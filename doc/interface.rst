@@ -64,7 +64,7 @@ Readout ports
 * A response holds every sample written up to and including the ``clk_smp`` edge that coincides with the request's capture edge.
   A sample written at a later edge is not in it, even when it falls in the same word.
   The write and the read of one word therefore never collide, and their order is fixed.
-* A sample is in the history at most 32 ``clk_smp`` cycles after the partition takes it (at most 40 after its word is taken on ``s_smp``).
+* With round-robin input, a sample is in the history at most 32 ``clk_smp`` cycles after the partition takes it (at most 40 after its word is taken on ``s_smp``). Input that fills the partition's buffer can add up to 8 cycles.
   A response to a request captured within that time may hold the old or the new sample of that lane, but once a response has held the new one, later ones never hold the old.
 * A lane never written since reset reads an undefined value.
 * ``rdK_valid`` is low in every other cycle, and ``rdK_data`` is then undefined.

@@ -1,3 +1,4 @@
+// Partition testbench that replays the generated vectors and checks every output against them.
 `timescale 1ns/1ps
 
 module bpd_part_tb;
@@ -9,6 +10,7 @@ module bpd_part_tb;
   localparam int MAX_LATENCY = 48;
   localparam int FILL_VALID = 64;
   localparam int MAX_ERRORS = 20;
+  localparam real SCAN_PERIOD_NS = 40.0;
 
   // STIMULUS OPCODES
   localparam logic [3:0] OP_SAMPLE = 4'd1;
@@ -20,6 +22,9 @@ module bpd_part_tb;
   localparam logic [3:0] OP_SEGMENT = 4'd7;
   localparam logic [3:0] OP_UW = 4'd8;
   localparam logic [3:0] OP_SCALE = 4'd9;
+  localparam logic [3:0] OP_QUIET = 4'd10;
+  localparam logic [3:0] OP_SCAN = 4'd11;
+  localparam logic [3:0] OP_FUNC_CLOCKS = 4'd12;
   localparam logic [3:0] OP_END = 4'd15;
 
   // READ EXPECTATIONS AND LANE CHECKS
@@ -39,8 +44,9 @@ module bpd_part_tb;
   logic clk_smp = 1'b0;
   logic clk_rpt = 1'b0;
   logic scan_clk = 1'b0;
-  logic strobe = 1'b0;         // 1 ns after each clk_smp edge, when every output has settled
+  logic strobe = 1'b0;         // 1 ns after each clk_smp edge (scan_clk in capture), when every output has settled
   logic strobe_rpt = 1'b0;     // the same, after clk_rpt edges only
+  logic functional_clocks = 1'b1;  // low holds clk_smp and clk_rpt
 
   // DUT PORTS
   logic                   rst_n = 1'b0;
@@ -98,6 +104,8 @@ module bpd_part_tb;
   string                 test_name;
   int                    command_count;
   int                    end_edge;
+  logic                  loaded = 1'b0;
+  logic                  scan_run = 1'b0;     // scan_mode high throughout, edges counted on scan_clk
 
   // BENCH STATE
   int          edge_count = -1;
@@ -106,6 +114,7 @@ module bpd_part_tb;
   int          beat_pointer = 0;
   logic        beat_optional = 1'b0;
   logic        finished = 1'b0;
+  logic        quiet = 1'b0;                // clocks stopped, no beat and no response may leave
   int          beats_checked = 0;
   int          reads_checked = 0;
   int          hits_seen = 0;
@@ -171,14 +180,16 @@ module bpd_part_tb;
       period_ns = 8.68;
     forever begin
       #(period_ns / 2.0);
-      clk_smp = 1'b1;
-      clk_rpt = ~clk_rpt;
+      if (functional_clocks) begin
+        clk_smp = 1'b1;
+        clk_rpt = ~clk_rpt;
+      end
       #(period_ns / 2.0);
       clk_smp = 1'b0;
     end
   end
 
-  always #20 scan_clk = ~scan_clk;
+  always #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
 
   // VECTOR LOAD
   initial begin
@@ -202,6 +213,14 @@ module bpd_part_tb;
         end_edge = command_edge(i);
       end
     end
+
+    // Scan mode is static, so it is set before the first clock edge.
+    for (int i = 0; i < command_count; i++) begin
+      if (command_op(i) == OP_SCAN)
+        scan_run = commands[i][24];
+    end
+    scan_mode = scan_run;
+
     for (int c = 0; c < 8; c++) begin
       taken_count[c] = 0;
       for (int t = 0; t < 256; t++) begin
@@ -218,26 +237,32 @@ module bpd_part_tb;
       $display("BENCH FAIL no vectors for test %s at NUM_BINS %0d (%s)", test_name, NUM_BINS, command_file);
       $finish;
     end
+    loaded = 1'b1;
     #0;
-    $display("bench: test %s, NUM_BINS %0d, %0d commands to edge %0d, clk_smp %0.3f ns", test_name, NUM_BINS, command_count, end_edge, period_ns);
+    $display("bench: test %s, NUM_BINS %0d, %0d commands to edge %0d, clk_smp %0.3f ns%s", test_name, NUM_BINS, command_count, end_edge,
+             period_ns, scan_run ? ", scan_mode high, edges of scan_clk" : "");
   end
 
   // WATCHDOG
   initial begin
     #1;
-    #((end_edge + 2000) * period_ns);
+    #((end_edge + 2000) * (scan_run ? SCAN_PERIOD_NS : period_ns));
     $display("BENCH FAIL watchdog at %0t, edge %0d", $time, edge_count);
     $finish;
   end
 
   // MAIN LOOP
   initial begin
+    wait (loaded);
     forever begin
-      @(posedge clk_smp);
+      if (scan_run)
+        @(posedge scan_clk);
+      else
+        @(posedge clk_smp);
       edge_count++;
       #1;
       strobe = 1'b1;
-      strobe_rpt = clk_rpt;
+      strobe_rpt = clk_rpt && !scan_run;
       check_outputs();
       #1;
       strobe = 1'b0;
@@ -250,7 +275,7 @@ module bpd_part_tb;
   task automatic check_outputs();
     logic aligned;
     aligned = (edge_count % 2) == 0;
-    if (aligned !== clk_rpt)
+    if (!scan_run && aligned !== clk_rpt)
       fail("clk_rpt is not high after an even clk_smp edge");
 
     if (edge_count >= 1 && $isunknown({det_valid, det_first, rd_valid, scan_out}))
@@ -258,12 +283,19 @@ module bpd_part_tb;
     if (det_valid === 1'b1 && $isunknown({det_first, det_carrier, det_tag, det_hit, det_power}))
       fail("det_* unknown with det_valid");
 
+    if (quiet && (det_valid !== 1'b0 || rd_valid !== 1'b0))
+      fail($sformatf("det_valid %b rd_valid %b while the clocks are stopped", det_valid, rd_valid));
+
     check_beat();
 
-    if (aligned)
-      check_readout();
-    else if (rd_valid !== last_rd_valid || (rd_valid && rd_data !== last_rd_data))
-      fail("rd_valid or rd_data changed on a clk_smp edge between clk_rpt edges");
+    // Readout is not checked in capture. Both roots then run on scan_clk, so the
+    // history has no middle edge to read on.
+    if (!scan_run) begin
+      if (aligned)
+        check_readout();
+      else if (rd_valid !== last_rd_valid || (rd_valid && rd_data !== last_rd_data))
+        fail("rd_valid or rd_data changed on a clk_smp edge between clk_rpt edges");
+    end
     last_rd_valid = rd_valid;
     last_rd_data = rd_data;
   endtask
@@ -306,7 +338,7 @@ module bpd_part_tb;
     end
     if (group_position == 3 && !group_in_zone && edge_count - sample_capture[group_carrier][group_tag] > latency_seen)
       latency_seen = edge_count - sample_capture[group_carrier][group_tag];
-    if (group_position == 3 && !group_in_zone && edge_count - sample_capture[group_carrier][group_tag] > MAX_LATENCY)
+    if (group_position == 3 && !group_in_zone && !scan_run && edge_count - sample_capture[group_carrier][group_tag] > MAX_LATENCY)
       fail($sformatf("last beat of carrier %0d tag %0d leaves %0d cycles after its sample", group_carrier, group_tag,
                      edge_count - sample_capture[group_carrier][group_tag]));
 
@@ -457,7 +489,7 @@ module bpd_part_tb;
           zone_tag[zone_length] = tag;
           zone_length++;
         end
-        else if (rst_n && cfg_carrier_en[carrier]) begin
+        else if (rst_n && cfg_carrier_en[carrier] && !payload[27]) begin    // bit 27: sent while the clocks are stopped
           taken_count[carrier]++;
           sample_index[carrier][tag] = taken_count[carrier];
           sample_capture[carrier][tag] = edge_count + 1;
@@ -519,6 +551,12 @@ module bpd_part_tb;
       OP_SEGMENT: close_segment();
       OP_UW: cfg_uw = payload[63:0];
       OP_SCALE: cfg_scale = payload[7:0];
+      OP_QUIET: quiet = payload[0];
+      OP_SCAN: begin
+        if (edge_count != 0)
+          fail("scan mode changed after the first edge");
+      end
+      OP_FUNC_CLOCKS: functional_clocks = payload[0];
       OP_END: begin
         close_segment();
         finish_run();

@@ -1,0 +1,78 @@
+BUILD ?= build
+CHECK_DIR := $(BUILD)/checks
+FINAL_STAGE ?= 8_final
+CHECK_STA = sta -no_init -no_splash -exit
+CHECK_PYTHON = openroad -python -no_splash
+
+# INPUTS
+# Final views of both levels. SPEF paths carry CORNER for slow and fast.
+XPROP_STAGES ?= 1_synth $(FINAL_STAGE)
+SCAN_STAGE ?= $(FINAL_STAGE)
+TOP_FINAL_SPEF ?= $(BUILD)/bpd_top/$(FINAL_STAGE)_CORNER.spef
+PART_FINAL_SPEF ?= $(BUILD)/bpd_part/$(FINAL_STAGE)_CORNER.spef
+TOP_GROUTE_LOG ?= $(BUILD)/bpd_top/5_groute.log
+TOP_CONGESTION ?= $(BUILD)/bpd_top/5_groute_congestion.rpt
+
+.PHONY: checks check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top \
+  flat-timing-estimate checks-bad
+
+checks: check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top
+
+check-xprop:
+	checks/xprop --work $(CHECK_DIR)/xprop/rtl
+	@for stage in $(XPROP_STAGES); do \
+	  checks/xprop --work $(CHECK_DIR)/xprop/$$stage $(BUILD)/bpd_top/$$stage.v $(BUILD)/bpd_part/$$stage.v || exit 1; \
+	done
+
+check-scan-shift:
+	checks/scan_shift --work $(CHECK_DIR)/scan_shift $(BUILD)/bpd_top/$(SCAN_STAGE).v $(BUILD)/bpd_part/$(SCAN_STAGE).v
+
+check-flat-timing:
+	FLAT_WORK=$(CHECK_DIR)/flat_timing \
+	FLAT_TOP_NETLIST=$(BUILD)/bpd_top/$(FINAL_STAGE).v FLAT_PART_NETLIST=$(BUILD)/bpd_part/$(FINAL_STAGE).v \
+	FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_PART_SPEF=$(PART_FINAL_SPEF) \
+	  $(CHECK_STA) checks/flat_timing.tcl
+
+# Development only: placed databases, ideal clocks, no parasitics. Never passes.
+flat-timing-estimate:
+	-FLAT_ESTIMATE=1 FLAT_WORK=$(CHECK_DIR)/flat_timing_estimate \
+	FLAT_TOP_NETLIST=$(BUILD)/bpd_top/4_place.odb FLAT_PART_NETLIST=$(BUILD)/bpd_part/4_place.odb \
+	  $(CHECK_STA) checks/flat_timing.tcl
+
+check-hold-buffers:
+	$(CHECK_PYTHON) checks/hold_buffers.py --work $(CHECK_DIR)/hold_buffers \
+	  --part $(BUILD)/bpd_part/$(FINAL_STAGE).odb --part-spef $(PART_FINAL_SPEF) \
+	  --top $(BUILD)/bpd_top/$(FINAL_STAGE).odb --top-spef $(TOP_FINAL_SPEF)
+
+check-targets-top:
+	$(CHECK_PYTHON) checks/targets_top.py --odb $(BUILD)/bpd_top/2_floorplan.odb \
+	  --log $(TOP_GROUTE_LOG) --report $(TOP_CONGESTION)
+
+# BAD INPUTS
+# Each check must fail on its case in tests/cases/checks, for the reason named.
+CHECK_BAD := $(CHECK_DIR)/bad
+check_expect_fail = if [ $$? -eq 0 ] || ! grep -q "^CHECK $(1): FAIL .*$(2)" $(CHECK_BAD)/$(1).log; then \
+  echo "$(1) did not fail on $(3)"; exit 1; else grep "^CHECK" $(CHECK_BAD)/$(1).log; fi
+
+checks-bad: $(BUILD)/bpd_part/4_place.odb $(BUILD)/bpd_top/4_place.odb $(BUILD)/bpd_top/2_floorplan.odb
+	@mkdir -p $(CHECK_BAD)
+	@checks/xprop --work $(CHECK_BAD)/xprop --inject tests/cases/checks/xprop_forced_x.v > $(CHECK_BAD)/xprop.log 2>&1; \
+	  $(call check_expect_fail,xprop,unknown samples. first u_part2.rd_valid,xprop_forced_x.v)
+	@checks/scan_shift --level bpd_part --part-chains tests/cases/checks/scan_broken/scan_chains.txt \
+	  --work $(CHECK_BAD)/scan_shift tests/cases/checks/scan_broken/bpd_part.v > $(CHECK_BAD)/scan_shift.log 2>&1; \
+	  $(call check_expect_fail,scan_shift,chain 2 expected after 3. seen after 2 cycles,scan_broken)
+	@FLAT_ESTIMATE=1 FLAT_WORK=$(CHECK_BAD)/flat_timing FLAT_BUDGETS=tests/cases/checks/flat_budget_tight.toml \
+	  FLAT_TOP_NETLIST=$(BUILD)/bpd_top/4_place.odb FLAT_PART_NETLIST=$(BUILD)/bpd_part/4_place.odb \
+	  $(CHECK_STA) checks/flat_timing.tcl > $(CHECK_BAD)/flat_timing.log 2>&1; \
+	  $(call check_expect_fail,flat_timing,misses,flat_budget_tight.toml); \
+	  grep -Eq "^[0-9]+ misses \(.*[0-9]+ budget" $(CHECK_BAD)/flat_timing.log || { echo "flat_timing missed no budget"; exit 1; }
+	@PLACED=$(BUILD)/bpd_part/4_place.odb OUT=$(CHECK_BAD)/hold_oversized.odb \
+	  openroad -no_init -no_splash -exit tests/cases/checks/hold_oversized.tcl > $(CHECK_BAD)/hold_oversized.log 2>&1
+	@$(CHECK_PYTHON) checks/hold_buffers.py --work $(CHECK_BAD)/hold_buffers --part $(CHECK_BAD)/hold_oversized.odb \
+	  > $(CHECK_BAD)/hold_buffers.log 2>&1; \
+	  $(call check_expect_fail,hold_buffers,over 10% of standard-cell area: bpd_part,hold_oversized.tcl)
+	@$(CHECK_PYTHON) checks/targets_top.py --odb $(BUILD)/bpd_top/2_floorplan.odb \
+	  --log tests/cases/checks/strip_overflow/groute.log --report tests/cases/checks/strip_overflow/congestion.rpt \
+	  > $(CHECK_BAD)/targets_top.log 2>&1; \
+	  $(call check_expect_fail,targets_top,overflow in the north strip,strip_overflow)
+	@echo "checks-bad: every check failed on its bad input"

@@ -3,7 +3,7 @@ Floorplan and power grid
 =========================
 
 These notes derive the outlines, macro and pin placement and the power grids of both levels.
-The scripts in ``flow/`` recompute every size from the synthesized netlist, so the figures below are those of the current RTL (``NUM_BINS`` = 8) and move with it.
+The scripts in ``flow/`` recompute every size from the synthesized netlist, so the figures below are those of the current RTL (``NUM_BINS`` = 4) and move with it.
 Settings are in ``flow/settings/bpd_part.tcl`` and ``flow/settings/bpd_top.tcl``.
 
 Partition
@@ -17,34 +17,28 @@ Inside, every sample is written to the window and to the history.
 The three window macros are read side by side as one 192-bit row, which feeds the segment correlators, the transform and the CFAR, and the beats go back north.
 The history is read only by the readout port.
 
-The SRAMs have all their signal pins (about 345 on Metal2) on one long edge, so we place each macro with that edge facing open logic rows.
-A 784 um macro leaves only 416 um beside it in a 1,200 um partition, so no two macros fit side by side, and at most two macros can face one band of logic.
-We therefore build two bands:
-
-* band A, between the history (south edge, pins up) and window 0 (pins down)
-* band B, between window 1 (pins up) and window 2 (north edge, pins down)
-
-Windows 0 and 1 lie back to back in the middle, with their pinless edges 20 um apart.
-The macros alternate between the west and east core edges, so two corridors of about 400 um join the bands: west of window 0 and east of window 1.
-The north pins lie west of window 2, over the corridor that leads down into band B, and the readout pins lie east of the history.
+The SRAMs have all their signal pins (about 345 on Metal2) on one long edge, and no vertical routing layer (Metal2, Metal4) can cross them.
+We therefore place the four macros in the corners of the partition, two on the south edge with their pins up and two on the north edge with their pins down.
+All four face one band of logic across the full width, so the window's write bus, its 192-bit read row and the history's write data never have to pass a macro.
+The gap between the two macros of each edge holds that edge's pins.
 
 Macros
 ------
 
-Positions are in um from the die origin, for the current core of 1,200 x 963.90 um.
+Positions are in um from the die origin, for the current core of 1,679.04 x 578.34 um.
 
-==========================  ===========  ====================  ===========  =================
+==========================  ===========  ====================  ===========  ===========
 Macro                       Size (um)    Lower left            Orientation  Pins face
-==========================  ===========  ====================  ===========  =================
-history (512x64)            784.48 x     4.80, 3.78            MX           band A (up)
+==========================  ===========  ====================  ===========  ===========
+history (512x64)            784.48 x     4.80, 3.78            MX           up
                             191.34
-window 0 (64x64)            784.48 x     420.00, 472.50        R0           band A (down)
+window 0 (64x64)            784.48 x     899.04, 3.78          MX           up
                             64.36
-window 1 (64x64)            784.48 x     4.80, 555.66          MX           band B (up)
+window 1 (64x64)            784.48 x     4.80, 514.08          R0           down
                             64.36
-window 2 (64x64)            784.48 x     420.00, 899.64        R0           band B (down)
+window 2 (64x64)            784.48 x     899.04, 514.08        R0           down
                             64.36
-==========================  ===========  ====================  ===========  =================
+==========================  ===========  ====================  ===========  ===========
 
 * The windows are found by master name and taken in the order of their instance names.
 * No macro is turned by 90 degrees, because their supply pins run upright on Metal4 and are crossed by Metal5 straps.
@@ -53,54 +47,88 @@ window 2 (64x64)            784.48 x     420.00, 899.64        R0           band
   A 10 um halo gives 23 Metal3 tracks along the pin edge, enough to turn the Metal2 pins into the band.
 * Macro corners lie on the site grid (0.48 um) and on a row boundary.
 
+Why not 1,200 um wide
+---------------------
+
+A 784 um macro leaves only 416 um beside it in a 1,200 um partition, so two macros never fit side by side there.
+Two windows then have to lie back to back across the middle, which splits the logic into two bands joined only by a 400 um corridor beside them.
+We placed that version at B = 8 and global-routed it after a first clock tree, with capacity reductions of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and did the same with the wider outline:
+
+==============================  ======================  ======================
+Figure                          1,200 x 956 um, bands   1,679 x 677 um, one band
+==============================  ======================  ======================
+overflow Metal2 / Metal4        1,181 / 2,133           0 / 0
+wire length                     2.24 m                  1.75 m
+clk_smp slack after the tree    -2.49 ns                -0.38 ns
+==============================  ======================  ======================
+
+The bands version sends most of the window traffic through the corridor or over the macros, so we took the wider outline.
+The block stays well above 5:1 (see Top).
+
 Core size
 ---------
 
-The core width is held at 1,200 um, so that four partitions and the top column fill a row of at least 5:1.
+The core width is set by the two macros of an edge and the pin gap between them.
 The height follows from the synthesized cell area, with ABC's buffers removed.
 
 =========================================  ===============
 Item                                       Value
 =========================================  ===============
-cell area after synthesis                  348,000 um2
-growth for scan, clock tree and repair     1.2
+cell area after synthesis                  256,000 um2
+growth for scan, clock tree and repair     1.28
 target utilization                         52%
-free core needed                           803,000 um2
-history with halo (west and south flush)   794.48 x 201.34 um, 160,000 um2
-windows 0 and 1 with halos                 794.48 x 84.36 um each, 134,000 um2
-window 2 with halo (east and north flush)  794.48 x 74.36 um, 59,000 um2
-core                                       1,200.00 x 963.90 um
-die (margins 4.80 and 3.78 um)             1,209.60 x 971.46 um
+free core needed                           630,000 um2
+history with halo                          794.48 x 201.34 um, 160,000 um2
+windows with halos                         794.48 x 74.36 um each, 177,000 um2 for three
+core width                                 784.48 + 784.48 + 110 (gap) = 1,679.04 um
+core height                                578.34 um
+die (margins 4.80 and 3.78 um)             1,688.64 x 585.90 um
 =========================================  ===============
 
-Halos count only on the sides that face logic, since each macro lies against one or two core edges.
-The remaining height, less the four macro heights and six halos, is split evenly between the two bands (260 um each).
+Halos count on two sides only, since each macro lies in a corner of the core.
+
+The pin gap is sized for the north edge, which has 145 pins at B = 4 (clocks, reset and scan control, 28 sample, 81 setting and 30 detection pins) and 162 at B = 8.
+On Metal2 and Metal4, with two tracks (0.96 um) between pins of one layer, 162 pins take 78 um.
+A halo on each side gives 98 um, rounded up to 110 um, so the gap serves both bin counts.
+The 75 readout pins take 36 um of the same gap on the south edge.
 
 Utilization
 -----------
 
 Utilization is the standard-cell area, fill excluded, over the core less the macros and their halos.
-The target is 52% at the end of the flow.
-At placement the netlist already carries the scan flops (2,930 flops grow from 49 to 64 um2) and the placer's buffers, and still lacks the clock tree, hold buffers and later repair.
-With the 1.2 growth above, placement should read about 50%.
-We hold the placed design to 47% to 56%:
+The target is 52% for the finished partition.
+The first estimate allowed a fifth on top of synthesis for scan, the clock tree and repair.
+The first placements measured more:
 
-* below 47%, the core was sized for more growth than scan and repair bring, and wastes area
-* above 56%, the growth still to come (clock tree and hold buffers, up to 10% of cell area as the plan allows) would take the finished partition past 60%, where the bands next to the SRAM pin edges crowd
+==========================================  ==============
+Growth over the synthesized cell area       Factor
+==========================================  ==============
+scan flops (2,248 flops from 49 to 64 um2)  1.13
+buffers and sizing at placement             1.05
+clock tree, hold buffers, later repair      1.085 (budget)
+total                                       1.28
+==========================================  ==============
+
+The core is sized with 1.28, so the partition reads 48% at placement and 52% when finished.
+The target check holds the placed design to 44% to 52%:
+
+* above 52%, placement would already have used the room that the clock tree and hold buffers need
+* below 44%, the core is more than a tenth larger than the logic needs
 
 Pins
 ----
 
-================  =========================================================  ====================
+================  =========================================================  ==========================
 Edge              Ports                                                      Span
-================  =========================================================  ====================
-north             ``clk_smp``, ``clk_rpt``, ``scan_clk``, ``rst_n``,         west of window 2
+================  =========================================================  ==========================
+north             ``clk_smp``, ``clk_rpt``, ``scan_clk``, ``rst_n``,         between windows 1 and 2
                   ``scan_en``, ``scan_mode``, ``smp_*``, ``cfg_*``,
                   ``det_*``
-south             ``rd_*``                                                   east of the history
+south             ``rd_*``                                                   between the history and
+                                                                             window 0
 west              ``scan_in``                                                full edge
 east              ``scan_out``                                               full edge
-================  =========================================================  ====================
+================  =========================================================  ==========================
 
 Pins are on Metal2 and Metal4 along the north and south edges and on Metal3 along the others, at least two tracks apart.
 
@@ -147,32 +175,39 @@ A strip along the north edge, above the partitions, carries samples east and det
 East-west top wires can only run in the strip, because the partitions use Metal1 to Metal5, TopMetal1 runs north-south and TopMetal2 is power.
 The strip is sized for half of the Metal3 and Metal5 tracks, plus rows for the relay registers:
 
-* wires west of partition 0: 30 (samples) + 16 (settings bus) + 4 x (13 + 17 x B/4) (beats), which is 234 at B = 8 and 370 at B = 16
+* wires west of partition 0: 30 (samples) + 15 (settings bus) + 4 x (13 + 17 x B/4) (beats), which is 165 at B = 4 and 233 at B = 8
 * two layers at 0.42 um pitch, half used: 0.42 um of strip per wire
 * relay rows: 20 um
 
-That gives 118 um at B = 8, rounded up to 32 rows (120.96 um), and 176 um at B = 16.
+That gives 89 um at B = 4, rounded up to 24 rows (90.72 um), and 118 um at B = 8.
 The script reads ``NUM_BINS`` from the package.
+
+The relay stations are held in the strip only by their connections.
+An inclusive region for each station made the global placer diverge (GPL-0304), so there is none.
 
 Column and outline
 ------------------
 
 The top column holds the time plan (685.49 x 219.77 um) in its south-west corner, turned MX so that its pins face up into the column, beside the APB pins.
-Its width comes from the top's own cell area at 55%.
+Its width comes from the top's own cell area at 55%, over the full core height.
 
 =====================================  ========================
 Item                                   Value
 =====================================  ========================
-top cell area after synthesis          589,000 um2
+top cell area after synthesis          574,000 um2
 growth for scan, tree and repair       1.2
 column utilization                     55%
 time plan with halo                    695.49 x 229.77 um
-core height (partition + strip)        1,092.42 um
-column width                           1,323.36 um
+core height (partition + strip)        585.90 + 90.72 = 676.62 um
+column width                           2,086.08 um
 channels between partitions            20 um (at most 30)
-core                                   6,231.84 x 1,092.42 um
-die                                    6,241.44 x 1,099.98 um, 5.7:1
+core                                   8,910.72 x 676.62 um
+die                                    8,920.32 x 684.18 um, 13.0:1
 =====================================  ========================
+
+The top is larger than first estimated (6,966 flops against about 4,500), and the low partitions make the column wider: 2.1 mm instead of the 1 mm of the first estimate.
+The block is therefore longer than the 5.4:1 first planned.
+The strip has room to spare (0.62 mm2 of rows, mostly empty), which could take part of the column's logic if a shorter block is wanted.
 
 The channels carry only wires.
 With a 10 um halo on each side of a partition no row is left in a 20 um channel, so no cell can be placed there.

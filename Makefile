@@ -1,0 +1,123 @@
+THREADS ?= 4
+SEED ?= 1
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PYTHON ?= python3
+KLAYOUT ?= klayout
+BUILD := build
+
+PART := $(BUILD)/bpd_part
+TOP := $(BUILD)/bpd_top
+# RTL file lists, as the design files give them
+files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))" 2>/dev/null)
+PART_RTL := $(call files,designs/bpd_part.json)
+TOP_RTL := $(call files,design.json)
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LEFS := $(addprefix $(KIT)/sg13g2_sram/lef/,RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+PICTURE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEFS) $(PART)/views/bpd_part.lef
+
+COMMON := flow/common.tcl flow/settings/%.tcl
+ENV = LEVEL=$* BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) TMPDIR=/tmp
+OPENROAD = openroad -no_init -no_splash -exit
+# Each stage appends its wall time in seconds to the level's times.txt.
+TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start ))" >> $(BUILD)/$*/times.txt
+
+.SECONDARY:
+
+.PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
+  top-synth top-floorplan top-pdn top-place ci-flow ci-check ci-check-bad check clean
+
+all: part top
+
+part: part-views $(PART)/4_place.png
+top: $(TOP)/4_place.png
+
+part-synth: $(PART)/1_synth.v
+part-floorplan: $(PART)/2_floorplan.odb
+part-pdn: $(PART)/3_pdn.odb
+part-place: $(PART)/4_place.odb $(PART)/4_place.png
+part-views: $(PART)/views/bpd_part.lef $(PART)/views/bpd_part_slow.lib \
+  $(PART)/views/bpd_part_fast.lib $(PART)/views/bpd_part_typ.lib
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb $(TOP)/4_place.png
+
+# SYNTHESIS
+$(PART)/1_synth.v: $(PART_RTL) designs/bpd_part.json
+$(TOP)/1_synth.v: $(TOP_RTL) design.json
+$(BUILD)/%/1_synth.v: flow/synth.tcl flow/settings/%.tcl flow/cell_report.py
+	@mkdir -p $(BUILD)/$*
+	$(call TIMED,$(ENV) yosys -q -l $(BUILD)/$*/1_synth.log -c flow/synth.tcl,synthesis)
+	$(PYTHON) flow/cell_report.py $(BUILD)/$*/synth_stat.json $(CELL_LIB) $(BUILD)/$*/1_synth_cells.txt
+
+# FLOORPLAN
+$(PART)/2_floorplan.odb: $(PART)/1_synth.v flow/floorplan_part.tcl flow/floorplan_procs.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/floorplan_procs.tcl \
+  $(PART)/views/bpd_part.lef $(PART)/views/bpd_part_slow.lib
+$(BUILD)/%/2_floorplan.odb: $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/2_floorplan.log flow/floorplan_$(subst bpd_,,$*).tcl,floorplan)
+
+# POWER GRID
+$(PART)/3_pdn.odb: flow/pdn_part.tcl
+$(TOP)/3_pdn.odb: flow/pdn_top.tcl
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/3_pdn.log flow/pdn_$(subst bpd_,,$*).tcl,pdn)
+
+# PLACEMENT
+$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb flow/global_place.tcl constraints/%.func.sdc $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_gplace.log flow/global_place.tcl,global_placement)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl constraints/%.func.sdc $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_place.log flow/detail_place.tcl,detailed_placement)
+
+# A small picture for the README and a large one for the run record.
+$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd design=$(BUILD)/$*/4_place.def \
+	  -rd lefs="$(abspath $(wildcard $(PICTURE_LEFS)))" -rd png=$(BUILD)/$*/4_place_large.png -rd width=3000 >/dev/null 2>&1
+	$(KLAYOUT) -zz -r flow/picture.py -rd design=$(BUILD)/$*/4_place.def \
+	  -rd lefs="$(abspath $(wildcard $(PICTURE_LEFS)))" -rd png=$@ -rd width=800 >/dev/null 2>&1
+
+# PARTITION VIEWS
+# One OpenROAD session per corner: with several loaded, the fast view would
+# get the slow clock-to-output.
+$(PART)/views/bpd_part_%.lib: $(PART)/4_place.odb flow/views.tcl constraints/bpd_part.func.sdc
+	@mkdir -p $(PART)/views
+	@start=$$(date +%s); set -e; \
+	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) CORNER=$* \
+	  $(OPENROAD) -log $(PART)/views/$*.log flow/views.tcl; \
+	echo "views_$* $$(( $$(date +%s) - start ))" >> $(PART)/times.txt
+
+$(PART)/views/bpd_part.lef: $(PART)/views/bpd_part_slow.lib
+
+# CHECKS
+ci-flow: $(PART)/4_gplace.odb
+	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) \
+	  $(OPENROAD) -log $(PART)/ci_flow.log flow/check_flow.tcl
+
+ci-check: $(PART)/4_place.odb
+	$(OPENROAD) -python flow/check_targets.py --level bpd_part --odb $(PART)/4_place.odb \
+	  --settings flow/settings/bpd_part.tcl
+
+ci-check-bad: $(PART)/4_place.odb
+	@for case in tests/cases/flow/*.tcl; do \
+	  item=$$(basename $$case .tcl); \
+	  $(OPENROAD) -python flow/check_targets.py --level bpd_part --odb $(PART)/4_place.odb \
+	    --settings flow/settings/bpd_part.tcl --settings $$case > $(PART)/check_$$item.log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep "^FAIL $$item" $(PART)/check_$$item.log; then \
+	    echo "$$case: $$item did not fail"; exit 1; \
+	  fi; \
+	done
+
+check: $(PART)/4_place.odb $(TOP)/4_place.odb
+	@status=0; \
+	for level in bpd_part bpd_top; do \
+	  $(OPENROAD) -python flow/check_targets.py --level $$level --odb $(BUILD)/$$level/4_place.odb \
+	    --settings flow/settings/$$level.tcl || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(PART) $(TOP)

@@ -1,0 +1,102 @@
+source flow/common.tcl
+source flow/floorplan_procs.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_gplace"}]
+read_db $out/$stage.odb
+read_timing slow
+set failures {}
+
+proc fail {item message} {
+  global failures
+  lappend failures $item
+  puts "FAIL $item: $message"
+}
+
+# CONSTRAINTS
+# Every name in the SDC must match an object, and every endpoint must be timed.
+tee -variable sdc_log -quiet {read_constraints func}
+set unmatched [regexp -all -line -inline {.*(?:not found|no valid objects).*} $sdc_log]
+foreach line $unmatched {
+  fail sdc_names [string trim $line]
+}
+
+check_setup -unconstrained_endpoints > $out/${stage}_unconstrained.rpt
+set handle [open $out/${stage}_unconstrained.rpt]
+set report [read $handle]
+close $handle
+if {[regexp {There are (\d+) unconstrained endpoints} $report -> count]} {
+  fail unconstrained "$count endpoints, listed in ${stage}_unconstrained.rpt"
+}
+
+# MACROS
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    fail macro_placed "$name is not placed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail macro_inside "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail macro_grid "$name is off the manufacturing grid"
+  }
+  if {([$box xMin] - [$core xMin]) % [dbu $site_width]} {
+    fail macro_grid "$name is off the site grid"
+  }
+  foreach other $macros {
+    set next [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+        && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+      fail macro_overlap "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# After global placement the cells are legalized in this session only, so
+# that check_placement judges the macros and the rows they leave.
+if {$stage eq "4_gplace"} {
+  detailed_placement
+}
+if {[catch {check_placement -verbose} message]} {
+  fail placement $message
+}
+
+# SUPPLIES
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open
+      if {$open <= 20} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$open} {
+  fail supply_pins "$open supply pins unconnected"
+}
+foreach net {VDD VSS} {
+  set option [expr {$stage eq "4_gplace" ? "-floorplanning" : ""}]
+  if {[catch {check_power_grid -net $net {*}$option} message]} {
+    fail grid "$net: $message"
+  }
+}
+
+if {[llength $failures]} {
+  puts "ci-flow: [llength $failures] failures"
+  exit 1
+}
+puts "ci-flow: constraints, macros and supplies clean"

@@ -1,0 +1,87 @@
+source flow/common.tcl
+source flow/floorplan_procs.tcl
+
+read_physical
+read_timing slow
+read_verilog $out/1_synth.v
+link_design $top
+
+# SYNTHESIS BUFFERS
+remove_buffers
+
+# SIZES
+set parts [lsort -command compare_names [macro_instances bpd_part]]
+set timeplan [macro_instances $timeplan_macro]
+set part_master [[lindex $parts 0] getMaster]
+set part_width [um [$part_master getWidth]]
+set part_height [um [$part_master getHeight]]
+set timeplan_master [$timeplan getMaster]
+set timeplan_width [um [$timeplan_master getWidth]]
+set timeplan_height [um [$timeplan_master getHeight]]
+
+# The strip carries the sample and settings buses and four beat streams west
+# of partition 0, on half the east-west tracks of Metal3 and Metal5.
+set handle [open rtl/common/bpd_pkg.sv]
+regexp {NUM_BINS\s*=\s*(\d+)} [read $handle] -> bins
+close $handle
+set strip_wires [expr {30 + 15 + 4 * (13 + 17 * $bins / 4)}]
+set strip_height [snap_up [expr {$strip_wires * $strip_track_pitch / ($strip_layers * $strip_track_share)
+  + $strip_station_height}] $row_height]
+
+set core_height [expr {[snap_up $part_height $row_height] + $strip_height}]
+set cell_area [standard_cell_area]
+set column_area [expr {$cell_area * $growth / $target_utilization
+  + ($timeplan_width + $halo) * ($timeplan_height + $halo)}]
+set column_width [snap_up [expr {$column_area / $core_height}] $site_width]
+set core_width [expr {$column_width + $halo + 4 * $part_width + 3 * $channel}]
+set core_width [snap_up $core_width $site_width]
+puts [format "floorplan: %d bins, %d strip wires, strip %.2f um, top cell area %.0f um2, column %.2f um, core %.2f x %.2f um" \
+  $bins $strip_wires $strip_height $cell_area $column_width $core_width $core_height]
+
+set core_x $margin_x
+set core_y $margin_y
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+  -core_area [list $core_x $core_y $core_right $core_top]
+make_routing_tracks
+
+# MACROS
+# The partitions stand in a row on the south edge, east of the top column,
+# so that each readout port lies on the south edge. The time plan lies in the
+# column's south-west corner with its pins up, beside the APB pins.
+set x [expr {$core_x + $column_width + $halo}]
+foreach part $parts {
+  place_at $part $x $core_y $part_orient
+  set x [expr {[lindex [macro_box $part] 2] + $channel}]
+}
+place_at $timeplan $core_x $core_y $timeplan_orient
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+block_halos $halo
+
+# PINS
+# Readout pins lie under their partition's own readout pins, and the report
+# pins under the column east of the time plan.
+set column_right [expr {$core_x + $column_width}]
+set_io_pin_constraint -region [format "top:0-%.2f" $column_right] -pin_names [port_list $pins_north]
+foreach part $parts {
+  set index [string index [$part getName] end]
+  lassign [pin_span $part rd_*] start end
+  set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $start $end] -pin_names [port_list rd${index}_*]
+}
+set report_start [expr {[lindex [macro_box $timeplan] 2] + $halo}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $report_start $column_right] \
+  -pin_names [port_list m_rpt_*]
+set west_start [expr {[lindex [macro_box $timeplan] 3] + $halo}]
+set_io_pin_constraint -region [format "left:%.2f-*" $west_start] -pin_names [port_list $pins_west]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+set_dft_config -max_chains $scan_chains -clock_mixing clock_mix
+scan_replace
+hold_scan_inputs
+
+save_stage 2_floorplan

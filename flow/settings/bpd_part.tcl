@@ -1,0 +1,46 @@
+# SYNTHESIS
+set top bpd_part
+set design_json designs/bpd_part.json
+set macros {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set blocks {}
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set abc_period_ps 8680
+
+# FLOORPLAN
+set pin_gap 110.0                     ;# between the macros of an edge, for the north pins
+set margin_x 4.8
+set margin_y 3.78
+set target_utilization 0.52
+set growth 1.28                       ;# scan, clock tree and repair on top of synthesis
+set halo 10.0
+set history_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set window_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set history_orient MX
+set window_orients {MX R0 R0}
+set window_sides {east west east}
+set window_edges {south north north}
+set max_layer Metal5
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set pins_north {clk_smp clk_rpt scan_clk rst_n scan_en scan_mode smp_* cfg_* det_*}
+set pins_south {rd_*}
+set pins_west {scan_in*}
+set pins_east {scan_out*}
+set scan_chains 4
+
+# POWER GRID
+set rail_width 0.44
+set topmetal1_width 4.0
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set macro_metal5_width 2.0
+set macro_metal5_pitch 20.0
+
+# PLACEMENT
+set place_density 0.60
+set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_padding 0
+set slew_margin 20
+set cap_margin 20

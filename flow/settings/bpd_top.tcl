@@ -1,0 +1,49 @@
+# SYNTHESIS
+set top bpd_top
+set design_json design.json
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set blocks {bpd_part}
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set abc_period_ps 8680
+
+# FLOORPLAN
+set margin_x 4.8
+set margin_y 3.78
+set target_utilization 0.55           ;# top column
+set growth 1.20
+set halo 10.0
+set channel 20.0                      ;# between partitions, plain
+set strip_layers 2                    ;# Metal3 and Metal5 run east-west
+set strip_track_pitch 0.42
+set strip_track_share 0.5
+set strip_station_height 20.0         ;# rows for the relay registers
+set timeplan_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set timeplan_orient MX
+set part_orient R0
+set max_layer TopMetal1
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set pins_north {s_smp_* clk_smp clk_rpt}
+set pins_south {rd0_* rd1_* rd2_* rd3_* m_rpt_*}
+set pins_west {apb_* pclk presetn clk_ncr rst_ncr_n rst_n scan_*}
+set scan_chains 4
+
+# POWER GRID
+set rail_width 0.44
+set topmetal1_width 4.0
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set topmetal2_width 5.0
+set topmetal2_pitch 75.6
+set topmetal2_offset 20.0
+set macro_metal5_width 2.0
+set macro_metal5_pitch 20.0
+
+# PLACEMENT
+set place_density 0.60
+set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_padding 0
+set slew_margin 20
+set cap_margin 20

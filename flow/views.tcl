@@ -1,0 +1,26 @@
+source flow/common.tcl
+
+set corner $::env(CORNER)
+file mkdir $out/views
+
+read_db $out/4_place.odb
+read_timing $corner
+
+# write_timing_model counts the port's driving cell into every arc, so the
+# views are written from the SDC without it.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_constraints func
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+set_parasitics
+estimate_parasitics -placement
+
+# The top adds its own source latency, so the model starts at the pin.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$top.lef
+}

@@ -1,0 +1,1 @@
+set window_orients {R0 R90 R0}

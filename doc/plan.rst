@@ -372,15 +372,24 @@ With B = 4 each beat carries one bin (L = 1).
 Area
 ----
 
-These are first estimates, corrected by the first synthesis and placement.
+The first estimates were these:
 
 * Partition: 17,000 cells at about 18 um2 are 0.31 mm2, and scan, tree and repair add about a fifth, 0.37 mm2.
   At 52% utilization that needs 0.71 mm2 of free core.
-  The four macros take 0.30 mm2, or 0.37 mm2 with a 10 um halo.
-  A partition is therefore about 1,200 x 920 um.
-* Top: mostly flip-flops (matcher state about 1,900, report queue 1,536, about 4,500 in all), about 0.42 mm2 once scanned and repaired.
-  At about 55% beside the 685 x 220 um time plan the top column is about 1,000 x 1,060 um.
+  The four macros take 0.30 mm2, or 0.37 mm2 with a 10 um halo, which gave about 1,200 x 920 um.
+* Top: mostly flip-flops (matcher state about 1,900, report queue 1,536, about 4,500 in all), about 0.42 mm2 once scanned and repaired, in a column of about 1,000 x 1,060 um.
 * Die: about 5,950 x 1,100 um, 5.4:1.
+
+The first synthesis and placement corrected them:
+
+* Partition: 17,453 cells and 256,000 um2 after synthesis, and a growth of 1.28 measured for scan, placement buffers, tree and hold repair.
+  At 1,200 um wide no two 784 um macros fit side by side, so two windows had to lie back to back across the middle.
+  That split the logic into two bands joined by a narrow corridor, and global routing overflowed on Metal2 and Metal4 (1,181 and 2,133).
+  We therefore put one macro in each corner, all facing one band of logic, which makes the partition 1,688.64 x 585.90 um and routed without overflow.
+  The floorplan notes give the derivation.
+* Top: 33,624 cells and 6,966 flip-flops after synthesis (matcher 2,960 flops, report queue 1,503), 0.57 mm2.
+  With the lower partitions the column is 2,086 um wide.
+* Die: 8,920.32 x 684.18 um, 13.0:1.
 
 Floorplan
 ---------
@@ -388,7 +397,7 @@ Floorplan
 The block is a rectangle of at least 5:1, with the long edges north (channelizer) and south (demodulators).
 From west to east it holds:
 
-* the top column, about 1,000 um wide and full height, with the time-plan macro and most top logic, beside the APB, NCR and scan pins on the west edge
+* the top column, about 2,100 um wide and full height, with the time-plan macro and most top logic, beside the APB, NCR and scan pins on the west edge
 * the four partitions in a row, with plain channels of at most 30 um, each reaching the south edge where its readout pins are
 * a top strip along the north edge above the partitions, carrying samples east and beats west through one relay station above each partition
 
@@ -399,8 +408,7 @@ That is about 165 wires at B = 4 and 235 at B = 8, hence about 85 um and 120 um 
 
 Macros keep R0 or MX, never a 90-degree turn, because their supply pins run upright on Metal4 and are crossed by Metal5 straps.
 Their pins face the logic that uses them, and each has a halo of at least 10 um.
-The history macro sits on the south edge with its pins up.
-The three window macros sit with their pins facing the correlator logic.
+The history macro and window 0 sit on the south edge with their pins up, and windows 1 and 2 on the north edge with their pins down, so all four face the one band of partition logic between them.
 
 Utilization is standard-cell area, fill excluded, over the core less macros and their halos.
 

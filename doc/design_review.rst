@@ -7,43 +7,79 @@ They worked concrete cases through it and reported only faults they could show.
 A second reading of the plan against the requirements later added rows S1 to S4.
 Every row below is fixed in the design plan, and the last column names the test or run that covers it.
 
-============  ==================================================================  ========  ===================================================================  ===========================================
-Finding       Failing case                                                        Severity  Fix                                                                  Covered by
-============  ==================================================================  ========  ===================================================================  ===========================================
-R1            History data handed from ``clk_smp`` to ``clk_rpt`` in half a        medium    Macro output caught by a ``clk_smp`` register at the next edge, then  partition bench ``test=readout``, top bench
-              ``clk_rpt`` cycle: the 6.5 ns access leaves 0.5 to 0.9 ns for the             the ``clk_rpt`` port register (E1 request, middle-edge read, E2,     ``test=readout``; flat timing at all four
-              offset of two trees, and the short ``clk_rpt`` tree fails setup.              E3, E4). ``clk_smp`` and ``clk_rpt`` built as one balanced group.    placements (pending, first full pass)
-R2            Read phase lost after gating or reset. A ``clk_smp`` phase counter   medium    Phase taken every cycle from a ``clk_rpt`` toggle register sampled   partition bench ``test=phase``
-              restarts at either parity, so the read lands on the wrong edge.               on ``clk_smp``, in each partition and the top.
-R3            Tag cleared by the superframe marker: the last samples before the    medium    Tag is a free-running count modulo 256. The count since the marker   top bench ``test=superframe``
-              marker are overwritten early, and a slot across the marker never              serves matching only. Old slots close before slot 0 of the new page
-              closes.                                                                       loads.
-R4            Report at slot close outruns the 256-sample history at h = 100.      medium    Half-width limited in hardware, derived with the fetch time (S1).    top bench ``test=halfwidth``
-R5            Top strip too narrow for full setting buses (333 wires at B = 8).    high      Settings held in each relay station, a narrow write bus, strip sized  top global route (pending, first full pass)
-                                                                                            from its wire count.
-R6            Gate closed in mid-traffic freezes a readout, and a hit in flight    medium    ``cfg_clock_en`` separate from the carrier enables, lowered after a  partition bench ``test=gating``, top bench
-              comes out minutes later into a wrong slot.                                    drain, idle outputs, no report until the window is refilled.         ``test=gating``
-R7            ``rst_n`` alone returns the page state to page 0 active while        medium    ``rst_n`` synchronized into ``pclk``, accesses needing the sample    top bench ``test=resets``, ``test=pages``
-              software keeps writing page 0, and an APB access during the reset             domain end with ``apb_pslverr`` during its reset, no page active
-              hangs ``apb_pready``.                                                         after reset, port A writes checked against a ``pclk`` copy.
-R8            Top column too small for a flip-flop-heavy top (0.42 mm2 of cells    medium    Column about 1,000 um, queue sized for every carrier closing in one  top placement (utilization of the column)
-              in 0.59 mm2).                                                                 round.
-R9            Partition macro halos left out of the area estimate.                 medium    Halo at least 10 um, partition about 1,200 x 920 um, re-derived from  partition placement, floorplan check
-                                                                                            the first synthesis.
-S1            Eight carriers of one partition close slots with h = 94 in the same  medium    Fetch time of eight simultaneous reports included in the history     top bench ``test=halfwidth``
-              round. Their eight fetches share one readout port, and the eighth             bound. Half-width limited to 80, and a plan write with a larger
-              starts after the UW start has been overwritten.                               value refused.
-S2            A partition's clocks stop before its last burst is reported and      medium    Open slots of disabled carriers close at the carrier's next sample.  top bench ``test=gating``, partition bench
-              fetched, and ``rd_valid`` can freeze high.                                    A timer keeps the clocks for 8,192 cycles after the last report.     ``test=gating``
-                                                                                            Requests stop with ``cfg_clock_en``, and the clocks run 8 more
-                                                                                            cycles so the last response completes.
-S3            ``presetn`` alone clears the ``pclk`` copy of the page state to the  medium    The copy is invalid after ``presetn`` until refreshed, which locks   top bench ``test=resets``
-              value used after ``rst_n`` (no page active), so the first write can            both pages. The handshake's ``pclk`` data registers are not reset,
-              overwrite the live page. A handshake cut by ``presetn`` can look               and a new transfer waits for the acknowledge to be seen low.
-              like a new write.
-S4            The allowed offset between the ``clk_smp`` and ``clk_rpt`` pins is   medium    A 0.15 ns pin offset is added both ways as inter-clock uncertainty   constraints of both levels, flat timing
-              in no timing check, so hold repair can leave the hand-offs at zero            at both levels and in flat timing, and the integration notes give    (pending, first full pass)
-              slack that the chip then loses.                                               the same figure.
-============  ==================================================================  ========  ===================================================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - History data handed from ``clk_smp`` to ``clk_rpt`` in half a ``clk_rpt`` cycle: the 6.5 ns access leaves 0.5 to 0.9 ns for the offset of two trees, and the short ``clk_rpt`` tree fails setup.
+     - medium
+     - Macro output caught by a ``clk_smp`` register at the next edge, then the ``clk_rpt`` port register (E1 request, middle-edge read, E2, E3, E4). ``clk_smp`` and ``clk_rpt`` built as one balanced group.
+     - partition bench ``test=workload`` and top bench ``test=workload`` (latency and content of every readout); flat timing of the hand-offs at all four placements is open until the first full pass
+   * - R2
+     - Read phase lost after gating or reset. A ``clk_smp`` phase counter restarts at either parity, so the read lands on the wrong edge.
+     - medium
+     - Phase taken every cycle from a ``clk_rpt`` toggle register sampled on ``clk_smp``, in each partition and the top.
+     - partition bench ``test=reset`` (release at both phases) and ``test=gating`` (gates closed for 37 and 3 cycles), top bench ``test=resets``
+   * - R3
+     - Tag cleared by the superframe marker: the last samples before the marker are overwritten early, and a slot across the marker never closes.
+     - medium
+     - Tag is a free-running count modulo 256. The count since the marker serves matching only. Old slots close before slot 0 of the new page loads.
+     - top bench ``test=frame`` (601-sample superframe, early marker in mid-burst, bursts in slot 7)
+   * - R4
+     - Report at slot close outruns the 256-sample history at h = 100.
+     - medium
+     - Half-width limited in hardware, derived with the fetch time (S1).
+     - top bench ``test=frame`` (h = 80 on eight carriers of one partition closing in one round, every fetch from the UW start)
+   * - R5
+     - Top strip too narrow for full setting buses (333 wires at B = 8).
+     - high
+     - Settings held in each relay station, a narrow write bus, strip sized from its wire count.
+     - top global route, open until the first full pass (strip overflow check ``checks/targets_top.py``)
+   * - R6
+     - Gate closed in mid-traffic freezes a readout, and a hit in flight comes out minutes later into a wrong slot.
+     - medium
+     - ``cfg_clock_en`` separate from the carrier enables, lowered after a drain, idle outputs, no report until the window is refilled.
+     - partition bench ``test=gating`` and ``test=carrier_en``, top bench ``test=gating``
+   * - R7
+     - ``rst_n`` alone returns the page state to page 0 active while software keeps writing page 0, and an APB access during the reset hangs ``apb_pready``.
+     - medium
+     - ``rst_n`` synchronized into ``pclk``, accesses needing the sample domain end with ``apb_pslverr`` during its reset, no page active after reset, port A writes checked against a ``pclk`` copy.
+     - top bench ``test=resets`` and ``test=registers``
+   * - R8
+     - Top column too small for a flip-flop-heavy top (0.42 mm2 of cells in 0.59 mm2).
+     - medium
+     - Column about 1,000 um, queue sized for every carrier closing in one round.
+     - top placement, run 003 (column at 52%)
+   * - R9
+     - Partition macro halos left out of the area estimate.
+     - medium
+     - Halo at least 10 um, partition about 1,200 x 920 um, re-derived from the first synthesis.
+     - partition placement, run 003, and the floorplan check (``make check``)
+   * - S1
+     - Eight carriers of one partition close slots with h = 94 in the same round. Their eight fetches share one readout port, and the eighth starts after the UW start has been overwritten.
+     - medium
+     - Fetch time of eight simultaneous reports included in the history bound. Half-width limited to 80, and a plan write with a larger value refused.
+     - top bench ``test=frame`` (h = 81 refused, eight fetches of one partition)
+   * - S2
+     - A partition's clocks stop before its last burst is reported and fetched, and ``rd_valid`` can freeze high.
+     - medium
+     - Open slots of disabled carriers close at the carrier's next sample. A timer keeps the clocks for 8,192 cycles after the last report. Requests stop with ``cfg_clock_en``, and the clocks run 8 more cycles so the last response completes.
+     - top bench ``test=gating`` (fetches late in the 8,192-cycle timer, ``CLOCK_EN``), partition bench ``test=gating`` and ``test=stop``
+   * - S3
+     - ``presetn`` alone clears the ``pclk`` copy of the page state to the value used after ``rst_n`` (no page active), so the first write can overwrite the live page. A handshake cut by ``presetn`` can look like a new write.
+     - medium
+     - The copy is invalid after ``presetn`` until refreshed, which locks both pages. The handshake's ``pclk`` data registers are not reset, and a new transfer waits for the acknowledge to be seen low.
+     - top bench ``test=resets`` (``presetn`` alone with page 0 active, settings writes cut at six points)
+   * - S4
+     - The allowed offset between the ``clk_smp`` and ``clk_rpt`` pins is in no timing check, so hold repair can leave the hand-offs at zero slack that the chip then loses.
+     - medium
+     - A 0.15 ns pin offset is added both ways as inter-clock uncertainty at both levels and in flat timing, and the integration notes give the same figure.
+     - constraints of both levels (timing notes); flat timing is open until the first full pass
 
 The reviewers also checked these and found them sound: two window reads and one masked write in four cycles, history write bandwidth, input buffer depth, the window and time-plan read paths, pins per edge, the 3.3 + 1.8 ns insertion split, the 1.5% + 1.5% IR split, scan chain lengths and lock-up latches, hold padding at SRAM inputs, and rotating the UW instead of the data.

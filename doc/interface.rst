@@ -1,6 +1,6 @@
-===================
+====================
 Tukums-BPD interface
-===================
+====================
 
 This note gives what is seen at the ports and registers of both levels, fully enough to verify from.
 Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.

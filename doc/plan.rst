@@ -356,13 +356,13 @@ Parameter
 Legal values are 4, 8 and 16, and 8 was planned.
 After the first synthesis we set it to the legal value nearest to 17,000 cells per partition, which is 4.
 
-=========  ====================  ==================
-B          Partition logic cells  Top logic cells
-=========  ====================  ==================
-4          17,443
-8          23,365                33,897
-16         48,679
-=========  ====================  ==================
+=====  ======================  =================
+B      Partition logic cells   Top logic cells
+=====  ======================  =================
+4      17,453                  33,624
+8      23,365                  33,897
+16     48,679
+=====  ======================  =================
 
 The counts are those of the project's synthesis (``make part-synth``), without ABC's buffers and tie cells.
 A flat, area-mapped synthesis gives 12,451, 18,107 and 41,903, which would have picked 8.

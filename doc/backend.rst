@@ -1,0 +1,86 @@
+=========
+Back end
+=========
+
+Each level goes from its placed database to a GDS in five OpenROAD sessions: scan stitching, clock tree, global route, detailed route and finishing.
+The scripts are ``flow/scan_stitch.tcl``, ``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl`` and ``flow/finish.tcl``, and they read the same environment and settings as the placement scripts.
+
+Scan chains
+===========
+
+The floorplan script swaps every flop for its scan twin (``sg13g2_sdfrbpq_1``) and loops each scan input to the flop's own output.
+Stitching then runs on the globally placed database, before detailed placement, so that the chains follow the placement.
+
+* Each level has four chains, balanced to within one flop.
+  Chain ``k`` takes a horizontal band of the flops, and the bands are given to the chains in the order of the height of their ports.
+* Within a chain the flops of one clock tree (the net at their clock pins, such as ``smp_root``, ``smp_clk``, ``rpt_root`` and ``rpt_clk`` in a partition) form one group.
+  Groups are taken from the chain's start towards its end, and each is walked as a serpentine in columns.
+* A lock-up latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high) follows every group but the last, and in a partition also the last, ahead of ``scan_out[k]``.
+  Its ``GATE_N`` is on the clock of the flop before it, so it is open while that clock is low.
+* Synchronizer flops (``bpd_sync`` and ``bpd_reset_sync``) stay on the chains, each first stage directly followed by its own second stage.
+  No chain or group can therefore end on a first stage.
+* ``SCE`` is on ``scan_en`` everywhere, and ``SCD`` on the previous element.
+* In a partition the RTL ties ``scan_out`` low; the tie cell is removed and each port is driven by its chain's last latch.
+  At the top, chain ``k`` continues from ``u_part3/scan_out[k]``, whose own latch covers the change of clock, to the port ``scan_out[k]``.
+
+Stitching rewrites ``4_gplace.odb`` and writes ``scan_chains.txt`` (one line per element: chain, kind, name, clock net) for the shift simulation, and ``scan_chains.rpt``.
+
+Clock tree and routing
+======================
+
+Clock tree
+----------
+
+Both functional clocks enter through a root mux (``scan_mode`` selects ``scan_clk``), and in a partition each mux drives a clock gate.
+The tree builder traces through both, so the tree is built below the gate, and the registers on the ungated root (the gate's enable registers and the reset synchronizers) are balanced against the gated tree by the builder's latency balancing.
+
+* The kit's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks.
+* Trunk buffers stand 200 um apart.
+  At 100 um every upper level of the H-tree took two buffers on the partition, which added about 0.3 ns of insertion delay.
+* The tree's root nets get no non-default rule, since timing repair can stop on one (ODB-0445).
+* The SRAM clock pins are sinks of the same tree and are balanced against the flops by the builder.
+  Their arrival is reported with the registers' (``5_cts_arrivals.txt``).
+
+``clk_smp`` and ``clk_rpt`` form one balanced group.
+``clk_rpt`` has few sinks, so its tree comes out about 0.7 ns shorter.
+Buffers on the ``clk_rpt`` port net, ahead of the root mux, bring the mean arrival of its registers to that of the ``clk_smp`` registers at the slow corner.
+They sit ahead of the mux so that ``scan_clk`` does not pass them.
+
+After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
+
+Hold
+----
+
+Timing is repaired at the slow and fast corners together, setup first and then hold with a margin of 0.05 ns.
+The partition's port minimums (-1.1 ns on the north ports, -0.3 ns on the readout ports) need about a nanosecond of delay at the fast corner on every north port.
+Left to hold repair alone, the delay cells landed deep in the cones behind ``cfg_uw`` and ``cfg_carrier_en``, where they broke setup, and repair stopped short on the ``det_*`` outputs.
+So each port net first gets a chain of ``sg13g2_dlygate4sd3_1`` (0.25 ns each at the fast corner), as long as the port's setup slack at the slow corner allows with a 0.5 ns margin.
+The chain stands at the centre of the cells that the port net reaches.
+Hold repair then finishes the rest, and a last setup repair by sizing alone mends the paths that legalization stretched, without removing a hold cell.
+
+Hold cells are counted as every cell added from the port padding on, against the standard-cell area without fill.
+The budget is 10%.
+
+Synthesis leaves one tie cell for hundreds of reset pins, so the clock tree step first repairs tie fanout to the kit's limit of 8.
+
+Routing
+-------
+
+* Signals and clocks route on Metal2 to Metal5 in a partition and up to TopMetal1 at the top, with Metal1 for pin access.
+  The tracks on Metal1 to Metal5 follow the cells' grid (0.48 um by 0.42 um), as the floorplan sets them.
+* Global routing reduces Metal2 and Metal3 by 0.3 and the layers above by 0.15.
+* After global routing, electrical and timing misses are repaired on the routed parasitics (hold with a margin of 0.02 ns), the nets are rerouted incrementally, and antennas are repaired with ``sg13g2_antennanp`` diodes.
+* At the top, an antenna diode is put beside every input of a partition and beside every gate that a partition drives, because the partition's abstract has no antenna values.
+* Detailed routing runs up to 64 iterations.
+  Antennas are checked afterwards, and one more round of diodes and routing follows if any remain.
+
+Finishing
+---------
+
+Only plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) are placed, because the kit's decap cells can break M1.b.
+Supplies are connected again, and the stage fails on routing markers, antenna violations, an open supply pin or a grid that ``check_power_grid`` rejects.
+It writes ``8_final.odb``, ``8_final.def``, the netlist ``8_final.v`` (fill left out) and two pictures.
+
+``flow/stream_gds.py`` streams the GDS from the DEF in KLayout with the kit's cell and SRAM GDS, and at the top with the partition's own GDS.
+A ``.lyt`` file counts its LEF paths from the DEF's folder, and a DEF streamed from another folder then loses its vias with only a warning.
+The script therefore gives KLayout absolute LEF and layer-map paths, and fails when the result has no shape on Via1.

@@ -27,7 +27,7 @@ TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start 
 .SECONDARY:
 
 .PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
-  top-synth top-floorplan top-pdn top-place ci-flow ci-check ci-check-bad check clean
+  top-synth top-floorplan top-pdn top-place ci ci-flow ci-check ci-check-bad check clean
 
 all: part top
 
@@ -91,6 +91,12 @@ $(PART)/views/bpd_part_%.lib: $(PART)/4_place.odb flow/views.tcl constraints/bpd
 	echo "views_$* $$(( $$(date +%s) - start ))" >> $(PART)/times.txt
 
 $(PART)/views/bpd_part.lef: $(PART)/views/bpd_part_slow.lib
+
+# CI
+# The test command of the README: function at both levels, the partition
+# through global placement, early sign-off of both levels and the targets.
+ci:
+	bash .ci/steps.sh
 
 # CHECKS
 ci-flow: $(PART)/4_gplace.odb

@@ -61,47 +61,102 @@ module bpd_matcher
   assign page_state = {pending_page, pending_valid, active_page, active_valid};
   assign page_sw_refused = pending_valid || (active_valid && active_page == page_sw_page);
 
-  // EVENT STAGE 1: close test
-  logic       ev_valid;
-  logic [4:0] ev_carrier;
-  logic       ev_restart;
-  logic       ev_marker;
-  logic       ev_was_open;
-  logic       ev_due;
+  // EVENT STAGE 1: close test and state select
+  logic        ev_valid;
+  logic [4:0]  ev_carrier;
+  logic [31:0] ev_select;     // ev_carrier, one-hot
+  logic        ev_restart;
+  logic        ev_marker;
+  logic        ev_was_open;
+  logic [16:0] ev_count;
+  logic [17:0] ev_close;      // close_at of ev_carrier as it stood in stage 1
+  logic [1:0]  ev_state;      // slot state of ev_carrier in stage 2
+  logic [2:0]  ev_slot;
+  logic        ev_page;
+  logic        ev_disabled;
+
+  // The carrier's state is selected a cycle early.
+  // A write-back or entry load at the same edge is forwarded into it.
+  logic       write_event;
+  logic [1:0] dec_state;
+  logic [2:0] dec_slot;
+  logic       dec_page;
+  logic       load_waiting;
+  logic [4:0] load_carrier;
+  logic [1:0] load_state;
+  logic [2:0] load_next_slot;
+  logic       forward_write;
+  logic       forward_load;
+  logic [1:0] select_state;
+  logic [2:0] select_slot;
+  logic       select_page;
+  logic       select_disabled;
+
+  assign forward_write = write_event && ev_carrier == event_carrier;
+  assign forward_load = load_waiting && load_carrier == event_carrier;
+
+  always_comb begin
+    select_state = slot_state[event_carrier];
+    select_slot = slot[event_carrier];
+    select_page = slot_page[event_carrier];
+    select_disabled = was_disabled[event_carrier] || !carrier_en[event_carrier];
+    if (forward_write) begin
+      select_state = dec_state;
+      select_slot = dec_slot;
+      select_page = dec_page;
+      select_disabled = !carrier_en[event_carrier];
+    end else if (forward_load) begin
+      select_state = load_state;
+      select_slot = load_next_slot;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_valid <= 1'b0;
       ev_carrier <= '0;
+      ev_select <= '0;
       ev_restart <= 1'b0;
       ev_marker <= 1'b0;
       ev_was_open <= 1'b0;
-      ev_due <= 1'b0;
+      ev_count <= '0;
+      ev_close <= '0;
+      ev_state <= SLOT_IDLE;
+      ev_slot <= '0;
+      ev_page <= 1'b0;
+      ev_disabled <= 1'b0;
     end else begin
       ev_valid <= event_valid;
       ev_carrier <= event_carrier;
+      ev_select <= 32'b1 << event_carrier;
       ev_restart <= event_restart;
       ev_marker <= event_marker;
       ev_was_open <= slot_state[event_carrier] == SLOT_OPEN;
-      ev_due <= {1'b0, event_count} >= close_at[event_carrier];
+      ev_count <= event_count;
+      ev_close <= close_at[event_carrier];
+      ev_state <= select_state;
+      ev_slot <= select_slot;
+      ev_page <= select_page;
+      ev_disabled <= select_disabled;
     end
   end
 
   // EVENT STAGE 2: decide
-  logic       cur_open;
-  logic       cur_enabled;
-  logic       switch_now;
-  logic       use_valid;
-  logic       use_page;
-  logic       dec_write;
-  logic       dec_close;
-  logic       dec_read;
-  logic [1:0] dec_state;
-  logic [2:0] dec_slot;
-  logic       dec_page;
+  logic ev_due;
+  logic cur_open;
+  logic cur_allowed;
+  logic cur_enabled;
+  logic switch_now;
+  logic use_valid;
+  logic use_page;
+  logic dec_write;
+  logic dec_close;
+  logic dec_read;
 
-  assign cur_open = slot_state[ev_carrier] == SLOT_OPEN;
-  assign cur_enabled = carrier_en[ev_carrier] && !was_disabled[ev_carrier];
+  assign ev_due = {1'b0, ev_count} >= ev_close;
+  assign cur_open = ev_state == SLOT_OPEN;
+  assign cur_allowed = (carrier_en & ev_select) != '0;
+  assign cur_enabled = cur_allowed && !ev_disabled;
   assign switch_now = ev_valid && ev_marker && pending_valid;
   assign use_valid = active_valid || switch_now;
   assign use_page = switch_now ? pending_page : active_page;
@@ -110,16 +165,16 @@ module bpd_matcher
     dec_write = 1'b0;
     dec_close = 1'b0;
     dec_read = 1'b0;
-    dec_state = slot_state[ev_carrier];
-    dec_slot = slot[ev_carrier];
-    dec_page = slot_page[ev_carrier];
+    dec_state = ev_state;
+    dec_slot = ev_slot;
+    dec_page = ev_page;
     if (ev_restart) begin
       // First sample after a marker: the old slot closes, slot 0 of the active page loads.
       dec_write = 1'b1;
       dec_close = cur_open;
       dec_slot = 3'd0;
       dec_page = use_page;
-      if (carrier_en[ev_carrier] && use_valid) begin
+      if (cur_allowed && use_valid) begin
         dec_read = 1'b1;
         dec_state = SLOT_READ;
       end else begin
@@ -129,24 +184,23 @@ module bpd_matcher
       dec_write = 1'b1;
       dec_close = cur_open;
       dec_state = SLOT_IDLE;
-    end else if (slot_state[ev_carrier] == SLOT_LOAD) begin
+    end else if (ev_state == SLOT_LOAD) begin
       dec_write = 1'b1;
       dec_read = 1'b1;
       dec_state = SLOT_READ;
     end else if (cur_open && ev_was_open && ev_due) begin
       dec_write = 1'b1;
       dec_close = 1'b1;
-      if (slot[ev_carrier] == 3'd7) begin
+      if (ev_slot == 3'd7) begin
         dec_state = SLOT_IDLE;
       end else begin
         dec_read = 1'b1;
         dec_state = SLOT_READ;
-        dec_slot = slot[ev_carrier] + 3'd1;
+        dec_slot = ev_slot + 3'd1;
       end
     end
   end
 
-  logic write_event;
   logic close_event;
 
   assign write_event = ev_valid && dec_write;
@@ -182,8 +236,8 @@ module bpd_matcher
     end else begin
       report_valid <= close_event;
       report_data <= {best_found[ev_carrier],
-                      slot_page[ev_carrier],
-                      slot[ev_carrier],
+                      ev_page,
+                      ev_slot,
                       demod[ev_carrier],
                       ev_carrier,
                       best_bin[ev_carrier],
@@ -278,7 +332,6 @@ module bpd_matcher
   assign unused_entry = ^entry_word[30:29];
 
   logic        load_valid;
-  logic [4:0]  load_carrier;
   logic [2:0]  load_slot;
   logic        load_page;
   logic        load_used;
@@ -308,14 +361,26 @@ module bpd_matcher
     end
   end
 
-  // The entry is taken only if its slot is still waiting for it and no sample event changes it now.
-  logic load_apply;
+  // Slot after the entry
+  assign load_state = load_used ? SLOT_OPEN : (load_slot == 3'd7) ? SLOT_IDLE : SLOT_LOAD;
+  assign load_next_slot = (load_used || load_slot == 3'd7) ? load_slot : load_slot + 3'd1;
 
-  assign load_apply = load_valid
-                   && slot_state[load_carrier] == SLOT_READ
-                   && slot[load_carrier] == load_slot
-                   && slot_page[load_carrier] == load_page
-                   && !(write_event && ev_carrier == load_carrier);
+  // The entry is taken only if its slot is still waiting for it and no sample event changes it now.
+  // Each carrier compares its own state, which keeps a 32-way select off the load enables. The forward
+  // into stage 1 leaves out the sample event, since a write-back forward of that carrier takes priority.
+  logic [31:0] load_match;
+  logic [31:0] load_take;
+
+  for (genvar c = 0; c < 32; c++) begin : g_load
+    assign load_match[c] = load_valid
+                        && load_carrier == 5'(c)
+                        && slot_state[c] == SLOT_READ
+                        && slot[c] == load_slot
+                        && slot_page[c] == load_page;
+    assign load_take[c] = load_match[c] && !(write_event && ev_select[c]);
+  end
+
+  assign load_waiting = load_match != '0;
 
   // HIT LANES
   logic [3:0]       hit_write;
@@ -361,6 +426,7 @@ module bpd_matcher
     // Stage 1: hit of this beat
     logic        h1_valid;
     logic [2:0]  h1_carrier;
+    logic [7:0]  h1_select;   // h1_carrier, one-hot
     logic [7:0]  h1_tag;
     logic [3:0]  h1_bin;
     logic [15:0] h1_power;
@@ -369,12 +435,14 @@ module bpd_matcher
       if (!rst_n) begin
         h1_valid <= 1'b0;
         h1_carrier <= '0;
+        h1_select <= '0;
         h1_tag <= '0;
         h1_bin <= '0;
         h1_power <= '0;
       end else begin
         h1_valid <= beat_valid && (beat_hit != '0);
         h1_carrier <= beat_carrier;
+        h1_select <= 8'b1 << beat_carrier;
         h1_tag <= beat_tag;
         h1_bin <= 4'(beat_index * LANES) + 4'(hit_lane);
         h1_power <= lane_power;
@@ -397,6 +465,42 @@ module bpd_matcher
     assign age = next_tag[h1_global] - h1_tag;
     assign base_count = {1'b0, next_count[h1_global]};
 
+    // Stage 2 also selects the carrier's window and best hit for stage 3.
+    // Updates of that carrier at this edge are forwarded, including a hit of the beat ahead.
+    logic        stored_found;
+    logic [15:0] stored_power;
+    logic [16:0] stored_low;
+    logic [17:0] stored_close;
+    logic        stored_take;
+    logic        h1_clear;
+    logic        h1_loaded;
+    logic        h1_follows;
+    logic        h2_found;
+    logic [15:0] h2_best;
+    logic [16:0] h2_low;
+    logic [17:0] h2_close;
+
+    always_comb begin
+      stored_found = 1'b0;
+      stored_power = '0;
+      stored_low = '0;
+      stored_close = '0;
+      stored_take = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (h1_select[j]) begin
+          stored_found = stored_found | best_found[8*k + j];
+          stored_power = stored_power | best_power[8*k + j];
+          stored_low = stored_low | window_low[8*k + j];
+          stored_close = stored_close | close_at[8*k + j];
+          stored_take = stored_take | load_take[8*k + j];
+        end
+      end
+    end
+
+    assign h1_clear = write_event && (ev_select[8*k +: 8] & h1_select) != '0;
+    assign h1_loaded = load_used && (load_match[8*k +: 8] & h1_select) != '0;
+    assign h1_follows = hit_write[k] && h2_carrier == h1_global && !stored_take;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         h2_valid <= 1'b0;
@@ -406,6 +510,10 @@ module bpd_matcher
         h2_power <= '0;
         h2_count <= '0;
         h2_count_late <= '0;
+        h2_found <= 1'b0;
+        h2_best <= '0;
+        h2_low <= '0;
+        h2_close <= '0;
       end else begin
         h2_valid <= h1_valid;
         h2_carrier <= h1_global;
@@ -414,6 +522,18 @@ module bpd_matcher
         h2_power <= h1_power;
         h2_count <= base_count - 18'(age);
         h2_count_late <= base_count + 18'd4 - 18'(age);
+        h2_low <= h1_loaded ? load_low : stored_low;
+        h2_close <= h1_loaded ? load_close : stored_close;
+        if (h1_clear) begin
+          h2_found <= 1'b0;
+          h2_best <= '0;
+        end else if (h1_follows) begin
+          h2_found <= 1'b1;
+          h2_best <= h2_power;
+        end else begin
+          h2_found <= stored_found;
+          h2_best <= stored_power;
+        end
       end
     end
 
@@ -423,9 +543,9 @@ module bpd_matcher
 
     // A negative count belongs to the previous superframe and never matches.
     assign in_window = !h2_count[17]
-                    && h2_count[16:0] >= window_low[h2_carrier]
-                    && h2_count_late <= close_at[h2_carrier];
-    assign stronger = !best_found[h2_carrier] || h2_power > best_power[h2_carrier];
+                    && h2_count[16:0] >= h2_low
+                    && h2_count_late <= h2_close;
+    assign stronger = !h2_found || h2_power > h2_best;
     assign hit_write[k] = h2_valid
                        && slot_state[h2_carrier] == SLOT_OPEN
                        && carrier_en[h2_carrier]
@@ -451,9 +571,6 @@ module bpd_matcher
       slot_state <= '0;
       slot <= '0;
       slot_page <= '0;
-      window_low <= '0;
-      close_at <= '0;
-      demod <= '0;
       best_found <= '0;
       best_power <= '0;
       best_tag <= '0;
@@ -462,7 +579,7 @@ module bpd_matcher
     end else begin
       was_disabled <= was_disabled | ~carrier_en;
       for (int c = 0; c < 32; c++) begin
-        if (write_event && ev_carrier == 5'(c)) begin
+        if (write_event && ev_select[c]) begin
           slot_state[c] <= dec_state;
           slot[c] <= dec_slot;
           slot_page[c] <= dec_page;
@@ -471,23 +588,33 @@ module bpd_matcher
           best_tag[c] <= '0;
           best_bin[c] <= '0;
           was_disabled[c] <= !carrier_en[c];
-        end else if (load_apply && load_carrier == 5'(c)) begin
-          if (load_used) begin
-            slot_state[c] <= SLOT_OPEN;
-            window_low[c] <= load_low;
-            close_at[c] <= load_close;
-            demod[c] <= load_demod;
-          end else if (load_slot == 3'd7) begin
-            slot_state[c] <= SLOT_IDLE;
-          end else begin
-            slot_state[c] <= SLOT_LOAD;
-            slot[c] <= load_slot + 3'd1;
-          end
+        end else if (load_take[c]) begin
+          slot_state[c] <= load_state;
+          slot[c] <= load_next_slot;
         end else if (hit_here[c]) begin
           best_found[c] <= 1'b1;
           best_power[c] <= hit_power[c / 8];
           best_tag[c] <= hit_tag[c / 8];
           best_bin[c] <= hit_bin[c / 8];
+        end
+      end
+    end
+  end
+
+  // Window bounds and demodulator are read only while the slot is open, and only a load opens it.
+  // They are therefore written on a matching entry even when a sample event takes the state in that
+  // cycle, which keeps the event decision off their enables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_low <= '0;
+      close_at <= '0;
+      demod <= '0;
+    end else begin
+      for (int c = 0; c < 32; c++) begin
+        if (load_match[c] && load_used) begin
+          window_low[c] <= load_low;
+          close_at[c] <= load_close;
+          demod[c] <= load_demod;
         end
       end
     end

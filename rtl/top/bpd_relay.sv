@@ -94,25 +94,27 @@ module bpd_relay
     end
   end
 
-  // UW AND SCALE
+  // SETTINGS DECODE
+  // Decoded from this station's bus register rather than the incoming bus, which has crossed a strip section.
   logic set_carrier_en;
   logic keep_alive;
 
-  assign set_carrier_en = set_in_valid && (set_in_field == FIELD_CARRIER_EN) && (set_in_part == PART);
-  assign keep_alive = set_in_valid && (set_in_field == FIELD_KEEP) && set_in_data[INDEX];
+  assign set_carrier_en = set_out_valid && (set_out_field == FIELD_CARRIER_EN) && (set_out_part == PART);
+  assign keep_alive = set_out_valid && (set_out_field == FIELD_KEEP) && set_out_data[INDEX];
 
+  // UW AND SCALE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_uw <= '0;
       cfg_scale <= '0;
-    end else if (set_in_valid) begin
+    end else if (set_out_valid) begin
       for (int b = 0; b < 8; b++) begin
-        if (set_in_field == 4'(b)) begin
-          cfg_uw[8*b +: 8] <= set_in_data;
+        if (set_out_field == 4'(b)) begin
+          cfg_uw[8*b +: 8] <= set_out_data;
         end
       end
-      if (set_in_field == FIELD_SCALE) begin
-        cfg_scale <= set_in_data;
+      if (set_out_field == FIELD_SCALE) begin
+        cfg_scale <= set_out_data;
       end
     end
   end
@@ -123,7 +125,7 @@ module bpd_relay
   logic [7:0] carrier_en_next;
   logic [2:0] en_delay;
 
-  assign carrier_en_next = set_carrier_en ? set_in_data : carrier_en;
+  assign carrier_en_next = set_carrier_en ? set_out_data : carrier_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -89,7 +89,9 @@
       "+test=resets",
       "+test=queue",
       "+test=registers",
-      "+test=edges"
+      "+test=edges",
+      "+test=timer",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,6 +50,10 @@ RST_NCR_N = 2
 RD_NONE = 0
 RD_VALID = 1
 RD_ANY = 2
+RD_MAYBE = 4
+
+MODE_FUNC = 0
+MODE_CAPTURE = 1
 
 ROUND = 32          # positions per round of the 32 carriers
 SETTLE = 128        # positions before settings in force and pipelines drained
@@ -126,6 +130,7 @@ class Scenario:
         self.marker_number = [0] * top.CARRIERS
         self.events = []
         self.report_mode = 0
+        self.mode = MODE_FUNC
         self.planned = set()
 
     @property
@@ -144,7 +149,7 @@ class Scenario:
         for request in self.unresolved:
             position, port, address, mode = request
             if force or self.model.position > position + 4:
-                data, mask = self.model.readout(port, address, position) if mode == RD_VALID else (0, 0)
+                data, mask = self.model.readout(port, address, position) if mode in (RD_VALID, RD_MAYBE) else (0, 0)
                 self.reads.append((position, port, address, mode, mask, data))
             else:
                 left.append(request)
@@ -160,17 +165,21 @@ class Scenario:
             self.model.idle()
         self._resolve_reads()
 
-    def rounds(self, count, marker=False, malformed=None, repeat=(), gaps=None, marker_carrier=0):
-        """Emit count rounds of all 32 carriers, carrier 0 first.
+    def rounds(self, count, marker=False, malformed=None, repeat=(), gaps=None, marker_carrier=0, order=None, silent=()):
+        """Emit count rounds of all 32 carriers, carrier 0 first unless order is given.
 
         A (round, carrier) key in malformed replaces that word, one in repeat sends the carrier twice,
         one in gaps adds idle cycles after it. The marker goes on marker_carrier's word of round 0.
+        Carriers in silent send an idle cycle in place of their word.
         """
         malformed = malformed or {}
         gaps = gaps or {}
         for r in range(count):
-            for carrier in range(top.CARRIERS):
+            for carrier in (order or range(top.CARRIERS)):
                 key = (r, carrier)
+                if carrier in silent:
+                    self.idle(1)
+                    continue
                 if key in malformed:
                     self.word(malformed[key])
                     continue
@@ -288,7 +297,7 @@ class Scenario:
                 raise RuntimeError(f"{self.name}: two reads on port {port} within one clk_rpt cycle at {position}")
             last[port] = position
         reports = self.expected_reports()
-        header = [(OP_CONFIG, self.bins, self.report_mode, len(self.stream), 0),
+        header = [(OP_CONFIG, self.bins, self.report_mode, len(self.stream), self.mode),
                   (OP_COUNTS, len(reports), len(reads), 0, 0)]
         trailer = [(OP_WAIT_REPORTS, 0, 0, 0, 0), (OP_END, 0, 0, 0, 0)]
         with open(os.path.join(directory, f"{self.name}_cmd.hex"), "w") as f:
@@ -1023,6 +1032,152 @@ def build_edges(knobs):
     return s
 
 
+# SLOT CLOSES ON A FULL QUEUE AND THE GATING TIMER
+def build_timer(knobs):
+    s = Scenario("timer", 83, knobs, length=2048, noise=0.0)
+    rng = s.rng
+    delay = knobs.get("settings_delay", 0)
+    probe = 24
+    enabled = 0x01FFFFFF
+    without_probe = 0x00FFFFFF
+    s.signal.data[probe, :] = rng.normal(0, 20, 2048) + 1j * rng.normal(0, 20, 2048)
+
+    # A full-scale constant on every carrier of partitions 0 to 2 saturates one bin. At four bins
+    # the noise average then sits just under 2^19, and the scale keeps the threshold above any power.
+    loud = range(24)
+    for carrier in loud:
+        s.signal.data[carrier, :] = -128 - 128j
+
+    # Carriers 0 to 23 close a slot at every sample for eight rounds, which fills the queue.
+    # Carrier 24 holds one wide slot open.
+    page0 = {}
+    for carrier in range(24):
+        for slot in range(top.SLOTS):
+            page0[(carrier, slot)] = top.plan_entry(100 + slot, 0, (carrier + slot) & 31)
+    page0[(probe, 0)] = top.plan_entry(3000, 80, 9)
+    s.setup_settings(0, 0x50, enabled)
+    s.write_page(0, page0)
+    s.apb_wr(top.ADDR_PAGE_SW, 0)
+    s.cmd(OP_WAIT_SMP, SETTLE)
+    s.cmd(OP_RELEASE)
+    s.rounds(4)
+
+    # Carrier 24 is disabled and falls silent, and its slot closes at its next word, which comes
+    # while the queue is full. Whether that report is dropped depends on the clk_rpt phase of its
+    # arrival, which the second pass moves by one cycle, so one of the two is dropped. The slot
+    # close is then the last load of partition 3's timer.
+    late_order = list(range(12)) + [probe] + list(range(12, 24)) + list(range(25, 32))
+    for attempt in range(2):
+        s.rounds(1, marker=True)
+        s.rounds(60)
+        disable_at = s.position
+        s.wait_pos(disable_at)
+        s.apb_wr(top.ADDR_CARRIER_EN, without_probe, apply=False)
+        s.at(disable_at + delay, lambda: s.model.set_carrier_en(without_probe))
+        s.rounds(48, silent={probe})
+        close_at = s.position + 12
+        s.rounds(1, order=late_order)
+
+        # the timer still runs late in its count, then the clocks stop
+        s.wait_pos(close_at + 8192 - 250)
+        s.apb_rd(top.ADDR_CLOCK_EN, 0x8, 0x8)
+        for k in range(150):
+            s.read(close_at + 8192 - 100 + 2 * k, 3, k & 63, RD_MAYBE)
+        s.wait_pos(close_at + 8192 + 450)
+        s.apb_rd(top.ADDR_CLOCK_EN, 0x0, 0x8)
+        s.rounds((8192 + 500) // ROUND)
+
+        # clocks back, then the next superframe one cycle later
+        enable_at = s.position
+        s.wait_pos(enable_at)
+        s.apb_wr(top.ADDR_CARRIER_EN, enabled, apply=False)
+        s.at(enable_at + delay, lambda: s.model.set_carrier_en(enabled))
+        s.rounds(8)
+        s.idle(1)
+
+    # Partition 2 alone: carrier 16 holds the only slot of page 1 and closes it long after its
+    # partition is disabled, with no other partition closing or reporting meanwhile.
+    lone = 16
+    s.write_page(1, {(lone, 0): top.plan_entry(3000, 80, 12)})
+    s.apb_wr(top.ADDR_PAGE_SW, 1)
+    s.rounds(150)
+    s.cmd(OP_BEFORE, s.position - 2 * SETTLE)
+    s.rounds(1, marker=True)
+    s.rounds(60)
+    disable_at = s.position
+    s.wait_pos(disable_at)
+    s.apb_wr(top.ADDR_CARRIER_EN, 0x0100FFFF, apply=False)
+    s.at(disable_at + delay, lambda: s.model.set_carrier_en(0x0100FFFF))
+    s.rounds(48, silent={lone})
+    close_at = s.position + lone
+    s.rounds(1)
+    s.wait_pos(close_at + 8192 - 250)
+    s.apb_rd(top.ADDR_CLOCK_EN, 0x4, 0x4)
+    s.wait_pos(close_at + 8192 + 450)
+    s.apb_rd(top.ADDR_CLOCK_EN, 0x0, 0x4)
+    s.rounds((8192 + 500) // ROUND)
+
+    s.idle(8 * ROUND)
+    for carrier in loud if s.bins == 4 else ():
+        if not (s.model.carrier_en >> carrier) & 1:
+            continue
+        accumulator = s.model.parts[carrier >> 3].accumulator[carrier & 7]
+        if not accumulator >> 18 or any(top.unpack_report(r.word)["found"] for r in s.model.reports if r.carrier == carrier):
+            raise RuntimeError(f"timer: carrier {carrier} noise average {accumulator} or a hit")
+    s.report_mode = 1
+    s.wait_end()
+    s.cmd(OP_WAIT_REPORTS)
+    s.cmd(OP_CHECK_DROPPED)
+    s.finish()
+    return s
+
+
+# CAPTURE MODE, EVERY ROOT ON SCAN_CLK
+def build_capture(knobs):
+    s = Scenario("capture", 97, knobs, length=256)
+    s.mode = MODE_CAPTURE
+    rng = s.rng
+    s.apb_rd(top.ADDR_ID, top.ID_VALUE)
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x10, 0x1F, 400)
+    s.setup_settings(random_uw(rng), 0x5C, 0x80402010)
+    for address in (top.ADDR_CARRIER_EN, top.ADDR_UW_LO, top.ADDR_UW_HI, top.ADDR_SCALE, top.ADDR_MALFORMED):
+        s.apb_check(address)
+    s.apb_rd(top.ADDR_DROPPED, 0)
+    s.cmd(OP_WAIT_SMP, 64)
+    s.apb_rd(top.ADDR_CLOCK_EN, 0xF)
+
+    # page 0 holds no slot, so that no report is queued
+    s.write_page(0, {})
+    entries = [top.plan_entry(1000 + 17 * n, n, n) for n in range(4)]
+    for n, value in enumerate(entries):
+        s.apb_wr(top.ADDR_PLAN + 4 * (0x100 + 37 * n), value)
+    s.apb_wr(top.ADDR_PLAN + 4 * 0x150, top.plan_entry(500, 81, 1), expect=ERR)
+    for n, value in enumerate(entries):
+        s.apb_rd(top.ADDR_PLAN + 4 * (0x100 + 37 * n), value)
+    s.apb_wr(top.ADDR_PAGE_SW, 0)
+    s.apb_wr(top.ADDR_PAGE_SW, 1, expect=ERR)
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x14, 0x1F, 400)
+    s.cmd(OP_WAIT_SMP, SETTLE)
+    s.cmd(OP_RELEASE)
+
+    # marker and malformed words on the stream
+    malformed = {(2, 6): 0x0400_0000 | (6 << 16), (3, 20): 0x8020_0000 | (20 << 16) | 0x4321}
+    s.rounds(6, marker=True, malformed=malformed)
+    s.idle(2 * ROUND)
+    s.wait_end()
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x11, 0x1F, 400)
+    s.apb_wr(top.ADDR_PLAN + 4 * 0x005, 0, expect=ERR)
+    s.apb_check(top.ADDR_MALFORMED)
+    s.cmd(OP_NCR_CHECK)
+
+    # every partition's clocks stop once the timer has run out
+    s.apb_wr(top.ADDR_CARRIER_EN, 0)
+    s.apb_rd(top.ADDR_CARRIER_EN, 0)
+    s.cmd(OP_CLOCK_WATCH, 9200)
+    s.finish()
+    return s
+
+
 # CASES
 BUILDERS = {
     "edges": build_edges,
@@ -1032,6 +1187,8 @@ BUILDERS = {
     "gating": build_gating,
     "resets": build_resets,
     "queue": build_queue,
+    "timer": build_timer,
+    "capture": build_capture,
 }
 
 # The interface fixes neither the cycle at which a settings write takes hold (within 64 cycles) nor

@@ -43,6 +43,7 @@ module bpd_top_tb;
   localparam int RD_VALID = 1;
   localparam int RD_ANY = 2;
   localparam int RD_IDLE = 3;
+  localparam int RD_MAYBE = 4;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CARRIER_EN = 12'h004;
@@ -62,6 +63,21 @@ module bpd_top_tb;
   logic presetn = 1'b1;
   logic rst_ncr_n = 1'b1;
   real period_ns;
+  real ncr_period_ns = 37.03;
+  int ncr_slack = 8;                     // NCR counts that a sample-domain read may lag by
+  bit capture = 1'b0;
+  bit loaded = 1'b0;
+
+  // In capture the functional clock pins are held low and every root runs on scan_clk.
+  logic clk_smp_pin;
+  logic clk_rpt_pin;
+  logic pclk_pin;
+  logic clk_ncr_pin;
+
+  assign clk_smp_pin = capture ? 1'b0 : clk_smp;
+  assign clk_rpt_pin = capture ? 1'b0 : clk_rpt;
+  assign pclk_pin = capture ? 1'b0 : pclk;
+  assign clk_ncr_pin = capture ? 1'b0 : clk_ncr;
 
   // DUT PORTS
   logic [31:0] s_smp_tdata = '0;
@@ -86,8 +102,8 @@ module bpd_top_tb;
   logic [3:0] scan_out;
 
   bpd_top dut (
-    .clk_smp      (clk_smp),
-    .clk_rpt      (clk_rpt),
+    .clk_smp      (clk_smp_pin),
+    .clk_rpt      (clk_rpt_pin),
     .s_smp_tdata  (s_smp_tdata),
     .s_smp_tvalid (s_smp_tvalid),
     .rd0_req      (rd_req[0]),
@@ -108,7 +124,7 @@ module bpd_top_tb;
     .rd3_valid    (rd_valid[3]),
     .m_rpt_tdata  (m_rpt_tdata),
     .m_rpt_tvalid (m_rpt_tvalid),
-    .pclk         (pclk),
+    .pclk         (pclk_pin),
     .presetn      (presetn),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
@@ -118,7 +134,7 @@ module bpd_top_tb;
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
-    .clk_ncr      (clk_ncr),
+    .clk_ncr      (clk_ncr_pin),
     .rst_ncr_n    (rst_ncr_n),
     .rst_n        (rst_n),
     .scan_clk     (scan_clk),
@@ -173,9 +189,15 @@ module bpd_top_tb;
   endtask
 
   // CLOCK GENERATION
+  // In capture the bench's own clk_smp and pclk run on the scan_clk edges, so that its
+  // stream and APB master follow the clock that the DUT runs on.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 8.68;
+    end
+    wait (loaded);
+    if (capture) begin
+      period_ns = 40.0;
     end
     forever begin
       #(period_ns / 2.0);
@@ -187,6 +209,12 @@ module bpd_top_tb;
   end
 
   initial begin
+    wait (loaded);
+    if (capture) begin
+      forever begin
+        #20.0 pclk = ~pclk;
+      end
+    end
     #3.1;
     forever begin
       #10.0 pclk = ~pclk;
@@ -301,7 +329,7 @@ module bpd_top_tb;
   // Outputs are sampled at the clk_smp falling edge before each clk_rpt rising edge, which is
   // the value that edge captures.
   always @(negedge clk_smp) begin
-    if (!clk_rpt) begin
+    if (!clk_rpt && !capture) begin
       for (int k = 0; k < 4; k++) begin
         check_response(k);
         pipe_mode[k][2] = pipe_mode[k][1];
@@ -326,6 +354,9 @@ module bpd_top_tb;
     int mode;
     mode = pipe_mode[k][2];
     if (mode == RD_ANY || !started) begin
+      return;
+    end
+    if (mode == RD_MAYBE && rd_valid[k] !== 1'b1) begin
       return;
     end
     if (mode == RD_IDLE || mode == RD_NONE) begin
@@ -511,12 +542,12 @@ module bpd_top_tb;
 
   // READOUT AND REPORT PROTOCOL
   for (genvar k = 0; k < 4; k++) begin : g_readout_assert
-    assert property (@(negedge clk_smp) disable iff (!started || smp_reset) (!clk_rpt && rd_valid[k]) |-> $past(rd_req[k], 6))
+    assert property (@(negedge clk_smp) disable iff (!started || smp_reset || capture) (!clk_rpt && rd_valid[k]) |-> $past(rd_req[k], 6))
       else fail($sformatf("rd%0d_valid without a request three clk_rpt edges before", k));
   end
-  assert property (@(negedge clk_smp) disable iff (!started) !clk_rpt |-> m_rpt_tvalid == $past(m_rpt_tvalid))
+  assert property (@(negedge clk_smp) disable iff (!started || capture) !clk_rpt |-> m_rpt_tvalid == $past(m_rpt_tvalid))
     else fail("m_rpt_tvalid changes inside a clk_rpt cycle");
-  assert property (@(negedge clk_smp) disable iff (!started) (!clk_rpt && m_rpt_tvalid) |-> m_rpt_tdata == $past(m_rpt_tdata))
+  assert property (@(negedge clk_smp) disable iff (!started || capture) (!clk_rpt && m_rpt_tvalid) |-> m_rpt_tdata == $past(m_rpt_tdata))
     else fail("m_rpt_tdata changes inside a clk_rpt cycle");
 
   // NO UNKNOWN CONTROL OUTPUT
@@ -783,15 +814,15 @@ module bpd_top_tb;
           check_response_code(ADDR_NCR_TIME, err, RESP_OK, "read");
           begin
             int expected;
-            expected = int'(($realtime - ncr_release_time) / 37.03);
-            if (int'(rdata) < expected - 8 || int'(rdata) > expected + 2) begin
+            expected = int'(($realtime - ncr_release_time) / ncr_period_ns);
+            if (int'(rdata) < expected - ncr_slack || int'(rdata) > expected + 2) begin
               fail($sformatf("NCR_TIME is %0d, expected about %0d counts since rst_ncr_n", rdata, expected));
             end
           end
           if (!ncr_reset_since_marker) begin
             int expected;
             int got;
-            expected = int'(since / 37.03);
+            expected = int'(since / ncr_period_ns);
             got = int'(rdata - mark);
             if (got < expected - 4 || got > expected + 6) begin
               fail($sformatf("NCR_TIME - NCR_MARK is %0d, expected about %0d", got, expected));
@@ -851,6 +882,13 @@ module bpd_top_tb;
       disable_done[p] = 0;
     end
     $readmemh({prefix, "_cmd.hex"}, cmds);
+    capture = cmds[0][31:0] == 32'd1;
+    if (capture) begin
+      scan_mode = 1'b1;
+      ncr_period_ns = 40.0;
+      ncr_slack = 17;
+    end
+    loaded = 1'b1;
     if (cmds[0][135:128] != 8'(OP_CONFIG)) begin
       $display("BENCH FAIL no vectors for test %s", test_name);
       $finish;

@@ -26,6 +26,8 @@ TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start 
 
 .SECONDARY:
 
+
+.PHONY: part-route part-final top-route top-final
 .PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
   top-synth top-floorplan top-pdn top-place ci ci-flow ci-check ci-check-bad check clean
 
@@ -67,11 +69,33 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/3_pdn.log flow/pdn_$(subst bpd_,,$*).tcl,pdn)
 
 # PLACEMENT
-$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb flow/global_place.tcl constraints/%.func.sdc $(COMMON)
+# Chains are stitched by location right after global placement, in place.
+$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl constraints/%.func.sdc $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_gplace.log flow/global_place.tcl,global_placement)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_scan.log flow/scan_stitch.tcl,scan_stitch)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl constraints/%.func.sdc $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_place.log flow/detail_place.tcl,detailed_placement)
+
+# CLOCK TREE, ROUTING AND FINISH
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl flow/stage_reports.tcl constraints/%.func.sdc $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/5_cts.log flow/cts.tcl,clock_tree)
+
+$(BUILD)/%/6_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl flow/stage_reports.tcl $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/6_grt.log flow/global_route.tcl,global_route)
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_grt.odb flow/detail_route.tcl $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_route.log flow/detail_route.tcl,detailed_route)
+
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl flow/stream_gds.py $(COMMON)
+	$(call TIMED,$(ENV) KLAYOUT=$(KLAYOUT) $(OPENROAD) -log $(BUILD)/$*/8_final.log flow/finish.tcl,finish)
+
+$(TOP)/8_final.odb: $(PART)/8_final.odb
+
+part-route: $(PART)/7_route.odb
+part-final: $(PART)/8_final.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.odb
 
 # A small picture for the README and a large one for the run record.
 $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.py

@@ -46,10 +46,14 @@ set_output_delay {*}$outside -max 8.4 [get_ports {rd_data* rd_valid}]
 set_output_delay {*}$outside -min -0.3 [get_ports {rd_data* rd_valid}]
 
 # SCAN PORTS
-# scan_en is held at 0, so no scan flop takes its scan input and the chain ends carry nothing here. They are bounded to one sample period like asynchronous pins, because a chain may start on either clock.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]
+# scan_en is held at 0, so no scan flop takes its scan input here. The chain
+# heads are still timed, so scan_in gets the clk_smp input budget; a head on
+# clk_rpt is then timed as an ordinary 2:1 path. The chain ends are bounded to
+# one sample period, because the last element of a chain may be on either clock.
+set outside [at_mean_arrival clk_smp]
+set_input_delay {*}$outside -max 2.2 [get_ports scan_in*]
+set_input_delay {*}$outside -min -1.1 [get_ports scan_in*]
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # RESET

@@ -20,7 +20,8 @@ Stitching then runs on the globally placed database, before detailed placement, 
 * Synchronizer flops (``bpd_sync`` and ``bpd_reset_sync``) stay on the chains, each first stage directly followed by its own second stage.
   No chain or group can therefore end on a first stage.
 * ``SCE`` is on ``scan_en`` everywhere, and ``SCD`` on the previous element.
-* In a partition the RTL ties ``scan_out`` low; the tie cell is removed and each port is driven by its chain's last latch.
+* In a partition the RTL ties ``scan_out`` low.
+  Stitching removes the tie cell and drives each port from its chain's last latch.
   At the top, chain ``k`` continues from ``u_part3/scan_out[k]``, whose own latch covers the change of clock, to the port ``scan_out[k]``.
 
 Stitching rewrites ``4_gplace.odb`` and writes ``scan_chains.txt`` (one line per element: chain, kind, name, clock net) for the shift simulation, and ``scan_chains.rpt``.
@@ -36,7 +37,7 @@ The tree builder traces through both, so the tree is built below the gate, and t
 
 * The kit's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks.
 * Trunk buffers stand 200 um apart.
-  At 100 um every upper level of the H-tree took two buffers on the partition, which added about 0.3 ns of insertion delay.
+  At 100 um every upper level of the H-tree took two buffers on the partition, which added about 0.2 ns of insertion delay.
 * The tree's root nets get no non-default rule, since timing repair can stop on one (ODB-0445).
 * The SRAM clock pins are sinks of the same tree and are balanced against the flops by the builder.
   Their arrival is reported with the registers' (``5_cts_arrivals.txt``).
@@ -56,7 +57,8 @@ The partition's port minimums (-1.1 ns on the north ports, -0.3 ns on the readou
 Left to hold repair alone, the delay cells landed deep in the cones behind ``cfg_uw`` and ``cfg_carrier_en``, where they broke setup, and repair stopped short on the ``det_*`` outputs.
 So each port net first gets a chain of ``sg13g2_dlygate4sd3_1`` (0.25 ns each at the fast corner), as long as the port's setup slack at the slow corner allows with a 0.5 ns margin.
 The chain stands at the centre of the cells that the port net reaches.
-Hold repair then finishes the rest, and a last setup repair by sizing alone mends the paths that legalization stretched, without removing a hold cell.
+Hold repair then finishes the rest.
+A last setup repair by sizing alone mends the paths that legalization stretched without removing a hold cell, and hold is repaired once more after it.
 
 Hold cells are counted as every cell added from the port padding on, against the standard-cell area without fill.
 The budget is 10%.
@@ -84,3 +86,70 @@ It writes ``8_final.odb``, ``8_final.def``, the netlist ``8_final.v`` (fill left
 ``flow/stream_gds.py`` streams the GDS from the DEF in KLayout with the kit's cell and SRAM GDS, and at the top with the partition's own GDS.
 A ``.lyt`` file counts its LEF paths from the DEF's folder, and a DEF streamed from another folder then loses its vias with only a warning.
 The script therefore gives KLayout absolute LEF and layer-map paths, and fails when the result has no shape on Via1.
+
+First run on the partition
+--------------------------
+
+We ran the stages on a placed partition with 2,931 flops (1,679 x 677 um core, 4 threads).
+Stitching took under a second, the clock tree step 141 s, global routing 260 to 290 s until it stopped on overflow, and finishing 41 s.
+Clock figures are at the slow corner unless noted, late arrivals include the 5% derate.
+
+=============================================  =======================================
+Figure                                         Value
+=============================================  =======================================
+chains (flops / latches)                       732 / 3, 733 / 1, 733 / 2, 733 / 1
+``clk_smp`` registers, arrival                 2.12 to 2.26 ns, mean 2.17 ns
+``clk_rpt`` registers, arrival                 2.14 to 2.19 ns, mean 2.16 ns
+SRAM clock pins, arrival                       2.20 to 2.22 ns
+history macro against readout registers        0.04 ns (0.03 ns at the fast corner)
+skew (report_clock_latency, early to late)     0.39 ns ``clk_smp``, 0.29 ns ``clk_rpt``
+setup after the tree, slow                     -0.018 ns, one endpoint
+hold after the tree, fast                      -0.091 ns, one endpoint
+hold cells                                     964 cells, 15,636 um2, 3.4% of 457,985 um2
+=============================================  =======================================
+
+The tree is about 0.4 ns longer than the 1.8 ns that the design plan gives a partition.
+A path to a flop passes the root mux (0.31 ns), two root buffers, the clock gate (0.19 ns) and eight to nine levels of the H-tree at about 0.12 ns each.
+Either the partition's share of the 5.1 ns grows, or the tree needs fewer levels than the builder's binary H-tree gives.
+
+Global routing overflowed in every run, all of it in the north pin gap and along the lower edge of the two north macros:
+
+=================================================  ===========================================
+Run                                                Overflow (Metal2 / Metal3 / Metal4 / Metal5)
+=================================================  ===========================================
+0.65 / 0.5 / 0.15, delay cells at the pins         246 / 379 / 703 / 169
+0.65 / 0.5 / 0.15, delay cells at their loads      138 / 262 / 460 / 48
+0.3 / 0.3 / 0.15, delay cells at their loads       13 / 19 / 255 / 12
+=================================================  ===========================================
+
+The gap (110 um between the north macros) was sized for the 162 north pins alone.
+It also has to take the hold padding of those pins (nearly all of the 490 port delay cells and many hold cells) and the first stage of the logic behind them.
+Most of the remaining overflow is on Metal4, which the gap shares with the pins.
+
+To try the later stages we let the last run continue with the overflow and stopped detailed routing after five iterations:
+
+==========================================  =====================================
+Figure                                      Value
+==========================================  =====================================
+setup after global-route repair, slow       -0.43 ns, 8 endpoints
+hold after global-route repair, fast        -0.017 ns, 2 endpoints
+wire length, vias                           1.44 m, 200,035
+routing markers by iteration                11,541, 5,028, 4,636, 982, 776
+markers left                                776, all north of y = 560 um
+antenna nets after routing                  87
+filler cells                                39,647
+==========================================  =====================================
+
+Of the 776 markers, 541 are shorts on Metal4 and Metal2, and every one lies in the north pin gap or under the north macros.
+The stream held 217,105 vias in the top cell.
+
+Open points
+-----------
+
+* The north pin gap overflows global routing, so the partition does not route clean yet.
+  A wider gap, or the ``cfg_*`` pins spread along more of the north edge, would give the padding room.
+* Insertion delay is about 0.4 ns over the partition's budget of 1.8 ns.
+* The scan chains are stitched but not yet flushed in a shift simulation.
+* With the chains stitched, the first ``SCD`` pin of each chain is unconstrained in ``func``.
+  The bound on ``scan_in`` matches no path, because the port carries no arrival, and an unclocked input delay does not change that.
+* The top has been stitched (four chains of 1,819 and 1,820 flops) but not yet taken through the tree and routing.

@@ -227,8 +227,32 @@ def check_outline(report, target, settings, block, unit, macros):
                   f"setting {setting:g} um, at most {target['channel']:g} um")
 
 
+# Repair buffers and hold delay cells may sit between two chain elements, so
+# the loads of a net are collected through them.
+def net_loads(net):
+    loads = []
+    pending = [net]
+    visited = set()
+    while pending:
+        current = pending.pop()
+        if current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster().getName()
+            if re.match(r"sg13g2_(buf|dlygate)", master):
+                output = iterm.getInst().findITerm("X")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+            else:
+                loads.append(iterm)
+    return loads
+
+
 # A chain is traced from scan_in[k] through the scan inputs of the flops
-# that each output drives. At the top it passes a partition from the block's
+# that each output drives, and through its lock-up latches. At the top it passes a partition from the block's
 # scan_in[k] pin to its scan_out[k] pin.
 def check_chains(report, target, block):
     inputs = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", b.getName())),
@@ -240,7 +264,7 @@ def check_chains(report, target, block):
         seen = set()
         while net is not None:
             step = None
-            for iterm in net.getITerms():
+            for iterm in net_loads(net):
                 inst = iterm.getInst()
                 pin = iterm.getMTerm().getName()
                 if inst.getName() in seen:
@@ -248,6 +272,8 @@ def check_chains(report, target, block):
                 if pin == "SCD":
                     step = inst.findITerm("Q")
                     length += 1
+                elif pin == "D" and inst.getMaster().getName().startswith("sg13g2_dllrq"):
+                    step = inst.findITerm("Q")
                 elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
                     step = inst.findITerm(pin.replace("scan_in", "scan_out"))
                 if step is not None:

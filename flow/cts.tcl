@@ -1,0 +1,220 @@
+source flow/common.tcl
+source flow/floorplan_procs.tcl
+source flow/stage_reports.tcl
+
+read_db $out/4_place.odb
+read_timing {slow fast}
+read_constraints func
+set_parasitics
+set_dont_use $place_dont_use
+set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+
+# TIE CELLS
+# Synthesis leaves one tie cell for hundreds of reset pins, while the kit
+# allows a fanout of 8.
+repair_tie_fanout -separation 5 -max_fanout 8 */sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 -max_fanout 8 */sg13g2_tielo/L_LO
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
+# most 8 sinks. Trunk buffers stand 200 um apart, because at 100 um each
+# upper level of the H-tree took two buffers on the partition. The root nets
+# get no non-default rule, since later repair can stop on one (ODB-0445).
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK GROUP
+# clk_rpt has few sinks, so its tree comes out shorter than that of clk_smp.
+# Buffers on the clk_rpt pin ahead of the root mux bring its registers to the
+# mean arrival of the clk_smp registers at the slow corner. The scan clock
+# passes the mux's other input, so shift mode keeps its own balance.
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set rpt_net [get_nets [[[[ord::get_db_block] findBTerm clk_rpt] getNet] getName]]
+set rpt_root [lindex [get_cells -of_objects [get_pins -of_objects $rpt_net -filter "direction == input"]] 0]
+set rpt_location [[[ord::get_db_block] findInst [get_full_name $rpt_root]] getLocation]
+set offset [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
+puts [format "clock group: clk_rpt %.3f ns ahead of clk_smp" $offset]
+set step 0.0
+set count 0
+while {$offset > $step / 2 && $count < 24} {
+  insert_buffer -net $rpt_net -buffer_cell sg13g2_buf_4 -buffer_name clk_rpt_delay_$count \
+    -net_name clk_rpt_delay_$count -location [list [um [lindex $rpt_location 0]] [um [lindex $rpt_location 1]]]
+  estimate_parasitics -placement
+  set next [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
+  set step [expr {$offset - $next}]
+  set offset $next
+  incr count
+}
+puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $count $offset]
+detailed_placement
+
+# CONSTRAINTS
+# Port budgets now count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_summary $out/5_cts_clocks.rpt
+corner_summary $out/5_cts_timing_before.txt
+
+# PORT HOLD PADDING
+# The partition's north ports need about a nanosecond of padding at the fast
+# corner. Hold repair alone put it deep in the cones behind cfg_uw, where it
+# broke setup, and stopped short on the det outputs. Each port net therefore
+# first gets a chain of delay cells, as long as its setup slack allows.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+set pad_delay 0.25e-9                 ;# sg13g2_dlygate4sd3_1 at the fast corner
+set pad_slow_delay 0.85e-9            ;# and at the slow corner
+set pad_setup_margin 0.5e-9
+set pad_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# The north pins share a gap of about 110 um between two macros, and chains
+# of delay cells there overflowed global routing. A chain stands instead at
+# the centre of the cells that the port net reaches.
+proc padding_location {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set padded 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set direction [get_property $port direction]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $option $port -path_delay min -scenes fast -group_path_count 1]
+  if {![llength $paths]} {
+    continue
+  }
+  set count [expr {min(8, int(floor(-[[lindex $paths 0] slack] / $pad_delay)))}]
+  set paths [find_timing_paths $option $port -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $paths]} {
+    set count [expr {min($count, int(floor(([[lindex $paths 0] slack] - $pad_setup_margin) / $pad_slow_delay)))}]
+  }
+  if {$count <= 0} {
+    continue
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  set loads [expr {$direction eq "input" ? [$net getITerms] : {}}]
+  if {$direction ne "input"} {
+    $bterm disconnect
+  }
+  set location [padding_location $net]
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create [ord::get_db_block] $pad_master port_hold_$padded]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] port_hold_$padded]
+    [$cell findITerm X] connect $net
+    incr padded
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {$direction ne "input"} {
+    $bterm connect $net
+  }
+}
+connect_supplies
+detailed_placement
+puts "port hold padding: $padded delay cells"
+estimate_parasitics -placement
+
+# TIMING REPAIR
+set setup_margin 0.1
+set hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+connect_supplies
+detailed_placement
+
+# Legalizing the delay cells crowds the north pin gap and stretches nets
+# there. Setup is repaired once more by sizing alone, which keeps every hold
+# cell, and the hold misses that the larger cells make are repaired again.
+estimate_parasitics -placement
+repair_timing -setup -sequence sizeup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set hold_cells [$inst getName] 1
+  }
+}
+connect_supplies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+corner_summary $out/5_cts_timing.txt
+
+# Arrivals at the registers of each clock and at every macro clock pin, late
+# at the slow corner and early at the fast one.
+set handle [open $out/5_cts_arrivals.txt w]
+puts $handle [format "%-44s %6s %8s %8s %8s %8s" sinks count slow_min slow_max slow_mean fast_mean]
+proc arrival_line {handle name pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  puts $handle [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $pins] \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+}
+foreach clock {clk_smp clk_rpt} {
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      arrival_line $handle [get_full_name $pin] [list $pin]
+    } else {
+      lappend registers $pin
+    }
+  }
+  arrival_line $handle "$clock registers" $registers
+}
+close $handle
+puts [exec cat $out/5_cts_arrivals.txt]
+
+set total_area [cell_area]
+set hold_area [cell_area $hold_cells]
+set handle [open $out/5_cts_hold.txt w]
+puts $handle [format "hold cells %d, %.0f um2 of %.0f um2 standard-cell area (%.2f%%)" \
+  [dict size $hold_cells] $hold_area $total_area [expr {100.0 * $hold_area / $total_area}]]
+close $handle
+puts [exec cat $out/5_cts_hold.txt]
+report_cts -out_file $out/5_cts_tree.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/5_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $out/5_cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_cts_drv.rpt
+
+save_stage 5_cts

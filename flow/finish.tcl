@@ -1,0 +1,77 @@
+source flow/common.tcl
+
+read_db $out/7_route.odb
+
+# FILL
+# Plain filler only, since the kit's decap cells can break M1.b.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+connect_supplies
+check_placement -verbose
+
+# CHECKS
+set failures {}
+set handle [open $out/7_route_drc.rpt]
+set markers [regexp -all -line {violation type} [read $handle]]
+close $handle
+if {$markers} {
+  lappend failures "$markers routing markers in 7_route_drc.rpt"
+}
+set antennas [check_antennas -report_file $out/8_final_antennas.rpt]
+if {$antennas} {
+  lappend failures "$antennas antenna violations"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "$net grid: $message"
+  }
+}
+set open 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+if {$open} {
+  lappend failures "$open supply pins unconnected"
+}
+
+# OUTPUTS
+save_stage 8_final
+write_def $out/8_final.def
+write_verilog -remove_cells $fillers $out/8_final.v
+
+# GDS
+set tech [file normalize $kit/../libs.tech/klayout/tech/sg13g2.lyt]
+set lefs [list $cell_dir/lef/sg13g2_tech.lef $cell_dir/lef/sg13g2_stdcell.lef]
+set streams [list $cell_dir/gds/sg13g2_stdcell.gds]
+foreach macro $macros {
+  lappend lefs $sram_dir/lef/$macro.lef
+  lappend streams $sram_dir/gds/$macro.gds
+}
+foreach block $blocks {
+  lappend lefs $::env(BUILD_DIR)/$block/views/$block.lef
+  lappend streams $::env(BUILD_DIR)/$block/8_final.gds
+}
+set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
+if {[catch {exec $klayout -zz -r flow/stream_gds.py -rd tech=$tech -rd design=$top \
+    -rd def_file=$out/8_final.def -rd lefs=$lefs -rd gds=$streams -rd out=$out/8_final.gds 2>@1} message]} {
+  lappend failures "GDS: $message"
+}
+puts $message
+
+# PICTURES
+foreach {name width} {8_final.png 800 8_final_large.png 3000} {
+  catch {exec $klayout -zz -r flow/picture.py -rd design=$out/8_final.def -rd lefs=$lefs \
+    -rd png=$out/$name -rd width=$width 2>@1}
+}
+
+report_design_area
+if {[llength $failures]} {
+  puts "finish: [join $failures {, }]"
+  exit 1
+}
+puts "finish: routed clean, fill placed, GDS written"

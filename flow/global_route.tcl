@@ -1,0 +1,95 @@
+source flow/common.tcl
+source flow/stage_reports.tcl
+
+read_db $out/5_cts.odb
+read_timing {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set_parasitics
+set_dont_use $place_dont_use
+
+# LAYERS
+# Metal1 serves pin access only. The floorplan already set tracks on the
+# cells' grid (0.48 um by 0.42 um). Reductions of 0.65 on Metal2 and 0.5 on
+# Metal3 would speed detailed routing, but they overflowed the partition's
+# north pin gap and the rows under the north macros, where the port nets and
+# their hold cells meet.
+set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+
+# BLOCK ANTENNAS
+# A partition's abstract carries no antenna values, so nets across its edge
+# can break the rule in the GDS while check_antennas passes. Each block input
+# and each gate that a block drives gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      lappend targets $iterm
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master block_antenna_$diodes]
+      set box [$target getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  puts "block antennas: $diodes diodes"
+  connect_supplies
+  detailed_placement
+}
+
+# GLOBAL ROUTE
+pin_access
+if {[catch {global_route -congestion_report_file $out/6_grt_congestion.rpt -verbose} message]} {
+  puts "global route: $message"
+  save_stage 6_grt_failed
+  exit 1
+}
+estimate_parasitics -global_routing
+corner_summary $out/6_grt_timing_before.txt
+
+# REPAIR
+# Setup reads worse here than after extraction, so it is repaired without a
+# margin, and hold keeps a small one. Changed nets are rerouted incrementally.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.02
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/6_grt_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $out/6_grt_antennas.rpt
+connect_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+corner_summary $out/6_grt_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_grt_drv.rpt
+
+save_stage 6_grt

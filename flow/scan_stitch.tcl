@@ -189,7 +189,8 @@ proc add_latch {name data clock near} {
   [$latch findITerm RESET_B] connect $reset
   [$latch findITerm D] connect $data
   [$latch findITerm GATE_N] connect $clock
-  set output [odb::dbNet_create $block $name]
+  # The net gets its own name, since Verilog allows no net named as an instance.
+  set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
   return [list $latch $output]
 }

@@ -27,7 +27,7 @@ TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start 
 .SECONDARY:
 
 
-.PHONY: part-route part-final top-route top-final
+.PHONY: part-route part-final top-route top-final signoff
 .PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
   top-synth top-floorplan top-pdn top-place ci ci-flow ci-check ci-check-bad check clean
 
@@ -107,14 +107,33 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.py
 # PARTITION VIEWS
 # One OpenROAD session per corner: with several loaded, the fast view would
 # get the slow clock-to-output.
-$(PART)/views/bpd_part_%.lib: $(PART)/4_place.odb flow/views.tcl constraints/bpd_part.func.sdc
+# The views come from the placed partition while the top is developed, and
+# from the finished one for sign-off (VIEW_STAGE=8_final).
+VIEW_STAGE ?= 4_place
+$(PART)/views/bpd_part_%.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl constraints/bpd_part.func.sdc
 	@mkdir -p $(PART)/views
 	@start=$$(date +%s); set -e; \
-	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) CORNER=$* \
+	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) CORNER=$* VIEW_STAGE=$(VIEW_STAGE) \
 	  $(OPENROAD) -log $(PART)/views/$*.log flow/views.tcl; \
 	echo "views_$* $$(( $$(date +%s) - start ))" >> $(PART)/times.txt
 
 $(PART)/views/bpd_part.lef: $(PART)/views/bpd_part_slow.lib
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the partition's views from its
+# finished database, then the sign-off command on each level and the
+# project's own checks. Each part runs even when an earlier one fails, and
+# the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) part-final || status=1; \
+	$(MAKE) VIEW_STAGE=8_final part-views top-final || status=1; \
+	signoff run signoff/bpd_part.toml --out $(BUILD)/signoff/bpd_part || status=1; \
+	signoff run signoff/bpd_top.toml --out $(BUILD)/signoff/bpd_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+include checks/checks.mk
 
 # CI
 # The test command of the README: function at both levels, the partition

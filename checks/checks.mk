@@ -10,8 +10,8 @@ XPROP_STAGES ?= 1_synth $(FINAL_STAGE)
 SCAN_STAGE ?= $(FINAL_STAGE)
 TOP_FINAL_SPEF ?= $(BUILD)/bpd_top/$(FINAL_STAGE)_CORNER.spef
 PART_FINAL_SPEF ?= $(BUILD)/bpd_part/$(FINAL_STAGE)_CORNER.spef
-TOP_GROUTE_LOG ?= $(BUILD)/bpd_top/5_groute.log
-TOP_CONGESTION ?= $(BUILD)/bpd_top/5_groute_congestion.rpt
+TOP_GROUTE_LOG ?= $(BUILD)/bpd_top/6_grt.log
+TOP_CONGESTION ?= $(BUILD)/bpd_top/6_grt_congestion.rpt
 
 .PHONY: checks check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top \
   flat-timing-estimate checks-bad

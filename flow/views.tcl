@@ -3,7 +3,7 @@ source flow/common.tcl
 set corner $::env(CORNER)
 file mkdir $out/views
 
-read_db $out/4_place.odb
+read_db $out/$::env(VIEW_STAGE).odb
 read_timing $corner
 
 # write_timing_model counts the port's driving cell into every arc, so the

@@ -10,7 +10,7 @@ The demodulators then fetch the burst from a history buffer over their own reado
 The block is built in IHP SG13G2 and runs at 115.2 MHz.
 It has two levels.
 The partition ``bpd_part`` handles eight carriers and is hardened once.
-The top ``bpd_top`` holds four copies of it (``u_part0`` to ``u_part3``) with the shared logic and time plan.
+The top ``bpd_top`` holds four copies of it (``u_part0`` to ``u_part3``) with the common logic and the time plan.
 
 Sample stream
 =============
@@ -417,7 +417,7 @@ Power
 
 The partition grid is on Metal5 and TopMetal1, with supply pins on TopMetal1.
 The top joins partitions from TopMetal2, which carries chip power.
-The static IR drop limit of 3% per rail is shared as 1.5% to each level, since the drops add.
+The static IR drop limit of 3% per rail is split as 1.5% to each level, since the drops add.
 
 Clock tree budgets
 ------------------

@@ -235,7 +235,7 @@ class Scenario:
     def read(self, position, port, address, mode=RD_VALID):
         self.unresolved.append((position, port, address & 511, mode))
 
-    # SETUP HELPERS
+    # SETUP ROUTINES
     def setup_settings(self, uw, scale, carrier_en):
         self.apb_wr(top.ADDR_UW_LO, uw & 0xFFFFFFFF)
         self.apb_wr(top.ADDR_UW_HI, uw >> 32)

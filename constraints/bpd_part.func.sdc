@@ -32,11 +32,14 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SAMPLES, SETTINGS AND DETECTIONS
+# The top pads these ports on its own side, so the minimums ask the partition for no hold delay and the maximums take the top's padding.
 set outside [at_mean_arrival clk_smp]
-set_input_delay {*}$outside -max 2.2 [get_ports {smp_* cfg_*}]
-set_input_delay {*}$outside -min -1.1 [get_ports {smp_* cfg_*}]
-set_output_delay {*}$outside -max 2.0 [get_ports det_*]
-set_output_delay {*}$outside -min -1.1 [get_ports det_*]
+set_input_delay {*}$outside -max 4.7 [get_ports {smp_* cfg_uw* cfg_scale* cfg_clock_en}]
+set_input_delay {*}$outside -min -0.1 [get_ports {smp_* cfg_uw* cfg_scale* cfg_clock_en}]
+set_input_delay {*}$outside -max 3.6 [get_ports cfg_carrier_en*]
+set_input_delay {*}$outside -min -0.5 [get_ports cfg_carrier_en*]
+set_output_delay {*}$outside -max 4.6 [get_ports det_*]
+set_output_delay {*}$outside -min -0.1 [get_ports det_*]
 
 # READOUT
 set outside [at_mean_arrival clk_rpt]

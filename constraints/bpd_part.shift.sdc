@@ -30,10 +30,12 @@ set_output_delay {*}$outside -min -1.1 [get_ports scan_out*]
 # OTHER PORTS
 # The scan flops check D in shift mode too, so the functional ports are timed against scan_clk as well. They keep their functional minimums, so that shift asks for no hold padding of its own.
 set_input_delay {*}$outside -max 15.0 [get_ports {scan_en smp_* cfg_* rd_req rd_addr*}]
-set_input_delay {*}$outside -min -1.1 [get_ports {scan_en smp_* cfg_*}]
+set_input_delay {*}$outside -min -1.1 [get_ports scan_en]
+set_input_delay {*}$outside -min -0.1 [get_ports {smp_* cfg_uw* cfg_scale* cfg_clock_en}]
+set_input_delay {*}$outside -min -0.5 [get_ports cfg_carrier_en*]
 set_input_delay {*}$outside -min -0.3 [get_ports {rd_req rd_addr*}]
 set_output_delay {*}$outside -max 15.0 [get_ports {det_* rd_data* rd_valid}]
-set_output_delay {*}$outside -min -1.1 [get_ports det_*]
+set_output_delay {*}$outside -min -0.1 [get_ports det_*]
 set_output_delay {*}$outside -min -0.3 [get_ports {rd_data* rd_valid}]
 
 # RESET

@@ -51,6 +51,9 @@ set_output_delay {*}$outside -min 0.8 [get_ports {rd*_data* rd*_valid}]
 set_output_delay {*}$outside -max 7.8 [get_ports m_rpt_*]
 set_output_delay {*}$outside -min 0.0 [get_ports m_rpt_*]
 
+# PARTITION NORTH PINS
+# The partitions leave the hold padding of smp_*, cfg_* and det_* to the top. Each segment between a relay register and a partition pin must take at least 1.05 ns at the fast corner (0.65 ns for cfg_carrier_en), and the delay cells for it go in the strip.
+
 # APB
 set outside [at_mean_arrival pclk]
 set_input_delay {*}$outside -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -53,11 +53,13 @@ Hold
 ----
 
 Timing is repaired at the slow and fast corners together, setup first and then hold with a margin of 0.05 ns.
-The partition's port minimums (-1.1 ns on the north ports, -0.3 ns on the readout ports) need about a nanosecond of delay at the fast corner on every north port.
-Left to hold repair alone, the delay cells landed deep in the cones behind ``cfg_uw`` and ``cfg_carrier_en``, where they broke setup, and repair stopped short on the ``det_*`` outputs.
-So each port net first gets a chain of ``sg13g2_dlygate4sd3_1`` (0.25 ns each at the fast corner), as long as the port's setup slack at the slow corner allows with a 0.5 ns margin.
+Any port whose minimum leaves more than 0.25 ns of hold to repair first gets a chain of ``sg13g2_dlygate4sd3_1`` (0.25 ns each at the fast corner), as long as the port's setup slack at the slow corner allows with a 0.5 ns margin.
+Left to hold repair alone, such delay landed deep in the cones behind ``cfg_uw`` and ``cfg_carrier_en``, where it broke setup, and repair stopped short on the ``det_*`` outputs.
 The chain stands at the centre of the cells that the port net reaches.
 Hold repair then finishes the rest.
+
+The partition's north ports leave their padding to the top (Timing constraints, "Functional budgets"), so in the partition the chains serve only the readout ports and the scan chain heads.
+At the top, the segments between the relay registers and the partition pins are padded in the strip.
 A last setup repair by sizing alone mends the paths that legalization stretched without removing a hold cell, and hold is repaired once more after it.
 
 Hold cells are counted as every cell added from the port padding on, against the standard-cell area without fill.
@@ -143,11 +145,48 @@ filler cells                                39,647
 Of the 776 markers, 541 are shorts on Metal4 and Metal2, and every one lies in the north pin gap or under the north macros.
 The stream held 217,105 vias in the top cell.
 
+North padding at the top
+------------------------
+
+With the north padding moved to the top, the same flow and settings (layer reductions 0.3, 0.3 and 0.15) routed the partition clean.
+The north pin gap now holds only the pins and the first stage of logic behind them, and the 25 port delay cells that are left stand at the readout and chain-head loads.
+
+=============================================  ======================  ======================
+Figure                                         North padding inside    North padding at the
+                                                                       top
+=============================================  ======================  ======================
+port delay cells                               455                     25
+hold cells                                     877, 4.08%              311, 1.50%
+global route overflow (Metal2 to Metal5)       42 / 15 / 52 / 5        0 / 0 / 0 / 0
+routing markers left                           776                     0
+=============================================  ======================  ======================
+
+The second run, stage by stage:
+
+=============================================  =======================================
+Figure                                         Value
+=============================================  =======================================
+``clk_smp`` registers, arrival                 1.96 to 2.15 ns, mean 2.10 ns
+``clk_rpt`` registers, arrival                 2.01 to 2.09 ns, mean 2.08 ns
+SRAM clock pins, arrival                       2.05 to 2.08 ns
+setup after the tree, slow / fast              +0.043 / +2.19 ns
+hold after the tree, slow / fast               +0.159 / +0.051 ns
+global route, before repair                    setup -0.222 ns (43 endpoints), hold
+                                               -0.053 ns (2 endpoints)
+global route, after repair                     no failing endpoint at either corner
+routing markers by iteration                   7,644, 3,401, 3,193, 129, 4, 0
+antenna round                                  5 nets, 6 diodes, then 178, 18, 25, 0
+wire length, vias                              1.08 m, 152,245
+stage times (s)                                tree 75, global route 297, detailed
+                                               route 1,216
+=============================================  =======================================
+
+The worst setup path after the tree starts at ``cfg_carrier_en``, whose own hold cell (1.04 ns at the slow corner) takes most of its slack.
+
 Open points
 -----------
 
-* The north pin gap overflows global routing, so the partition does not route clean yet.
-  A wider gap, or the ``cfg_*`` pins spread along more of the north edge, would give the padding room.
+* The partition's views do not yet show the top the hold that the north segments need (Timing constraints, "Open points"), so the top's side of the padding is unchecked outside flat timing.
 * Insertion delay is about 0.4 ns over the partition's budget of 1.8 ns.
 * The scan chains are stitched but not yet flushed in a shift simulation.
 * With the chains stitched, the first ``SCD`` pin of each chain is unconstrained in ``func``.

@@ -102,23 +102,90 @@ Functional budgets
 An input's max is the latest arrival at the pin after the partition's mean edge, and its min the earliest.
 An output's max is what the far register needs before its edge, counted back to the partition's mean edge, and its min is the earliest the pin may change, negated.
 
-=================================  ========  ====================  =====================  ===========
-Ports                              Clock     Max (ns)              Min (ns)               Budget (ns)
-=================================  ========  ====================  =====================  ===========
-``smp_*``, ``cfg_*`` in            clk_smp   c + 1.0 = 2.15        0.1 - c = -1.05        -1.1 / 2.2
-``det_*`` out                      clk_smp   0.6 + 0.2 + c = 1.95  0.05 - 0 - c = -1.1    -1.1 / 2.0
-``rd_req``, ``rd_addr`` in         clk_rpt   6.9 + 0.3 + c = 8.35  0.8 + 0.05 - c = -0.3  -0.3 / 8.4
-``rd_data``, ``rd_valid`` out      clk_rpt   6.9 + 0.3 + c = 8.35  0.8 + 0.05 - c = -0.3  -0.3 / 8.4
-=================================  ========  ====================  =====================  ===========
+The hold padding of the north ports (``smp_*``, ``cfg_*``, ``det_*``) belongs to the top.
+Each of those nets runs through the strip between a relay register and the partition pin, and the strip has rows to spare, while the partition's pins share a 110 um gap between two macros.
+The partition's minimums are therefore set close to what its own paths give without padding, and the top delays each segment until it covers the rest:
 
-Note that the negative minimums leave the hold padding at the partition's pins.
-At the fast corner a ``sg13g2_dlygate4sd3_1`` gives about 0.29 ns, so the north ports need about four of them each, some 600 cells in all, or roughly 2% of the partition's area.
-The readout ports need about one each.
-The maximums leave the partition at least 6 ns for any logic behind ``cfg_*``, which is the only unregistered group.
+* input: the segment must take at least min + c at the fast corner, so the top adds P = min + c - 0.1 ns
+* output: the segment must take at least c + min, since the relay register's hold time is taken as 0, so the top adds P = min + c - 0.05 ns
+
+A ``sg13g2_dlygate4sd3_1`` gives 0.24 ns at the fast corner and 0.63 ns at the slow one, derates included, so padding costs 2.6 times its fast delay at the slow corner.
+These are light-load figures, so the cells must stand ahead of the buffer that drives the pin.
+The max takes that cost, because it bounds the slow arrival of the same segment:
+
+* input: max = c + 1.0 + 2.6 P
+* output: max = 0.6 + 0.2 + c + 2.6 P
+
+=====================================  ========  ========  ======================  ===========
+Ports                                  Clock     Min (ns)  Max (ns)                Budget (ns)
+=====================================  ========  ========  ======================  ===========
+``smp_*``, ``cfg_uw``, ``cfg_scale``,  clk_smp   -0.1      2.15 + 2.6 x 0.95       -0.1 / 4.7
+``cfg_clock_en`` in                                        = 4.62
+``cfg_carrier_en`` in                  clk_smp   -0.5      2.15 + 2.6 x 0.55       -0.5 / 3.6
+                                                           = 3.58
+``det_*`` out                          clk_smp   -0.1      1.95 + 2.6 x 1.0        -0.1 / 4.6
+                                                           = 4.55
+``rd_req``, ``rd_addr`` in             clk_rpt   -0.3      6.9 + 0.3 + c = 8.35    -0.3 / 8.4
+``rd_data``, ``rd_valid`` out          clk_rpt   -0.3      6.9 + 0.3 + c = 8.35    -0.3 / 8.4
+=====================================  ========  ========  ======================  ===========
+
+The readout minimums are 0.8 + 0.05 - c, and some of those ports keep a delay cell on the partition's side.
+
+The north minimums come from the placed partition with ideal clocks.
+Slack is given for the budgets above, hold at the fast corner and setup at the slow one:
+
+==================  ==============  ===============
+Ports               Hold (ns)       Setup (ns)
+==================  ==============  ===============
+``smp_*``           -0.02           3.23
+``cfg_uw``          0.14            1.71
+``cfg_scale``       0.11            2.72
+``cfg_clock_en``    -0.04           2.48
+``cfg_carrier_en``  -0.11           1.10
+``det_*``           0.04            3.12
+==================  ==============  ===============
+
+* At -0.1 ns the north pins are at most a few hundredths of a nanosecond short of hold, which hold repair closes with a small cell where needed and no chain of delay cells.
+* ``cfg_carrier_en`` feeds the carrier decode, the longest setup path from a pin.
+  A min of -0.1 ns would push its max to 4.7 ns and cut its setup slack to about 0.2 ns, so it keeps -0.5 ns and a max of 3.6 ns.
+* 3.7 ns is left at the slow corner for any logic behind ``cfg_uw``, ``cfg_scale`` and ``cfg_clock_en``, and 4.8 ns behind ``cfg_carrier_en``.
+
+The former minimums of -1.1 ns (0.1 - c for inputs, 0.05 - c for outputs) left every top segment at its natural delay and put all of the padding inside the partition.
+About 490 delay cells and most of the hold cells then stood around the north pin gap, and global routing overflowed there after the clock tree.
+Moving the delay cells to their loads and lowering the layer reductions brought the overflow down but never to zero.
+With the padding at the top, the gap holds only the pins and the first stage of logic behind them:
+
+===========================================  =============================================
+Run                                          Overflow (Metal2 / Metal3 / Metal4 / Metal5)
+===========================================  =============================================
+0.65 / 0.5 / 0.15, delay cells at the pins   246 / 379 / 703 / 169
+0.65 / 0.5 / 0.15, delay cells at the loads  138 / 262 / 460 / 48
+0.3 / 0.3 / 0.15, delay cells at the loads   13 / 19 / 255 / 12
+the same on the current netlist              42 / 15 / 52 / 5
+0.3 / 0.3 / 0.15, north padding at the top   0 / 0 / 0 / 0
+===========================================  =============================================
+
+==================================  ======================  ======================
+After the clock tree                North padding inside    North padding at the
+                                                            top
+==================================  ======================  ======================
+port delay cells                    455                     25
+hold cells (share of cell area)     877 (4.08%)             311 (1.50%)
+fast hold before repair             -1.158 ns, 787 ends     -1.158 ns, 415 ends 
+==================================  ======================  ======================
+
+The 25 delay cells that are left serve the readout ports and the scan chain heads (``scan_in`` keeps its min of -1.1 ns), none of them near the north edge.
+
+The former maximums could not take the padding on the top's side.
+An input segment had at most 2.2 - c = 1.05 ns at the slow corner, and the relay register, its buffer and the strip wire already take 1.0 ns of it.
+A min can therefore only rise if its max rises by the padding's slow-corner delay as well.
+
+At the top, the north pins of one partition take at most about 580 delay cells (four on each of the 101 main inputs, three on each ``cfg_carrier_en`` pin and five on each ``det_*`` output), or some 2,300 cells and 38,000 um2 for the four partitions.
+That is 6% of the strip's free rows, and it counts against the top's hold cell budget.
+These counts assume the shortest segment and the full offset c, so the top's hold repair, which works from the real offset, will add less.
+The top's segments must therefore take at least 1.05 ns at the fast corner (0.65 ns for ``cfg_carrier_en``), counted from the relay register's clock pin for inputs and to it for outputs.
 
 The settings ``cfg_*`` are static in operation but are still timed as ``clk_smp`` paths, because they are written from the relay station while the partition runs.
-
-On the first placed partition, with ideal clocks, the port paths had at least 4.96 ns of setup slack at the slow corner, and hold slack down to -1.05 ns at the fast corner before any hold repair, as derived.
 
 Scan budgets
 ============
@@ -148,8 +215,10 @@ Ports in ``shift``                      Level      Input (ns)   Output (ns)
 ======================================  =========  ===========  ===========
 ``scan_in``                             partition  -1.1 / 24.5
 ``scan_out``                            partition               -1.1 / 16.0
-``scan_en``, ``smp_*``, ``cfg_*``       partition  -1.1 / 15.0
-``det_*``                               partition               -1.1 / 15.0
+``scan_en``                             partition  -1.1 / 15.0
+``smp_*``, other ``cfg_*``              partition  -0.1 / 15.0
+``cfg_carrier_en``                      partition  -0.5 / 15.0
+``det_*``                               partition               -0.1 / 15.0
 ``rd_*``                                partition  -0.3 / 15.0  -0.3 / 15.0
 scan ports, APB, ``m_rpt_*``            top        0.0 / 10.0   0.0 / 10.0
 ``s_smp_*``                             top        0.4 / 10.0
@@ -199,4 +268,7 @@ Open points
 * The partition's timing views are written from its ``func`` SDC, so the top's ``shift`` run does not see the chains inside the partitions.
   The scan shift simulation must cover them.
 * The offsets of the partitions' clock arrivals are checked only in flat timing.
+* The partition's views are written from the placed partition, before the clock tree.
+  Their clock tree paths come from the untreed clock net (13.3 ns late at the fast corner, 28.3 ns at the slow one), and at the top the hold checks at the partition's inputs then pass by about 29 ns.
+  Until the views carry the built tree, the top's hold repair does not see the padding that the north segments need, and only flat timing checks it.
 * Until the chains are stitched, the four bounds on the chain ends in ``func`` match no path.

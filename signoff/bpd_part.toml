@@ -26,14 +26,19 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # PORT BUDGETS
 [[timing.port]]
-name = ["smp_*", "cfg_*"]
+name = ["smp_*", "cfg_uw*", "cfg_scale*", "cfg_clock_en"]
 modes = ["func"]
-input_ns = [-1.1, 2.2]
+input_ns = [-0.1, 4.7]
+
+[[timing.port]]
+name = ["cfg_carrier_en*"]
+modes = ["func"]
+input_ns = [-0.5, 3.6]
 
 [[timing.port]]
 name = ["det_*"]
 modes = ["func"]
-output_ns = [-1.1, 2.0]
+output_ns = [-0.1, 4.6]
 
 [[timing.port]]
 name = ["rd_*"]
@@ -57,10 +62,20 @@ modes = ["shift"]
 output_ns = [-1.1, 16.0]
 
 [[timing.port]]
-name = ["scan_en", "smp_*", "cfg_*", "det_*"]
+name = ["scan_en"]
 modes = ["shift"]
 input_ns = [-1.1, 15.0]
-output_ns = [-1.1, 15.0]
+
+[[timing.port]]
+name = ["smp_*", "cfg_uw*", "cfg_scale*", "cfg_clock_en", "det_*"]
+modes = ["shift"]
+input_ns = [-0.1, 15.0]
+output_ns = [-0.1, 15.0]
+
+[[timing.port]]
+name = ["cfg_carrier_en*"]
+modes = ["shift"]
+input_ns = [-0.5, 15.0]
 
 [[timing.port]]
 name = ["rd_*"]

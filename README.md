@@ -7,17 +7,17 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Placed block, 8,968 x 684 um: top column with the time plan on the west, four partitions, the relay strip along the north edge](runs/pictures/bpd_top_place.png)
 
-**Status: not signed off.** Both levels are placed at the mission clock, and the partition is through scan stitching and its clock tree.
-Its global route still overflows in the north pin gap, and no level has been routed or run through the full sign-off yet.
-The figures below come from commit `FIGURES_COMMIT`; the runs are recorded in `runs/`.
+**Status: not signed off.** The partition is routed clean through its own flow (run 007), and the top is placed with its chains stitched.
+The top's clock tree and routing, the full sign-off run of either level and the flat timing of the block are still open.
+Each figure below names the run that gave it (`runs/`); the latest, run 007, is from commit `045b36b`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition after clock tree -0.020 ns (1 endpoint); top at placement -0.001 ns with chains stitched | 005, 006 |
-| Hold at every corner | met, within the hold-buffer budget | partition after clock tree: met at slow and fast; top not yet | 005 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 4.08%; top not yet | 005 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition met after the clock tree and global route (estimated parasitics); top at placement -0.001 ns with chains stitched | 007, 006 |
+| Hold at every corner | met, within the hold-buffer budget | partition met at slow and fast before extraction; top not yet | 007 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 1.50%; the top must add the north padding (up to about 6% of the strip) | 007 |
 | Placed cells | about 83,000 | 118,725 (4 x 19,222 + 41,837) | 003 |
 | SRAMs | 17 | 17 | 003 |
 | Outline | rectangle of at least 5:1 | 8,968.32 x 684.18 um, 13.1:1 | 004 |
@@ -30,7 +30,7 @@ The figures below come from commit `FIGURES_COMMIT`; the runs are recorded in `r
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.064 ns in the partition | 005 |
 | Port budgets | met at all four placements, both modes and corners | met in a placement estimate with ideal clocks only | own check, estimate |
 | Scan | four balanced chains per partition and four at the top | partition 4 x 562 flops, shift simulation passes; top stitched, its `func` crossings at chain clock changes not yet bounded | 005, 006 |
-| Global route | no overflow | partition 114 (north pin gap) | 005 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, 0 markers, 0 antenna violations; top not routed | 007 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 25 of 30 (open, listed) and 17 of 20; top 26 of 30 and 15 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |

@@ -75,10 +75,11 @@ clock_summary $out/5_cts_clocks.rpt
 corner_summary $out/5_cts_timing_before.txt
 
 # PORT HOLD PADDING
-# The partition's north ports need about a nanosecond of padding at the fast
-# corner. Hold repair alone put it deep in the cones behind cfg_uw, where it
-# broke setup, and stopped short on the det outputs. Each port net therefore
-# first gets a chain of delay cells, as long as its setup slack allows.
+# Ports whose minimum budget asks for padding at the fast corner (now the
+# readout ports and the scan chain heads; the north ports' padding lies in the
+# top's strip) get a chain of delay cells on the port net first, as long as
+# its setup slack allows. Hold repair alone put such padding deep in the
+# cones behind the port, where it broke setup.
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1

@@ -55,7 +55,7 @@ set step 0.0
 set count 0
 while {$offset > $step / 2 && $count < 24} {
   insert_buffer -net $rpt_net -buffer_cell sg13g2_buf_4 -buffer_name clk_rpt_delay_$count \
-    -net_name clk_rpt_delay_$count -location [list [um [lindex $rpt_location 0]] [um [lindex $rpt_location 1]]]
+    -net_name clk_rpt_delay_net_$count -location [list [um [lindex $rpt_location 0]] [um [lindex $rpt_location 1]]]
   estimate_parasitics -placement
   set next [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
   set step [expr {$offset - $next}]
@@ -130,7 +130,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create [ord::get_db_block] port_hold_$padded]
+    # Nets are named apart from the cells, since Verilog allows no net named as an instance.
+    set net [odb::dbNet_create [ord::get_db_block] port_hold_net_$padded]
     [$cell findITerm X] connect $net
     incr padded
   }

@@ -16,4 +16,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 005  005-partition-clock-tree      4     bpd_part  clock tree      -0.020    -0.020    0 (4.08% cells)    114       -    348,434              global route congested in the north pin gap
 006  006-top-clock-tree-first-try  4     bpd_top   clock tree      -33.7     -10,680   -28.9              -         -    -                    tree unusable (clk_smp latency up to 33 ns); stopped
 007  007-partition-routed          4     bpd_part  detailed route  met       0         met (1.50% cells)  0         0    339,520              north hold padding moved to the top
+008  008-partition-first-signoff   4     bpd_part  sign-off        -         -         -0.237 (shift)     0         -    -                    netlist unreadable (name clash); stopped
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  ===  ===================  ====================================================

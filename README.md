@@ -50,7 +50,9 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make signoff` | every level to GDS, the sign-off command on each level and the project's own checks (hours; not yet run to the end) |
 | `make -f checks/checks.mk checks-bad` | shows each of the project's own checks failing on its bad input |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`, the sign-off command's own under `LEVEL:CHECK` keys and the project's own checks under their script names.
+The project's own checks in `checks/` cover what `signoff` does not measure: a four-state simulation (no control output unknown after reset), a scan shift simulation through every chain, flat timing of the block with the partition's port budgets at all four placements, the hold-buffer share and the north strip's overflow.
+Each is shown failing on a bad input in `tests/cases/checks` by `make -f checks/checks.mk checks-bad`.
 
 ## Layout
 

@@ -110,3 +110,9 @@ reason = "scan flops and chains are added in the floorplan and placement stages"
 
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one at each change of clock tree and one ahead of each scan output"

@@ -5,16 +5,17 @@ Runs
 Slacks are at the slow corner for ``clk_smp``, hold at the fast corner, with 5% OCV and the specification's uncertainty.
 Areas are standard-cell areas. A dash means the stage did not produce the figure.
 
-===  ============================  ====  ========  ==============  ========  ========  =================  ========  ===  ===================  ====================================================
-Run  Record                        Bins  Level     Stage           WNS (ns)  TNS (ns)  Hold (ns)          Overflow  DRC  Area (um2)           Note
-===  ============================  ====  ========  ==============  ========  ========  =================  ========  ===  ===================  ====================================================
-001  001-first-synthesis           8     both      synthesis       -         -         -                  -         -    343,944 / 589,100    counts at 4, 8 and 16 bins; 4 chosen
-002  002-partition-outline         8     bpd_part  global route    -2.49     -         -                  3,314     -    -                    two bands; one band: 0 overflow, -0.38 ns
-003  003-placement                 4     bpd_part  placement       +0.875    0         -1.02              -         -    302,475              utilization 48.2%
-003  003-placement                 4     bpd_top   placement       -0.039    -0.152    -0.38              -         -    753,043              die 8,920 x 684 um
-004  004-top-matcher-pipeline      4     bpd_top   placement       +0.191    0         -                  -         -    620,675 (synthesis)  matcher pipelined; die 8,968 x 684 um
-005  005-partition-clock-tree      4     bpd_part  clock tree      -0.020    -0.020    0 (4.08% cells)    114       -    348,434              global route congested in the north pin gap
-006  006-top-clock-tree-first-try  4     bpd_top   clock tree      -33.7     -10,680   -28.9              -         -    -                    tree unusable (clk_smp latency up to 33 ns); stopped
-007  007-partition-routed          4     bpd_part  detailed route  met       0         met (1.50% cells)  0         0    339,520              north hold padding moved to the top
-008  008-partition-first-signoff   4     bpd_part  sign-off        -         -         -0.237 (shift)     0         -    -                    netlist unreadable (name clash); stopped
-===  ============================  ====  ========  ==============  ========  ========  =================  ========  ===  ===================  ====================================================
+===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================
+Run  Record                        Bins  Level     Stage           WNS (ns)  TNS (ns)  Hold (ns)          Overflow  DRC      Area (um2)           Note
+===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================
+001  001-first-synthesis           8     both      synthesis       -         -         -                  -         -        343,944 / 589,100    counts at 4, 8 and 16 bins; 4 chosen
+002  002-partition-outline         8     bpd_part  global route    -2.49     -         -                  3,314     -        -                    two bands; one band: 0 overflow, -0.38 ns
+003  003-placement                 4     bpd_part  placement       +0.875    0         -1.02              -         -        302,475              utilization 48.2%
+003  003-placement                 4     bpd_top   placement       -0.039    -0.152    -0.38              -         -        753,043              die 8,920 x 684 um
+004  004-top-matcher-pipeline      4     bpd_top   placement       +0.191    0         -                  -         -        620,675 (synthesis)  matcher pipelined; die 8,968 x 684 um
+005  005-partition-clock-tree      4     bpd_part  clock tree      -0.020    -0.020    0 (4.08% cells)    114       -        348,434              global route congested in the north pin gap
+006  006-top-clock-tree-first-try  4     bpd_top   clock tree      -33.7     -10,680   -28.9              -         -        -                    tree unusable (clk_smp latency up to 33 ns); stopped
+007  007-partition-routed          4     bpd_part  detailed route  met       0         met (1.50% cells)  0         0        339,520              north hold padding moved to the top
+008  008-partition-first-signoff   4     bpd_part  sign-off        -         -         -0.237 (shift)     0         -        -                    netlist unreadable (name clash); stopped
+009  009-partition-signoff-rerun   4     bpd_part  sign-off        met       0         -0.237 (shift)     0         running  339,520              19 checks pass; rtl, slack, electrical, structure fail
+===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

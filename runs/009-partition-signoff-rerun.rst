@@ -3,7 +3,7 @@
 =========================================
 
 The partition was rebuilt from its clock tree with the padding nets renamed (commit ``c37595d``), routed clean again (0 markers, 0 antenna violations), finished and given to ``signoff run signoff/bpd_part.toml`` in full.
-The record was written while the DRC deck was still running, so DRC is not in it.
+The run ended ``SIGNOFF FAIL bpd_part (not signed off): 23 passed; failed: rtl, structure, slack, electrical, record; open: mutants``.
 
 ==============  =======  ===============================================================
 Check           Verdict  Item
@@ -35,12 +35,21 @@ structure       FAIL     7 lock-up latches not listed under ``[[allow]]``
 electrical      FAIL     ``clkbuf_0_rpt_clk/X`` fanout 16 (at most 8)
 slack           FAIL     output hold in ``shift`` on ``rd_data``, -0.114 ns slow to -0.237 ns fast; hold in ``shift`` fast -0.009 ns (``u_history/request_reg`` to the history's ``A_WEN``)
 rtl             FAIL     163 of 2,390 registers' next states differ, in ``u_transform.bin_real`` and others; 18 RTL registers have no partner
-drc             running
+drc             PASS     3 of 3, the kit's deck (994 s)
+record          ERROR    no ``runs/signoff.csv`` yet
 ==============  =======  ===============================================================
+
+Figures from ``report.json``::
+
+    synth_cells=18587 die_area_um2=9.8937e+05 cell_area_um2=3.4011e+05 wire_length_um=1.0801e+06
+    power_mw=33.389 period_ns=8.68 setup_slack_ns=0.022749 hold_slack_ns=-0.23743
+
+The setup slack is the worst over modes and corners on extracted parasitics, and the hold figure is the ``shift`` output hold above.
 
 Causes and next steps
 =====================
 
+* Record: the figures are recorded with ``--record`` once the failures above are closed.
 * Structure: the lock-up latches are now listed under ``[[allow]]`` at both levels (commit after this run).
 * Electrical: the ``clk_rpt`` root buffer drives 16 sinks; the clock tree's root clustering must respect the kit's fanout limit of 8.
 * Slack: the flow repairs hold with the ``func`` SDC only, so the readout outputs and one SRAM input miss hold in ``shift``.

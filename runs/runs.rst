@@ -17,5 +17,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 006  006-top-clock-tree-first-try  4     bpd_top   clock tree      -33.7     -10,680   -28.9              -         -        -                    tree unusable (clk_smp latency up to 33 ns); stopped
 007  007-partition-routed          4     bpd_part  detailed route  met       0         met (1.50% cells)  0         0        339,520              north hold padding moved to the top
 008  008-partition-first-signoff   4     bpd_part  sign-off        -         -         -0.237 (shift)     0         -        -                    netlist unreadable (name clash); stopped
-009  009-partition-signoff-rerun   4     bpd_part  sign-off        met       0         -0.237 (shift)     0         running  339,520              22 checks pass; rtl, slack, electrical, structure fail
+009  009-partition-signoff-rerun   4     bpd_part  sign-off        +0.023    0         -0.237 (shift)     0         0        339,520              23 checks pass; rtl, slack, electrical, structure, record fail
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

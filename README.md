@@ -7,7 +7,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Placed block, 8,968 x 684 um: top column with the time plan on the west, four partitions, the relay strip along the north edge](runs/pictures/bpd_top_place.png)
 
-**Status: not signed off.** The partition is routed clean through its own flow, and its first full sign-off run passes 22 checks and fails four (run 009). The top is placed with its chains stitched.
+**Status: not signed off.** The partition is routed clean through its own flow, and its first full sign-off run passes 23 checks, DRC and LVS among them, and fails five (run 009). The top is placed with its chains stitched.
 The top's clock tree and routing, the full sign-off run of either level and the flat timing of the block are still open.
 Each figure below names the run that gave it (`runs/`); the latest, run 009, is from commit `c37595d`.
 
@@ -30,7 +30,7 @@ Each figure below names the run that gave it (`runs/`); the latest, run 009, is 
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.064 ns in the partition | 005 |
 | Port budgets | met at all four placements, both modes and corners | met in a placement estimate with ideal clocks only | own check, estimate |
 | Scan | four balanced chains per partition and four at the top | partition 4 x 562 flops, shift simulation passes; top stitched, its `func` crossings at chain clock changes not yet bounded | 005, 006 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, 0 router markers, 0 antenna violations, LVS clean; its DRC deck had not finished; top not routed | 007, 009 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, 0 router markers, 0 antenna violations, DRC and LVS clean; top not routed | 007, 009 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 25 of 30 (open, listed) and 17 of 20; top 26 of 30 and 15 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |

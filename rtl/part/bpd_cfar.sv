@@ -39,13 +39,16 @@ module bpd_cfar
   // SQUARES
   // The square of y is formed from its one's complement magnitude v and sign
   // s as v^2 + s(2v + 1), with each cross product taken once. The partial
-  // products are split in two halves that the power stage adds.
+  // products are split in two halves that the power stage adds. The low half
+  // also takes the square of the split row, so that the high half starts at
+  // bit 10. Bits 1 and 0 of the low half are not kept, because y^2 is 0 or 1
+  // modulo 4 and the two of them never carry into bit 2 of the sum.
   localparam int SPLIT_ROW = 4;
 
-  logic [LANES-1:0][26:0] square_real_low;
-  logic [LANES-1:0][26:0] square_real_high;
-  logic [LANES-1:0][26:0] square_imag_low;
-  logic [LANES-1:0][26:0] square_imag_high;
+  logic [LANES-1:0][18:2]  square_real_low;
+  logic [LANES-1:0][25:10] square_real_high;
+  logic [LANES-1:0][18:2]  square_imag_low;
+  logic [LANES-1:0][25:10] square_imag_high;
 
   function automatic logic [26:0] square_part(input logic [13:0] value, input logic upper);
     logic [12:0] magnitude;
@@ -55,8 +58,10 @@ module bpd_cfar
     magnitude = value[12:0] ^ {13{negative}};
     result = (negative && !upper) ? {13'd0, magnitude, 1'b1} : 27'd0;
     for (int i = 0; i < 13; i++) begin
-      if ((i >= SPLIT_ROW) == upper) begin
+      if ((i > SPLIT_ROW) == upper) begin
         result = result + (27'(magnitude[i]) << (2 * i));
+      end
+      if ((i >= SPLIT_ROW) == upper) begin
         for (int k = i + 1; k < 13; k++) begin
           result = result + (27'(magnitude[i] && magnitude[k]) << (i + k + 1));
         end
@@ -67,10 +72,18 @@ module bpd_cfar
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      square_real_low[j] <= square_part(bin_real[j], 1'b0);
-      square_real_high[j] <= square_part(bin_real[j], 1'b1);
-      square_imag_low[j] <= square_part(bin_imag[j], 1'b0);
-      square_imag_high[j] <= square_part(bin_imag[j], 1'b1);
+      logic [26:0] real_low;
+      logic [26:0] real_high;
+      logic [26:0] imag_low;
+      logic [26:0] imag_high;
+      real_low = square_part(bin_real[j], 1'b0);
+      real_high = square_part(bin_real[j], 1'b1);
+      imag_low = square_part(bin_imag[j], 1'b0);
+      imag_high = square_part(bin_imag[j], 1'b1);
+      square_real_low[j] <= real_low[18:2];
+      square_real_high[j] <= real_high[25:10];
+      square_imag_low[j] <= imag_low[18:2];
+      square_imag_high[j] <= imag_high[25:10];
     end
   end
 
@@ -80,8 +93,8 @@ module bpd_cfar
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
       logic [27:0] energy;
-      energy = (28'(square_real_low[j]) + 28'(square_real_high[j])
-              + 28'(square_imag_low[j]) + 28'(square_imag_high[j])) >> 6;
+      energy = (28'({square_real_low[j], 2'd0}) + 28'({square_real_high[j], 10'd0})
+              + 28'({square_imag_low[j], 2'd0}) + 28'({square_imag_high[j], 10'd0})) >> 6;
       if (energy[27:16] != '0) begin
         power[j] <= 16'hffff;
       end else begin
@@ -164,32 +177,31 @@ module bpd_cfar
 
   // THRESHOLD
   // The previous offset of the same carrier has updated its noise sum by now,
-  // so the product is formed over two cycles ahead of the decision.
-  logic [15:0] noise_mean;
+  // so the product is formed over two cycles ahead of the decision. The mean
+  // is bits 20 to 5 of the noise sum read for the state update.
+  logic [6:0]  fill_read;
+  logic [20:0] noise_read;
   logic [7:0]  scale;
-  logic [19:0] product_low;
+  logic [15:0] product_low;        // already shifted right by 4
   logic [19:0] product_high;
   logic [19:0] threshold;
 
   always_ff @(posedge clk) begin
     if (stage[2]) begin
-      noise_mean <= noise[carrier_early][20:5];
       scale <= cfg_scale;
     end
     if (stage[3]) begin
-      product_low <= noise_mean * scale[3:0];
-      product_high <= noise_mean * scale[7:4];
+      product_low <= 16'((20'(noise_read[20:5]) * scale[3:0]) >> 4);
+      product_high <= noise_read[20:5] * scale[7:4];
     end
     if (stage[4]) begin
-      threshold <= (product_low >> 4) + product_high;
+      threshold <= 20'(product_low) + product_high;
     end
   end
 
   // STATE UPDATE
   // The carrier state is read with the threshold and the new values are
   // prepared while the last bins are still summed.
-  logic [6:0]  fill_read;
-  logic [20:0] noise_read;
   logic [6:0]  fill_next;
   logic        offset_valid;
   logic        offset_first;

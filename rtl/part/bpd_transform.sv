@@ -84,6 +84,60 @@ module bpd_transform
     return (part == 0) ? twiddle_cos(n) : -twiddle_sin(n);
   endfunction
 
+  function automatic int magnitude(input int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic int trailing_zeros(input int value);
+    int count;
+    count = 0;
+    for (int k = 1; k < 8; k++) begin
+      if (value % (1 << k) == 0) begin
+        count = k;
+      end
+    end
+    return count;
+  endfunction
+
+  // A lane's sums leave out the power of two that all its factors share,
+  // because those low bits would be constant.
+  function automatic int lane_zeros(input int lane);
+    int zeros;
+    int coefficient;
+    zeros = 7;
+    for (int i = 0; i < 4; i++) begin
+      for (int m = 0; m < NUM_BINS; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          coefficient = magnitude(real_coefficient(i, lane, m, part));
+          if (coefficient != 0 && trailing_zeros(coefficient) < zeros) begin
+            zeros = trailing_zeros(coefficient);
+          end
+        end
+      end
+    end
+    return zeros;
+  endfunction
+
+  // Largest sum of factor magnitudes that one group adds in any beat, in
+  // units of the lane's shared power of two.
+  function automatic int group_weight(input int lane, input int group);
+    int weight;
+    int heaviest;
+    heaviest = 0;
+    for (int i = 0; i < 4; i++) begin
+      weight = 0;
+      for (int m = 2 * group; m < 2 * group + 2; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          weight = weight + magnitude(real_coefficient(i, lane, m, part));
+        end
+      end
+      if (weight > heaviest) begin
+        heaviest = weight;
+      end
+    end
+    return heaviest >> lane_zeros(lane);
+  endfunction
+
   // Negative factors add the one's complement, and the missing ones are
   // added back once per bin.
   function automatic int negative_count(input int beat, input int lane, input int imaginary);
@@ -116,6 +170,8 @@ module bpd_transform
     end
   end
 
+  assign bin_first = stage[2];
+
   // SEGMENT ORDER
   // The block sums are turned back into segment order before scaling.
   logic [SUM_WIDTH-1:0] order_real [LOG_BINS + 1][NUM_BINS];
@@ -137,19 +193,28 @@ module bpd_transform
   end
 
   // SCALED SUMS
+  // Each register holds the sum times the odd part of its factor, and the
+  // power of two is applied where the terms are chosen.
   logic [LANES-1:0][SCALED_WIDTH-1:0] scaled_real [NUM_BINS];
   logic [LANES-1:0][SCALED_WIDTH-1:0] scaled_imag [NUM_BINS];
 
   for (genvar m = 0; m < NUM_BINS; m++) begin : g_scale
     for (genvar s = 0; s < LANES; s++) begin : g_factor
-      localparam int FACTOR = twiddle_cos(s);
+      localparam int ODD_FACTOR = twiddle_cos(s) >> trailing_zeros(twiddle_cos(s));
+      localparam int WIDTH = SUM_WIDTH + $clog2(ODD_FACTOR);
+
+      logic [WIDTH-1:0] product_real;
+      logic [WIDTH-1:0] product_imag;
 
       // The block sums are held for four cycles, so this register is
       // loaded every cycle.
       always_ff @(posedge clk) begin
-        scaled_real[m][s] <= SCALED_WIDTH'(signed'(order_real[LOG_BINS][m])) * SCALED_WIDTH'(FACTOR);
-        scaled_imag[m][s] <= SCALED_WIDTH'(signed'(order_imag[LOG_BINS][m])) * SCALED_WIDTH'(FACTOR);
+        product_real <= WIDTH'(signed'(order_real[LOG_BINS][m])) * WIDTH'(ODD_FACTOR);
+        product_imag <= WIDTH'(signed'(order_imag[LOG_BINS][m])) * WIDTH'(ODD_FACTOR);
       end
+
+      assign scaled_real[m][s] = SCALED_WIDTH'(signed'(product_real));
+      assign scaled_imag[m][s] = SCALED_WIDTH'(signed'(product_imag));
     end
   end
 
@@ -168,6 +233,8 @@ module bpd_transform
           localparam int IMAG_FACTOR = imag_coefficient(i, j, m, part);
           localparam int REAL_SLOT = factor_slot(REAL_FACTOR);
           localparam int IMAG_SLOT = factor_slot(IMAG_FACTOR);
+          localparam int REAL_SHIFT = trailing_zeros(twiddle_cos(REAL_SLOT)) - lane_zeros(j);
+          localparam int IMAG_SHIFT = trailing_zeros(twiddle_cos(IMAG_SLOT)) - lane_zeros(j);
 
           // Sr C and Si D make the real sum, Si C and -Sr D the imaginary one.
           if (REAL_FACTOR == 0) begin : g_real_zero
@@ -176,9 +243,9 @@ module bpd_transform
             logic [ACC_WIDTH-1:0] source;
 
             if (part == 0) begin : g_cos
-              assign source = ACC_WIDTH'(signed'(scaled_real[m][REAL_SLOT]));
+              assign source = ACC_WIDTH'(signed'(scaled_real[m][REAL_SLOT])) << REAL_SHIFT;
             end else begin : g_sin
-              assign source = ACC_WIDTH'(signed'(scaled_imag[m][REAL_SLOT]));
+              assign source = ACC_WIDTH'(signed'(scaled_imag[m][REAL_SLOT])) << REAL_SHIFT;
             end
 
             assign real_choice[i] = (REAL_FACTOR > 0) ? source : ~source;
@@ -190,9 +257,9 @@ module bpd_transform
             logic [ACC_WIDTH-1:0] source;
 
             if (part == 0) begin : g_cos
-              assign source = ACC_WIDTH'(signed'(scaled_imag[m][IMAG_SLOT]));
+              assign source = ACC_WIDTH'(signed'(scaled_imag[m][IMAG_SLOT])) << IMAG_SHIFT;
             end else begin : g_sin
-              assign source = ACC_WIDTH'(signed'(scaled_real[m][IMAG_SLOT]));
+              assign source = ACC_WIDTH'(signed'(scaled_real[m][IMAG_SLOT])) << IMAG_SHIFT;
             end
 
             assign imag_choice[i] = (IMAG_FACTOR > 0) ? source : ~source;
@@ -206,23 +273,40 @@ module bpd_transform
   end
 
   // PARTIAL SUMS
-  logic [GROUPS-1:0][ACC_WIDTH-1:0] real_partial [LANES];
-  logic [GROUPS-1:0][ACC_WIDTH-1:0] imag_partial [LANES];
+  // A group register is only as wide as its largest sum, so that no bit of
+  // it repeats the sign.
+  logic [GROUPS-1:0][ACC_WIDTH-1:0] real_group [LANES];
+  logic [GROUPS-1:0][ACC_WIDTH-1:0] imag_group [LANES];
   logic [1:0]                       partial_beat;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        real_partial[j][g] <= real_term[j][4*g] + real_term[j][4*g+1] + real_term[j][4*g+2] + real_term[j][4*g+3];
-        imag_partial[j][g] <= imag_term[j][4*g] + imag_term[j][4*g+1] + imag_term[j][4*g+2] + imag_term[j][4*g+3];
+  for (genvar j = 0; j < LANES; j++) begin : g_sum
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int WIDTH = SUM_WIDTH + $clog2(group_weight(j, g));
+
+      logic [WIDTH-1:0] real_partial;
+      logic [WIDTH-1:0] imag_partial;
+
+      always_ff @(posedge clk) begin
+        real_partial <= WIDTH'(real_term[j][4*g] + real_term[j][4*g+1] + real_term[j][4*g+2] + real_term[j][4*g+3]);
+        imag_partial <= WIDTH'(imag_term[j][4*g] + imag_term[j][4*g+1] + imag_term[j][4*g+2] + imag_term[j][4*g+3]);
       end
+
+      assign real_group[j][g] = ACC_WIDTH'(signed'(real_partial));
+      assign imag_group[j][g] = ACC_WIDTH'(signed'(imag_partial));
     end
+  end
+
+  always_ff @(posedge clk) begin
     partial_beat <= beat;
   end
 
   // BIN SUMS
   logic [LANES-1:0][ACC_WIDTH-1:0] real_correction;
   logic [LANES-1:0][ACC_WIDTH-1:0] imag_correction;
+  logic [LANES-1:0][ACC_WIDTH-1:0] real_total;
+  logic [LANES-1:0][ACC_WIDTH-1:0] imag_total;
+  logic [LANES-1:0][OUT_WIDTH-1:0] real_bin;
+  logic [LANES-1:0][OUT_WIDTH-1:0] imag_bin;
 
   for (genvar j = 0; j < LANES; j++) begin : g_correction
     logic [3:0][ACC_WIDTH-1:0] real_count;
@@ -235,21 +319,28 @@ module bpd_transform
 
     assign real_correction[j] = real_count[partial_beat];
     assign imag_correction[j] = imag_count[partial_beat];
+
+    // The sums are in units of the lane's shared power of two.
+    localparam int LOW_BIT = 7 - lane_zeros(j);
+
+    assign real_bin[j] = real_total[j][LOW_BIT +: OUT_WIDTH];
+    assign imag_bin[j] = imag_total[j][LOW_BIT +: OUT_WIDTH];
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      real_total[j] = real_correction[j];
+      imag_total[j] = imag_correction[j];
+      for (int g = 0; g < GROUPS; g++) begin
+        real_total[j] = real_total[j] + real_group[j][g];
+        imag_total[j] = imag_total[j] + imag_group[j][g];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      logic [ACC_WIDTH-1:0] real_sum;
-      logic [ACC_WIDTH-1:0] imag_sum;
-      real_sum = real_correction[j];
-      imag_sum = imag_correction[j];
-      for (int g = 0; g < GROUPS; g++) begin
-        real_sum = real_sum + real_partial[j][g];
-        imag_sum = imag_sum + imag_partial[j][g];
-      end
-      bin_real[j] <= real_sum[ACC_WIDTH-1:7];
-      bin_imag[j] <= imag_sum[ACC_WIDTH-1:7];
-    end
+    bin_real <= real_bin;
+    bin_imag <= imag_bin;
   end
 
   // CONTEXT
@@ -257,14 +348,6 @@ module bpd_transform
     if (segment_valid) begin
       bin_carrier <= segment_carrier;
       bin_tag <= segment_tag;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bin_first <= 1'b0;
-    end else begin
-      bin_first <= stage[1];
     end
   end
 

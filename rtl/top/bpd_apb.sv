@@ -71,7 +71,7 @@ module bpd_apb (
 
   apb_state_t state;
   logic       alive;
-  logic [1:0] settle;
+  logic       settle;
   logic       ack_pclk;
   logic       copy_ack_pclk;
   logic       request;
@@ -103,14 +103,14 @@ module bpd_apb (
       settle <= '0;
     end else begin
       alive <= 1'b1;
-      settle <= {settle[0], 1'b1};
+      settle <= alive;
     end
   end
 
   // The acknowledge synchronizers hold their reset value for two cycles, so launches wait for them to settle.
   logic can_launch;
 
-  assign can_launch = settle[1] && !request && !ack_pclk;
+  assign can_launch = settle && !request && !ack_pclk;
 
   // Address decode
   logic       setup;
@@ -152,6 +152,8 @@ module bpd_apb (
 
   // Accesses answered on pclk
   logic        local_plan_read;
+  logic        local_id;
+  logic [4:0]  local_status;
   logic [31:0] local_data;
   logic        local_error;
   logic        needs_smp;
@@ -163,21 +165,23 @@ module bpd_apb (
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       local_plan_read <= 1'b0;
-      local_data <= '0;
+      local_id <= 1'b0;
+      local_status <= '0;
       local_error <= 1'b0;
     end else if (setup) begin
       local_plan_read <= is_plan && !apb_pwrite;
-      local_data <= '0;
+      local_id <= 1'b0;
+      local_status <= '0;
       local_error <= 1'b0;
       if (is_plan) begin
         local_error <= apb_pwrite && !plan_write_ok;
       end else if (!is_listed) begin
         local_error <= 1'b1;
       end else if (index == REG_ID) begin
-        local_data <= ID_VALUE;
+        local_id <= 1'b1;
         local_error <= apb_pwrite;
       end else if (index == REG_PAGE_STATE) begin
-        local_data <= {27'd0, copy_valid, copy_pending_page, copy_pending_valid, copy_active_page, copy_active_valid};
+        local_status <= {copy_valid, copy_pending_page, copy_pending_valid, copy_active_page, copy_active_valid};
         local_error <= apb_pwrite;
       end else begin
         // Sample-domain register not served by the handshake: in reset, read-only, or a read of PAGE_SW
@@ -185,6 +189,9 @@ module bpd_apb (
       end
     end
   end
+
+  // The ID is a constant, so only the fact that it was read is held.
+  assign local_data = (local_id ? ID_VALUE : 32'd0) | {27'd0, local_status};
 
   // Transfer
   logic switch_done;
@@ -299,7 +306,7 @@ module bpd_apb (
           switch_wait <= 1'b0;
           switch_armed <= 1'b0;
         end
-      end else if (!copy_request && !copy_ack_pclk && settle[1]) begin
+      end else if (!copy_request && !copy_ack_pclk && settle) begin
         copy_request <= 1'b1;
         switch_armed <= switch_wait;
       end

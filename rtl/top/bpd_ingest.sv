@@ -132,11 +132,16 @@ module bpd_ingest (
   end
 
   // OUTPUTS
+  // The bus takes its carrier from the event register, which holds the same
+  // value.
+  logic [7:0]  bus_tag;
+  logic [15:0] bus_iq;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
-      bus_part <= '0;
-      bus_data <= '0;
+      bus_tag <= '0;
+      bus_iq <= '0;
       event_valid <= 1'b0;
       event_carrier <= '0;
       event_count <= '0;
@@ -144,8 +149,8 @@ module bpd_ingest (
       event_marker <= 1'b0;
     end else begin
       bus_valid <= rd_valid && carrier_en[rd_carrier];
-      bus_part <= rd_carrier[4:3];
-      bus_data <= {rd_tag, rd_carrier[2:0], rd_iq};
+      bus_tag <= rd_tag;
+      bus_iq <= rd_iq;
       event_valid <= rd_valid;
       event_carrier <= rd_carrier;
       event_count <= upd_count;
@@ -153,5 +158,8 @@ module bpd_ingest (
       event_marker <= rd_marker;
     end
   end
+
+  assign bus_part = event_carrier[4:3];
+  assign bus_data = {bus_tag, event_carrier[2:0], bus_iq};
 
 endmodule

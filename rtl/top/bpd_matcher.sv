@@ -49,7 +49,7 @@ module bpd_matcher
   logic [31:0]       best_found;
   logic [31:0][15:0] best_power;
   logic [31:0][7:0]  best_tag;
-  logic [31:0][3:0]  best_bin;
+  logic [31:0][LOG_BINS-1:0] best_bin;
   logic [31:0]       was_disabled;
 
   // PAGE STATE
@@ -228,21 +228,25 @@ module bpd_matcher
   end
 
   // Report of a closed slot
+  // The carrier field is the plan read's carrier register, which is loaded
+  // from the same event.
+  logic [9:0]          report_slot;
+  logic [LOG_BINS-1:0] report_bin;
+  logic [23:0]         report_hit;
+  logic [4:0]          read_carrier;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
-      report_data <= '0;
+      report_slot <= '0;
+      report_bin <= '0;
+      report_hit <= '0;
       close_part <= '0;
     end else begin
       report_valid <= close_event;
-      report_data <= {best_found[ev_carrier],
-                      ev_page,
-                      ev_slot,
-                      demod[ev_carrier],
-                      ev_carrier,
-                      best_bin[ev_carrier],
-                      best_tag[ev_carrier],
-                      best_power[ev_carrier]};
+      report_slot <= {best_found[ev_carrier], ev_page, ev_slot, demod[ev_carrier]};
+      report_bin <= best_bin[ev_carrier];
+      report_hit <= {best_tag[ev_carrier], best_power[ev_carrier]};
       close_part <= '0;
       if (close_event) begin
         close_part[ev_carrier[4:3]] <= 1'b1;
@@ -250,9 +254,10 @@ module bpd_matcher
     end
   end
 
+  assign report_data = {report_slot, read_carrier, 4'(report_bin), report_hit};
+
   // PLAN READ
   logic       read_carrier_valid;
-  logic [4:0] read_carrier;
   logic [2:0] read_slot;
   logic       read_page;
 
@@ -299,7 +304,8 @@ module bpd_matcher
   logic [4:0]  entry_carrier;
   logic [2:0]  entry_slot;
   logic        entry_page;
-  logic [31:0] entry_word;
+  logic [28:0] entry_word;
+  logic        entry_used;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,28 +314,28 @@ module bpd_matcher
       entry_slot <= '0;
       entry_page <= 1'b0;
       entry_word <= '0;
+      entry_used <= 1'b0;
     end else begin
       entry_valid <= issued_valid;
       entry_carrier <= issued_carrier;
       entry_slot <= issued_slot;
       entry_page <= issued_page;
-      entry_word <= plan_dout;
+      entry_word <= plan_dout[28:0];
+      entry_used <= plan_dout[31];
     end
   end
 
   // Window bounds
   logic [16:0] entry_end;
   logic [6:0]  entry_half;
-  logic        entry_used;
 
   assign entry_end = entry_word[16:0];
   assign entry_half = entry_word[23:17];
-  assign entry_used = entry_word[31];
 
   // Reserved bits of the entry
   logic unused_entry;
 
-  assign unused_entry = ^entry_word[30:29];
+  assign unused_entry = ^plan_dout[30:29];
 
   logic        load_valid;
   logic [2:0]  load_slot;
@@ -387,7 +393,7 @@ module bpd_matcher
   logic [3:0][4:0]  hit_carrier;
   logic [3:0][15:0] hit_power;
   logic [3:0][7:0]  hit_tag;
-  logic [3:0][3:0]  hit_bin;
+  logic [3:0][LOG_BINS-1:0] hit_bin;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic                  beat_valid;
@@ -428,7 +434,7 @@ module bpd_matcher
     logic [2:0]  h1_carrier;
     logic [7:0]  h1_select;   // h1_carrier, one-hot
     logic [7:0]  h1_tag;
-    logic [3:0]  h1_bin;
+    logic [LOG_BINS-1:0] h1_bin;
     logic [15:0] h1_power;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -444,7 +450,7 @@ module bpd_matcher
         h1_carrier <= beat_carrier;
         h1_select <= 8'b1 << beat_carrier;
         h1_tag <= beat_tag;
-        h1_bin <= 4'(beat_index * LANES) + 4'(hit_lane);
+        h1_bin <= LOG_BINS'(beat_index * LANES) + LOG_BINS'(hit_lane);
         h1_power <= lane_power;
       end
     end
@@ -454,12 +460,13 @@ module bpd_matcher
     logic [7:0]  age;
     logic [17:0] base_count;
     logic        h2_valid;
+    logic [2:0]  h2_local;
     logic [4:0]  h2_carrier;
     logic [7:0]  h2_tag;
-    logic [3:0]  h2_bin;
+    logic [LOG_BINS-1:0] h2_bin;
     logic [15:0] h2_power;
     logic [17:0] h2_count;
-    logic [17:0] h2_count_late;
+    logic [17:2] h2_count_late;   // bits 1 and 0 equal those of h2_count
 
     assign h1_global = {2'(k), h1_carrier};
     assign age = next_tag[h1_global] - h1_tag;
@@ -504,7 +511,7 @@ module bpd_matcher
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         h2_valid <= 1'b0;
-        h2_carrier <= '0;
+        h2_local <= '0;
         h2_tag <= '0;
         h2_bin <= '0;
         h2_power <= '0;
@@ -516,12 +523,12 @@ module bpd_matcher
         h2_close <= '0;
       end else begin
         h2_valid <= h1_valid;
-        h2_carrier <= h1_global;
+        h2_local <= h1_carrier;
         h2_tag <= h1_tag;
         h2_bin <= h1_bin;
         h2_power <= h1_power;
         h2_count <= base_count - 18'(age);
-        h2_count_late <= base_count + 18'd4 - 18'(age);
+        h2_count_late <= 16'((base_count + 18'd4 - 18'(age)) >> 2);
         h2_low <= h1_loaded ? load_low : stored_low;
         h2_close <= h1_loaded ? load_close : stored_close;
         if (h1_clear) begin
@@ -544,7 +551,7 @@ module bpd_matcher
     // A negative count belongs to the previous superframe and never matches.
     assign in_window = !h2_count[17]
                     && h2_count[16:0] >= h2_low
-                    && h2_count_late <= h2_close;
+                    && {h2_count_late, h2_count[1:0]} <= h2_close;
     assign stronger = !h2_found || h2_power > h2_best;
     assign hit_write[k] = h2_valid
                        && slot_state[h2_carrier] == SLOT_OPEN
@@ -553,6 +560,7 @@ module bpd_matcher
                        && in_window
                        && stronger
                        && !(write_event && ev_carrier == h2_carrier);
+    assign h2_carrier = {2'(k), h2_local};
     assign hit_carrier[k] = h2_carrier;
     assign hit_power[k] = h2_power;
     assign hit_tag[k] = h2_tag;

@@ -10,18 +10,22 @@ module bpd_ncr (
 );
 
   // COUNTER ON CLK_NCR
+  // Gray bit 0 is always equal to count bit 1, so that flop is shared.
   logic [31:0] count;
+  logic [31:1] gray_upper;
   logic [31:0] gray;
 
   always_ff @(posedge clk_ncr or negedge rst_ncr_n) begin
     if (!rst_ncr_n) begin
       count <= '0;
-      gray <= '0;
+      gray_upper <= '0;
     end else begin
       count <= count + 32'd1;
-      gray <= count ^ (count >> 1);
+      gray_upper <= count[31:1] ^ (count[31:1] >> 1);
     end
   end
+
+  assign gray = {gray_upper, count[1]};
 
   // CROSSING AND DECODE
   logic [31:0] gray_smp;

@@ -109,14 +109,19 @@ module bpd_report (
     end
   end
 
+  // The reserved bits of the report are tied low, not registered.
+  logic [42:0] port_data;
+
   always_ff @(posedge clk_rpt or negedge rst_rpt_n) begin
     if (!rst_rpt_n) begin
-      m_rpt_tdata <= '0;
+      port_data <= '0;
       m_rpt_tvalid <= 1'b0;
     end else begin
-      m_rpt_tdata <= {5'd0, out_data};
+      port_data <= out_data;
       m_rpt_tvalid <= out_valid;
     end
   end
+
+  assign m_rpt_tdata = {5'd0, port_data};
 
 endmodule

@@ -3,6 +3,7 @@ SEED ?= 1
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 KLAYOUT ?= klayout
 BUILD := build
 
@@ -19,7 +20,7 @@ PICTURE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/
   $(SRAM_LEFS) $(PART)/views/bpd_part.lef
 
 COMMON := flow/common.tcl flow/settings/%.tcl
-ENV = LEVEL=$* BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) TMPDIR=/tmp
+ENV = LEVEL=$* BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME)
 OPENROAD = openroad -no_init -no_splash -exit
 # Each stage appends its wall time in seconds to the level's times.txt.
 TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start ))" >> $(BUILD)/$*/times.txt
@@ -78,8 +79,10 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl constraint
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_place.log flow/detail_place.tcl,detailed_placement)
 
 # CLOCK TREE, ROUTING AND FINISH
-$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl flow/stage_reports.tcl constraints/%.func.sdc $(COMMON)
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl flow/cts_shift.tcl flow/stage_reports.tcl \
+  constraints/%.func.sdc constraints/%.shift.sdc $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/5_cts.log flow/cts.tcl,clock_tree)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/5_cts_shift.log flow/cts_shift.tcl,shift_hold)
 
 $(BUILD)/%/6_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl flow/stage_reports.tcl $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/6_grt.log flow/global_route.tcl,global_route)

@@ -5,11 +5,13 @@ CHECK_STA = sta -no_init -no_splash -exit
 CHECK_PYTHON = openroad -python -no_splash
 
 # INPUTS
-# Final views of both levels. SPEF paths carry CORNER for slow and fast.
+# Final views of both levels. The parasitics per corner are those that the
+# sign-off run of each level extracted, and SPEF paths carry CORNER for slow
+# and fast.
 XPROP_STAGES ?= 1_synth $(FINAL_STAGE)
 SCAN_STAGE ?= $(FINAL_STAGE)
-TOP_FINAL_SPEF ?= $(BUILD)/bpd_top/$(FINAL_STAGE)_CORNER.spef
-PART_FINAL_SPEF ?= $(BUILD)/bpd_part/$(FINAL_STAGE)_CORNER.spef
+TOP_FINAL_SPEF ?= $(BUILD)/signoff/bpd_top/parasitics/CORNER.spef
+PART_FINAL_SPEF ?= $(BUILD)/signoff/bpd_part/parasitics/CORNER.spef
 TOP_GROUTE_LOG ?= $(BUILD)/bpd_top/6_grt.log
 TOP_CONGESTION ?= $(BUILD)/bpd_top/6_grt_congestion.rpt
 

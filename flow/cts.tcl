@@ -28,11 +28,55 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK FANOUT
+# The tree builder can give a trunk buffer more children than the kit's
+# fanout limit of 8 (16 at the clk_rpt root). Every load of such a net gets
+# one more buffer, in groups of at most 8 by location, so the branches stay
+# level with each other.
+set split 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [$box xMin] [$box yMin] [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member load_x load_y load_inst load_pin
+      lappend pins [get_pins [$load_inst getName]/$load_pin]
+      incr x $load_x
+      incr y $load_y
+    }
+    set location [list [um [expr {$x / [llength $members]}]] [um [expr {$y / [llength $members]}]]]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name clock_split_$split \
+      -net_name clock_split_net_$split -location $location
+    incr split
+  }
+}
+puts "clock fanout: $split buffers added"
+estimate_parasitics -placement
+
 # CLOCK GROUP
 # clk_rpt has few sinks, so its tree comes out shorter than that of clk_smp.
-# Buffers on the clk_rpt pin ahead of the root mux bring its registers to the
-# mean arrival of the clk_smp registers at the slow corner. The scan clock
-# passes the mux's other input, so shift mode keeps its own balance.
+# Buffers after the clk_rpt root mux bring its registers to the mean arrival
+# of the clk_smp registers at the slow corner. They sit behind the mux so
+# that shift mode, where scan_clk passes both muxes, keeps the same balance.
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -46,8 +90,8 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-set rpt_net [get_nets [[[[ord::get_db_block] findBTerm clk_rpt] getNet] getName]]
-set rpt_root [lindex [get_cells -of_objects [get_pins -of_objects $rpt_net -filter "direction == input"]] 0]
+set rpt_root [lindex [get_cells u_rpt_mux/*] 0]
+set rpt_net [get_nets -of_objects [get_pins -of_objects $rpt_root -filter "direction == output"]]
 set rpt_location [[[ord::get_db_block] findInst [get_full_name $rpt_root]] getLocation]
 set offset [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
 puts [format "clock group: clk_rpt %.3f ns ahead of clk_smp" $offset]
@@ -63,6 +107,48 @@ while {$offset > $step / 2 && $count < 24} {
   incr count
 }
 puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $count $offset]
+
+# PARTITION CLOCK PINS
+# A partition's registers lie later than its clock pin by the latency of its
+# own tree, which its timing view gives as the clock tree path. Each
+# partition pin is brought to the mean arrival of the top's registers less
+# that latency, by delay buffers at the pin. A pin that the tree reaches too
+# late is only reported.
+proc view_latency {block clock} {
+  set handle [open $::env(BUILD_DIR)/$block/views/${block}_slow.lib]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$clock\")" $text]
+  set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
+  set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body]
+  return [expr {([lindex $values 1] + [lindex $values 3]) / 2}]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $blocks} {
+    continue
+  }
+  foreach clock {clk_smp clk_rpt} {
+    set pin [get_pins [$inst getName]/$clock]
+    set target [expr {[mean_arrival $clock] - [view_latency $master $clock]}]
+    set early [expr {$target - [get_property $pin arrival_max_rise]}]
+    set location [[$inst findITerm $clock] getBBox]
+    set count 0
+    set step 0.0
+    while {$early > $step / 2 && $count < 24} {
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -buffer_name [$inst getName]_${clock}_delay_$count -net_name [$inst getName]_${clock}_delay_net_$count \
+        -location [list [um [$location xMin]] [expr {[um [$location yMax]] + 10.0}]]
+      estimate_parasitics -placement
+      set next [expr {$target - [get_property $pin arrival_max_rise]}]
+      set step [expr {$early - $next}]
+      set early $next
+      incr count
+    }
+    puts [format "partition pin %s/%s: %d delay buffers, %.3f ns early" [$inst getName] $clock $count $early]
+  }
+}
 detailed_placement
 
 # CONSTRAINTS
@@ -219,4 +305,4 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $out/5_cts_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_cts_drv.rpt
 
-save_stage 5_cts
+save_stage 5_cts_func

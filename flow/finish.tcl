@@ -44,6 +44,12 @@ save_stage 8_final
 write_def $out/8_final.def
 write_verilog -remove_cells $fillers $out/8_final.v
 
+# Nominal parasitics with the kit flow's extraction rules, for the views and
+# the hand-off.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $out/8_final.spef
+
 # GDS
 set tech [file normalize $kit/../libs.tech/klayout/tech/sg13g2.lyt]
 set lefs [list $cell_dir/lef/sg13g2_tech.lef $cell_dir/lef/sg13g2_stdcell.lef]

@@ -73,6 +73,11 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks pclk]
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_ncr] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_ncr] -to [get_clocks clk_smp]
 
+# SCAN CHAIN STEPS
+# The chain that holds the pclk and clk_ncr registers steps from clk_smp to pclk and from pclk to clk_ncr at lock-up latches. scan_en is held at 0, so no flop takes these steps here. The first step falls under the APB bound above, and the second is bounded like an asynchronous pin.
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_ncr]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_ncr]
+
 # SCAN PORTS
 # scan_en is held at 0, so no scan flop takes its scan input and the chain ends carry nothing here. They are bounded to one sample period like asynchronous pins, because a chain may start on any clock.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]

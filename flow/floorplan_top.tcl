@@ -66,6 +66,16 @@ block_halos $halo
 # pins under the column east of the time plan.
 set column_right [expr {$core_x + $column_width}]
 set_io_pin_constraint -region [format "top:0-%.2f" $column_right] -pin_names [port_list $pins_north]
+
+# The clock pins stand over the channel between partitions 1 and 2. The
+# partitions' own trees make their registers about 2 ns later than their
+# pins, so the top's trunk is shortest to the partitions and longer to the
+# column, which has that time to spare.
+set row_left [lindex [macro_box [lindex $parts 0]] 0]
+set row_right [lindex [macro_box [lindex $parts end]] 2]
+set clock_x [expr {($row_left + $row_right) / 2}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$clock_x - $clock_pin_span / 2}] \
+  [expr {$clock_x + $clock_pin_span / 2}]] -pin_names [port_list $pins_clock]
 foreach part $parts {
   set index [string index [$part getName] end]
   lassign [pin_span $part rd_*] start end

@@ -76,7 +76,19 @@ foreach inst $flops {
   lassign [center $inst] x y
   lappend units [list $y $x [[clock_net $inst] getName] $members]
 }
-set units [lsort -integer -index 0 $units]
+# Flops of the asynchronous trees come last, so that they all fall in the
+# last band. There the trees follow the order that the settings give, and
+# the steps between clocks are those that the functional constraints bound.
+set ordinary {}
+set asynchronous {}
+foreach unit [lsort -integer -index 0 $units] {
+  if {[lindex $unit 2] in $scan_async_trees} {
+    lappend asynchronous $unit
+  } else {
+    lappend ordinary $unit
+  }
+}
+set units [concat $ordinary $asynchronous]
 set total [llength $flops]
 puts "scan: $total scan flops, [llength $synchronizers] in synchronizers, [dict size $follower] first stages kept ahead of their second"
 
@@ -97,6 +109,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set start [center [$block findBTerm "scan_in\[$chain\]"]]
   } else {
+    # Synthesis buffers the scan output port, and the buffer stands at the
+    # port. It is removed, so that the top's chain starts at the partition's
+    # pin and runs from there towards the port.
+    while {$source ne "NULL" && [string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+      set buffer [$source getInst]
+      set input [[$buffer findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $input
+      set source [driver $net]
+    }
     $net rename "scan_head\[$chain\]"
     set head $net
     set start [center $source]
@@ -213,7 +242,11 @@ for {set band 0} {$band < $scan_chains} {incr band} {
     foreach unit $members {
       set mean [expr {$mean + [lindex $unit 1]}]
     }
-    lappend order [list [expr {$direction * $mean / [llength $members]}] $tree]
+    set key [expr {$direction * $mean / [llength $members]}]
+    if {$tree in $scan_tree_order} {
+      set key [expr {1e12 + [lsearch $scan_tree_order $tree]}]
+    }
+    lappend order [list $key $tree]
   }
 
   set previous $head

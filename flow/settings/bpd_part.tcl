@@ -29,6 +29,8 @@ set pins_south {rd_*}
 set pins_west {scan_in*}
 set pins_east {scan_out*}
 set scan_chains 4
+set scan_async_trees {}
+set scan_tree_order {}
 
 # POWER GRID
 set rail_width 0.44

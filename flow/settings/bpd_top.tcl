@@ -25,10 +25,14 @@ set part_orient R0
 set max_layer TopMetal1
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
-set pins_north {s_smp_* clk_smp clk_rpt}
+set pins_north {s_smp_*}
+set pins_clock {clk_smp clk_rpt}
+set clock_pin_span 40.0               ;# centred on the north edge of the partition row
 set pins_south {rd0_* rd1_* rd2_* rd3_* m_rpt_*}
 set pins_west {apb_* pclk presetn clk_ncr rst_ncr_n rst_n scan_*}
 set scan_chains 4
+set scan_async_trees {apb_root ncr_root}  ;# all in the last band
+set scan_tree_order {rpt_root smp_root apb_root ncr_root}
 
 # POWER GRID
 set rail_width 0.44

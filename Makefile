@@ -110,9 +110,9 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.py
 # PARTITION VIEWS
 # One OpenROAD session per corner: with several loaded, the fast view would
 # get the slow clock-to-output.
-# The views come from the placed partition while the top is developed, and
-# from the finished one for sign-off (VIEW_STAGE=8_final).
-VIEW_STAGE ?= 4_place
+# The views come from the finished partition, so that they carry its clock
+# tree. VIEW_STAGE=5_cts lets the top start before the partition is routed.
+VIEW_STAGE ?= 8_final
 $(PART)/views/bpd_part_%.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl constraints/bpd_part.func.sdc
 	@mkdir -p $(PART)/views
 	@start=$$(date +%s); set -e; \

@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "bpd_part"
 lef = "build/bpd_part/views/bpd_part.lef"
-gds = "build/bpd_part/views/bpd_part.gds"
+gds = "build/bpd_part/8_final.gds"
 lib = { slow = "build/bpd_part/views/bpd_part_slow.lib", typical = "build/bpd_part/views/bpd_part_typ.lib", fast = "build/bpd_part/views/bpd_part_fast.lib" }
 
 # PORT BUDGETS
@@ -112,3 +112,8 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches of the scan chains, one at each change of clock tree"
+
+[[allow]]
+what = "constant_output"
+names = ["m_rpt_tdata[47]", "m_rpt_tdata[46]", "m_rpt_tdata[45]", "m_rpt_tdata[44]", "m_rpt_tdata[43]"]
+reason = "reserved bits of the report word, which the interface specification drives low"

@@ -88,6 +88,7 @@
       "+test=gating",
       "+test=resets",
       "+test=queue",
+      "+test=overrun",
       "+test=registers",
       "+test=edges",
       "+test=timer",

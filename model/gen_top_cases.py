@@ -684,6 +684,48 @@ def build_queue(knobs):
     return s
 
 
+# DROPPED COUNT PAST 8191
+def build_overrun(knobs):
+    frames = 150
+    s = Scenario("overrun", 43, knobs, length=12 * frames + 16, noise=0.0)
+
+    # Slot k ends at count k with no margin, so every carrier closes a slot on each sample from
+    # count 4 to 11. Twelve-sample superframes then close 256 slots in 384 cycles against 192 pops.
+    page0 = {}
+    for carrier in range(top.CARRIERS):
+        for slot in range(top.SLOTS):
+            page0[(carrier, slot)] = top.plan_entry(slot, 0, (carrier + slot) & 31)
+    s.setup_settings(0x0123456789ABCDEF, 0x40, 0xFFFFFFFF)
+    s.write_page(0, page0)
+    s.apb_wr(top.ADDR_PAGE_SW, 0)
+    s.cmd(OP_WAIT_SMP, SETTLE)
+    s.cmd(OP_RELEASE)
+    for _ in range(frames):
+        s.rounds(12, marker=True)
+    s.idle(8 * ROUND)
+
+    # rough drop count from a 32-entry queue popped every second cycle
+    fill = 0
+    dropped = 0
+    last = 0
+    for report in s.model.reports:
+        fill = max(0, fill - (report.position - last) // 2)
+        last = report.position - (report.position - last) % 2
+        if fill == 32:
+            dropped += 1
+        else:
+            fill += 1
+    if dropped < 8192 + 512:
+        raise RuntimeError(f"overrun: only about {dropped} reports dropped")
+
+    s.report_mode = 1
+    s.wait_end()
+    s.cmd(OP_WAIT_REPORTS)
+    s.cmd(OP_CHECK_DROPPED)
+    s.finish()
+    return s
+
+
 # RESETS ALONE, PAGE RULES
 def build_resets(knobs):
     s = Scenario("resets", 53, knobs, length=2048)
@@ -1187,6 +1229,7 @@ BUILDERS = {
     "gating": build_gating,
     "resets": build_resets,
     "queue": build_queue,
+    "overrun": build_overrun,
     "timer": build_timer,
     "capture": build_capture,
 }

@@ -7,7 +7,7 @@ module bpd_top_tb;
   // SIZES
   localparam int STREAM_MAX = 131072;
   localparam int CMD_MAX = 4096;
-  localparam int REPORT_MAX = 2048;
+  localparam int REPORT_MAX = 65536;
   localparam int READ_MAX = 16384;
   localparam int TIMER_CYCLES = 8192;
 

@@ -23,6 +23,10 @@ Stitching then runs on the globally placed database, before detailed placement, 
 * In a partition the RTL ties ``scan_out`` low.
   Stitching removes the tie cell and drives each port from its chain's last latch.
   At the top, chain ``k`` continues from ``u_part3/scan_out[k]``, whose own latch covers the change of clock, to the port ``scan_out[k]``.
+  Synthesis puts a buffer on each scan output port, and the placer stands it at the west port.
+  Stitching removes it, so that the top's chain starts at the partition's pin in the east and runs west towards the port.
+* At the top, the ``pclk`` and ``clk_ncr`` flops (trees ``apb_root`` and ``ncr_root``) all fall in the last band, and the trees there follow the order ``rpt_root``, ``smp_root``, ``apb_root``, ``ncr_root``.
+  The chain then steps between asynchronous clocks only from ``clk_smp`` to ``pclk`` and from ``pclk`` to ``clk_ncr``, which the functional constraints bound.
 
 Stitching rewrites ``4_gplace.odb`` and writes ``scan_chains.txt`` (one line per element: chain, kind, name, clock net) for the shift simulation, and ``scan_chains.rpt``.
 
@@ -36,6 +40,7 @@ Both functional clocks enter through a root mux (``scan_mode`` selects ``scan_cl
 The tree builder traces through both, so the tree is built below the gate, and the registers on the ungated root (the gate's enable registers and the reset synchronizers) are balanced against the gated tree by the builder's latency balancing.
 
 * The kit's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks.
+  The builder can still give a trunk buffer more children (16 at the ``clk_rpt`` root in run 009), so every load of such a net gets one more buffer, in groups of at most 8 by location, which keeps the branches level.
 * Trunk buffers stand 200 um apart.
   At 100 um every upper level of the H-tree took two buffers on the partition, which added about 0.2 ns of insertion delay.
 * The tree's root nets get no non-default rule, since timing repair can stop on one (ODB-0445).
@@ -44,8 +49,13 @@ The tree builder traces through both, so the tree is built below the gate, and t
 
 ``clk_smp`` and ``clk_rpt`` form one balanced group.
 ``clk_rpt`` has few sinks, so its tree comes out about 0.7 ns shorter.
-Buffers on the ``clk_rpt`` port net, ahead of the root mux, bring the mean arrival of its registers to that of the ``clk_smp`` registers at the slow corner.
-They sit ahead of the mux so that ``scan_clk`` does not pass them.
+Buffers on the output of the ``clk_rpt`` root mux bring the mean arrival of its registers to that of the ``clk_smp`` registers at the slow corner.
+They sit behind the mux, so that in shift mode, where ``scan_clk`` passes both muxes, the two trees keep the same balance.
+Ahead of the mux they had left the ``clk_rpt`` registers about 0.7 ns early in shift mode, and the readout outputs missed their hold there (run 009).
+
+At the top, each partition's ``clk_smp`` and ``clk_rpt`` pins are brought to the mean arrival of the top's registers less the partition's own tree latency.
+That latency is the mean of the minimum and maximum clock tree paths of the partition's slow view, and delay buffers at the pin add the difference.
+The clock pins stand over the channel between partitions 1 and 2, so that the trunk to the farthest partition pin is about 2.6 mm, and the column, whose registers can be reached about 2 ns later than the partition pins, has the long branch.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 
@@ -53,6 +63,8 @@ Hold
 ----
 
 Timing is repaired at the slow and fast corners together, setup first and then hold with a margin of 0.05 ns.
+Shift mode is repaired for hold afterwards in a session of its own at the fast corner (``flow/cts_shift.tcl``), also with a margin of 0.05 ns.
+Both modes can't share a session, because an input delay that counts from the mean arrival can't be given again for another clock on the same port.
 Any port whose minimum leaves more than 0.25 ns of hold to repair first gets a chain of ``sg13g2_dlygate4sd3_1`` (0.25 ns each at the fast corner), as long as the port's setup slack at the slow corner allows with a 0.5 ns margin.
 Left to hold repair alone, such delay landed deep in the cones behind ``cfg_uw`` and ``cfg_carrier_en``, where it broke setup, and repair stopped short on the ``det_*`` outputs.
 The chain stands at the centre of the cells that the port net reaches.
@@ -83,7 +95,8 @@ Finishing
 
 Only plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) are placed, because the kit's decap cells can break M1.b.
 Supplies are connected again, and the stage fails on routing markers, antenna violations, an open supply pin or a grid that ``check_power_grid`` rejects.
-It writes ``8_final.odb``, ``8_final.def``, the netlist ``8_final.v`` (fill left out) and two pictures.
+It writes ``8_final.odb``, ``8_final.def``, the netlist ``8_final.v`` (fill left out), a nominal SPEF extracted with the kit flow's OpenRCX rules (``8_final.spef``) and two pictures.
+The partition's timing views are written from ``8_final.odb`` with that SPEF and propagated clocks, one corner per session, so that they carry the tree's latency.
 
 ``flow/stream_gds.py`` streams the GDS from the DEF in KLayout with the kit's cell and SRAM GDS, and at the top with the partition's own GDS.
 A ``.lyt`` file counts its LEF paths from the DEF's folder, and a DEF streamed from another folder then loses its vias with only a warning.

@@ -77,6 +77,12 @@ estimate_parasitics -placement
 # Buffers after the clk_rpt root mux bring its registers to the mean arrival
 # of the clk_smp registers at the slow corner. They sit behind the mux so
 # that shift mode, where scan_clk passes both muxes, keeps the same balance.
+# At the top, the partitions' registers lie later than their clock pins by
+# the latency of their own trees, which their timing views give as clock
+# tree paths. The top's registers are first delayed behind the clk_smp mux
+# until no partition's registers are later than theirs, and then each
+# partition pin gets delay buffers up to the top registers' mean arrival
+# less its tree latency.
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -90,30 +96,6 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-set rpt_root [lindex [get_cells u_rpt_mux/*] 0]
-set rpt_net [get_nets -of_objects [get_pins -of_objects $rpt_root -filter "direction == output"]]
-set rpt_location [[[ord::get_db_block] findInst [get_full_name $rpt_root]] getLocation]
-set offset [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
-puts [format "clock group: clk_rpt %.3f ns ahead of clk_smp" $offset]
-set step 0.0
-set count 0
-while {$offset > $step / 2 && $count < 24} {
-  insert_buffer -net $rpt_net -buffer_cell sg13g2_buf_4 -buffer_name clk_rpt_delay_$count \
-    -net_name clk_rpt_delay_net_$count -location [list [um [lindex $rpt_location 0]] [um [lindex $rpt_location 1]]]
-  estimate_parasitics -placement
-  set next [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
-  set step [expr {$offset - $next}]
-  set offset $next
-  incr count
-}
-puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $count $offset]
-
-# PARTITION CLOCK PINS
-# A partition's registers lie later than its clock pin by the latency of its
-# own tree, which its timing view gives as the clock tree path. Each
-# partition pin is brought to the mean arrival of the top's registers less
-# that latency, by delay buffers at the pin. A pin that the tree reaches too
-# late is only reported.
 proc view_latency {block clock} {
   set handle [open $::env(BUILD_DIR)/$block/views/${block}_slow.lib]
   set text [read $handle]
@@ -124,30 +106,122 @@ proc view_latency {block clock} {
   return [expr {([lindex $values 1] + [lindex $values 3]) / 2}]
 }
 
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $blocks} {
-    continue
+# Buffers go in one at a time on a net (ahead of all its loads) or ahead of
+# one pin, each new one nearest to the loads.
+set delay_index 0
+proc add_delay {kind target count location} {
+  global delay_index
+  for {set index 0} {$index < $count} {incr index} {
+    if {$kind eq "net"} {
+      insert_buffer -net [get_nets $target] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay_$delay_index \
+        -net_name clock_delay_net_$delay_index -location $location
+    } else {
+      insert_buffer -load_pins [get_pins $target] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay_$delay_index \
+        -net_name clock_delay_net_$delay_index -location $location
+    }
+    incr delay_index
   }
-  foreach clock {clk_smp clk_rpt} {
-    set pin [get_pins [$inst getName]/$clock]
-    set target [expr {[mean_arrival $clock] - [view_latency $master $clock]}]
-    set early [expr {$target - [get_property $pin arrival_max_rise]}]
-    set location [[$inst findITerm $clock] getBBox]
+}
+
+proc mux_output {name} {
+  set mux [lindex [get_cells $name/*] 0]
+  set location [[[ord::get_db_block] findInst [get_full_name $mux]] getLocation]
+  return [list [get_full_name [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]] \
+    [list [um [lindex $location 0]] [um [lindex $location 1]]]]
+}
+
+# Each item is {kind target location shortfall}, the shortfall a script in
+# ns. One buffer goes in at each target and is timed, and the rest that its
+# step calls for follow.
+proc balance {items} {
+  set counts {}
+  set before {}
+  foreach item $items {
+    lassign $item kind target location script
+    set short [eval $script]
+    lappend before $short
+    if {$short > 0.03} {
+      add_delay $kind $target 1 $location
+    }
+  }
+  estimate_parasitics -placement
+  set index 0
+  foreach item $items {
+    lassign $item kind target location script
+    set short [eval $script]
+    set first [lindex $before $index]
     set count 0
-    set step 0.0
-    while {$early > $step / 2 && $count < 24} {
-      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
-        -buffer_name [$inst getName]_${clock}_delay_$count -net_name [$inst getName]_${clock}_delay_net_$count \
-        -location [list [um [$location xMin]] [expr {[um [$location yMax]] + 10.0}]]
-      estimate_parasitics -placement
-      set next [expr {$target - [get_property $pin arrival_max_rise]}]
-      set step [expr {$early - $next}]
-      set early $next
+    if {$first > 0.03} {
+      set step [expr {max(0.02, $first - $short)}]
+      set count [expr {max(0, int(round($short / $step)))}]
+      add_delay $kind $target $count $location
       incr count
     }
-    puts [format "partition pin %s/%s: %d delay buffers, %.3f ns early" [$inst getName] $clock $count $early]
+    lappend counts $count
+    incr index
   }
+  estimate_parasitics -placement
+  set index 0
+  foreach item $items {
+    lassign $item kind target location script
+    puts [format "clock balance: %s, %d delay buffers, %.3f ns short before, %.3f ns after" $target \
+      [lindex $counts $index] [lindex $before $index] [eval $script]]
+    incr index
+  }
+}
+
+set partition_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $blocks} {
+    foreach clock {clk_smp clk_rpt} {
+      lappend partition_pins [list [$inst getName]/$clock $clock [view_latency $master $clock] [[$inst findITerm $clock] getBBox]]
+    }
+  }
+}
+
+if {[llength $partition_pins]} {
+  set script {
+    set latest 0.0
+    foreach entry $::partition_pins {
+      lassign $entry pin clock latency
+      if {$clock eq "clk_smp"} {
+        set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise] + $latency)}]
+      }
+    }
+    expr {$latest - [mean_arrival clk_smp]}
+  }
+  lassign [mux_output u_smp_mux] net location
+  balance [list [list net $net $location $script]]
+}
+
+lassign [mux_output u_rpt_mux] rpt_net rpt_location
+set offset [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
+puts [format "clock group: clk_rpt %.3f ns ahead of clk_smp" $offset]
+set step 0.0
+set count 0
+while {$offset > $step / 2 && $count < 24} {
+  insert_buffer -net [get_nets $rpt_net] -buffer_cell sg13g2_buf_4 -buffer_name clk_rpt_delay_$count \
+    -net_name clk_rpt_delay_net_$count -location $rpt_location
+  estimate_parasitics -placement
+  set next [expr {[mean_arrival clk_smp] - [mean_arrival clk_rpt]}]
+  set step [expr {$offset - $next}]
+  set offset $next
+  incr count
+}
+puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $count $offset]
+
+set items {}
+foreach item $partition_pins {
+  lassign $item pin clock latency box
+  set location [list [um [$box xMin]] [expr {[um [$box yMax]] + 10.0}]]
+  lappend items [list pin $pin $location \
+    "expr {\[mean_arrival $clock\] - $latency - \[get_property \[get_pins $pin\] arrival_max_rise\]}"]
+}
+# A second round takes up what the first step's estimate missed.
+if {[llength $items]} {
+  balance $items
+  balance $items
 }
 detailed_placement
 

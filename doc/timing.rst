@@ -268,7 +268,6 @@ Open points
 * The partition's timing views are written from its ``func`` SDC, so the top's ``shift`` run does not see the chains inside the partitions.
   The scan shift simulation must cover them.
 * The offsets of the partitions' clock arrivals are checked only in flat timing.
-* The partition's views are written from the placed partition, before the clock tree.
-  Their clock tree paths come from the untreed clock net (13.3 ns late at the fast corner, 28.3 ns at the slow one), and at the top the hold checks at the partition's inputs then pass by about 29 ns.
-  Until the views carry the built tree, the top's hold repair does not see the padding that the north segments need, and only flat timing checks it.
+* The partition's views are written from the finished partition with its extracted parasitics and propagated clocks, one corner per session.
+  Their clock tree paths (1.74 to 1.97 ns for ``clk_smp`` and 1.81 to 1.95 ns for ``clk_rpt`` at the slow corner) are what the top's tree balances against, so the top's hold repair now sees what the north segments need.
 * Until the chains are stitched, the four bounds on the chain ends in ``func`` match no path.

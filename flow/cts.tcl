@@ -342,16 +342,29 @@ corner_summary $out/5_cts_timing.txt
 # at the slow corner and early at the fast one.
 set handle [open $out/5_cts_arrivals.txt w]
 puts $handle [format "%-44s %6s %8s %8s %8s %8s" sinks count slow_min slow_max slow_mean fast_mean]
+# Pins that the clock does not reach are counted apart.
 proc arrival_line {handle name pins} {
   set late {}
   set early {}
+  set missing 0
   foreach pin $pins {
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {![string is double -strict $max] || ![string is double -strict $min]} {
+      incr missing
+      continue
+    }
+    lappend late $max
+    lappend early $min
   }
-  puts $handle [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $pins] \
+  if {![llength $late]} {
+    puts $handle [format "%-44s %6d no arrival" $name [llength $pins]]
+    return
+  }
+  puts $handle [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f%s" $name [llength $late] \
     [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+    [expr {$missing ? "  ($missing without arrival)" : ""}]]
 }
 foreach clock {clk_smp clk_rpt} {
   set registers {}

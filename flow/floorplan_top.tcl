@@ -89,6 +89,22 @@ set_io_pin_constraint -region [format "left:%.2f-*" $west_start] -pin_names [por
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 2 -min_distance_in_tracks
 
+# CLOCK ROOTS
+# Each functional clock's root mux stands in the strip right under its pin.
+# Left to the placer, the clk_smp mux went to the column's registers, 4 mm
+# west, and the tree then started back at the middle of the block.
+set row_y [expr {$core_top - $row_height}]
+foreach {port mux} {clk_smp u_smp_mux/u_mux clk_rpt u_rpt_mux/u_mux} {
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == [dbu $row_y]} {
+      set row_orient [$row getOrient]
+    }
+  }
+  place_at [[ord::get_db_block] findInst $mux] [um [$pin_box xMin]] $row_y $row_orient
+  set row_y [expr {$row_y - $row_height}]
+}
+
 # SCAN FLOPS
 set_dft_config -max_chains $scan_chains -clock_mixing clock_mix
 scan_replace

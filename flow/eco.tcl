@@ -30,7 +30,6 @@ global_route -start_incremental
 # logic, so that the top drives and loads one known cell. The clock pins are
 # left to the tree.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set core [$block getCoreArea]
 set buffered 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -45,9 +44,17 @@ foreach bterm [$block getBTerms] {
   if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  # The buffer stands at the cells on the net, since the north pins share a
+  # narrow gap between two macros that 224 buffers at the pins overflowed.
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$buffered]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -23,6 +23,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# The incremental router needs the global routes of the unchanged nets, so
+# they are routed again first, with the global route stage's adjustments.
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+global_route
 global_route -start_incremental
 
 # PORT BUFFERS

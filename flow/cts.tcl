@@ -15,16 +15,90 @@ set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 repair_tie_fanout -separation 5 -max_fanout 8 */sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 -max_fanout 8 */sg13g2_tielo/L_LO
 
+# CLOCK REGIONS
+# At the top the clk_smp registers lie in the column and in the strip above
+# each partition, over 9 mm. The tree builder's single H-tree matched
+# clusters at the east end to branches in the column, and one relay register
+# came 7.9 ns late. Each region therefore gets a tap buffer of its own on the
+# mux net, one tree is built below each tap, and the mux net becomes a trunk
+# to the taps, which are balanced after the tree.
+set region_pins {}
+set tree_nets {}
+if {[llength $blocks]} {
+  set parts [lsort -command compare_names [macro_instances [lindex $blocks 0]]]
+  set bounds [list [lindex [macro_box [lindex $parts 0]] 0]]
+  foreach part $parts {
+    lappend bounds [lindex [macro_box $part] 2]
+  }
+  set mux [[ord::get_db_block] findInst u_smp_mux/u_mux]
+  set trunk [[$mux findITerm X] getNet]
+  set members {}
+  foreach iterm [$trunk getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set region 0
+    while {$region < [llength $bounds] && $x >= [lindex $bounds $region]} {
+      incr region
+    }
+    dict lappend members $region $iterm
+  }
+  set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+  dict for {region iterms} $members {
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      incr xs [$box xMin]
+      incr ys [$box yMin]
+    }
+    set tap [odb::dbInst_create [ord::get_db_block] $tap_master clock_tap_$region]
+    $tap setLocation [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] clock_tap_net_$region]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$tap findITerm A] connect $trunk
+    [$tap findITerm X] connect $net
+    set names {}
+    foreach iterm $iterms {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set region_pins $region $names
+    lappend tree_nets [$net getName]
+    puts "clock region $region: [llength $iterms] sinks"
+  }
+  connect_supplies
+  detailed_placement
+  lappend tree_nets [$trunk getName]
+  foreach name {clk_smp clk_rpt pclk clk_ncr} {
+    lappend tree_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]
+  }
+  foreach name {u_rpt_mux u_apb_mux u_ncr_mux} {
+    lappend tree_nets [[[[[ord::get_db_block] findInst $name/u_mux] findITerm X] getNet] getName]
+  }
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
-# most 8 sinks. Trunk buffers stand 200 um apart, because at 100 um each
-# upper level of the H-tree took two buffers on the partition. The root nets
-# get no non-default rule, since later repair can stop on one (ODB-0445).
+# most 8 sinks. In a partition trunk buffers stand 200 um apart, because at
+# 100 um each upper level of the H-tree took two buffers. The root nets get
+# no non-default rule, since later repair can stop on one (ODB-0445).
 repair_clock_inverters
+set tree_options {}
+if {[llength $tree_nets]} {
+  puts "clock tree nets: $tree_nets"
+  set tree_options [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_max_diameter 60 -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -152,8 +226,11 @@ proc balance {items} {
     set first [lindex $before $index]
     set count 0
     if {$first > 0.03} {
-      set step [expr {max(0.02, $first - $short)}]
-      set count [expr {max(0, int(round($short / $step)))}]
+      set step [expr {$first - $short}]
+      set count 0
+      if {$step > 0.02} {
+        set count [expr {min(40, max(0, int(round($short / $step))))}]
+      }
       add_delay $kind $target $count $location
       incr count
     }
@@ -168,6 +245,44 @@ proc balance {items} {
       [lindex $counts $index] [lindex $before $index] [eval $script]]
     incr index
   }
+}
+
+# REGION BALANCE
+# Each region's tree is as deep as its register count asks, so the taps of
+# the shallower regions get delay buffers up to the latest region's mean.
+proc region_mean {region} {
+  set total 0.0
+  set count 0
+  foreach name [dict get $::region_pins $region] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+proc region_target {} {
+  set latest 0.0
+  foreach region [dict keys $::region_pins] {
+    set latest [expr {max($latest, [region_mean $region])}]
+  }
+  return $latest
+}
+
+set items {}
+foreach region [dict keys $region_pins] {
+  set box [[[ord::get_db_block] findInst clock_tap_$region] getBBox]
+  lappend items [list pin clock_tap_$region/A [list [um [$box xMin]] [um [$box yMin]]] \
+    "expr {\$::region_latest - \[region_mean $region\]}"]
+}
+# The target is fixed for each round, so that no region chases another.
+if {[llength $items]} {
+  set region_latest [region_target]
+  balance $items
+  set region_latest [region_target]
+  balance $items
 }
 
 set partition_pins {}

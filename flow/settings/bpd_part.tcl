@@ -46,3 +46,7 @@ set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_padding 0
 set slew_margin 20
 set cap_margin 20
+
+# CLOCK TREE
+set cts_buffer_distance 200.0
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# the last one is the root buffer

@@ -53,6 +53,10 @@ Buffers on the output of the ``clk_rpt`` root mux bring the mean arrival of its 
 They sit behind the mux, so that in shift mode, where ``scan_clk`` passes both muxes, the two trees keep the same balance.
 Ahead of the mux they had left the ``clk_rpt`` registers about 0.7 ns early in shift mode, and the readout outputs missed their hold there (run 009).
 
+At the top the ``clk_smp`` registers lie over 9 mm, in the column and in the strip above each partition, and a single H-tree over them hung clusters at the east end of the strip from branches in the column (run 012).
+The root mux net therefore feeds one tap buffer per region (the column and the strip above each partition), the tree builder makes one tree below each tap, and the mux net is buffered as a trunk to the taps, with 600 um between trunk buffers.
+After the tree, delay buffers at the taps' inputs bring every region's mean arrival to that of the latest region, the column.
+
 At the top, each partition's ``clk_smp`` and ``clk_rpt`` pins are brought to the mean arrival of the top's registers less the partition's own tree latency.
 That latency is the mean of the minimum and maximum clock tree paths of the partition's slow view, and delay buffers at the pin add the difference.
 The clock pins stand over the channel between partitions 1 and 2, so that the trunk to the farthest partition pin is about 2.6 mm, and the column, whose registers can be reached about 2 ns later than the partition pins, has the long branch.

@@ -55,9 +55,22 @@ The ``pclk`` and ``clk_ncr`` trees are short (``A_CLK`` of the time plan at 0.89
 The shift hold repair then saw the functional paths between ``pclk`` and ``clk_smp`` registers with about 4.5 ns of skew and padded them with chains of up to 40 delay cells, although in ``shift`` those flops take their scan input.
 After the tree, ``func`` setup reads -2.46 ns at the slow corner on 31 endpoints, nearly all on those padded paths (``u_apb/uw[31]_reg/D``, -18.4 ns against its 8.68 ns bound; ``u_apb/carrier_en[5]_reg/D``, -4.8 ns).
 
+Global route
+============
+
+Global routing was tried on this tree anyway and stopped with congestion (``GRT-0116``)::
+
+    Metal2          331324        122183           36.88%             0 /  1 / 251
+    Metal3          429806        244944           56.99%             5 /  0 / 1471
+    Metal5          546223        117607           21.53%             4 /  0 / 52
+    Total          1746659        511969           29.31%            10 /  2 / 1780
+
+The strip check (``checks/targets_top.py``) reads 70 of the 1,780 overflows in the north strip, over 44 gcells near x = 2,890 to 2,970 um above partition 0, where the beat streams of all four partitions arrive at the column.
+The rest lies in the column, which also holds the delay chains that the shift hold repair added.
+
 Next steps
 ==========
 
 * Bring the ``pclk`` and ``clk_ncr`` trees to the ``clk_smp`` mean behind their muxes, as ``clk_rpt`` already is, so that ``scan_clk`` arrives alike at every register, and pad the partitions' ``scan_clk`` pins like their functional pins.
 * Shorten the column's tree: a tap per half of the column and a trunk on the upper layers, to bring insertion under 5.1 ns.
-* Then route, finish and run the top's sign-off and flat timing.
+* Route the top again once the chains are gone, look at the column's congestion map, and widen the strip's entry to the column if its 70 overflows remain; then finish and run the top's sign-off and flat timing.

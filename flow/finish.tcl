@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $out/7_eco.odb
+read_db $out/7_route.odb
 
 # FILL
 # Plain filler only, since the kit's decap cells can break M1.b.
@@ -11,11 +11,11 @@ check_placement -verbose
 
 # CHECKS
 set failures {}
-set handle [open $out/7_eco_drc.rpt]
+set handle [open $out/7_route_drc.rpt]
 set markers [regexp -all -line {violation type} [read $handle]]
 close $handle
 if {$markers} {
-  lappend failures "$markers routing markers in 7_eco_drc.rpt"
+  lappend failures "$markers routing markers in 7_route_drc.rpt"
 }
 set antennas [check_antennas -report_file $out/8_final_antennas.rpt]
 if {$antennas} {

@@ -49,7 +49,7 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top` | top through placement, with the partition's views (`VIEW_STAGE=5_cts` lets the top start before the partition is routed) |
 | `make check` | floorplan and scan targets of both placed levels |
 | `make part-route`, `make top-route` | each level through scan stitching, clock tree, global and detailed routing |
-| `make part-final`, `make top-final` | each level through the ECO stage on the routed database, fill and GDS |
+| `make part-final`, `make top-final` | each level through fill and GDS |
 | `make signoff` | every level to GDS, the sign-off command on each level and the project's own checks (hours; not yet run to the end) |
 | `make -f checks/checks.mk checks-bad` | shows each of the project's own checks failing on its bad input |
 

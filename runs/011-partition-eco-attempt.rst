@@ -1,6 +1,6 @@
-=====================================
+========================================
 011 Partition ECO on the routed database
-=====================================
+========================================
 
 Run 010 left three misses on the routed partition: 81 ports without a buffer of their own, setup -0.046 ns at the slow corner and hold -0.034 ns at the fast one.
 We wrote an ECO stage for the routed database (commits ``f4bc9e0`` to ``ac05695``): a session of its own extracted the routed nets with the kit flow's OpenRCX rules, and the ECO session read that SPEF for both corners, buffered every port but the clocks, repaired setup and hold with 0.05 ns margins, legalized, and destroyed the wires of every net on a new, resized or moved cell before an incremental global route and a detailed route.

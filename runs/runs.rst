@@ -19,5 +19,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 008  008-partition-first-signoff   4     bpd_part  sign-off        -         -         -0.237 (shift)     0         -        -                    netlist unreadable (name clash); stopped
 009  009-partition-signoff-rerun   4     bpd_part  sign-off        +0.023    0         -0.237 (shift)     0         0        339,520              23 checks pass; rtl, slack, electrical, structure, record fail
 010  010-partition-rtl-freeze      4     bpd_part  sign-off        -0.046    -0.150    -0.034 (shift)     0         0        337,692              26 checks pass; slack, port buffers, record open
+011  011-partition-eco-attempt     4     bpd_part  ECO             -         -         +0.051 (estimate)  GRT-0232  -        -                    224 port buffers, 7 hold cells; incremental route stopped
 012  012-top-clock-regions         4     bpd_top   clock tree      -2.455    -14.008   met (repair)       -         -        -                    trees by region; insertion 5.4 to 5.6 ns; shift padding
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 005 Partition scan chains, clock tree and global route
-=====================================================
+======================================================
 
 The partition was taken from placement through scan stitching, the clock tree and global routing at commit ``3395ed5`` (``NUM_BINS`` = 4), with the stages now in the Makefile (``make part-route``).
 

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/floorplan_procs.tcl
 source flow/stage_reports.tcl
+source flow/clock_procs.tcl
 
 read_db $out/4_place.odb
 read_timing {slow fast}
@@ -146,107 +147,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock fanout: $split buffers added"
 estimate_parasitics -placement
 
-# CLOCK GROUP
-# clk_rpt has few sinks, so its tree comes out shorter than that of clk_smp.
-# Buffers after the clk_rpt root mux bring its registers to the mean arrival
-# of the clk_smp registers at the slow corner. They sit behind the mux so
-# that shift mode, where scan_clk passes both muxes, keeps the same balance.
-# At the top, the partitions' registers lie later than their clock pins by
-# the latency of their own trees, which their timing views give as clock
-# tree paths. The top's registers are first delayed behind the clk_smp mux
-# until no partition's registers are later than theirs, and then each
-# partition pin gets delay buffers up to the top registers' mean arrival
-# less its tree latency.
-proc mean_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-proc view_latency {block clock} {
-  set handle [open $::env(BUILD_DIR)/$block/views/${block}_slow.lib]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"$clock\")" $text]
-  set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
-  set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body]
-  return [expr {([lindex $values 1] + [lindex $values 3]) / 2}]
-}
-
-# Buffers go in one at a time on a net (ahead of all its loads) or ahead of
-# one pin, each new one nearest to the loads.
-set delay_index 0
-proc add_delay {kind target count location} {
-  global delay_index
-  for {set index 0} {$index < $count} {incr index} {
-    if {$kind eq "net"} {
-      insert_buffer -net [get_nets $target] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay_$delay_index \
-        -net_name clock_delay_net_$delay_index -location $location
-    } else {
-      insert_buffer -load_pins [get_pins $target] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay_$delay_index \
-        -net_name clock_delay_net_$delay_index -location $location
-    }
-    incr delay_index
-  }
-}
-
-proc mux_output {name} {
-  set mux [lindex [get_cells $name/*] 0]
-  set location [[[ord::get_db_block] findInst [get_full_name $mux]] getLocation]
-  return [list [get_full_name [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]] \
-    [list [um [lindex $location 0]] [um [lindex $location 1]]]]
-}
-
-# Each item is {kind target location shortfall}, the shortfall a script in
-# ns. One buffer goes in at each target and is timed, and the rest that its
-# step calls for follow.
-proc balance {items} {
-  set counts {}
-  set before {}
-  foreach item $items {
-    lassign $item kind target location script
-    set short [eval $script]
-    lappend before $short
-    if {$short > 0.03} {
-      add_delay $kind $target 1 $location
-    }
-  }
-  estimate_parasitics -placement
-  set index 0
-  foreach item $items {
-    lassign $item kind target location script
-    set short [eval $script]
-    set first [lindex $before $index]
-    set count 0
-    if {$first > 0.03} {
-      set step [expr {$first - $short}]
-      set count 0
-      if {$step > 0.02} {
-        set count [expr {min(40, max(0, int(round($short / $step))))}]
-      }
-      add_delay $kind $target $count $location
-      incr count
-    }
-    lappend counts $count
-    incr index
-  }
-  estimate_parasitics -placement
-  set index 0
-  foreach item $items {
-    lassign $item kind target location script
-    puts [format "clock balance: %s, %d delay buffers, %.3f ns short before, %.3f ns after" $target \
-      [lindex $counts $index] [lindex $before $index] [eval $script]]
-    incr index
-  }
-}
-
 # REGION BALANCE
 # Each region's tree is as deep as its register count asks, so the taps of
 # the shallower regions get delay buffers up to the latest region's mean.
@@ -285,6 +185,17 @@ if {[llength $items]} {
   balance $items
 }
 
+# CLOCK GROUP
+# clk_rpt has few sinks, so its tree comes out shorter than that of clk_smp.
+# Buffers after the clk_rpt root mux bring its registers to the mean arrival
+# of the clk_smp registers at the slow corner. They sit behind the mux so
+# that shift mode, where scan_clk passes both muxes, keeps the same balance.
+# At the top, the partitions' registers lie later than their clock pins by
+# the latency of their own trees, which their timing views give as clock
+# tree paths. The top's registers are first delayed behind the clk_smp mux
+# until no partition's registers are later than theirs, and then each
+# partition pin gets delay buffers up to the top registers' mean arrival
+# less its tree latency.
 set partition_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -325,6 +236,20 @@ while {$offset > $step / 2 && $count < 24} {
   incr count
 }
 puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $count $offset]
+
+# At the top the pclk and clk_ncr trees are short, and in shift mode every
+# tree carries scan_clk, so these registers are delayed behind their muxes
+# to the clk_smp mean as well. Both clocks are asynchronous to clk_smp in
+# func mode, where their budgets count from their own mean arrival.
+if {[llength $blocks]} {
+  set items {}
+  foreach {mux clock} {u_apb_mux pclk u_ncr_mux clk_ncr} {
+    lassign [mux_output $mux] net location
+    lappend items [list net $net $location "expr {\[mean_arrival clk_smp\] - \[mean_arrival $clock\]}"]
+  }
+  balance $items
+  balance $items
+}
 
 set items {}
 foreach item $partition_pins {

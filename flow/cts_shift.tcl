@@ -1,5 +1,7 @@
 source flow/common.tcl
+source flow/floorplan_procs.tcl
 source flow/stage_reports.tcl
+source flow/clock_procs.tcl
 
 read_db $out/5_cts_func.odb
 read_timing fast
@@ -9,6 +11,30 @@ set_propagated_clock [all_clocks]
 set_parasitics
 estimate_parasitics -placement
 set_dont_use $place_dont_use
+
+# PARTITION SCAN CLOCK PINS
+# A partition takes scan_clk straight from the top's pin, while the top's
+# registers take it through their own trees. Each partition's scan_clk pin
+# is brought to the top registers' mean arrival less the partition's tree
+# latency, which its clk_smp view gives, as its functional pins are.
+if {[llength $blocks]} {
+  set items {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $blocks} {
+      continue
+    }
+    set pin [$inst getName]/scan_clk
+    set box [[$inst findITerm scan_clk] getBBox]
+    lappend items [list pin $pin [list [um [$box xMin]] [expr {[um [$box yMax]] + 10.0}]] \
+      "expr {\[mean_arrival scan_clk\] - [view_latency $master clk_smp fast] - \[get_property \[get_pins $pin\] arrival_max_rise\]}"]
+  }
+  balance $items
+  balance $items
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # SHIFT HOLD
 # The scan chains and the ports timed against scan_clk have hold checks of

@@ -57,6 +57,10 @@ At the top the ``clk_smp`` registers lie over 9 mm, in the column and in the str
 The root mux net therefore feeds one tap buffer per region (the column and the strip above each partition), the tree builder makes one tree below each tap, and the mux net is buffered as a trunk to the taps, with 600 um between trunk buffers.
 After the tree, delay buffers at the taps' inputs bring every region's mean arrival to that of the latest region, the column.
 
+At the top the ``pclk`` and ``clk_ncr`` trees are short, and in ``shift`` every tree carries ``scan_clk``.
+Their registers are therefore delayed behind their muxes to the ``clk_smp`` mean as well, and in the shift session each partition's ``scan_clk`` pin is padded like its functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner.
+Without this the shift hold repair padded functional paths between ``pclk`` and ``clk_smp`` registers, which those flops do not use in ``shift``, with chains of up to 40 delay cells (run 012).
+
 At the top, each partition's ``clk_smp`` and ``clk_rpt`` pins are brought to the mean arrival of the top's registers less the partition's own tree latency.
 That latency is the mean of the minimum and maximum clock tree paths of the partition's slow view, and delay buffers at the pin add the difference.
 The clock pins stand over the channel between partitions 1 and 2, so that the trunk to the farthest partition pin is about 2.6 mm, and the column, whose registers can be reached about 2 ns later than the partition pins, has the long branch.

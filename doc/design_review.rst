@@ -40,7 +40,7 @@ Every row below is fixed in the design plan, and the last column names the test 
      - Top strip too narrow for full setting buses (333 wires at B = 8).
      - high
      - Settings held in each relay station, a narrow write bus, strip sized from its wire count.
-     - top global route with the strip overflow check ``checks/targets_top.py``: run 012 read 70 overflows in the strip above partition 0 (1,780 in the block), still open
+     - top global route with the strip overflow check ``checks/targets_top.py``: run 013 read 80 overflows in the strip (2,002 in the block, most on the readout nets in the south margin), still open
    * - R6
      - Gate closed in mid-traffic freezes a readout, and a hit in flight comes out minutes later into a wrong slot.
      - medium

@@ -21,4 +21,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 010  010-partition-rtl-freeze      4     bpd_part  sign-off        -0.046    -0.150    -0.034 (shift)     0         0        337,692              26 checks pass; slack, port buffers, record open
 011  011-partition-eco-attempt     4     bpd_part  ECO             -         -         +0.051 (estimate)  GRT-0232  -        -                    224 port buffers, 7 hold cells; incremental route stopped
 012  012-top-clock-regions         4     bpd_top   clock tree      -2.455    -14.008   met (repair)       -         -        -                    trees by region; insertion 5.4 to 5.6 ns; shift padding
+013  013-top-shift-balance         4     bpd_top   global route    -2.474    -13.947   met (repair)       2,002     -        -                    80 in the strip; readout nets in the south margin
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

@@ -10,7 +10,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 **Status: not signed off.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 The frozen outline is a partition of 1,688.64 x 585.90 um (48.7% utilization at placement, sized for 52% finished) and a block of 8,968.32 x 684.18 um.
 The partition is routed clean and its sign-off run at RTL freeze passes 26 checks, DRC, LVS, rtl and equiv among them, with slack, port buffers and the record open (run 010).
-The top is placed and its clock tree is built by regions, but its insertion delay is over target and shift-mode hold repair breaks its functional setup (run 012); it is not routed, and flat timing of the block has not run.
+The top is placed and its clock tree is built by regions, but its insertion delay is over target, shift-mode hold repair breaks its functional setup, and global routing overflows on the readout nets (runs 012 and 013); it is not routed in detail, and flat timing of the block has not run.
 Each figure below names the run that gave it (`runs/`).
 
 ## Targets
@@ -32,7 +32,7 @@ Each figure below names the run that gave it (`runs/`).
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | partition: `clk_rpt` registers 0.05 ns from the `clk_smp` mean; flat not measured | 010 |
 | Port budgets | met at all four placements, both modes and corners | partition budgets met at sign-off but for the one setup miss; flat timing not run | 010 |
 | Scan | four balanced chains per partition and four at the top | partition 4 x 562 flops; top 4 x 1,819 or 1,820, asynchronous registers on one chain | 010, 012 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, 0 markers, DRC and LVS clean; top not routed | 010 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, 0 markers, DRC and LVS clean; top 2,002 global-route overflows, 80 in the strip | 010, 013 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 25 of 30 (open, listed) and 16 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |

@@ -54,4 +54,5 @@ Causes and next steps
   A scripted ECO stage on the routed database (``flow/eco.tcl``) now gives every port but the clocks a buffer of its own.
 * Slack: both misses are within 0.05 ns, and the flow's own timing on placement estimates met them.
   The same ECO stage repairs setup and hold on the extracted parasitics of the routed partition, with 0.05 ns margins against the sign-off's 12% higher capacitance at the slow corner.
-* Record: written with ``--record`` after the ECO run.
+* Record: after the ECO attempt of run 011 failed, the same database was rebuilt from its routed stage (the finish stage alone, with identical results) and run again in full with ``--record``.
+  That run gave the same verdicts and figures and wrote ``runs/signoff.csv`` (14 figures, for example ``setup_slack_ns=-0.045702``, ``power_mw=33.159``); with the record's pending row removed, the partition's verdict is ``SIGNOFF OPEN`` with slack and electrical open.

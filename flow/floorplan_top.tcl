@@ -76,10 +76,24 @@ set row_right [lindex [macro_box [lindex $parts end]] 2]
 set clock_x [expr {($row_left + $row_right) / 2}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$clock_x - $clock_pin_span / 2}] \
   [expr {$clock_x + $clock_pin_span / 2}]] -pin_names [port_list $pins_clock]
+# Each readout pin stands right under the partition's pin of the same name,
+# since only 3.78 um lie between the die's south edge and the partitions and
+# readout nets that ran sideways there overflowed global routing.
 foreach part $parts {
   set index [string index [$part getName] end]
-  lassign [pin_span $part rd_*] start end
-  set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $start $end] -pin_names [port_list rd${index}_*]
+  foreach iterm [$part getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match rd_* $name]} {
+      continue
+    }
+    set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set pin_box [$iterm getBBox]
+    set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    place_pin -pin_name [string map [list rd_ rd${index}_] $name] -layer $layer \
+      -location [list $x 0] -pin_size [list [um [$pin_box dx]] [um [$pin_box dy]]] -force_to_die_boundary
+  }
 }
 set report_start [expr {[lindex [macro_box $timeplan] 2] + $halo}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $report_start $column_right] \

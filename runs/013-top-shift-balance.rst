@@ -44,5 +44,6 @@ Next steps
 ==========
 
 * Place each ``rdK_*`` pin of the block right under the partition's own pin of the same name, so that each readout net is a straight drop.
+  The floorplan now does so (all 300 readout pins within 10 nm of their partition pin, checked on a scratch floorplan), and the top has not been routed with it yet.
 * Balance ``scan_clk`` at each mux's scan input in the shift session, and take the ``pclk`` and ``clk_ncr`` padding out of the functional balance.
 * Then route the top globally again and look at what is left in the strip.

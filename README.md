@@ -9,7 +9,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 **Status: not signed off.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 The frozen outline is a partition of 1,688.64 x 585.90 um (48.7% utilization at placement, sized for 52% finished) and a block of 8,968.32 x 684.18 um.
-The partition is routed clean and its sign-off run at RTL freeze passes 26 checks, DRC, LVS, rtl and equiv among them, with slack, port buffers and the record open (run 010).
+The partition is routed clean and its sign-off run at RTL freeze ends `SIGNOFF OPEN`: 27 checks pass, DRC, LVS, rtl, equiv and the record among them, and slack and port buffers stay open (run 010).
 The top is placed and its clock tree is built by regions, but its insertion delay is over target, shift-mode hold repair breaks its functional setup, and global routing overflows on the readout nets (runs 012 and 013); it is not routed in detail, and flat timing of the block has not run.
 Each figure below names the run that gave it (`runs/`).
 
@@ -17,7 +17,7 @@ Each figure below names the run that gave it (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition -0.046 ns at sign-off (4 endpoints); top -2.46 ns after its tree, on paths padded by shift-mode hold repair | 010, 012 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition -0.046 ns at sign-off (4 endpoints); top -2.47 ns after its tree, on paths padded by shift-mode hold repair | 010, 013 |
 | Hold at every corner | met, within the hold-buffer budget | partition -0.031 ns `func` and -0.034 ns `shift` at the fast corner (one scan head); top not routed | 010 |
 | Hold buffers | under 10% of cell area per level and as placed | partition 1.36% plus 7 cells in `shift`; top not measured | 010 |
 | Placed cells | about 83,000 | 118,725 (4 x 19,222 + 41,837) | 003 |

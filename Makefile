@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 SEED ?= 1
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -79,7 +79,7 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl constraint
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/4_place.log flow/detail_place.tcl,detailed_placement)
 
 # CLOCK TREE, ROUTING AND FINISH
-$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl flow/cts_shift.tcl flow/stage_reports.tcl \
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl flow/cts_shift.tcl flow/clock_procs.tcl flow/stage_reports.tcl \
   constraints/%.func.sdc constraints/%.shift.sdc $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/5_cts.log flow/cts.tcl,clock_tree)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/5_cts_shift.log flow/cts_shift.tcl,shift_hold)

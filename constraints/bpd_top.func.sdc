@@ -78,6 +78,10 @@ set_false_path -hold -from [get_clocks clk_ncr] -to [get_clocks clk_smp]
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_ncr]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_ncr]
 
+# PARTITION CHAIN STEPS
+# Each partition's chains end in lock-up latches, open while the partition's clock is low, and feed the next partition's scan inputs or, from partition 3, the top's own chains in the column 5 to 7 mm away. scan_en is held at 0, so no flop takes these steps here. They are bounded to one sample period like the chain ports; hold keeps its check.
+set_max_delay 8.68 -ignore_clock_latency -through [get_pins {u_part*/scan_out*}]
+
 # SCAN PORTS
 # scan_en is held at 0, so no scan flop takes its scan input and the chain ends carry nothing here. They are bounded to one sample period like asynchronous pins, because a chain may start on any clock.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]

@@ -54,16 +54,26 @@ They sit behind the mux, so that in shift mode, where ``scan_clk`` passes both m
 Ahead of the mux they had left the ``clk_rpt`` registers about 0.7 ns early in shift mode, and the readout outputs missed their hold there (run 009).
 
 At the top the ``clk_smp`` registers lie over 9 mm, in the column and in the strip above each partition, and a single H-tree over them hung clusters at the east end of the strip from branches in the column (run 012).
-The root mux net therefore feeds one tap buffer per region (the column and the strip above each partition), the tree builder makes one tree below each tap, and the mux net is buffered as a trunk to the taps, with 600 um between trunk buffers.
-After the tree, delay buffers at the taps' inputs bring every region's mean arrival to that of the latest region, the column.
+The root mux net therefore feeds one tap buffer per region (the column and the strip above each partition), and the tree builder makes one tree below each tap.
+The mux net itself is a trunk of ``sg13g2_buf_16`` built by the script: one line of buffers to the west and one to the east, along the strip's top row, 600 um apart, each tap taking the clock from the segment over its own x.
+Left to the tree builder, the trunk's root buffer stood at the taps' centroid, a millimetre from the mux, and the mux drove that wire with a 0.7 ns edge; the column's registers then came at 5.4 ns (run 013) against 4.3 ns with the script's trunk (run 015).
+After the tree, delay buffers at the taps' inputs bring every region's mean arrival to that of the latest region, the column, whose tree is the deepest (5,873 sinks).
 
-At the top the ``pclk`` and ``clk_ncr`` trees are short, and in ``shift`` every tree carries ``scan_clk``.
-Their registers are therefore delayed behind their muxes to the ``clk_smp`` mean as well, and in the shift session each partition's ``scan_clk`` pin is padded like its functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner.
-Without this the shift hold repair padded functional paths between ``pclk`` and ``clk_smp`` registers, which those flops do not use in ``shift``, with chains of up to 40 delay cells (run 012).
-
-At the top, each partition's ``clk_smp`` and ``clk_rpt`` pins are brought to the mean arrival of the top's registers less the partition's own tree latency.
+The ``clk_smp`` and ``clk_rpt`` pins also feed the partitions' pins.
+A buffer right under each pin takes the partition pins onto a net of their own, which gets its own tree, so that the root mux sees one short net.
+Each partition's ``clk_smp`` and ``clk_rpt`` pins are then brought to the mean arrival of the top's registers less the partition's own tree latency.
 That latency is the mean of the minimum and maximum clock tree paths of the partition's slow view, and delay buffers at the pin add the difference.
-The clock pins stand over the channel between partitions 1 and 2, so that the trunk to the farthest partition pin is about 2.6 mm, and the column, whose registers can be reached about 2 ns later than the partition pins, has the long branch.
+The clock pins stand over the channel between partitions 1 and 2, about 4.5 mm from the column's tap and at most 3.4 mm from a partition pin.
+
+``scan_clk`` comes in at the west pin and reaches the ``clk_smp`` and ``clk_rpt`` muxes 5 mm away with a slew of about 1.1 ns.
+The timer passes the worst slew at any mux input to its output, so that slew reached the functional launch paths too and cost a 0.5 ns setup miss from the strip into the column.
+A buffer right at each of the two muxes' scan inputs restores the edge.
+
+The ``pclk`` and ``clk_ncr`` trees are short.
+In ``func`` both clocks are asynchronous to ``clk_smp``, and their budgets count from their own mean arrival, so they are left short.
+In ``shift`` every tree carries ``scan_clk``, and the ``pclk`` and ``clk_ncr`` registers would take it several nanoseconds ahead of the ``clk_smp`` registers, which take it through the centre muxes.
+The shift session therefore delays ``scan_clk`` on the scan input of the ``pclk`` and ``clk_ncr`` muxes alone, up to the mean arrival of the registers behind the ``clk_smp`` mux, and then pads each partition's ``scan_clk`` pin like its functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner.
+Balanced in ``func`` instead, behind the muxes, the ``scan_clk`` offset stayed, and the shift hold repair padded the functional handshake paths from ``pclk`` into ``clk_smp`` with 878 delay cells, which broke their setup by up to 4 ns (run 013).
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 
@@ -113,7 +123,7 @@ The script therefore gives KLayout absolute LEF and layer-map paths, and fails w
 First run on the partition
 --------------------------
 
-We ran the stages on a placed partition with 2,931 flops (1,679 x 677 um core, 4 threads).
+The stages ran on a placed partition with 2,931 flops (1,679 x 677 um core, 4 threads).
 Stitching took under a second, the clock tree step 141 s, global routing 260 to 290 s until it stopped on overflow, and finishing 41 s.
 Clock figures are at the slow corner unless noted, late arrivals include the 5% derate.
 
@@ -149,7 +159,7 @@ The gap (110 um between the north macros) was sized for the 162 north pins alone
 It also has to take the hold padding of those pins (nearly all of the 490 port delay cells and many hold cells) and the first stage of the logic behind them.
 Most of the remaining overflow is on Metal4, which the gap shares with the pins.
 
-To try the later stages we let the last run continue with the overflow and stopped detailed routing after five iterations:
+To try the later stages, the last run continued with the overflow and detailed routing was stopped after five iterations:
 
 ==========================================  =====================================
 Figure                                      Value

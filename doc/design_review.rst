@@ -82,4 +82,4 @@ Every row below is fixed in the design plan, and the last column names the test 
      - A 0.15 ns pin offset is added both ways as inter-clock uncertainty at both levels and in flat timing, and the integration notes give the same figure.
      - constraints of both levels (timing notes); flat timing is open until the first full pass
 
-The reviewers also checked these and found them sound: two window reads and one masked write in four cycles, history write bandwidth, input buffer depth, the window and time-plan read paths, pins per edge, the 3.3 + 1.8 ns insertion split, the 1.5% + 1.5% IR split, scan chain lengths and lock-up latches, hold padding at SRAM inputs, and rotating the UW instead of the data.
+These were also checked and found sound: two window reads and one masked write in four cycles, history write bandwidth, input buffer depth, the window and time-plan read paths, pins per edge, the 3.3 + 1.8 ns insertion split, the 1.5% + 1.5% IR split, scan chain lengths and lock-up latches, hold padding at SRAM inputs, and rotating the UW instead of the data.

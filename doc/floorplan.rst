@@ -18,7 +18,7 @@ The three window macros are read side by side as one 192-bit row, which feeds th
 The history is read only by the readout port.
 
 The SRAMs have all their signal pins (about 345 on Metal2) on one long edge, and no vertical routing layer (Metal2, Metal4) can cross them.
-We therefore place the four macros in the corners of the partition, two on the south edge with their pins up and two on the north edge with their pins down.
+The four macros therefore stand in the corners of the partition, two on the south edge with their pins up and two on the north edge with their pins down.
 All four face one band of logic across the full width, so the window's write bus, its 192-bit read row and the history's write data never have to pass a macro.
 The gap between the two macros of each edge holds that edge's pins.
 
@@ -52,7 +52,7 @@ Why not 1,200 um wide
 
 A 784 um macro leaves only 416 um beside it in a 1,200 um partition, so two macros never fit side by side there.
 Two windows then have to lie back to back across the middle, which splits the logic into two bands joined only by a 400 um corridor beside them.
-We placed that version at B = 8 and global-routed it after a first clock tree, with capacity reductions of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and did the same with the wider outline:
+That version was placed at B = 8 and routed globally after a first clock tree, with capacity reductions of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and so was the wider outline:
 
 ==============================  ======================  ======================
 Figure                          1,200 x 956 um, bands   1,679 x 677 um, one band
@@ -62,7 +62,7 @@ wire length                     2.24 m                  1.75 m
 clk_smp slack after the tree    -2.49 ns                -0.38 ns
 ==============================  ======================  ======================
 
-The bands version sends most of the window traffic through the corridor or over the macros, so we took the wider outline.
+The bands version sends most of the window traffic through the corridor or over the macros, so the wider outline was taken.
 The block stays well above 5:1 (see Top).
 
 Core size

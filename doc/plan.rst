@@ -89,7 +89,7 @@ Segment correlation
 
 Let ``x_k`` (k = 0 to 31) be the 32 window samples of the offset, oldest first, so that ``x_31`` is the new sample.
 Because the buffer is circular, ``x_k`` lies at position ``(p + 1 + k) mod 32``.
-We rotate the UW pattern to the data instead of moving the data.
+The UW pattern is rotated to the data instead of moving the data.
 
 The UW is a QPSK word of 32 symbols set by ``cfg_uw``.
 Symbol ``k`` is ``u_k = a_k + j b_k``, with ``a_k = -1`` if ``cfg_uw[2k]`` is set, else +1, and ``b_k = -1`` if ``cfg_uw[2k+1]`` is set, else +1.
@@ -230,7 +230,7 @@ The close adds 4 samples.
 In the worst case every carrier closes in the same round, so a report may wait for 31 others (62 cycles, 2 samples).
 Eight carriers of one partition share one readout port, and a UW spans 17 words, so the eighth fetch ends 136 ``clk_rpt`` cycles (8.5 samples) after the reports.
 
-We therefore limit ``h`` to 80.
+``h`` is therefore limited to 80.
 The UW start is then at most 160 + 63 + 4 + 2 + 9 = 238 samples old when the last fetch ends, which leaves 17 samples (over 540 ``clk_rpt`` cycles) for the demodulators to begin fetching.
 A plan entry with ``h`` over 80 is refused on write.
 
@@ -334,7 +334,7 @@ Clock offset at the pins
 ------------------------
 
 ``clk_rpt`` is made by a divider at chip level, so its pin edge can lag or lead the ``clk_smp`` pin edge.
-We allow an offset of up to 0.15 ns either way, and add it as extra uncertainty between ``clk_smp`` and ``clk_rpt`` at both levels and in flat timing.
+An offset of up to 0.15 ns either way is allowed, and added as extra uncertainty between ``clk_smp`` and ``clk_rpt`` at both levels and in flat timing.
 The integration notes require the chip to hold the two pins within that offset.
 
 Scan
@@ -354,7 +354,7 @@ Parameter
 
 ``NUM_BINS`` (B) sets the size.
 Legal values are 4, 8 and 16, and 8 was planned.
-After the first synthesis we set it to the legal value nearest to 17,000 cells per partition, which is 4.
+After the first synthesis it was set to the legal value nearest to 17,000 cells per partition, which is 4.
 
 =====  ======================  =================
 B      Partition logic cells   Top logic cells
@@ -366,7 +366,7 @@ B      Partition logic cells   Top logic cells
 
 The counts are those of the project's synthesis (``make part-synth``), without ABC's buffers and tie cells.
 A flat, area-mapped synthesis gives 12,451, 18,107 and 41,903, which would have picked 8.
-We count with the synthesis that the flow uses, because that is the netlist we place.
+Cells are counted with the synthesis that the flow uses, because that is the netlist that is placed.
 With B = 4 each beat carries one bin (L = 1).
 
 Area
@@ -385,7 +385,7 @@ The first synthesis and placement corrected them:
 * Partition: 17,453 cells and 256,000 um2 after synthesis, and a growth of 1.28 measured for scan, placement buffers, tree and hold repair.
   At 1,200 um wide no two 784 um macros fit side by side, so two windows had to lie back to back across the middle.
   That split the logic into two bands joined by a narrow corridor, and global routing overflowed on Metal2 and Metal4 (1,181 and 2,133).
-  We therefore put one macro in each corner, all facing one band of logic, which makes the partition 1,688.64 x 585.90 um and routed without overflow.
+  One macro therefore stands in each corner, all facing one band of logic, which makes the partition 1,688.64 x 585.90 um and routed without overflow.
   The floorplan notes give the derivation.
 * Top: 33,624 cells and 6,966 flip-flops after synthesis (matcher 2,960 flops, report queue 1,503), 0.57 mm2.
   With the lower partitions the column is 2,086 um wide.
@@ -428,7 +428,7 @@ Clock tree budgets
 * ``clk_smp`` and ``clk_rpt`` are built as one balanced group at both levels.
   At the history macro and the readout registers their arrivals differ by at most 0.3 ns, checked in flat timing at all four placements.
 * Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% OCV on cells and nets.
-  Between ``clk_smp`` and ``clk_rpt`` we add the 0.15 ns pin offset both ways.
+  Between ``clk_smp`` and ``clk_rpt`` the 0.15 ns pin offset is added both ways.
 
 Hold buffers stay under 10% of standard-cell area at each level.
 The hold risks are the 2:1 hand-offs, the SRAM clock pins, the time plan's two clocks, and scan chains that cross domains and partitions.

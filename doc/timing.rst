@@ -24,7 +24,7 @@ Every clock is created on its own port.
 ``clk_rpt`` gets exactly twice the ``clk_smp`` period with its rising edge at 0, so the timer sees the two as synchronous and times the hand-offs between them as 2:1 paths (8.68 ns for setup, a same-edge hold check).
 
 Setup uncertainty is 3% of the capturing clock's period and hold uncertainty is 50 ps.
-Between ``clk_smp`` and ``clk_rpt`` we add the 0.15 ns that the two pins may lie apart at chip level (design plan, "Clock offset at the pins").
+Between ``clk_smp`` and ``clk_rpt`` the SDC adds the 0.15 ns that the two pins may lie apart at chip level (design plan, "Clock offset at the pins").
 OpenSTA replaces a clock's own uncertainty with an inter-clock value where one is set, so the inter-clock values are written in full:
 
 ==================  ==============  =============
@@ -70,7 +70,7 @@ Partition budgets
 =================
 
 One partition netlist is placed four times, so its budgets must hold at every placement.
-We derive them from the top logic at the other end of each port and from the clock tree budgets in the design plan.
+They are derived from the top logic at the other end of each port and from the clock tree budgets in the design plan.
 
 Clock offset
 ------------
@@ -191,7 +191,7 @@ Scan budgets
 ============
 
 The top's scan ports face the tester.
-We give them 10 ns on each side of the 40 ns period (0.0 / 10.0 ns in and out), as for APB.
+They get 10 ns on each side of the 40 ns period (0.0 / 10.0 ns in and out), as for APB.
 
 In a partition, chain ``k`` starts at ``scan_in[k]`` on the west edge and ends at ``scan_out[k]`` on the east edge through a lock-up latch, which is open while ``scan_clk`` is low.
 ``scan_out`` therefore changes after the falling edge, 20 ns into the cycle.
@@ -199,13 +199,13 @@ The same clock offset of 1.15 ns applies, since ``scan_clk`` reaches the registe
 
 * ``scan_out``: the far end is the next partition's first flop (0.3 ns of wire and 0.2 ns setup) or the top chain, which may start up to 5 mm to the west (3.5 ns).
   Its need is 3.5 + 0.2 + c = 4.85 ns, but the budget must also pair with the next partition's ``scan_in``.
-  We set 16.0 ns, which leaves the latch path 40 - 16 - 1.2 - 20 = 2.8 ns after the falling edge.
+  The budget is 16.0 ns, which leaves the latch path 40 - 16 - 1.2 - 20 = 2.8 ns after the falling edge.
   Its min is 0.05 - c = -1.1 ns.
 * ``scan_in``: partition 0 is fed from the block pin (10 + 1.0 ns across the top column + c = 12.15 ns), and the others from the previous partition's latch, which may arrive 40 - 16 - 1.2 + 0.3 + c = 24.25 ns after the mean.
-  We set 24.5 ns, so the first flop still has about 14 ns.
+  The budget is 24.5 ns, so the first flop still has about 14 ns.
   Its min comes from the block pin, 0.1 - c = -1.05 ns, taken as -1.1 ns.
 * Every other partition port in ``shift``: its max comes from a relay register (as in ``func``) or from a block pin driven by the tester (10 ns, plus up to 3.5 ns across the block, plus c), which gives 14.65 ns for ``scan_en`` at partition 3.
-  We set 15.0 ns for inputs and outputs alike.
+  The budget is 15.0 ns for inputs and outputs alike.
   The min stays at the functional figure, because the D paths that ``shift`` times are never captured there, and a looser min would only ask for hold padding of its own.
 
 At the top, every port in ``shift`` gets 10.0 ns as its max, and the functional ports keep their functional minimums for the same reason.
@@ -234,21 +234,29 @@ Exceptions
 There are no multicycle paths, no clock groups and no full false paths.
 Every asynchronous input and every crossing keeps a bound by ``set_max_delay -ignore_clock_latency``, with its hold check removed by ``set_false_path -hold``.
 
-==========================  ==========  ==========  ==============================================================
-From / to                   Modes       Bound (ns)  Reason
-==========================  ==========  ==========  ==============================================================
-``rst_n``                   both        8.68        asynchronous reset of ``clk_smp``, ``clk_rpt`` and ``pclk``
-``presetn``                 both, top   20.0        asynchronous reset of ``pclk``
-``rst_ncr_n``               both, top   37.03       asynchronous reset of ``clk_ncr``
-``pclk`` to ``clk_smp``     func, top   8.68        APB handshake, request synchronized and data held
-``clk_smp`` to ``pclk``     func, top   8.68        acknowledge, read data and page state back to the APB side
-``clk_ncr`` to ``clk_smp``  func, top   8.68        Gray-coded NCR count, whose bits must stay within one period
-``scan_in``, ``scan_out``   func        8.68        chain ends, which carry nothing while ``scan_en`` is 0
-==========================  ==========  ==========  ==============================================================
+============================  =========  ==========  =============================================================================
+From / to                     Modes      Bound (ns)  Reason
+============================  =========  ==========  =============================================================================
+``rst_n``                     both       8.68        asynchronous reset of ``clk_smp``, ``clk_rpt`` and ``pclk``
+``presetn``                   both, top  20.0        asynchronous reset of ``pclk``
+``rst_ncr_n``                 both, top  37.03       asynchronous reset of ``clk_ncr``
+``pclk`` to ``clk_smp``       func, top  8.68        APB handshake, request synchronized and data held
+``clk_smp`` to ``pclk``       func, top  8.68        acknowledge, read data and page state back to the APB side
+``clk_ncr`` to ``clk_smp``    func, top  8.68        Gray-coded NCR count, whose bits must stay within one period
+``pclk`` to ``clk_ncr``       func, top  8.68        chain step at a lock-up latch, which carries nothing while ``scan_en`` is 0
+``scan_in``, ``scan_out``     func       8.68        chain ends, which carry nothing while ``scan_en`` is 0
+through ``u_part*/scan_out``  func, top  8.68        chain steps out of each partition, which carry nothing while ``scan_en`` is 0
+============================  =========  ==========  =============================================================================
 
 Each reset is bounded by one period of the fastest clock it releases.
 In ``shift`` the reset synchronizers pass the raw resets straight to the registers, and the resets keep the same bounds there.
 The chain ends in ``func`` are bounded rather than given a clock, because a chain may begin on ``clk_smp`` or ``clk_rpt``, and a delay on one clock would make a false crossing to the other.
+
+The chain steps out of each partition start at its lock-up latch, open while the partition's clock is low, so in ``func`` they are timed as half-cycle paths from the falling edge of ``clk_smp``.
+From partition 3 they cross the block to the top's chains in the column, 5 to 7 mm away, and they missed setup by up to 2.5 ns there (run 015); between partitions the 1.7 mm step missed by up to 1.4 ns.
+They carry nothing while ``scan_en`` is 0: every scan flop takes its scan input only with its scan enable high, and every scan enable is the ``scan_en`` port, which ``func`` holds at 0 by case analysis.
+They are therefore bounded to one sample period through the partitions' ``scan_out`` pins, like the chain ends, and keep their hold check.
+``shift`` times them at its own period.
 
 Crossings
 =========

@@ -87,3 +87,106 @@ proc balance {items} {
     incr index
   }
 }
+
+# A trunk is a line of buffers along the row of its driver, one line to the
+# west and one to the east, with a buffer every spacing um. Each tap takes
+# the clock from the line segment over its own x. The tree builder would
+# place its root buffer at the taps' centroid, a millimetre from the mux,
+# and leave the mux a long wire to drive.
+proc trunk_lines {net taps spacing master} {
+  set block [ord::get_db_block]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] origin_x origin_y
+  set count 0
+  foreach side {-1 1} {
+    set members {}
+    foreach tap $taps {
+      set x [lindex [$tap getLocation] 0]
+      if {($x - $origin_x) * $side >= 0 && !($side == 1 && $x == $origin_x)} {
+        lappend members [list [expr {abs($x - $origin_x)}] $tap]
+      }
+    }
+    if {![llength $members]} {
+      continue
+    }
+    set members [lsort -integer -index 0 $members]
+    set reach [lindex $members end 0]
+    set step [dbu $spacing]
+    set segment $net
+    set position 0
+    set index 0
+    while {1} {
+      set buffer [odb::dbInst_create $block $master clock_trunk_${side}_$index]
+      $buffer setLocation [expr {$origin_x + $side * $position}] $origin_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $segment
+      set segment [odb::dbNet_create $block clock_trunk_net_${side}_$index]
+      $segment setSigType CLOCK
+      [$buffer findITerm X] connect $segment
+      incr count
+      # Taps up to the next buffer hang on this segment.
+      set next [expr {$position + $step}]
+      while {[llength $members] && [lindex $members 0 0] < $next} {
+        set tap [lindex $members 0 1]
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $segment
+        set members [lrange $members 1 end]
+      }
+      if {![llength $members]} {
+        break
+      }
+      set position $next
+      incr index
+    }
+  }
+  puts "clock trunk [$net getName]: $count buffers"
+}
+
+# Register clock pins (and macro clock pins) behind an instance's output,
+# found through buffers and inverters.
+proc clock_sinks {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set pins {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)} $name]} {
+        lappend queue [[$load findITerm [expr {[string match *inv* $name] ? "Y" : "X"}]] getNet]
+      } elseif {![string match sg13g2_antenna* $name]} {
+        lappend pins [$load getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc pins_mean {names} {
+  set total 0.0
+  set count 0
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}

@@ -4,6 +4,18 @@ set kit $::env(KIT)
 source flow/settings/$level.tcl
 set_thread_count $::env(THREADS)
 
+# Settings that only the top gives.
+if {![info exists place_free_ports]} {
+  set place_free_ports {scan_en}
+}
+if {![info exists grt_metal3_adjustment]} {
+  set grt_metal3_adjustment 0.3
+}
+set place_wire_option {}
+if {[info exists place_max_wire_length]} {
+  set place_wire_option [list -max_wire_length $place_max_wire_length]
+}
+
 set cell_dir $kit/sg13g2_stdcell
 set sram_dir $kit/sg13g2_sram
 

@@ -74,12 +74,47 @@ if {[llength $blocks]} {
     lappend tree_nets [$net getName]
     puts "clock region $region: [llength $iterms] sinks"
   }
+  set taps {}
+  dict for {region iterms} $members {
+    lappend taps [[ord::get_db_block] findInst clock_tap_$region]
+  }
+  trunk_lines $trunk $taps $cts_buffer_distance [[ord::get_db] findMaster [lindex $cts_buffers end]]
+
+  # The clk_smp and clk_rpt pins feed the partitions' pins and the root mux
+  # right under them. The partitions' pins get a buffer of their own at the
+  # pin and a tree below it, so that the mux sees one short net.
+  foreach name {clk_smp clk_rpt} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create [ord::get_db_block] $tap_master clock_partitions_$name]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - [dbu 10.0]}]
+    $buffer setPlacementStatus PLACED
+    set parts_net [odb::dbNet_create [ord::get_db_block] clock_partitions_net_$name]
+    $parts_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        $iterm disconnect
+        $iterm connect $parts_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $parts_net
+    lappend tree_nets [$parts_net getName]
+  }
+  # scan_clk reaches the clk_smp and clk_rpt muxes from the west pin, 5 mm
+  # away, with a slew of 1.1 ns. The timer passes the worst slew at any mux
+  # input to its output, so that slew reached the functional trees' launch
+  # paths too. A buffer right at each scan input restores the edge.
+  foreach name {u_smp_mux u_rpt_mux} {
+    set mux [[ord::get_db_block] findInst $name/u_mux]
+    lassign [$mux getLocation] mux_x mux_y
+    insert_buffer -load_pins [get_pins $name/u_mux/A1] -buffer_cell sg13g2_buf_8 \
+      -buffer_name scan_clock_drive_$name -net_name scan_clock_drive_net_$name \
+      -location [list [um $mux_x] [um $mux_y]]
+  }
   connect_supplies
   detailed_placement
-  lappend tree_nets [$trunk getName]
-  foreach name {clk_smp clk_rpt pclk clk_ncr} {
-    lappend tree_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]
-  }
   foreach name {u_rpt_mux u_apb_mux u_ncr_mux} {
     lappend tree_nets [[[[[ord::get_db_block] findInst $name/u_mux] findITerm X] getNet] getName]
   }
@@ -237,19 +272,10 @@ while {$offset > $step / 2 && $count < 24} {
 }
 puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $count $offset]
 
-# At the top the pclk and clk_ncr trees are short, and in shift mode every
-# tree carries scan_clk, so these registers are delayed behind their muxes
-# to the clk_smp mean as well. Both clocks are asynchronous to clk_smp in
-# func mode, where their budgets count from their own mean arrival.
-if {[llength $blocks]} {
-  set items {}
-  foreach {mux clock} {u_apb_mux pclk u_ncr_mux clk_ncr} {
-    lassign [mux_output $mux] net location
-    lappend items [list net $net $location "expr {\[mean_arrival clk_smp\] - \[mean_arrival $clock\]}"]
-  }
-  balance $items
-  balance $items
-}
+# The pclk and clk_ncr trees are short. Both clocks are asynchronous to
+# clk_smp in func mode, where their budgets count from their own mean
+# arrival, so they are not delayed here. In shift mode, where every tree
+# carries scan_clk, the shift session delays scan_clk ahead of their muxes.
 
 set items {}
 foreach item $partition_pins {
@@ -296,6 +322,9 @@ proc padding_location {net} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+      continue
+    }
     set box [[$iterm getInst] getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -320,9 +349,28 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
   set bterm [[ord::get_db_block] findBTerm [get_name $port]]
   set net [$bterm getNet]
-  set loads [expr {$direction eq "input" ? [$net getITerms] : {}}]
-  if {$direction ne "input"} {
-    $bterm disconnect
+  # A port buffer stays at the port, and the chain goes on its far side.
+  set endpoint $bterm
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match port_buffer_* [$inst getName]]} {
+      if {$direction eq "input"} {
+        set net [[$inst findITerm X] getNet]
+      } else {
+        set endpoint [$inst findITerm A]
+      }
+    }
+  }
+  set loads {}
+  if {$direction eq "input"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  } else {
+    set net [$endpoint getNet]
+    $endpoint disconnect
   }
   set location [padding_location $net]
   for {set index 0} {$index < $count} {incr index} {
@@ -340,7 +388,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     $iterm connect $net
   }
   if {$direction ne "input"} {
-    $bterm connect $net
+    $endpoint connect $net
   }
 }
 connect_supplies

@@ -12,6 +12,32 @@ set_parasitics
 estimate_parasitics -placement
 set_dont_use $place_dont_use
 
+# TOP SCAN CLOCK BALANCE
+# scan_clk comes in at the west pin, beside the pclk and clk_ncr muxes, and
+# runs across the block to the clk_smp and clk_rpt muxes under their
+# functional pins. The pclk and clk_ncr registers would so take scan_clk
+# several nanoseconds ahead of the clk_smp registers, and hold repair would
+# pad every functional path between them. scan_clk is therefore delayed ahead
+# of each of these two muxes, on its scan input alone, up to the mean arrival
+# of the registers behind the clk_smp mux. Func mode selects the other input
+# and sees none of it.
+if {[llength $blocks]} {
+  set ::shift_reference [clock_sinks u_smp_mux/u_mux]
+  set items {}
+  foreach mux {u_apb_mux u_ncr_mux} {
+    set sinks [clock_sinks $mux/u_mux]
+    set ::shift_sinks($mux) $sinks
+    set location [[[ord::get_db_block] findInst $mux/u_mux] getLocation]
+    lappend items [list pin $mux/u_mux/A1 [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+      "expr {\[pins_mean \$::shift_reference\] - \[pins_mean \$::shift_sinks($mux)\]}"]
+  }
+  balance $items
+  balance $items
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # PARTITION SCAN CLOCK PINS
 # A partition takes scan_clk straight from the top's pin, while the top's
 # registers take it through their own trees. Each partition's scan_clk pin

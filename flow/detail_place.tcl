@@ -5,14 +5,76 @@ read_timing slow
 read_constraints func
 # scan_en is held at 0 for timing, which would leave its net of several
 # thousand scan enables unbuffered. It is freed here so that repair buffers it.
-unset_case_analysis [get_ports scan_en]
+# At the top scan_mode is freed too: it selects the four root muxes and the
+# partitions' own, across the whole block, and unbuffered it had a slew of
+# 29 ns.
+foreach port $place_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 set_parasitics
 set_dont_use $place_dont_use
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 
+# PORT BUFFERS
+# Each port that switches meets a buffer first. A port whose net reaches any
+# cell other than a buffer, a delay cell or a diode gets one, after scan
+# stitching has made the chain ports. Nets into a hardened block are left
+# alone: its own port buffers stand behind them. The buffer stands at the
+# centre of the cells that the net joins, not at the port: 228 buffers at
+# the partition's ports crowded the 110 um gap between its north macros and
+# overflowed Metal4 there, where single port wires had routed clean.
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] $port_master port_buffer_$port_buffers]
+  set xs 0
+  set ys 0
+  set members [$net getITerms]
+  foreach iterm $members {
+    set box [[$iterm getInst] getBBox]
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  # Nets are named apart from the cells, since Verilog allows no net named as an instance.
+  set inner [odb::dbNet_create [ord::get_db_block] port_buffer_net_$port_buffers]
+  $inner setSigType [$net getSigType]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+connect_supplies
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$place_wire_option
 
 # SETUP REPAIR
 # Synthesis leaves small drivers on long nets, which only placement shows.

@@ -16,7 +16,8 @@ set_dont_use $place_dont_use
 # north pin gap and the rows under the north macros, where the port nets and
 # their hold cells meet.
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
-set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
 set_global_routing_layer_adjustment Metal4-$max_layer 0.15
 
 # BLOCK ANTENNAS
@@ -71,11 +72,13 @@ estimate_parasitics -global_routing
 corner_summary $out/6_grt_timing_before.txt
 
 # REPAIR
-# Setup reads worse here than after extraction, so it is repaired without a
-# margin, and hold keeps a small one. Changed nets are rerouted incrementally.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.02
+# Setup reads worse here than after extraction, but a repair without a margin
+# left the partition 0.046 ns short at sign-off, and a hold margin of 0.02 ns
+# left it 0.031 ns short at the fast corner (run 010), so both keep 0.05 ns.
+# Changed nets are rerouted incrementally.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$place_wire_option
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_grt_congestion_repair.rpt
@@ -91,5 +94,7 @@ estimate_parasitics -global_routing
 report_design_area
 corner_summary $out/6_grt_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_grt_drv.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $out/6_grt_paths.rpt
 
 save_stage 6_grt

@@ -3,7 +3,7 @@
 ==========================================
 
 The first synthesis of both levels ran with ``NUM_BINS`` = 8, as planned, at commit ``a96105d``.
-We then synthesized the partition at 4 and 16 bins in a copy of the tree with only the package value changed, to choose the legal value nearest to 17,000 cells per partition.
+The partition was then synthesized at 4 and 16 bins in a copy of the tree with only the package value changed, to choose the legal value nearest to 17,000 cells per partition.
 
 Counts
 ======
@@ -32,7 +32,7 @@ The flow maps for delay (``dch; map -B 0.9`` with upsizing), which duplicates lo
 Decision
 ========
 
-We set ``NUM_BINS`` to 4 (commit ``0f17471``), because the flow's own synthesis is the netlist that is placed and 17,443 cells lie 3% from the estimate, against 37% at 8 bins.
+``NUM_BINS`` was set to 4 (commit ``0f17471``), because the flow's own synthesis is the netlist that is placed and 17,443 cells lie 3% from the estimate, against 37% at 8 bins.
 With the flat area mapping 8 bins would have been nearest.
 That count is not the implementation's, so it did not decide.
 
@@ -41,4 +41,4 @@ Both testbenches pass at 4 bins, the top's with its vectors regenerated (512 of 
 
 The top is about twice its estimate of 15,000 cells.
 Its matcher holds 2,960 flops and the report queue 1,503, against 1,900 and 1,536 planned, and the delay mapping adds the rest.
-We do not cut function to reach the estimate.
+Function is not cut to reach the estimate.

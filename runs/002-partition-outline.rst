@@ -5,7 +5,7 @@
 The plan's partition was about 1,200 x 920 um.
 A 784 um SRAM leaves only 416 um beside it at that width, so no two macros fit side by side, and two of the window macros had to lie back to back across the middle.
 That split the logic into two bands, joined by a corridor of about 400 um beside the macros.
-We placed that outline at ``NUM_BINS`` = 8, built a first clock tree and routed it globally, and did the same with an outline of 1,679 um that puts one macro in each corner, all four facing one band of logic.
+That outline was placed at ``NUM_BINS`` = 8, given a first clock tree and routed globally, and so was an outline of 1,679 um that puts one macro in each corner, all four facing one band of logic.
 
 Global routing used capacity reductions of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above.
 
@@ -26,7 +26,7 @@ The overflow sat at the corridor's mouths, and the detours cost the 2 ns of slac
 Fix
 ===
 
-We took the one-band outline.
+The one-band outline was taken.
 At ``NUM_BINS`` = 4 the partition is 1,688.64 x 585.90 um, so the block grows to 8,920 x 684 um (13:1), which still meets the outline target of at least 5:1.
 The floorplan notes derive the sizes.
 

@@ -3,7 +3,7 @@
 ========================================
 
 Run 010 left three misses on the routed partition: 81 ports without a buffer of their own, setup -0.046 ns at the slow corner and hold -0.034 ns at the fast one.
-We wrote an ECO stage for the routed database (commits ``f4bc9e0`` to ``ac05695``): a session of its own extracted the routed nets with the kit flow's OpenRCX rules, and the ECO session read that SPEF for both corners, buffered every port but the clocks, repaired setup and hold with 0.05 ns margins, legalized, and destroyed the wires of every net on a new, resized or moved cell before an incremental global route and a detailed route.
+An ECO stage was written for the routed database (commits ``f4bc9e0`` to ``ac05695``): a session of its own extracted the routed nets with the kit flow's OpenRCX rules, and the ECO session read that SPEF for both corners, buffered every port but the clocks, repaired setup and hold with 0.05 ns margins, legalized, and destroyed the wires of every net on a new, resized or moved cell before an incremental global route and a detailed route.
 
 The edits themselves went through in each attempt::
 
@@ -27,7 +27,7 @@ first, at the global route stage's adjustments
 ==================================================  ===========================
 
 The first placement put 224 buffers in the north pin gap, which was a likely cause, but moving them to their loads changed nothing, and a fresh global route of the unchanged database (0 overflow at the global route stage) came first in the third attempt.
-We have not found the cause.
+The cause has not been found.
 The stage was taken out of the flow again, so that ``make part-final`` rebuilds the partition of run 010, and the three misses stay on the pending list.
 
 Next steps

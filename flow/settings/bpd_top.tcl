@@ -9,8 +9,12 @@ set abc_load_ff 6.0
 set abc_period_ps 8680
 
 # FLOORPLAN
-set margin_x 4.8
-set margin_y 3.78
+# The first row of 7.2 um routing cells under the partitions was mostly
+# partition with a margin of 3.78 um, and the readout nets overflowed there;
+# so did the column of cells east of partition 3 with 4.8 um, where the chain
+# heads leave its east edge (run 015).
+set margin_x 15.36
+set margin_y 15.12
 set target_utilization 0.55           ;# top column
 set growth 1.20
 set halo 10.0
@@ -49,9 +53,19 @@ set macro_metal5_pitch 20.0
 set place_density 0.60
 set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_padding 0
+set place_free_ports {scan_en scan_mode}  ;# freed for repair, see detail_place.tcl
+# A 5 mm wire from the strip to the column, driven by one buffer, took 3.1 ns
+# at the slow corner without breaking any limit, and timing repair left it.
+set place_max_wire_length 1000
 set slew_margin 20
 set cap_margin 20
 
 # CLOCK TREE
 set cts_buffer_distance 600.0
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is the root buffer
+
+# GLOBAL ROUTE
+# East-west top wires run only in the strip, on Metal3 and Metal5. The strip
+# overflowed by one track in a few cells with Metal3 reduced by 0.3 (run
+# 015); the partition's reasons for 0.3 (its north pin gap) do not hold here.
+set grt_metal3_adjustment 0.15

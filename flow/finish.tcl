@@ -39,6 +39,27 @@ if {$open} {
   lappend failures "$open supply pins unconnected"
 }
 
+# PORT NET NAMES
+# A buffer put at an output port leaves the driver's net with the port's name
+# and gives the port a new net. Verilog takes a net named as a port for the
+# port itself, so the netlist then drove each such port twice (run 014).
+# Each port's net takes the port's name, and a net that held it is renamed.
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set holder [[ord::get_db_block] findNet $name]
+  if {$holder ne "NULL"} {
+    $holder rename port_driver_net_$renamed
+  }
+  $net rename $name
+  incr renamed
+}
+puts "port net names: $renamed nets renamed"
+
 # OUTPUTS
 save_stage 8_final
 write_def $out/8_final.def

@@ -73,12 +73,16 @@ corner_summary $out/6_grt_timing_before.txt
 
 # REPAIR
 # Setup reads worse here than after extraction, but a repair without a margin
-# left the partition 0.046 ns short at sign-off, and a hold margin of 0.02 ns
-# left it 0.031 ns short at the fast corner (run 010), so both keep 0.05 ns.
-# Changed nets are rerouted incrementally.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$place_wire_option
+# left the partition 0.046 ns short at sign-off (run 010), so setup keeps
+# 0.05 ns. Hold margins of 0.02 and 0.05 ns left it 0.031 and 0.010 ns short
+# at the fast corner (runs 010 and 014), so hold keeps 0.1 ns.
+# Sign-off takes 1.12 times the nominal extracted capacitance at the slow
+# corner, and three SRAM outputs that met the placement's 20% margin here came
+# out up to 35% above this estimate there (68.98 fF against 64, run 014), so
+# capacitance keeps 35%. Changed nets are rerouted incrementally.
+repair_design -slew_margin $slew_margin -cap_margin 35 {*}$place_wire_option
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_grt_congestion_repair.rpt

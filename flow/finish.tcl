@@ -2,6 +2,19 @@ source flow/common.tcl
 
 read_db $out/7_route.odb
 
+# ANTENNAS
+# The detailed route's own round of diodes can leave nets that its reroute
+# breaks again (two SRAM input nets of the partition, run 017). Up to three
+# more rounds of diodes, with a wider margin, and rerouting, until none is
+# left; the checks below still fail on any that remain.
+set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  check_placement -verbose
+  connect_supplies
+  detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 # FILL
 # Plain filler only, since the kit's decap cells can break M1.b.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,7 +3,7 @@
 =========================================
 
 Five trial runs of the top's later stages, each from the current scripts at the time and the partition views of run 010, in scratch folders and at 4 to 6 threads.
-Each one took a fix from the one before (all in commit ``73dc750``).
+Each one took a fix from the one before (commits ``73dc750`` and ``5e4753f``; trial E had the global-route margins of the second).
 None of them went beyond global routing; run 016 is the full run that follows from them.
 
 Clock tree

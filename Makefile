@@ -90,7 +90,7 @@ $(BUILD)/%/6_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl flow/stage_repo
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_grt.odb flow/detail_route.tcl $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_route.log flow/detail_route.tcl,detailed_route)
 
-$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl flow/stream_gds.py $(COMMON)
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl flow/eco/%.tcl flow/stream_gds.py $(COMMON)
 	$(call TIMED,$(ENV) KLAYOUT=$(KLAYOUT) $(OPENROAD) -log $(BUILD)/$*/8_final.log flow/finish.tcl,finish)
 
 $(TOP)/8_final.odb: $(PART)/8_final.odb

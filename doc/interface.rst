@@ -102,6 +102,7 @@ Every access has at least one wait state.
 Accesses to registers held on ``pclk`` and to the plan end in the second access cycle.
 Accesses to registers in the sample domain cross by handshake and end within 16 ``pclk`` cycles.
 ``paddr[1:0]`` are ignored.
+``apb_penable`` is not read: the slave takes a transfer's setup phase from ``apb_psel`` while it is idle and counts the access phase itself, as APB's fixed order of phases allows.
 An access to an address not listed ends with ``apb_pslverr`` and changes nothing.
 
 Registers

@@ -2,12 +2,31 @@ source flow/common.tcl
 
 read_db $out/7_route.odb
 
+# ECO
+# Swaps listed for the level, each in place and no wider than the cell it
+# replaces, and a detailed route that mends the nets on the swapped pins.
+source flow/eco/$level.tcl
+set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+foreach {name master_name} $eco_swaps {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL" || [$master getWidth] > [[$inst getMaster] getWidth]} {
+    puts "ECO: cannot swap $name to $master_name"
+    exit 1
+  }
+  puts "ECO: $name [[$inst getMaster] getName] to $master_name"
+  $inst swapMaster $master
+}
+if {[llength $eco_swaps]} {
+  check_placement -verbose
+  detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 # ANTENNAS
 # The detailed route's own round of diodes can leave nets that its reroute
 # breaks again (two SRAM input nets of the partition, run 017). Up to three
 # more rounds of diodes, with a wider margin, and rerouting, until none is
 # left; the checks below still fail on any that remain.
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   check_placement -verbose

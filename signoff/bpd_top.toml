@@ -60,6 +60,13 @@ modes = ["func"]
 reason = "each partition takes rst_n raw and releases it through synchronizers of its own, which the partition's sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part0.scan_in"]
+modes = ["func"]
+reason = "the chain inputs feed only partition 0's chain heads; scan_en is held at 0 in func mode, so no flop takes them there"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "rst_ncr_n"]
 modes = ["func"]
@@ -112,6 +119,11 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches of the scan chains, one at each change of clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the APB slave decodes word addresses only and counts the access phase itself from the setup phase, as the interface specification says (APB)"
 
 [[allow]]
 what = "constant_output"

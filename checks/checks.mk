@@ -6,8 +6,8 @@ CHECK_PYTHON = openroad -python -no_splash
 
 # INPUTS
 # Final views of both levels. The parasitics per corner are those that the
-# sign-off run of each level extracted, and SPEF paths carry CORNER for slow
-# and fast.
+# sign-off run of each level extracted, and CORNER in a SPEF path stands for the
+# sign-off corner name (slow_1p08V_125C, fast_1p32V_m40C).
 XPROP_STAGES ?= 1_synth $(FINAL_STAGE)
 SCAN_STAGE ?= $(FINAL_STAGE)
 TOP_FINAL_SPEF ?= $(BUILD)/signoff/bpd_top/parasitics/CORNER.spef

@@ -19,6 +19,8 @@ set corner_libs {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set modes {func shift}
+# The sign-off run names its parasitics by the kit's corner names.
+set signoff_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
 proc ns {seconds} {
   format %.3f [expr {$seconds * 1e9}]
@@ -354,7 +356,7 @@ if {[catch {
     set path [setting $name [expr {$name eq "FLAT_BUDGETS" ? "signoff/bpd_part.toml" : ""}]]
     if {$path eq ""} { closing "$name not given" }
     foreach corner [dict keys $corner_libs] {
-      set file [string map [list CORNER $corner] $path]
+      set file [string map [list CORNER [dict get $signoff_corner $corner]] $path]
       if {![file isfile $file]} { closing "missing $file" }
     }
   }
@@ -391,8 +393,8 @@ if {[catch {
                          FLAT_TOP_NETLIST [dict get $netlists FLAT_TOP_NETLIST] \
                          FLAT_PART_NETLIST [dict get $netlists FLAT_PART_NETLIST]]
       if {!$estimate} {
-        set ::env(FLAT_TOP_SPEF) [string map [list CORNER $corner] [setting FLAT_TOP_SPEF]]
-        set ::env(FLAT_PART_SPEF) [string map [list CORNER $corner] [setting FLAT_PART_SPEF]]
+        set ::env(FLAT_TOP_SPEF) [string map [list CORNER [dict get $signoff_corner $corner]] [setting FLAT_TOP_SPEF]]
+        set ::env(FLAT_PART_SPEF) [string map [list CORNER [dict get $signoff_corner $corner]] [setting FLAT_PART_SPEF]]
       }
       set log $work/$mode.$corner.log
       set command "exec timeout $timeout sta -no_init -no_splash -exit [info script] > $log 2>&1"

@@ -76,11 +76,15 @@ def count(path, reference):
     return {"level": block.getName(), "cells": cells, "hold": hold, "count": hold_count, "parts": blocks}
 
 
+# The sign-off run names its parasitics by the kit's corner names.
+SIGNOFF_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
 def hold_slack(path, level, spef, work):
     if spef:
         lines = []
         for corner in ("slow", "fast"):
-            file = spef.replace("CORNER", corner)
+            file = spef.replace("CORNER", SIGNOFF_CORNER[corner])
             if not Path(file).is_file():
                 raise Failed(f"missing {file}")
             lines.append(f"read_spef -corner {corner} {file}")
@@ -116,8 +120,8 @@ def main():
     parser.add_argument("--top", help="top database")
     parser.add_argument("--part-reference", default="build/bpd_part/4_place.odb")
     parser.add_argument("--top-reference", default="build/bpd_top/4_place.odb")
-    parser.add_argument("--part-spef", help="partition SPEF, CORNER standing for slow and fast")
-    parser.add_argument("--top-spef", help="top SPEF, CORNER standing for slow and fast")
+    parser.add_argument("--part-spef", help="partition SPEF, CORNER standing for the sign-off corner name")
+    parser.add_argument("--top-spef", help="top SPEF, CORNER standing for the sign-off corner name")
     parser.add_argument("--work", default="build/checks/hold_buffers")
     args = parser.parse_args()
 

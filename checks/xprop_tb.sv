@@ -82,14 +82,19 @@ module xprop_tb;
   );
 
   // WATCHED OUTPUTS
-  localparam int WATCHED = 11 + 4 * 7;
+  // The control outputs of the block and of each partition. The chain outputs
+  // are not among them: once the chains are stitched, scan_out shows in func
+  // mode the last flop of each chain, which may be a data register without a
+  // reset (a partition's chain 0 ends on u_transform/bin_real[13]), and the
+  // scan shift check covers the chains.
+  localparam int WATCHED = 7 + 4 * 3;
 
   wire [WATCHED-1:0] watched = {
-    m_rpt_tvalid, rd_valid, apb_pready, apb_pslverr, scan_out,
-    dut.u_part0.det_valid, dut.u_part0.det_first, dut.u_part0.rd_valid, dut.u_part0.scan_out,
-    dut.u_part1.det_valid, dut.u_part1.det_first, dut.u_part1.rd_valid, dut.u_part1.scan_out,
-    dut.u_part2.det_valid, dut.u_part2.det_first, dut.u_part2.rd_valid, dut.u_part2.scan_out,
-    dut.u_part3.det_valid, dut.u_part3.det_first, dut.u_part3.rd_valid, dut.u_part3.scan_out
+    m_rpt_tvalid, rd_valid, apb_pready, apb_pslverr,
+    dut.u_part0.det_valid, dut.u_part0.det_first, dut.u_part0.rd_valid,
+    dut.u_part1.det_valid, dut.u_part1.det_first, dut.u_part1.rd_valid,
+    dut.u_part2.det_valid, dut.u_part2.det_first, dut.u_part2.rd_valid,
+    dut.u_part3.det_valid, dut.u_part3.det_first, dut.u_part3.rd_valid
   };
 
   string names [WATCHED];
@@ -105,12 +110,10 @@ module xprop_tb;
     for (int k = 3; k >= 0; k--) add_name($sformatf("rd%0d_valid", k));
     add_name("apb_pready");
     add_name("apb_pslverr");
-    for (int k = 3; k >= 0; k--) add_name($sformatf("scan_out[%0d]", k));
     for (int p = 0; p < PART_COUNT; p++) begin
       add_name($sformatf("u_part%0d.det_valid", p));
       add_name($sformatf("u_part%0d.det_first", p));
       add_name($sformatf("u_part%0d.rd_valid", p));
-      for (int k = 3; k >= 0; k--) add_name($sformatf("u_part%0d.scan_out[%0d]", p, k));
     end
   end
 

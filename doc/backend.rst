@@ -5,6 +5,21 @@ Back end
 Each level goes from its placed database to a GDS in five OpenROAD sessions: scan stitching, clock tree, global route, detailed route and finishing.
 The scripts are ``flow/scan_stitch.tcl``, ``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl`` and ``flow/finish.tcl``, and they read the same environment and settings as the placement scripts.
 
+Port buffers
+============
+
+After scan stitching, every port that switches meets a buffer (``sg13g2_buf_4``) before any other cell, as sign-off asks.
+A port whose net reaches any cell other than a buffer, a delay cell or a diode gets one; a net into a hardened block is left to the block's own port buffers.
+The buffer stands at the centre of the cells that the net joins: at the port, 228 buffers crowded the 110 um gap between the partition's north macros and overflowed global routing there (run 014).
+Port hold padding goes on the far side of the buffer.
+
+At the top this leaves two faults that run 016 showed, both open:
+
+* The clock ports got their buffer at the centre of their loads too; ``clk_smp``'s drives the root mux and four partition pins over 7 mm, with a 0.49 ns edge.
+  A clock port's buffer belongs at the pin.
+* The 300 readout ports join partition pins directly, and sign-off, which sees a partition through its views, wants a buffer there too.
+  The partitions stand on the core's south edge, so there is no row under them for one.
+
 Scan chains
 ===========
 
@@ -102,14 +117,23 @@ Routing
 
 * Signals and clocks route on Metal2 to Metal5 in a partition and up to TopMetal1 at the top, with Metal1 for pin access.
   The tracks on Metal1 to Metal5 follow the cells' grid (0.48 um by 0.42 um), as the floorplan sets them.
-* Global routing reduces Metal2 and Metal3 by 0.3 and the layers above by 0.15.
-* After global routing, electrical and timing misses are repaired on the routed parasitics (hold with a margin of 0.02 ns), the nets are rerouted incrementally, and antennas are repaired with ``sg13g2_antennanp`` diodes.
+* Global routing reduces Metal2 by 0.3, Metal3 by 0.3 in a partition and by 0.15 at the top, where the strip carries the block's only east-west wires, and the layers above by 0.15.
+* After global routing, electrical and timing misses are repaired on the routed parasitics, the nets are rerouted incrementally, and antennas are repaired with ``sg13g2_antennanp`` diodes.
+  The repair keeps margins that the sign-off runs showed to be needed: 0.05 ns of setup, 0.1 ns of hold and 35% of capacitance, since sign-off takes 1.12 times the nominal extracted capacitance at the slow corner (runs 010, 014 and 017).
+* At the top, repair keeps wires under 1,000 um: one buffer drove 5 mm from the strip to the column in 3.1 ns without breaking any limit (run 015).
 * At the top, an antenna diode is put beside every input of a partition and beside every gate that a partition drives, because the partition's abstract has no antenna values.
 * Detailed routing runs up to 64 iterations.
   Antennas are checked afterwards, and one more round of diodes and routing follows if any remain.
 
 Finishing
 ---------
+
+Finishing first makes the level's ECO: the in-place cell swaps that ``flow/eco/LEVEL.tcl`` lists, each no wider than the cell it replaces so that no neighbour moves, and a detailed route that mends the nets on the swapped pins.
+The partition swaps one hold delay cell for a shorter one (run 018); the top lists none.
+Then up to three rounds of diodes and rerouting run while any antenna violation is left, since the detailed route's own round can leave nets that its reroute breaks again (run 017).
+
+Each port's net then takes the port's name.
+A port buffer leaves the driver's net with the port's name, and Verilog takes a net named as a port for the port itself, so the netlist drove each such output twice (run 014).
 
 Only plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) are placed, because the kit's decap cells can break M1.b.
 Supplies are connected again, and the stage fails on routing markers, antenna violations, an open supply pin or a grid that ``check_power_grid`` rejects.

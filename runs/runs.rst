@@ -22,4 +22,9 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 011  011-partition-eco-attempt     4     bpd_part  ECO             -         -         +0.051 (estimate)  GRT-0232  -        -                    224 port buffers, 7 hold cells; incremental route stopped
 012  012-top-clock-regions         4     bpd_top   clock tree      -2.455    -14.008   met (repair)       -         -        -                    trees by region; insertion 5.4 to 5.6 ns; shift padding
 013  013-top-shift-balance         4     bpd_top   global route    -2.474    -13.947   met (repair)       2,002     -        -                    80 in the strip; readout nets in the south margin
+014  014-partition-port-buffers    4     bpd_part  sign-off        met       0         -0.010 (fast)      0         -        -                    port buffers; netlist named each output port twice
+015  015-top-trunk-and-margins     4     bpd_top   global route    met       0         met (repair)       0         -        -                    five trials: trunk, shift balance, 15 um margins
+016  016-top-routed                4     bpd_top   sign-off        -0.596    -75.38    -3.078 (shift)     0         -        848,419              routed; slack, shift skew, port buffers fail
+017  017-partition-margins         4     bpd_part  sign-off        -0.038    -0.120    met                0         -        -                    wider repair margins; one setup path left
+018  018-partition-signoff         4     bpd_part  sign-off        +0.089    0         +0.036             0         0        342,622              SIGNOFF PASS after an in-place ECO swap
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

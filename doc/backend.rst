@@ -241,9 +241,11 @@ The worst setup path after the tree starts at ``cfg_carrier_en``, whose own hold
 Open points
 -----------
 
-* The partition's views do not yet show the top the hold that the north segments need (Timing constraints, "Open points"), so the top's side of the padding is unchecked outside flat timing.
-* Insertion delay is about 0.4 ns over the partition's budget of 1.8 ns.
-* The scan chains are stitched but not yet flushed in a shift simulation.
-* With the chains stitched, the first ``SCD`` pin of each chain is unconstrained in ``func``.
-  The bound on ``scan_in`` matches no path, because the port carries no arrival, and an unclocked input delay does not change that.
-* The top has been stitched (four chains of 1,819 and 1,820 flops) but not yet taken through the tree and routing.
+These points stood after the first runs on the partition; the partition now signs off (run 018).
+What is open is the top's, as run 016 records it:
+
+* The ``pclk`` and ``clk_ncr`` registers take ``scan_clk`` up to 3.86 ns late in ``shift``, since their delay chains were balanced at the fast corner on placement parasitics.
+* Matcher registers placed in the strip miss setup into the column by up to 0.6 ns.
+* The readout ports have no buffer at the top, and a clock port's buffer stands at the centre of its loads.
+* Flat timing finds block skew over 0.8 ns and partition budget misses, most of them on ``shift`` input minimums.
+* The block's chains shift clean on the final netlists (``checks/scan_shift``).

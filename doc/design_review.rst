@@ -20,7 +20,7 @@ Every row below is fixed in the design plan, and the last column names the test 
      - History data handed from ``clk_smp`` to ``clk_rpt`` in half a ``clk_rpt`` cycle: the 6.5 ns access leaves 0.5 to 0.9 ns for the offset of two trees, and the short ``clk_rpt`` tree fails setup.
      - medium
      - Macro output caught by a ``clk_smp`` register at the next edge, then the ``clk_rpt`` port register (E1 request, middle-edge read, E2, E3, E4). ``clk_smp`` and ``clk_rpt`` built as one balanced group.
-     - partition bench ``test=workload`` and top bench ``test=workload`` (latency and content of every readout); flat timing of the hand-offs at all four placements is open until the first full pass
+     - partition bench ``test=workload`` and top bench ``test=workload`` (latency and content of every readout); flat timing of the hand-offs at all four placements (run 016: hand-off hold 0.32 and 0.55 ns at the slow corner, met; the clk_smp to clk_rpt offset at the readout registers is 0.36 to 0.50 ns against 0.3, open)
    * - R2
      - Read phase lost after gating or reset. A ``clk_smp`` phase counter restarts at either parity, so the read lands on the wrong edge.
      - medium
@@ -80,6 +80,6 @@ Every row below is fixed in the design plan, and the last column names the test 
      - The allowed offset between the ``clk_smp`` and ``clk_rpt`` pins is in no timing check, so hold repair can leave the hand-offs at zero slack that the chip then loses.
      - medium
      - A 0.15 ns pin offset is added both ways as inter-clock uncertainty at both levels and in flat timing, and the integration notes give the same figure.
-     - constraints of both levels (timing notes); flat timing is open until the first full pass
+     - constraints of both levels (timing notes); flat timing with the offset (run 016: hand-offs met, block skew and budgets open)
 
 These were also checked and found sound: two window reads and one masked write in four cycles, history write bandwidth, input buffer depth, the window and time-plan read paths, pins per edge, the 3.3 + 1.8 ns insertion split, the 1.5% + 1.5% IR split, scan chain lengths and lock-up latches, hold padding at SRAM inputs, and rotating the UW instead of the data.

@@ -86,9 +86,11 @@ A buffer right at each of the two muxes' scan inputs restores the edge.
 
 The ``pclk`` and ``clk_ncr`` trees are short.
 In ``func`` both clocks are asynchronous to ``clk_smp``, and their budgets count from their own mean arrival, so they are left short.
-In ``shift`` every tree carries ``scan_clk``, and the ``pclk`` and ``clk_ncr`` registers would take it several nanoseconds ahead of the ``clk_smp`` registers, which take it through the centre muxes.
-The shift session therefore delays ``scan_clk`` on the scan input of the ``pclk`` and ``clk_ncr`` muxes alone, up to the mean arrival of the registers behind the ``clk_smp`` mux, and then pads each partition's ``scan_clk`` pin like its functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner.
+In ``shift`` every tree carries ``scan_clk``.
 Balanced in ``func`` instead, behind the muxes, the ``scan_clk`` offset stayed, and the shift hold repair padded the functional handshake paths from ``pclk`` into ``clk_smp`` with 878 delay cells, which broke their setup by up to 4 ns (run 013).
+Delaying ``scan_clk`` on the two muxes' scan inputs alone took 63 and 66 delay buffers, balanced at the fast corner on placement parasitics; routed, the registers behind them came out 1.47 ns late at the fast corner and 3.86 ns at the slow one (run 016).
+The two muxes' scan inputs now take ``scan_clk`` where it reaches the centre muxes, through a line of ``sg13g2_buf_16`` back west like the ``clk_smp`` trunk, so that both paths run out and back on buffered lines, and delay buffers take up the rest (run 019).
+The shift session then pads each partition's ``scan_clk`` pin like its functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 

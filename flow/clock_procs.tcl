@@ -93,7 +93,7 @@ proc balance {items} {
 # the clock from the line segment over its own x. The tree builder would
 # place its root buffer at the taps' centroid, a millimetre from the mux,
 # and leave the mux a long wire to drive.
-proc trunk_lines {net taps spacing master} {
+proc trunk_lines {net taps spacing master {prefix clock_trunk}} {
   set block [ord::get_db_block]
   set driver {}
   foreach iterm [$net getITerms] {
@@ -121,11 +121,11 @@ proc trunk_lines {net taps spacing master} {
     set position 0
     set index 0
     while {1} {
-      set buffer [odb::dbInst_create $block $master clock_trunk_${side}_$index]
+      set buffer [odb::dbInst_create $block $master ${prefix}_${side}_$index]
       $buffer setLocation [expr {$origin_x + $side * $position}] $origin_y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $segment
-      set segment [odb::dbNet_create $block clock_trunk_net_${side}_$index]
+      set segment [odb::dbNet_create $block ${prefix}_net_${side}_$index]
       $segment setSigType CLOCK
       [$buffer findITerm X] connect $segment
       incr count

@@ -15,19 +15,60 @@ set_dont_use $place_dont_use
 # TOP SCAN CLOCK BALANCE
 # scan_clk comes in at the west pin, beside the pclk and clk_ncr muxes, and
 # runs across the block to the clk_smp and clk_rpt muxes under their
-# functional pins. The pclk and clk_ncr registers would so take scan_clk
-# several nanoseconds ahead of the clk_smp registers, and hold repair would
-# pad every functional path between them. scan_clk is therefore delayed ahead
-# of each of these two muxes, on its scan input alone, up to the mean arrival
-# of the registers behind the clk_smp mux. Func mode selects the other input
-# and sees none of it.
+# functional pins, whose trees then run back west. Taken at the west pin, the
+# pclk and clk_ncr registers were 3.4 ns ahead of the clk_smp registers at
+# the fast corner; 63 and 66 delay buffers balanced them there on placement
+# parasitics, but routed they came out 1.47 ns late at the fast corner and
+# 3.86 ns at the slow one (run 016). Their muxes' scan inputs therefore take
+# scan_clk where it reaches the centre muxes, through a line of buffers back
+# west like the clk_smp trunk, so that both paths run out and back on
+# buffered lines and scale alike between corners. Delay buffers then take up
+# what is left. Func mode selects the other input and sees none of it.
 if {[llength $blocks]} {
+  set block [ord::get_db_block]
   set ::shift_reference [clock_sinks u_smp_mux/u_mux]
+  foreach mux {u_apb_mux u_ncr_mux} {
+    set ::shift_sinks($mux) [clock_sinks $mux/u_mux]
+  }
+  # scan_clk at the centre is the input net of the buffer on the clk_smp
+  # mux's scan input.
+  set smp_scan [[$block findInst u_smp_mux/u_mux] findITerm A1]
+  foreach iterm [[$smp_scan getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set centre_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set line_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+  set root [odb::dbInst_create $block $line_master scan_return_root]
+  $root setLocation {*}[[$block findInst u_smp_mux/u_mux] getLocation]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $centre_net
+  set return_net [odb::dbNet_create $block scan_return_net]
+  $return_net setSigType CLOCK
+  [$root findITerm X] connect $return_net
+  set taps {}
+  foreach mux {u_apb_mux u_ncr_mux} {
+    set inst [$block findInst $mux/u_mux]
+    set scan_input [$inst findITerm A1]
+    $scan_input disconnect
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_return_tap_$mux]
+    $tap setLocation {*}[$inst getLocation]
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_return_tap_net_$mux]
+    $net setSigType CLOCK
+    [$tap findITerm X] connect $net
+    $scan_input connect $net
+    [$tap findITerm A] connect $return_net
+    lappend taps $tap
+  }
+  trunk_lines $return_net $taps $cts_buffer_distance $line_master scan_return
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+
   set items {}
   foreach mux {u_apb_mux u_ncr_mux} {
-    set sinks [clock_sinks $mux/u_mux]
-    set ::shift_sinks($mux) $sinks
-    set location [[[ord::get_db_block] findInst $mux/u_mux] getLocation]
+    set location [[$block findInst $mux/u_mux] getLocation]
     lappend items [list pin $mux/u_mux/A1 [list [um [lindex $location 0]] [um [lindex $location 1]]] \
       "expr {\[pins_mean \$::shift_reference\] - \[pins_mean \$::shift_sinks($mux)\]}"]
   }

@@ -85,5 +85,5 @@ Next steps
 
 * Put a clock port's buffer at its pin, as a strong buffer.
 * Give the readout ports a row of cells under each partition for their buffers (partitions a few rows above the core's south edge).
-* Feed the ``pclk`` and ``clk_ncr`` muxes' scan inputs from the ``scan_clk`` net at the centre muxes, so that both paths run out and back on buffered lines and scale alike across corners, and judge the remaining offset on routed parasitics at both corners.
+* Feed the ``pclk`` and ``clk_ncr`` muxes' scan inputs from the ``scan_clk`` net at the centre muxes, so that both paths run out and back on buffered lines and scale alike across corners, and judge the remaining offset on routed parasitics at both corners (a trial of the shift session alone: run 019).
 * Keep ``u_matcher`` in the column by a region, so that the 5 mm trip from the strip falls on the relay-to-matcher registers, which have a full cycle and no logic.

@@ -9,7 +9,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 **Status: the partition signs off; the block does not.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 The partition (`bpd_part`, 1,688.64 x 585.90 um) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 018).
-The top (`bpd_top`, 8,996.64 x 703.08 um) is routed with no overflow and no DRC marker from the router, and its sign-off run fails on slack, clock skew in shift mode and port buffers (run 016); those items are listed in `signoff/pending`.
+The top (`bpd_top`, 8,996.64 x 703.08 um) is routed with no overflow and no marker from the router, and LVS passes; its sign-off run fails on slack, clock skew in shift mode and port buffers (run 016), and those items are listed in `signoff/pending`. The top's DRC had not ended after 89 minutes when the run was recorded.
 Flat timing of the block fails too, on skew, the `clk_smp` to `clk_rpt` offset and the partition budgets; the project's other checks pass on the final netlists.
 Each figure below names the run that gave it (`runs/`).
 
@@ -32,7 +32,7 @@ Each figure below names the run that gave it (`runs/`).
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | partition alone: `clk_rpt` registers 0.03 ns from the `clk_smp` mean after the tree; flat timing 0.36 to 0.50 ns at the four partitions, over target | 017, 016 |
 | Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 1,325 budget misses at the four placements, most on `shift` input minimums | 018, 016 |
 | Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 016 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow, 0 router markers | 018, 016 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow, 0 router markers, LVS clean, DRC without a verdict | 018, 016 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 25 of 30 (open, listed) and 16 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |

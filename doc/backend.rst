@@ -9,16 +9,17 @@ Port buffers
 ============
 
 After scan stitching, every port that switches meets a buffer (``sg13g2_buf_4``) before any other cell, as sign-off asks.
-A port whose net reaches any cell other than a buffer, a delay cell or a diode gets one; a net into a hardened block is left to the block's own port buffers.
+A port whose net reaches any cell other than a buffer, a delay cell or a diode gets one.
+At the top a partition's pin counts as such a cell, since sign-off sees the partition through its views and looks for a buffer at the top's own port.
 The buffer stands at the centre of the cells that the net joins: at the port, 228 buffers crowded the 110 um gap between the partition's north macros and overflowed global routing there (run 014).
+A readout port's buffer stands midway between the port and the partition's pin, in the two rows left under each partition.
 Port hold padding goes on the far side of the buffer.
 
-At the top this leaves two faults that run 016 showed, both open:
+The functional clock ports ``clk_smp`` and ``clk_rpt`` get an ``sg13g2_buf_16`` right at the pin instead.
+In run 016 the clock tree step still hung the partitions' pins on the port net itself, behind the port buffer, so a ``buf_4`` at the centre of the loads drove the four partition pins over 6 mm (301 fF, 0.49 ns edge); the partitions' pins now hang on their own buffer behind the port buffer.
 
-* The clock ports got their buffer at the centre of their loads too; ``clk_smp``'s drives the root mux and four partition pins over 7 mm, with a 0.49 ns edge.
-  A clock port's buffer belongs at the pin.
-* The 300 readout ports join partition pins directly, and sign-off, which sees a partition through its views, wants a buffer there too.
-  The partitions stand on the core's south edge, so there is no row under them for one.
+Before the port buffers, matcher cells that global placement drew into the strip (185 of them in run 020, some 5 mm east of the column) are put back on the column's east edge, and the buffers on their nets are removed, so that repair buffers those nets again from the new places.
+The relay registers then carry the distance, with a full cycle and no logic.
 
 Scan chains
 ===========

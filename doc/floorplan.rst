@@ -81,8 +81,8 @@ free core needed                           630,000 um2
 history with halo                          794.48 x 201.34 um, 160,000 um2
 windows with halos                         794.48 x 74.36 um each, 177,000 um2 for three
 core width                                 784.48 + 784.48 + 110 (gap) = 1,679.04 um
-core height                                578.34 um
-die (margins 4.80 and 3.78 um)             1,688.64 x 585.90 um
+core height                                574.56 um
+die (margins 4.80 and 3.78 um)             1,688.64 x 582.12 um
 =========================================  ===============
 
 Halos count on two sides only, since each macro lies in a corner of the core.
@@ -169,7 +169,9 @@ Row and strip
 -------------
 
 The block is a rectangle with the long edges north and south.
-From west to east it holds the top column, then the four partitions in a row on the south edge, each with its readout pins on that edge.
+From west to east it holds the top column, then the four partitions in a row near the south edge, each with its readout pins on that edge.
+The partitions stand five rows (18.90 um) above the core's south edge.
+Their 10 um halo takes three of those rows, and the two left under each partition hold the readout ports' buffers; with the partitions on the edge there was no row for them (run 016).
 A strip along the north edge, above the partitions, carries samples east and detection beats west through one relay station above each partition.
 
 East-west top wires can only run in the strip, because the partitions use Metal1 to Metal5, TopMetal1 runs north-south and TopMetal2 is power.
@@ -198,11 +200,11 @@ top cell area after synthesis          574,000 um2
 growth for scan, tree and repair       1.2
 column utilization                     55%
 time plan with halo                    695.49 x 229.77 um
-core height (partition + strip)        585.90 + 90.72 = 676.62 um
-column width                           2,086.08 um
+core height                            18.90 + 582.12 + 90.72 = 691.74 um
+column width                           2,082.72 um
 channels between partitions            20 um (at most 30)
-core                                   8,910.72 x 676.62 um
-die                                    8,920.32 x 684.18 um, 13.0:1
+core                                   8,907.36 x 691.74 um
+die (margins 15.36 and 15.12 um)       8,938.08 x 721.98 um, 12.4:1
 =====================================  ========================
 
 The top is larger than first estimated (6,966 flops against about 4,500), and the low partitions make the column wider: 2.1 mm instead of the 1 mm of the first estimate.

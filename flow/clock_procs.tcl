@@ -39,7 +39,7 @@ proc add_delay {kind target count location} {
 }
 
 proc mux_output {name} {
-  set mux [lindex [get_cells $name/*] 0]
+  set mux [get_cells $name/u_mux]
   set location [[[ord::get_db_block] findInst [get_full_name $mux]] getLocation]
   return [list [get_full_name [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]] \
     [list [um [lindex $location 0]] [um [lindex $location 1]]]]

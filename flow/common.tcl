@@ -8,6 +8,11 @@ set_thread_count $::env(THREADS)
 if {![info exists place_free_ports]} {
   set place_free_ports {scan_en}
 }
+foreach name {place_clock_ports place_column_modules finish_hold_margin} {
+  if {![info exists $name]} {
+    set $name {}
+  }
+}
 if {![info exists grt_metal3_adjustment]} {
   set grt_metal3_adjustment 0.3
 }

@@ -82,10 +82,17 @@ if {[llength $blocks]} {
 
   # The clk_smp and clk_rpt pins feed the partitions' pins and the root mux
   # right under them. The partitions' pins get a buffer of their own at the
-  # pin and a tree below it, so that the mux sees one short net.
+  # pin and a tree below it, so that the mux sees one short net. The net is
+  # the one behind the port buffer: taken at the port itself, this buffer was
+  # left with no load and the port buffer drove the partitions (run 016).
   foreach name {clk_smp clk_rpt} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+        set net [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
     set buffer [odb::dbInst_create [ord::get_db_block] $tap_master clock_partitions_$name]
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [expr {[$box yMin] - [dbu 10.0]}]
@@ -317,7 +324,9 @@ set pad_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
 # The north pins share a gap of about 110 um between two macros, and chains
 # of delay cells there overflowed global routing. A chain stands instead at
-# the centre of the cells that the port net reaches.
+# the centre of the cells that the port net reaches. A partition counts by
+# its pin, not its middle, so that a readout port's chain stands in the rows
+# under the partition.
 proc padding_location {net} {
   set xs {}
   set ys {}
@@ -325,7 +334,11 @@ proc padding_location {net} {
     if {[string match port_buffer_* [[$iterm getInst] getName]]} {
       continue
     }
-    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] getName] in $::blocks} {
+      set box [$iterm getBBox]
+    } else {
+      set box [[$iterm getInst] getBBox]
+    }
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }

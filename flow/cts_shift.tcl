@@ -62,6 +62,38 @@ if {[llength $blocks]} {
     lappend taps $tap
   }
   trunk_lines $return_net $taps $cts_buffer_distance $line_master scan_return
+
+  # The partitions' scan_clk pins take scan_clk from the centre too, through
+  # a line of their own along the strip, as their clk_smp pins take clk_smp
+  # from its pin there: taken from the west pin, their delay chains were
+  # balanced at the fast corner and came out up to 3.3 ns off at the slow one
+  # (run 016).
+  set root [odb::dbInst_create $block $line_master scan_parts_root]
+  $root setLocation {*}[[$block findInst u_smp_mux/u_mux] getLocation]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $centre_net
+  set parts_net [odb::dbNet_create $block scan_parts_net]
+  $parts_net setSigType CLOCK
+  [$root findITerm X] connect $parts_net
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+      continue
+    }
+    set pin [$inst findITerm scan_clk]
+    $pin disconnect
+    set box [$pin getBBox]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_parts_tap_[$inst getName]]
+    $tap setLocation [$box xMin] [expr {[$box yMax] + [dbu 10.0]}]
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_parts_tap_net_[$inst getName]]
+    $net setSigType CLOCK
+    [$tap findITerm X] connect $net
+    $pin connect $net
+    [$tap findITerm A] connect $parts_net
+    lappend taps $tap
+  }
+  trunk_lines $parts_net $taps $cts_buffer_distance $line_master scan_parts
   connect_supplies
   detailed_placement
   estimate_parasitics -placement
@@ -80,7 +112,7 @@ if {[llength $blocks]} {
 }
 
 # PARTITION SCAN CLOCK PINS
-# A partition takes scan_clk straight from the top's pin, while the top's
+# A partition takes scan_clk through the line above, while the top's
 # registers take it through their own trees. Each partition's scan_clk pin
 # is brought to the top registers' mean arrival less the partition's tree
 # latency, which its clk_smp view gives, as its functional pins are.

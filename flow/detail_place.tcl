@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/floorplan_procs.tcl
 
 read_db $out/4_gplace.odb
 read_timing slow
@@ -15,14 +16,72 @@ set_parasitics
 set_dont_use $place_dont_use
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 
+# COLUMN MODULES
+# Cells of the modules named in place_column_modules that global placement
+# put east of the column go back to its east edge, at the same height. The
+# buffers that synthesis and timing-driven placement put on their nets are
+# removed, since they would still run out to the old places and back, and
+# repair below buffers those nets again.
+if {[llength $place_column_modules]} {
+  set column_edge {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+      set edge [expr {[[$inst getBBox] xMin] - [dbu $halo]}]
+      if {$column_edge eq {} || $edge < $column_edge} {
+        set column_edge $edge
+      }
+    }
+  }
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[lindex [split [$inst getName] /] 0] ni $place_column_modules
+        || [regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x + [$master getWidth] > $column_edge} {
+      $inst setLocation [expr {$column_edge - [dbu 20.0] - [$master getWidth]}] $y
+      lappend moved $inst
+    }
+  }
+  set buffers {}
+  set queue $moved
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK RESET_B SCE}
+          || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]] && ![dict exists $buffers [$cell getName]]} {
+          dict set buffers [$cell getName] 1
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  if {[dict size $buffers]} {
+    remove_buffers {*}[dict keys $buffers]
+  }
+  puts "column modules: [llength $moved] cells moved back to the column, [dict size $buffers] buffers removed"
+}
+
 # PORT BUFFERS
 # Each port that switches meets a buffer first. A port whose net reaches any
 # cell other than a buffer, a delay cell or a diode gets one, after scan
-# stitching has made the chain ports. Nets into a hardened block are left
-# alone: its own port buffers stand behind them. The buffer stands at the
-# centre of the cells that the net joins, not at the port: 228 buffers at
-# the partition's ports crowded the 110 um gap between its north macros and
-# overflowed Metal4 there, where single port wires had routed clean.
+# stitching has made the chain ports. At the top a partition's pin counts as
+# such a cell, since sign-off looks for a buffer at the top's own port. The
+# buffer stands at the centre of the cells that the net joins, not at the
+# port: 228 buffers at the partition's ports crowded the 110 um gap between
+# its north macros and overflowed Metal4 there, where single port wires had
+# routed clean. A net that reaches only partition pins takes the middle
+# between the port and those pins, in the rows under the partitions. The
+# ports in place_clock_ports get a strong buffer right at the pin.
 set port_master [[ord::get_db] findMaster sg13g2_buf_4]
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -31,25 +90,42 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set unbuffered 0
+  set xs 0
+  set ys 0
+  set members 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} {
+    if {[$master getName] in $blocks} {
       set unbuffered 1
+      set box [$iterm getBBox]
+    } elseif {![$master isBlock] && ![regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} {
+      set unbuffered 1
+      set box [[$iterm getInst] getBBox]
+    } else {
+      set box [[$iterm getInst] getBBox]
     }
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr members
   }
   if {!$unbuffered} {
     continue
   }
-  set buffer [odb::dbInst_create [ord::get_db_block] $port_master port_buffer_$port_buffers]
-  set xs 0
-  set ys 0
-  set members [$net getITerms]
-  foreach iterm $members {
-    set box [[$iterm getInst] getBBox]
-    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master $port_master
+  set pin [$bterm getBBox]
+  if {[$bterm getName] in $place_clock_ports} {
+    set master [[ord::get_db] findMaster $place_clock_port_master]
+    set xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set members 1
+  } elseif {[llength $blocks] && [llength [$net getITerms]] == 1
+            && [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] in $blocks} {
+    incr xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    incr ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    incr members
   }
-  $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master port_buffer_$port_buffers]
+  $buffer setLocation [expr {$xs / $members}] [expr {$ys / $members}]
   $buffer setPlacementStatus PLACED
   # Nets are named apart from the cells, since Verilog allows no net named as an instance.
   set inner [odb::dbNet_create [ord::get_db_block] port_buffer_net_$port_buffers]

@@ -22,6 +22,73 @@ if {[llength $eco_swaps]} {
   detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# HOLD ECO
+# At the top the clock trunks' wire delays on global-route parasitics were
+# twice those extracted from the routed layout, so sign-off found hold
+# misses of up to 0.09 ns where the global route's repair saw 0.16 ns to
+# spare (run 016). Hold is repaired once more on the routed layout's own
+# extraction at both corners. Cells that were placed stay where they are,
+# only the new ones are legalized, and the nets they touch are routed again.
+if {$finish_hold_margin ne {}} {
+  source flow/floorplan_procs.tcl
+  read_timing {slow fast}
+  set ::clock_tree_built 1
+  read_constraints func
+  set_propagated_clock [all_clocks]
+  set_dont_use $place_dont_use
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $out/8_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/8_eco.spef
+  }
+  report_worst_slack -min -digits 3
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
+  set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $finish_hold_margin -skip_pin_swap
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  connect_supplies
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "hold ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+  check_placement -verbose
+  detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+  file delete $out/8_eco.spef
+}
+
 # ANTENNAS
 # The detailed route's own round of diodes can leave nets that its reroute
 # breaks again (two SRAM input nets of the partition, run 017). Up to three

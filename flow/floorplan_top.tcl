@@ -28,7 +28,7 @@ set strip_wires [expr {30 + 15 + 4 * (13 + 17 * $bins / 4)}]
 set strip_height [snap_up [expr {$strip_wires * $strip_track_pitch / ($strip_layers * $strip_track_share)
   + $strip_station_height}] $row_height]
 
-set core_height [expr {[snap_up $part_height $row_height] + $strip_height}]
+set core_height [expr {$part_raise + [snap_up $part_height $row_height] + $strip_height}]
 set cell_area [standard_cell_area]
 set column_area [expr {$cell_area * $growth / $target_utilization
   + ($timeplan_width + $halo) * ($timeplan_height + $halo)}]
@@ -48,12 +48,14 @@ initialize_floorplan -site CoreSite \
 make_routing_tracks
 
 # MACROS
-# The partitions stand in a row on the south edge, east of the top column,
-# so that each readout port lies on the south edge. The time plan lies in the
-# column's south-west corner with its pins up, beside the APB pins.
+# The partitions stand in a row near the south edge, east of the top column,
+# so that each readout port lies on the south edge. They stand part_raise above the
+# core's edge, so that rows outside their halos remain under them
+# for the readout ports' buffers. The time plan lies in the column's
+# south-west corner with its pins up, beside the APB pins.
 set x [expr {$core_x + $column_width + $halo}]
 foreach part $parts {
-  place_at $part $x $core_y $part_orient
+  place_at $part $x [expr {$core_y + $part_raise}] $part_orient
   set x [expr {[lindex [macro_box $part] 2] + $channel}]
 }
 place_at $timeplan $core_x $core_y $timeplan_orient
@@ -76,9 +78,9 @@ set row_right [lindex [macro_box [lindex $parts end]] 2]
 set clock_x [expr {($row_left + $row_right) / 2}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$clock_x - $clock_pin_span / 2}] \
   [expr {$clock_x + $clock_pin_span / 2}]] -pin_names [port_list $pins_clock]
-# Each readout pin stands right under the partition's pin of the same name,
-# since only 3.78 um lie between the die's south edge and the partitions and
-# readout nets that ran sideways there overflowed global routing.
+# Each readout pin stands right under the partition's pin of the same name:
+# with 3.78 um between the die's south edge and the partitions, readout nets
+# that ran sideways there overflowed global routing (run 015).
 foreach part $parts {
   set index [string index [$part getName] end]
   foreach iterm [$part getITerms] {

@@ -627,6 +627,12 @@ def build_gating(knobs):
     # requests to the gated partitions get no answer
     for port in (2, 3):
         s.read(start + 520 * ROUND + 2 * port, port, 5, RD_NONE)
+    # A request on every clk_rpt cycle while the clocks come back. Those in the first 8 cycles may
+    # be ignored, but any that is answered must come exactly on time with the right word.
+    for port, at in ((3, enable3), (2, enable2)):
+        base = (at - 16) & ~1
+        for k in range(120):
+            s.read(base + 2 * k, port, ((k & 7) << 6) | ((5 * k) & 63), RD_MAYBE)
     # readouts right after the clocks come back, words written since
     for port, at in ((3, enable3), (2, enable2)):
         base = (at + 20 * ROUND) & ~1

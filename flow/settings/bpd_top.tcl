@@ -15,6 +15,10 @@ set abc_period_ps 8680
 # heads leave its east edge (run 015).
 set margin_x 15.36
 set margin_y 15.12
+# The partitions stand five rows above the core's south edge. Their halo
+# takes three, and the two left under each partition hold the readout ports'
+# buffers, for which no row was left when they stood on the edge (run 016).
+set part_raise 18.9
 set target_utilization 0.55           ;# top column
 set growth 1.20
 set halo 10.0
@@ -57,6 +61,16 @@ set place_free_ports {scan_en scan_mode}  ;# freed for repair, see detail_place.
 # A 5 mm wire from the strip to the column, driven by one buffer, took 3.1 ns
 # at the slow corner without breaking any limit, and timing repair left it.
 set place_max_wire_length 1000
+# The functional clock ports meet a strong buffer at the pin: placed at the
+# centre of the loads, the clk_smp port's buf_4 drove the four partitions'
+# pins over 6 mm, 301 fF with a 0.49 ns edge (run 016).
+set place_clock_ports {clk_smp clk_rpt}
+set place_clock_port_master sg13g2_buf_16
+# Matcher cells that global placement drew into the strip, up to 5 mm east
+# of the column, go back to the column's east edge before legalization: in
+# run 016 its h2 registers there missed setup by 0.6 ns. The relay registers
+# then carry the distance, with a full cycle and no logic.
+set place_column_modules {u_matcher}
 set slew_margin 20
 set cap_margin 20
 
@@ -69,3 +83,6 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is th
 # overflowed by one track in a few cells with Metal3 reduced by 0.3 (run
 # 015); the partition's reasons for 0.3 (its north pin gap) do not hold here.
 set grt_metal3_adjustment 0.15
+
+# FINISH
+set finish_hold_margin 0.1               ;# hold ECO on the routed layout, see finish.tcl

@@ -8,7 +8,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 ![Routed block, 8,997 x 703 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge](runs/pictures/bpd_top_routed.png)
 
 **Status: the partition signs off; the block does not.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
-The partition (`bpd_part`, 1,688.64 x 585.90 um) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 018).
+The partition (`bpd_part`, 1,688.64 x 582.12 um) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 018).
 The top (`bpd_top`, 8,996.64 x 703.08 um) is routed with no overflow and no marker from the router, and LVS passes; its sign-off run fails on slack, clock skew in shift mode and port buffers (run 016), and those items are listed in `signoff/pending`. The top's DRC had not ended after 89 minutes when the run was recorded.
 Flat timing of the block fails too, on skew, the `clk_smp` to `clk_rpt` offset and the partition budgets; the project's other checks pass on the final netlists.
 Each figure below names the run that gave it (`runs/`).

@@ -15,10 +15,13 @@ set abc_period_ps 8680
 # heads leave its east edge (run 015).
 set margin_x 15.36
 set margin_y 15.12
-# The partitions stand five rows above the core's south edge. Their halo
-# takes three, and the two left under each partition hold the readout ports'
-# buffers, for which no row was left when they stood on the edge (run 016).
-set part_raise 18.9
+# The partitions stand ten rows above the core's south edge. Their halo
+# takes three, and the seven left under each partition hold the readout
+# ports' buffers, for which no row was left when they stood on the edge (run
+# 016). With two rows the 75 buffers of a partition spread 190 um sideways
+# from its 36 um pin group, and the readout nets overflowed global routing
+# there (run 020).
+set part_raise 37.8
 set target_utilization 0.55           ;# top column
 set growth 1.20
 set halo 10.0

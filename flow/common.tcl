@@ -16,6 +16,9 @@ foreach name {place_clock_ports place_column_modules finish_hold_margin} {
 if {![info exists grt_metal3_adjustment]} {
   set grt_metal3_adjustment 0.3
 }
+if {![info exists grt_upper_adjustment]} {
+  set grt_upper_adjustment 0.15
+}
 set place_wire_option {}
 if {[info exists place_max_wire_length]} {
   set place_wire_option [list -max_wire_length $place_max_wire_length]

@@ -45,7 +45,7 @@ if {$finish_hold_margin ne {}} {
   report_worst_slack -min -digits 3
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
-  set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+  set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
   set placed {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set placed [$inst getName] [$inst getPlacementStatus]

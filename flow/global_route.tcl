@@ -18,7 +18,7 @@ set_dont_use $place_dont_use
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
-set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
 
 # BLOCK ANTENNAS
 # A partition's abstract carries no antenna values, so nets across its edge

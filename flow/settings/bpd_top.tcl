@@ -84,8 +84,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is th
 # GLOBAL ROUTE
 # East-west top wires run only in the strip, on Metal3 and Metal5. The strip
 # overflowed by one track in a few cells with Metal3 reduced by 0.3 (run
-# 015); the partition's reasons for 0.3 (its north pin gap) do not hold here.
-set grt_metal3_adjustment 0.15
+# 015), and where it meets the column by 81 with both reduced by 0.15 (run
+# 020); the partition's reasons for 0.3 (its north pin gap) do not hold here.
+set grt_metal3_adjustment 0.05
+set grt_upper_adjustment 0.05
 
 # FINISH
 set finish_hold_margin 0.1               ;# hold ECO on the routed layout, see finish.tcl

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 if {![info exists place_free_ports]} {
   set place_free_ports {scan_en}
 }
-foreach name {place_clock_ports place_column_modules finish_hold_margin} {
+foreach name {place_clock_ports place_column_modules finish_eco_hold_margin} {
   if {![info exists $name]} {
     set $name {}
   }

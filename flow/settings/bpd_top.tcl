@@ -90,4 +90,4 @@ set grt_metal3_adjustment 0.05
 set grt_upper_adjustment 0.05
 
 # FINISH
-set finish_hold_margin 0.1               ;# hold ECO on the routed layout, see finish.tcl
+set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl

@@ -170,18 +170,20 @@ Row and strip
 
 The block is a rectangle with the long edges north and south.
 From west to east it holds the top column, then the four partitions in a row near the south edge, each with its readout pins on that edge.
-The partitions stand five rows (18.90 um) above the core's south edge.
-Their 10 um halo takes three of those rows, and the two left under each partition hold the readout ports' buffers; with the partitions on the edge there was no row for them (run 016).
+The partitions stand ten rows (37.80 um) above the core's south edge.
+Their 10 um halo takes three of those rows, and the seven left under each partition hold the readout ports' buffers.
+With the partitions on the edge there was no row for them (run 016), and with two rows the 75 buffers of a partition spread 190 um sideways from its 36 um pin group and overflowed global routing (run 020).
 A strip along the north edge, above the partitions, carries samples east and detection beats west through one relay station above each partition.
 
 East-west top wires can only run in the strip, because the partitions use Metal1 to Metal5, TopMetal1 runs north-south and TopMetal2 is power.
-The strip is sized for half of the Metal3 and Metal5 tracks, plus rows for the relay registers:
+The strip is sized for 40% of the Metal3 and Metal5 tracks, plus rows for the relay registers:
 
 * wires west of partition 0: 30 (samples) + 15 (settings bus) + 4 x (13 + 17 x B/4) (beats), which is 165 at B = 4 and 233 at B = 8
-* two layers at 0.42 um pitch, half used: 0.42 um of strip per wire
+* two layers at 0.42 um pitch, 40% used: 0.525 um of strip per wire
 * relay rows: 20 um
 
-That gives 89 um at B = 4, rounded up to 24 rows (90.72 um), and 118 um at B = 8.
+That gives 107 um at B = 4, rounded up to 29 rows (109.62 um), and 142 um at B = 8.
+With half of the tracks (90.72 um) the strip's west end, where it meets the column, overflowed global routing by 81 (run 020): the wires that leave the column for the strip all cross there, 274 of them after placement.
 The script reads ``NUM_BINS`` from the package.
 
 The relay stations are held in the strip only by their connections.
@@ -200,11 +202,11 @@ top cell area after synthesis          574,000 um2
 growth for scan, tree and repair       1.2
 column utilization                     55%
 time plan with halo                    695.49 x 229.77 um
-core height                            18.90 + 582.12 + 90.72 = 691.74 um
-column width                           2,082.72 um
+core height                            37.80 + 582.12 + 109.62 = 729.54 um
+column width                           1,974.72 um
 channels between partitions            20 um (at most 30)
-core                                   8,907.36 x 691.74 um
-die (margins 15.36 and 15.12 um)       8,938.08 x 721.98 um, 12.4:1
+core                                   8,799.36 x 729.54 um
+die (margins 15.36 and 15.12 um)       8,830.08 x 759.78 um, 11.6:1
 =====================================  ========================
 
 The top is larger than first estimated (6,966 flops against about 4,500), and the low partitions make the column wider: 2.1 mm instead of the 1 mm of the first estimate.

@@ -28,7 +28,7 @@ set halo 10.0
 set channel 20.0                      ;# between partitions, plain
 set strip_layers 2                    ;# Metal3 and Metal5 run east-west
 set strip_track_pitch 0.42
-set strip_track_share 0.5
+set strip_track_share 0.4              ;# 0.5 gave 81 overflows where the strip meets the column (run 020)
 set strip_station_height 20.0         ;# rows for the relay registers
 set timeplan_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set timeplan_orient MX

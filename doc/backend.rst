@@ -92,7 +92,8 @@ In ``shift`` every tree carries ``scan_clk``.
 Balanced in ``func`` instead, behind the muxes, the ``scan_clk`` offset stayed, and the shift hold repair padded the functional handshake paths from ``pclk`` into ``clk_smp`` with 878 delay cells, which broke their setup by up to 4 ns (run 013).
 Delaying ``scan_clk`` on the two muxes' scan inputs alone took 63 and 66 delay buffers, balanced at the fast corner on placement parasitics; routed, the registers behind them came out 1.47 ns late at the fast corner and 3.86 ns at the slow one (run 016).
 The two muxes' scan inputs now take ``scan_clk`` where it reaches the centre muxes, through a line of ``sg13g2_buf_16`` back west like the ``clk_smp`` trunk, so that both paths run out and back on buffered lines, and delay buffers take up the rest (run 019).
-The shift session then pads each partition's ``scan_clk`` pin like its functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner.
+The partitions' ``scan_clk`` pins take ``scan_clk`` from the centre too, through a line of their own along the strip with a buffer above each pin, as their ``clk_smp`` pins take ``clk_smp``.
+The shift session then pads each of them like the functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner: 7 to 15 delay buffers in run 020, against 10 to 38 taken from the west pin in run 016.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 
@@ -121,7 +122,8 @@ Routing
 
 * Signals and clocks route on Metal2 to Metal5 in a partition and up to TopMetal1 at the top, with Metal1 for pin access.
   The tracks on Metal1 to Metal5 follow the cells' grid (0.48 um by 0.42 um), as the floorplan sets them.
-* Global routing reduces Metal2 by 0.3, Metal3 by 0.3 in a partition and by 0.15 at the top, where the strip carries the block's only east-west wires, and the layers above by 0.15.
+* Global routing reduces Metal2 by 0.3, and Metal3 and the layers above by 0.3 and 0.15 in a partition.
+  At the top, where the strip carries the block's only east-west wires, Metal3 and the layers above are reduced by 0.05: at 0.15 the strip's west end overflowed (run 020).
 * After global routing, electrical and timing misses are repaired on the routed parasitics, the nets are rerouted incrementally, and antennas are repaired with ``sg13g2_antennanp`` diodes.
   The repair keeps margins that the sign-off runs showed to be needed: 0.05 ns of setup, 0.1 ns of hold and 35% of capacitance, since sign-off takes 1.12 times the nominal extracted capacitance at the slow corner (runs 010, 014 and 017).
 * At the top, repair keeps wires under 1,000 um: one buffer drove 5 mm from the strip to the column in 3.1 ns without breaking any limit (run 015).
@@ -134,6 +136,11 @@ Finishing
 
 Finishing first makes the level's ECO: the in-place cell swaps that ``flow/eco/LEVEL.tcl`` lists, each no wider than the cell it replaces so that no neighbour moves, and a detailed route that mends the nets on the swapped pins.
 The partition swaps one hold delay cell for a shorter one (run 018); the top lists none.
+
+At the top a timing ECO follows (``finish_eco_hold_margin``).
+The routed layout is extracted with the kit flow's OpenRCX rules and read at both corners, and slew, capacitance, setup (0.05 ns margin) and hold (0.1 ns margin) are repaired once more.
+Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016).
+Cells that were placed are locked, the new and resized ones are legalized, the wires of every net they touch are removed, and an incremental global route and a detailed route mend those nets.
 Then up to three rounds of diodes and rerouting run while any antenna violation is left, since the detailed route's own round can leave nets that its reroute breaks again (run 017).
 
 Each port's net then takes the port's name.

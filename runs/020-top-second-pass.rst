@@ -1,0 +1,59 @@
+=======================
+020 Top, second pass
+=======================
+
+The top was taken again from synthesis to GDS against the partition of run 018 (its views written from the finished partition, one corner a session), with the scripts of this commit.
+Synthesis, floorplan, placement, clock tree and global route ran at 6 threads, detailed route and finish at 8.
+Three trials before it, each stopped at global route, decided the floorplan; they are described below.
+
+Changes against run 016, each from one of its sign-off misses:
+
+* The partitions stand ten rows above the core's south edge, and each readout port gets a buffer in the seven rows left under its partition (``electrical``, 300 unbuffered ports).
+* ``clk_smp`` and ``clk_rpt`` meet an ``sg13g2_buf_16`` at the pin, and the partitions' clock pins hang on their own buffer behind it.
+  In run 016 the clock tree script took the port net itself, so that buffer had no load and the port's ``buf_4`` drove the four partition pins (``slack``).
+* Matcher cells that global placement drew into the strip go back to the column's east edge before scan stitching, and the buffers on their nets are removed (``slack``, setup, 260 endpoints).
+* The ``pclk`` and ``clk_ncr`` muxes and the partitions' ``scan_clk`` pins take ``scan_clk`` from the centre through buffer lines (``slack``, shift hold, and ``clocks``, shift port skew).
+* The finish stage repairs slew, capacitance, setup and hold once more on the routed layout's own extraction (``slack``, func hold, 7 endpoints).
+* A fix in the clock scripts: the mux lookup for the clock-group delay took the first cell of the mux's module, which had become the scan input's buffer, so 24 delay buffers went on the scan side in the first trial and ``clk_rpt`` stayed 0.55 ns early.
+
+Trials
+======
+
+All three stopped at global route with the congestion report read by region.
+
+=====  ===============================================  ==========================  =========================================================
+Trial  Change                                           Global route                Cause found
+=====  ===============================================  ==========================  =========================================================
+a      partitions 5 rows up, matcher moved after        3,166 overflows, 5.48 m     matcher flops moved after stitching took their chains
+       stitching                                                                    across the column edge twice (475 crossing nets, 221 in
+                                                                                    run 016); 75 readout buffers in two rows spread 190 um
+b      partitions 10 rows up, matcher moved before      81 overflows, 4.84 m        all at the strip's west end, where the column's wires
+       stitching                                                                    enter it (274 crossing after placement)
+c      as b, Metal3 and upper layers reduced by 0.05    0 overflows, 4.76 m         nets rerouted round the crowded entrance after repair:
+       instead of 0.15                                                              4 ns edges, 0.67 pF, setup -0.76 ns
+=====  ===============================================  ==========================  =========================================================
+
+The run itself adds a strip sized for 40% of its tracks (109.62 um) to trial c.
+
+Placement and clock tree
+========================
+
+Floorplan: strip 109.62 um, column 1,974.72 um, core 8,799.36 x 729.54 um, die 8,830.08 x 759.78 um (11.6:1).
+Global placement put 186 matcher cells east of the column; they were moved back and 214 buffers on their nets removed.
+Placement added 428 port buffers, and setup slack after placement was +0.008 ns.
+
+From the clock tree step (slow corner, placement parasitics)::
+
+    clock trunk smp_root: 12 buffers
+    clock group: 7 delay buffers, clk_rpt -0.041 ns ahead of clk_smp
+    clk_smp registers    7063    3.922    4.184    4.026
+    clk_rpt registers      49    4.026    4.193    4.108
+    u_part0/clk_smp to u_part3/clk_smp: 1.735 to 1.861 ns
+    hold cells 196, 3201 um2 of 839915 um2 standard-cell area (0.38%)
+    clock balance: u_apb_mux/u_mux/A1, 3 delay buffers, 0.175 ns short before, 0.014 ns after
+    clock balance: u_ncr_mux/u_mux/A1, 6 delay buffers, 0.341 ns short before, 0.018 ns after
+    clock balance: u_part1/scan_clk, 15 delay buffers, 0.842 ns short before, 0.030 ns after
+    shift mode hold cells 121
+
+Global route: 0 overflows, 4.67 m of wire.
+Before repair, setup read -0.309 ns (48 endpoints) and hold -0.264 ns at the fast corner; after it both met at both corners, with no slew or capacitance miss.

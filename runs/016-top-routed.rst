@@ -44,7 +44,7 @@ clocks         fail    ``shift`` port skew 3.86 ns slow, 2.26 ns typical, 1.47 n
 electrical     fail    port buffers: 300 readout ports; slew, capacitance and fanout pass
 mutants        open    25 of 30 (bar 26), 16 of 20, as listed before
 lvs            pass    11 of 11
-drc            none    still running after 89 minutes, in the extra rules, when these records were written
+drc            pass    in a run of its own afterwards (``--only drc``): 0 markers, 7,669 s, density not checked
 others         pass    lock, design, size, bench, placement, grid, antenna, parasitics, structure, corners, crossings, equiv, macros, coverage, gatesim, rtl, exceptions, constrained, sdc, routing, power, ir
 =============  ======  ==============================================================================
 

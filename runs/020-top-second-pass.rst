@@ -2,8 +2,8 @@
 020 Top, second pass
 =======================
 
-The top was taken again from synthesis to GDS against the partition of run 018 (its views written from the finished partition, one corner a session), with the scripts of this commit.
-Synthesis, floorplan, placement, clock tree and global route ran at 6 threads, detailed route and finish at 8.
+The top was taken again from synthesis towards GDS against the partition of run 018 (its views written from the finished partition, one corner a session), with the scripts of this commit.
+Floorplan to global route ran at 6 threads, detailed route at 8.
 Three trials before it, each stopped at global route, decided the floorplan; they are described below.
 
 Changes against run 016, each from one of its sign-off misses:
@@ -55,5 +55,26 @@ From the clock tree step (slow corner, placement parasitics)::
     clock balance: u_part1/scan_clk, 15 delay buffers, 0.842 ns short before, 0.030 ns after
     shift mode hold cells 121
 
-Global route: 0 overflows, 4.67 m of wire.
-Before repair, setup read -0.309 ns (48 endpoints) and hold -0.264 ns at the fast corner; after it both met at both corners, with no slew or capacitance miss.
+The placement picture is ``pictures/bpd_top_place_020.png``: the column on the west with the time plan in its south-west corner, the strip along the north edge, and the readout buffers in the rows under each partition.
+
+Global route: 0 overflows, 4.67 m of wire, with 888 diodes beside the partitions' pins and 142 jumpers and 5 diodes from antenna repair.
+Before repair, setup read -0.309 ns (48 endpoints) and hold -0.264 ns at the fast corner; after it both met at both corners, with no slew or capacitance miss::
+
+    Metal2          438112        126871           28.96%             0 /  0 /  0
+    Metal3          802188        280292           34.94%             0 /  0 /  0
+    Metal4          611275         22496            3.68%             0 /  0 /  0
+    Metal5          806950         75322            9.33%             0 /  0 /  0
+
+Stage times: floorplan 5 s, power grid 3 s, global placement 480 s, scan stitching 2 s, detailed placement 175 s, clock tree 496 s, shift hold 165 s, global route 691 s.
+
+Detailed route
+==============
+
+Detailed routing converged more slowly than in run 016: its first passes took 17.6 and 16.7 minutes against 12.7, and the markers went 28,843, 14,591, then 294, 150 and 95 at the sixth pass, where run 016 had none left after its fifth::
+
+    [INFO DRT-0199]   Number of violations = 95.
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing       18      0      2      4
+    Short               30     19     13      9
+
+DETAIL_ROUTE_STATUS

@@ -24,8 +24,9 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 013  013-top-shift-balance         4     bpd_top   global route    -2.474    -13.947   met (repair)       2,002     -        -                    80 in the strip; readout nets in the south margin
 014  014-partition-port-buffers    4     bpd_part  sign-off        met       0         -0.010 (fast)      0         -        -                    port buffers; netlist named each output port twice
 015  015-top-trunk-and-margins     4     bpd_top   global route    met       0         met (repair)       0         -        -                    five trials: trunk, shift balance, 15 um margins
-016  016-top-routed                4     bpd_top   sign-off        -0.596    -75.38    -3.078 (shift)     0         -        848,419              routed; slack, shift skew, port buffers fail
+016  016-top-routed                4     bpd_top   sign-off        -0.596    -75.38    -3.078 (shift)     0         0        848,419              routed; slack, shift skew, port buffers fail
 017  017-partition-margins         4     bpd_part  sign-off        -0.038    -0.120    met                0         -        -                    wider repair margins; one setup path left
 018  018-partition-signoff         4     bpd_part  sign-off        +0.089    0         +0.036             0         0        342,622              SIGNOFF PASS after an in-place ECO swap
 019  019-top-shift-from-centre     4     bpd_top   shift session   -         -         met (repair)       -         -        -                    scan_clk from the centre: 3 and 6 pad buffers
+020  020-top-second-pass          4     bpd_top   global route    met       0         met (repair)       0         -        839,915 (tree)       raised partitions, readout buffers, 109.62 um strip
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

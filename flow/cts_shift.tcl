@@ -39,27 +39,41 @@ if {[llength $blocks]} {
     }
   }
   set line_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
-  set root [odb::dbInst_create $block $line_master scan_return_root]
-  $root setLocation {*}[[$block findInst u_smp_mux/u_mux] getLocation]
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect $centre_net
-  set return_net [odb::dbNet_create $block scan_return_net]
-  $return_net setSigType CLOCK
-  [$root findITerm X] connect $return_net
+  set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+  # A line's root buffer stands at the clk_smp mux and takes scan_clk there.
+  proc line_root {prefix} {
+    set block [ord::get_db_block]
+    set root [odb::dbInst_create $block $::line_master ${prefix}_root]
+    $root setLocation {*}[[$block findInst u_smp_mux/u_mux] getLocation]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $::centre_net
+    set net [odb::dbNet_create $block ${prefix}_net]
+    $net setSigType CLOCK
+    [$root findITerm X] connect $net
+    return $net
+  }
+
+  # Each load pin gets a tap buffer of its own at the given place.
+  proc line_tap {prefix name iterm x y line_net} {
+    set block [ord::get_db_block]
+    $iterm disconnect
+    set tap [odb::dbInst_create $block $::tap_master ${prefix}_tap_$name]
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_tap_net_$name]
+    $net setSigType CLOCK
+    [$tap findITerm X] connect $net
+    $iterm connect $net
+    [$tap findITerm A] connect $line_net
+    return $tap
+  }
+
+  set return_net [line_root scan_return]
   set taps {}
   foreach mux {u_apb_mux u_ncr_mux} {
     set inst [$block findInst $mux/u_mux]
-    set scan_input [$inst findITerm A1]
-    $scan_input disconnect
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_return_tap_$mux]
-    $tap setLocation {*}[$inst getLocation]
-    $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_return_tap_net_$mux]
-    $net setSigType CLOCK
-    [$tap findITerm X] connect $net
-    $scan_input connect $net
-    [$tap findITerm A] connect $return_net
-    lappend taps $tap
+    lappend taps [line_tap scan_return $mux [$inst findITerm A1] {*}[$inst getLocation] $return_net]
   }
   trunk_lines $return_net $taps $cts_buffer_distance $line_master scan_return
 
@@ -68,30 +82,15 @@ if {[llength $blocks]} {
   # from its pin there: taken from the west pin, their delay chains were
   # balanced at the fast corner and came out up to 3.3 ns off at the slow one
   # (run 016).
-  set root [odb::dbInst_create $block $line_master scan_parts_root]
-  $root setLocation {*}[[$block findInst u_smp_mux/u_mux] getLocation]
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect $centre_net
-  set parts_net [odb::dbNet_create $block scan_parts_net]
-  $parts_net setSigType CLOCK
-  [$root findITerm X] connect $parts_net
+  set parts_net [line_root scan_parts]
   set taps {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $blocks} {
       continue
     }
-    set pin [$inst findITerm scan_clk]
-    $pin disconnect
-    set box [$pin getBBox]
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_parts_tap_[$inst getName]]
-    $tap setLocation [$box xMin] [expr {[$box yMax] + [dbu 10.0]}]
-    $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_parts_tap_net_[$inst getName]]
-    $net setSigType CLOCK
-    [$tap findITerm X] connect $net
-    $pin connect $net
-    [$tap findITerm A] connect $parts_net
-    lappend taps $tap
+    set box [[$inst findITerm scan_clk] getBBox]
+    lappend taps [line_tap scan_parts [$inst getName] [$inst findITerm scan_clk] \
+      [$box xMin] [expr {[$box yMax] + [dbu 10.0]}] $parts_net]
   }
   trunk_lines $parts_net $taps $cts_buffer_distance $line_master scan_parts
   connect_supplies

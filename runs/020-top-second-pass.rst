@@ -77,4 +77,11 @@ Detailed routing converged more slowly than in run 016: its first passes took 17
     Metal Spacing       18      0      2      4
     Short               30     19     13      9
 
-DETAIL_ROUTE_STATUS
+The seventh pass (a guides-tiles pass) reached 80% with 75 markers within a minute, and then one worker kept searching in its maze router (``FlexGridGraph::getCosts`` in a debugger's backtrace) for more than 70 minutes on a single thread.
+It was still running when these records were written, so run 020 has no routed database yet, and nothing after global route (finish with its timing ECO, GDS, sign-off, own checks) has run on it.
+
+What was not checked
+====================
+
+* The finish stage's timing ECO has run only on run 016's routed database, where it repaired setup and hold (16 hold buffers, 22 electrical buffers) and then stopped in its detailed route on wires that no longer matched run 018's partition abstract (DRT-1010). It has not yet run on run 020.
+* The markers' places in run 020's detailed route are not known, since the router writes them only when it ends. The readout buffers under partition 0 fill 16% of their rows, so the rows are not crowded there.

@@ -77,8 +77,8 @@ Detailed routing converged more slowly than in run 016: its first passes took 17
     Metal Spacing       18      0      2      4
     Short               30     19     13      9
 
-The seventh pass (a guides-tiles pass) reached 80% with 75 markers within a minute, and then one worker kept searching in its maze router (``FlexGridGraph::getCosts`` in a debugger's backtrace) for more than 70 minutes on a single thread.
-It was still running when these records were written, so run 020 has no routed database yet, and nothing after global route (finish with its timing ECO, GDS, sign-off, own checks) has run on it.
+The seventh pass (a guides-tiles pass) reached 80% within a minute, and then one worker kept searching in its maze router (``FlexGridGraph::getCosts`` in a debugger's backtrace) for about 80 minutes on a single thread; it ended with 75 markers.
+The eighth pass was still running when these records were written, so run 020 has no routed database yet, and nothing after global route (finish with its timing ECO, GDS, sign-off, own checks) has run on it.
 
 What was not checked
 ====================

@@ -77,11 +77,19 @@ Detailed routing converged more slowly than in run 016: its first passes took 17
     Metal Spacing       18      0      2      4
     Short               30     19     13      9
 
-The seventh pass (a guides-tiles pass) reached 80% within a minute, and then one worker kept searching in its maze router (``FlexGridGraph::getCosts`` in a debugger's backtrace) for about 80 minutes on a single thread; it ended with 75 markers.
-The eighth pass was still running when these records were written, so run 020 has no routed database yet, and nothing after global route (finish with its timing ECO, GDS, sign-off, own checks) has run on it.
+The seventh and eighth passes (guides-tiles passes) each spent over an hour with one worker searching in its maze router (``FlexGridGraph::getCosts`` in a debugger's backtrace) on a single thread, 72 and 84 minutes, and both ended at 75 markers.
+The ninth, a stubborn-tiles pass, cleared them in 16 minutes::
+
+    [INFO DRT-0195] Start 9th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 3736687 um.
+
+The first detailed route took 4 h 3 min in all, against 53 minutes in run 016.
+Antenna checking then found 89 nets, 146 diodes went in, and the second detailed route was still running when these records were written.
+So run 020 has no finished database yet, and nothing after it (finish with its timing ECO, GDS, sign-off, own checks) has run.
 
 What was not checked
 ====================
 
 * The finish stage's timing ECO has run only on run 016's routed database, where it repaired setup and hold (16 hold buffers, 22 electrical buffers) and then stopped in its detailed route on wires that no longer matched run 018's partition abstract (DRT-1010). It has not yet run on run 020.
-* The markers' places in run 020's detailed route are not known, since the router writes them only when it ends. The readout buffers under partition 0 fill 16% of their rows, so the rows are not crowded there.
+* Where the 75 markers of the seventh and eighth passes were is not known, since the router writes its markers only when it ends. The readout buffers under partition 0 fill 16% of their rows, so the rows are not crowded there.

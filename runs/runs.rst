@@ -28,5 +28,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 017  017-partition-margins         4     bpd_part  sign-off        -0.038    -0.120    met                0         -        -                    wider repair margins; one setup path left
 018  018-partition-signoff         4     bpd_part  sign-off        +0.089    0         +0.036             0         0        342,622              SIGNOFF PASS after an in-place ECO swap
 019  019-top-shift-from-centre     4     bpd_top   shift session   -         -         met (repair)       -         -        -                    scan_clk from the centre: 3 and 6 pad buffers
-020  020-top-second-pass           4     bpd_top   global route    met       0         met (repair)       0         -        839,915 (tree)       raised partitions, readout buffers, 109.62 um strip
+020  020-top-second-pass           4     bpd_top   detailed route  met       0         met (repair)       0         -        839,915 (tree)       0 router markers after 9 passes (4 h); raised partitions, readout buffers, 109.62 um strip
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

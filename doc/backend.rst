@@ -141,6 +141,7 @@ At the top a timing ECO follows (``finish_eco_hold_margin``).
 The routed layout is extracted with the kit flow's OpenRCX rules and read at both corners, and slew, capacitance, setup (0.05 ns margin) and hold (0.1 ns margin) are repaired once more.
 Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016).
 Cells that were placed are locked, the new and resized ones are legalized, the wires of every net they touch are removed, and an incremental global route and a detailed route mend those nets.
+On run 020 it added or resized 45 cells, but its detailed route then stopped with DRT-1010 (non-orthogonal wires on the repaired nets), so it is off (``finish_eco_hold_margin`` empty) until that is understood.
 Then up to three rounds of diodes and rerouting run while any antenna violation is left, since the detailed route's own round can leave nets that its reroute breaks again (run 017).
 
 Each port's net then takes the port's name.

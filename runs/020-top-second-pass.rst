@@ -13,7 +13,7 @@ Changes against run 016, each from one of its sign-off misses:
   In run 016 the clock tree script took the port net itself, so that buffer had no load and the port's ``buf_4`` drove the four partition pins (``slack``).
 * Matcher cells that global placement drew into the strip go back to the column's east edge before scan stitching, and the buffers on their nets are removed (``slack``, setup, 260 endpoints).
 * The ``pclk`` and ``clk_ncr`` muxes and the partitions' ``scan_clk`` pins take ``scan_clk`` from the centre through buffer lines (``slack``, shift hold, and ``clocks``, shift port skew).
-* The finish stage repairs slew, capacitance, setup and hold once more on the routed layout's own extraction (``slack``, func hold, 7 endpoints).
+* A timing ECO at the finish stage, which repairs slew, capacitance, setup and hold once more on the routed layout's own extraction (``slack``, func hold, 7 endpoints); it stopped in its reroute (see Finish) and is off.
 * A fix in the clock scripts: the mux lookup for the clock-group delay took the first cell of the mux's module, which had become the scan input's buffer, so 24 delay buffers went on the scan side in the first trial and ``clk_rpt`` stayed 0.55 ns early.
 
 Trials
@@ -85,11 +85,24 @@ The ninth, a stubborn-tiles pass, cleared them in 16 minutes::
     Total wire length = 3736687 um.
 
 The first detailed route took 4 h 3 min in all, against 53 minutes in run 016.
-Antenna checking then found 89 nets, 146 diodes went in, and the second detailed route was still running when these records were written.
-So run 020 has no finished database yet, and nothing after it (finish with its timing ECO, GDS, sign-off, own checks) has run.
+Antenna checking then found 89 nets, 146 diodes went in, and the second detailed route ended clean too (the stage took 16,760 s in all).
+
+Finish
+======
+
+The finish stage's timing ECO read setup +0.083 ns and hold -0.005 ns at the nominal extraction, inserted 21 buffers for 42 capacitance misses and 24 hold buffers, and legalized them (largest move 110 um).
+Its detailed route then stopped at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(49.44, 234.78) end=(50.4, 237.6), layer Metal2 on net net26544
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1950.72, 0.42) end=(1950.24, 0.84), layer Metal2 on net port_buffer_net_84
+
+Run 016's routed database had stopped the same way in a trial of the ECO.
+The ECO is therefore off at the top until the cause is found, and run 020 has no GDS, sign-off or own-check results.
+
+
 
 What was not checked
 ====================
 
-* The finish stage's timing ECO has run only on run 016's routed database, where it repaired setup and hold (16 hold buffers, 22 electrical buffers) and then stopped in its detailed route on wires that no longer matched run 018's partition abstract (DRT-1010). It has not yet run on run 020.
+* The finish stage without the ECO was not run on run 020 in this session.
 * Where the 75 markers of the seventh and eighth passes were is not known, since the router writes its markers only when it ends. The readout buffers under partition 0 fill 16% of their rows, so the rows are not crowded there.

@@ -97,12 +97,14 @@ Its detailed route then stopped at once::
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1950.72, 0.42) end=(1950.24, 0.84), layer Metal2 on net port_buffer_net_84
 
 Run 016's routed database had stopped the same way in a trial of the ECO.
-The ECO is therefore off at the top until the cause is found, and run 020 has no GDS, sign-off or own-check results.
+The ECO is therefore off at the top until the cause is found.
+The finish stage then ran again without it from the same routed database, in 918 s, and ended ``finish: routed clean, fill placed, GDS written`` (no router marker, no antenna violation, 303 port nets renamed).
+Run 020 has no sign-off or own-check results yet.
 
 
 
 What was not checked
 ====================
 
-* The finish stage without the ECO was not run on run 020 in this session.
+* Neither the sign-off command nor the project's own checks have run on run 020's GDS and netlist.
 * Where the 75 markers of the seventh and eighth passes were is not known, since the router writes its markers only when it ends. The readout buffers under partition 0 fill 16% of their rows, so the rows are not crowded there.

@@ -11,7 +11,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 The partition (`bpd_part`, 1,688.64 x 582.12 um) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 018).
 The top as routed in run 016 (`bpd_top`, 8,996.64 x 703.08 um) has no overflow and no marker from the router, and LVS and DRC pass (DRC in a run of its own, 7,669 s); its sign-off run fails on slack, clock skew in shift mode and port buffers, and those items are listed in `signoff/pending`.
 The committed scripts take a fix for each of those misses (run 020): a buffer at every readout port in rows under raised partitions, strong buffers at the clock pins, the matcher held in the column, `scan_clk` lines from the centre and a wider strip. A timing ECO on the routed layout is written but off, since its detailed route stopped with DRT-1010 on run 020.
-Run 020 met setup and hold at both corners at global route with no overflow (8,830.08 x 759.78 um), and its detailed route ended with no marker after 4 hours; its finish stopped in the timing ECO's reroute, so it has no GDS or sign-off yet, so the figures below stay those of run 016 where the top is concerned.
+Run 020 met setup and hold at both corners at global route with no overflow (8,830.08 x 759.78 um), and its detailed route ended with no marker after 4 hours; its finish, without the timing ECO, wrote a clean GDS; its sign-off is still to come, so the figures below stay those of run 016 where the top is concerned.
 Flat timing of the block fails too, on skew, the `clk_smp` to `clk_rpt` offset and the partition budgets; the project's other checks pass on the final netlists.
 Each figure below names the run that gave it (`runs/`).
 

@@ -90,7 +90,15 @@ $(BUILD)/%/6_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl flow/stage_repo
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_grt.odb flow/detail_route.tcl $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_route.log flow/detail_route.tcl,detailed_route)
 
-$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl flow/eco/%.tcl flow/stream_gds.py $(COMMON)
+$(BUILD)/%/7_route_slow.spef: $(BUILD)/%/7_route.odb flow/extract.tcl $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_extract.log flow/extract.tcl,extraction)
+
+$(BUILD)/%/7_eco_shift.odb: $(BUILD)/%/7_route.odb $(BUILD)/%/7_route_slow.spef flow/eco_shift.tcl flow/eco_procs.tcl \
+  constraints/%.shift.sdc $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_eco_shift.log flow/eco_shift.tcl,shift_eco)
+
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco_shift.odb flow/finish.tcl flow/eco_procs.tcl flow/eco/%.tcl \
+  flow/stream_gds.py constraints/%.func.sdc $(COMMON)
 	$(call TIMED,$(ENV) KLAYOUT=$(KLAYOUT) $(OPENROAD) -log $(BUILD)/$*/8_final.log flow/finish.tcl,finish)
 
 $(TOP)/8_final.odb: $(PART)/8_final.odb

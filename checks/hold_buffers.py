@@ -13,15 +13,17 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 DELAY = re.compile(r"sg13g2_dlygate")
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 
+# One corner a session, as sign-off times them, with the clock trees
+# propagated.
 TIMING = """read_db {db}
 source flow/common.tcl
-read_timing {{slow fast}}
+read_timing {corner}
+set ::clock_tree_built 1
 read_sdc constraints/{level}.func.sdc
+set_propagated_clock [all_clocks]
 {parasitics}
-foreach corner {{slow fast}} {{
-  set scene [get_scenes $corner]
-  puts "HOLD $corner [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]"
-}}
+report_worst_slack -min -digits 4
+report_tns -min -digits 4
 """
 
 
@@ -81,36 +83,39 @@ SIGNOFF_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
 def hold_slack(path, level, spef, work):
-    if spef:
-        lines = []
-        for corner in ("slow", "fast"):
+    Path(work).mkdir(parents=True, exist_ok=True)
+    slacks = {}
+    for corner in ("slow", "fast"):
+        if spef:
             file = spef.replace("CORNER", SIGNOFF_CORNER[corner])
             if not Path(file).is_file():
                 raise Failed(f"missing {file}")
-            lines.append(f"read_spef -corner {corner} {file}")
-        parasitics = "\n".join(lines)
-    else:
-        parasitics = "set_parasitics\nestimate_parasitics -placement"
-    Path(work).mkdir(parents=True, exist_ok=True)
-    script = Path(work) / f"timing_{level}.tcl"
-    script.write_text(TIMING.format(db=Path(path).resolve(), level=level, parasitics=parasitics))
-    environment = dict(os.environ, LEVEL=level, BUILD_DIR="build", THREADS="2", TMPDIR="/tmp",
-                       KIT=str(Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"))
-    try:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], cwd=ROOT,
-                                env=environment, capture_output=True, text=True, timeout=1800)
-    except subprocess.TimeoutExpired:
-        raise Failed(f"timing of {level} timed out")
-    output = result.stdout + result.stderr
-    (Path(work) / f"timing_{level}.log").write_text(output)
-    slacks = {}
-    for line in output.splitlines():
-        if match := re.fullmatch(r"HOLD (\w+) (\S+) (\S+)", line):
-            slacks[match[1]] = (float(match[2]) * 1e9, float(match[3]) * 1e9)
-        elif re.match(r"\[ERROR|Error", line):
-            raise Failed(f"timing of {level}: {line[:100]}")
-    if sorted(slacks) != ["fast", "slow"]:
-        raise Failed(f"timing of {level} gave no hold slack, see {work}/timing_{level}.log")
+            parasitics = f"read_spef {file}"
+        else:
+            parasitics = "set_parasitics\nestimate_parasitics -placement"
+        script = Path(work) / f"timing_{level}_{corner}.tcl"
+        script.write_text(TIMING.format(db=Path(path).resolve(), level=level, corner=corner,
+                                        parasitics=parasitics))
+        environment = dict(os.environ, LEVEL=level, BUILD_DIR="build", THREADS="2", TMPDIR="/tmp",
+                           KIT=str(Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"))
+        try:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], cwd=ROOT,
+                                    env=environment, capture_output=True, text=True, timeout=1800)
+        except subprocess.TimeoutExpired:
+            raise Failed(f"timing of {level} at {corner} timed out")
+        output = result.stdout + result.stderr
+        (Path(work) / f"timing_{level}_{corner}.log").write_text(output)
+        worst = total = None
+        for line in output.splitlines():
+            if match := re.fullmatch(r"worst slack min (\S+)", line):
+                worst = float(match[1])
+            elif match := re.fullmatch(r"tns min (\S+)", line):
+                total = float(match[1])
+            elif re.match(r"\[ERROR|Error", line):
+                raise Failed(f"timing of {level} at {corner}: {line[:100]}")
+        if worst is None or total is None:
+            raise Failed(f"timing of {level} at {corner} gave no hold slack, see {work}/timing_{level}_{corner}.log")
+        slacks[corner] = (worst, total)
     return slacks
 
 

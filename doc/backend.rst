@@ -137,11 +137,19 @@ Finishing
 Finishing first makes the level's ECO: the in-place cell swaps that ``flow/eco/LEVEL.tcl`` lists, each no wider than the cell it replaces so that no neighbour moves, and a detailed route that mends the nets on the swapped pins.
 The partition swaps one hold delay cell for a shorter one (run 018); the top lists none.
 
-At the top a timing ECO follows (``finish_eco_hold_margin``).
-The routed layout is extracted with the kit flow's OpenRCX rules and read at both corners, and slew, capacitance, setup (0.05 ns margin) and hold (0.1 ns margin) are repaired once more.
-Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016).
-Cells that were placed are locked, the new and resized ones are legalized, the wires of every net they touch are removed, and an incremental global route and a detailed route mend those nets.
-On run 020 it added or resized 45 cells, but its detailed route then stopped with DRT-1010 (non-orthogonal wires on the repaired nets), so it is off (``finish_eco_hold_margin`` empty) until that is understood.
+At the top a timing ECO follows (``finish_eco_hold_margin``), in three sessions.
+Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016), and a few nets that global routing took round the strip's entrance came out slow (run 020).
+
+* ``flow/extract.tcl`` extracts the routed layout with the kit flow's OpenRCX rules and writes one SPEF for the slow corner and one for the fast corner, scaled by 1.12 and 0.88 as sign-off scales them.
+  It runs in a session of its own because extraction rewrites the routed wires in the database, and a detailed route in the same session then stops on them with DRT-1010 (run 020, where the ECO was first tried in one session).
+* ``flow/eco_shift.tcl`` repairs setup in mode ``shift`` (0.05 ns margin).
+  In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
+  The two modes need separate sessions, because an input delay with a reference pin can't be replaced by another mode's.
+* Finishing then repairs slew, capacitance, setup (0.05 ns margin) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs.
+
+In both repair sessions, buffers are never removed, since every port needs its own.
+Cells that were placed are locked, the new and resized ones are legalized, and every net whose pins changed loses its wires.
+An incremental global route and a detailed route in the finishing session then mend those nets.
 Then up to three rounds of diodes and rerouting run while any antenna violation is left, since the detailed route's own round can leave nets that its reroute breaks again (run 017).
 
 Each port's net then takes the port's name.

@@ -1,6 +1,7 @@
 source flow/common.tcl
+source flow/eco_procs.tcl
 
-read_db $out/7_route.odb
+read_db $out/7_eco_shift.odb
 
 # ECO
 # Swaps listed for the level, each in place and no wider than the cell it
@@ -29,72 +30,22 @@ if {[llength $eco_swaps]} {
 # spare (run 016), and a few nets that global routing took round the strip's
 # crowded entrance after repair came out with edges of 4 ns (run 020). Slew,
 # capacitance, setup and hold are repaired once more on the routed layout's
-# own extraction at both corners. Placed cells stay where they are, new and
+# own extraction at both corners (7_route_slow.spef and 7_route_fast.spef,
+# scaled as sign-off scales them). Placed cells stay where they are, new and
 # resized ones are legalized, and the nets they touch are routed again.
 if {$finish_eco_hold_margin ne {}} {
-  read_timing {slow fast}
-  set ::clock_tree_built 1
-  read_constraints func
-  set_propagated_clock [all_clocks]
-  set_parasitics
-  set_dont_use $place_dont_use
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $out/8_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/8_eco.spef
-  }
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+  eco_timing func
   report_check_types -max_slew -max_capacitance -violators
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
-  set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
-  set placed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-  }
-  global_route -start_incremental
+  set snapshot [eco_snapshot]
+  eco_route_start
   repair_design -slew_margin $slew_margin -cap_margin 35
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} {
-      lappend changed $inst
-    } elseif {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  connect_supplies
-  detailed_placement
-  dict for {name entry} $placed {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL" && [lindex $entry 0] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
+  lassign [eco_release $snapshot] cells nets
   global_route -end_incremental
-  puts "timing ECO: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+  puts "timing ECO: $cells cells added or resized, $nets nets routed again"
   check_placement -verbose
   detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
-  file delete $out/8_eco.spef
 }
 
 # ANTENNAS

@@ -90,7 +90,4 @@ set grt_metal3_adjustment 0.05
 set grt_upper_adjustment 0.05
 
 # FINISH
-# The timing ECO on the routed layout (finish.tcl) repaired run 020 (45 cells)
-# but its detailed route then stopped with DRT-1010, non-orthogonal wires on
-# the repaired nets, so it stays off until that is understood.
-set finish_eco_hold_margin {}
+set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl

@@ -1,0 +1,106 @@
+# A net's pins as a sorted list of instance/pin and port names.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Every cell's placement status and master, and every net's pins, ahead of
+# the repairs.
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $cells $nets]
+}
+
+# Timing sessions of the ECO: both corners on the routed layout's extraction.
+proc eco_timing {mode} {
+  global out place_dont_use
+  read_timing {slow fast}
+  set ::clock_tree_built 1
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+  set_parasitics
+  set_dont_use $place_dont_use
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/7_route_$corner.spef
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
+# Every repair in a session goes through the incremental global router, which
+# must be started first: a resize without it crashed in the router's
+# callback (signal 11 in GlobalRouter::addDirtyNet).
+proc eco_route_start {} {
+  global grt_metal3_adjustment grt_upper_adjustment max_layer
+  set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
+  set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
+  global_route -start_incremental
+}
+
+# New and resized cells are legalized with every other cell held in place,
+# and each net whose pins changed loses its wires, so that it is routed
+# again. Returns the count of cells and of nets.
+proc eco_release {snapshot} {
+  lassign $snapshot cells nets
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  connect_supplies
+  detailed_placement
+  dict for {name entry} $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $entry 0] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    incr count
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list [llength $changed] $count]
+}

@@ -145,9 +145,11 @@ Global-route parasitics put the clock trunks' wire delays at twice the extracted
 * ``flow/eco_shift.tcl`` repairs setup in mode ``shift`` (0.05 ns margin).
   In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
   The two modes need separate sessions, because an input delay with a reference pin can't be replaced by another mode's.
-* Finishing then repairs slew, capacitance, setup (0.05 ns margin) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs.
+* Finishing then repairs setup (0.05 ns margin, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and resizes each buffer whose extracted load breaks its capacitance limit.
 
-In both repair sessions, buffers are never removed, since every port needs its own.
+A net that a repair changes loses its extracted parasitics and is estimated from placement.
+``repair_design`` is not used here: it estimates every net afresh, so it missed two port buffers with 1 mm of wire behind them, and a ``buf_1`` that it added for fanout came out 0.6 ns slower than it had estimated (run 021).
+Buffers are never removed, since every port needs its own.
 Cells that were placed are locked, the new and resized ones are legalized, and every net whose pins changed loses its wires.
 An incremental global route and a detailed route in the finishing session then mend those nets.
 Then up to three rounds of diodes and rerouting run while any antenna violation is left, since the detailed route's own round can leave nets that its reroute breaks again (run 017).

@@ -33,11 +33,43 @@ proc eco_timing {mode} {
   set_propagated_clock [all_clocks]
   set_parasitics
   set_dont_use $place_dont_use
+  # Nets that a repair changes lose their extracted parasitics. Estimated
+  # from placement they keep their wire, where the default wire-load model
+  # would drop it (run 021: a new fanout buffer looked fast and came out
+  # 0.6 ns slow).
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $out/7_route_$corner.spef
   }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+}
+
+# Buffers whose load breaks their capacitance limit, each resized to the
+# next buffer that can drive it. Repair_design can't see these loads, since
+# it estimates every net afresh and leaves the extracted wire out.
+proc eco_size_overloaded_buffers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
+    set name [file dirname $pin]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [dict exists $resized $name]} {
+      continue
+    }
+    set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$at < 0 || $at == [llength $sizes] - 1} {
+      puts "ECO: $pin over its capacitance limit, not a buffer that can grow"
+      continue
+    }
+    set master [lindex $sizes [expr {max($at + 1, 2)}]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict set resized $name $master
+  }
+  puts "ECO: [dict size $resized] overloaded buffers resized"
 }
 
 # Every repair in a session goes through the incremental global router, which

@@ -28,19 +28,21 @@ if {[llength $eco_swaps]} {
 # twice those extracted from the routed layout, so sign-off found hold
 # misses of up to 0.09 ns where the global route's repair saw 0.16 ns to
 # spare (run 016), and a few nets that global routing took round the strip's
-# crowded entrance after repair came out with edges of 4 ns (run 020). Slew,
-# capacitance, setup and hold are repaired once more on the routed layout's
+# crowded entrance after repair came out with edges of 4 ns (run 020).
+# Capacitance, setup and hold are repaired once more on the routed layout's
 # own extraction at both corners (7_route_slow.spef and 7_route_fast.spef,
-# scaled as sign-off scales them). Placed cells stay where they are, new and
-# resized ones are legalized, and the nets they touch are routed again.
+# scaled as sign-off scales them). Setup is mended by sizing only, since a
+# buffer that repair_design added for fanout came out 0.6 ns slower than it
+# had estimated (run 021). Placed cells stay where they are, new and resized
+# ones are legalized, and the nets they touch are routed again.
 if {$finish_eco_hold_margin ne {}} {
   eco_timing func
   report_check_types -max_slew -max_capacitance -violators
   set snapshot [eco_snapshot]
   eco_route_start
-  repair_design -slew_margin $slew_margin -cap_margin 35
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_pin_swap
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
+  eco_size_overloaded_buffers
   lassign [eco_release $snapshot] cells nets
   global_route -end_incremental
   puts "timing ECO: $cells cells added or resized, $nets nets routed again"

@@ -141,7 +141,7 @@ At the top a timing ECO follows (``finish_eco_hold_margin``), in three sessions.
 Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016), and a few nets that global routing took round the strip's entrance came out slow (run 020).
 
 * ``flow/extract.tcl`` extracts the routed layout with the kit flow's OpenRCX rules and writes one SPEF for the slow corner and one for the fast corner, scaled by 1.12 and 0.88 as sign-off scales them.
-  It runs in a session of its own because extraction rewrites the routed wires in the database, and a detailed route in the same session then stops on them with DRT-1010 (run 020, where the ECO was first tried in one session).
+  It runs in a session of its own, because a detailed route after an extraction in the same session stopped at once on wires that it read as diagonal (DRT-1010, run 021).
 * ``flow/eco_shift.tcl`` repairs setup in mode ``shift`` (0.05 ns margin).
   In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
   The two modes need separate sessions, because an input delay with a reference pin can't be replaced by another mode's.

@@ -99,12 +99,12 @@ Its detailed route then stopped at once::
 Run 016's routed database had stopped the same way in a trial of the ECO.
 The ECO is therefore off at the top until the cause is found.
 The finish stage then ran again without it from the same routed database, in 918 s, and ended ``finish: routed clean, fill placed, GDS written`` (no router marker, no antenna violation, 303 port nets renamed).
-Run 020 has no sign-off or own-check results yet.
+Its sign-off, and the finishing stage done again with a working timing ECO, are in run 021.
 
 
 
 What was not checked
 ====================
 
-* Neither the sign-off command nor the project's own checks have run on run 020's GDS and netlist.
+* Neither the sign-off command nor the project's own checks had run on run 020's GDS and netlist when this record was written; run 021 has both.
 * Where the 75 markers of the seventh and eighth passes were is not known, since the router writes its markers only when it ends. The readout buffers under partition 0 fill 16% of their rows, so the rows are not crowded there.

@@ -123,3 +123,6 @@ What was not checked
 * DRC of this GDS ran in a full sign-off run that had not ended when this record was written; the ``bpd_top:drc`` row stays open until it does.
 * ``mutants`` stays open as listed (25 of 30, bar 26).
 * The ECO's hold buffers were legalized up to 110 um from where the repair put them; sign-off met hold with them, but their placement was not looked at.
+* A stricter copy of the kit's antenna deck, made at run time (a diode protects a gate only at the metal levels that already join it to the gate), was run on the top's GDS outside the project's checks.
+  It flags 5 nets of the top, two gates each, at cumulative ratios of 200.3, 200.4, 202.2, 214.1 and 238.7 against 200; the kit's deck in sign-off passes them.
+  No diode was added for them.

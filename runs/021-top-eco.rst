@@ -93,6 +93,14 @@ The sign-off run on this GDS without DRC (``--only`` with every other check)::
     SIGNOFF FAIL bpd_top (not signed off): 26 passed; failed: slack, electrical, record; open: mutants; not applicable: frozen, rebuilt, faults; not run: drc
 
 The ``slack`` and ``electrical`` rows were then removed from ``signoff/pending``.
+The full sign-off run (``--record``), started before that, adds DRC::
+
+    FAIL  drc          3 of 4 items passed, 8747 s
+            fail pending/*: nothing fails under the pending row bpd_top:drc: remove the row
+            note: density was not checked
+    SIGNOFF FAIL bpd_top (not signed off): 26 passed; failed: drc, slack, electrical; open: mutants
+
+Each of the three failures is only a pending row that nothing fails under any more, so the ``bpd_top:drc`` row was removed too, and ``mutants`` is the one open item of the top.
 
 =========================================  ==========================  ==========================
 Figure                                     Run 020 without the ECO     Run 021
@@ -120,7 +128,7 @@ The project's own checks on the final netlists and databases, with the sign-off 
 What was not checked
 ====================
 
-* DRC of this GDS ran in a full sign-off run that had not ended when this record was written; the ``bpd_top:drc`` row stays open until it does.
+* DRC density was not checked by the sign-off run.
 * ``mutants`` stays open as listed (25 of 30, bar 26).
 * The ECO's hold buffers were legalized up to 110 um from where the repair put them; sign-off met hold with them, but their placement was not looked at.
 * A stricter copy of the kit's antenna deck, made at run time (a diode protects a gate only at the metal levels that already join it to the gate), was run on the top's GDS outside the project's checks.

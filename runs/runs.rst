@@ -30,5 +30,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 019  019-top-shift-from-centre     4     bpd_top   shift session   -         -         met (repair)       -         -        -                    scan_clk from the centre: 3 and 6 pad buffers
 020  020-top-second-pass           4     bpd_top   detailed route  met       0         met (repair)       0         -        839,915 (tree)       0 router markers after 9 passes (4 h); raised partitions, readout buffers, 109.62 um strip
 021  021-top-eco                   4     bpd_top   sign-off        -0.280    -1.621    +0.005             0         -        -                    run 020 without the ECO: 8 setup, 10 shift recovery, 2 capacitance misses
-021  021-top-eco                   4     bpd_top   sign-off        +0.114    0         +0.114             0         pending  853,071              timing ECO at finish; slack, clocks, electrical pass; mutants open
+021  021-top-eco                   4     bpd_top   sign-off        +0.114    0         +0.114             0         0        853,071              timing ECO at finish; every check passes but mutants (open)
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

@@ -42,7 +42,7 @@ Each figure below names the run that gave it (`runs/`).
 
 The project needs these tools on the machine: the sign-off command `signoff`, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit under `/opt/pdk`.
 Only a `SIGNOFF PASS` from `signoff` counts as signed off.
-Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly only at the same count; the runs in `runs/` from 014 on used 8.
+Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly only at the same count; the runs in `runs/` from 014 on used 8, except run 020, whose stages up to global route ran at 6 (`make THREADS=6 build/bpd_top/6_grt.odb` repeats them, and the later stages ran at 8).
 
 | Command | What it does |
 |---|---|

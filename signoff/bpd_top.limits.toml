@@ -71,3 +71,7 @@ figure = "burst_report_ratio"
 value = "bench_reported_bursts / bench_planned_bursts"
 min = 1.0
 max = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

@@ -13,7 +13,7 @@ set pin_gap 110.0                     ;# between the macros of an edge, for the 
 set margin_x 4.8
 set margin_y 3.78
 set target_utilization 0.52
-set growth 1.28                       ;# scan, clock tree and repair on top of synthesis
+set growth 1.345                      ;# scan, clock tree and repair on top of synthesis, as finished in run 018
 set halo 10.0
 set history_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set window_macro RM_IHPSG13_1P_64x64_c2_bm_bist

@@ -15,10 +15,10 @@ PART_FINAL_SPEF ?= $(BUILD)/signoff/bpd_part/parasitics/CORNER.spef
 TOP_GROUTE_LOG ?= $(BUILD)/bpd_top/6_grt.log
 TOP_CONGESTION ?= $(BUILD)/bpd_top/6_grt_congestion.rpt
 
-.PHONY: checks check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top \
+.PHONY: checks check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top check-utilization \
   flat-timing-estimate checks-bad
 
-checks: check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top
+checks: check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top check-utilization
 
 check-xprop:
 	checks/xprop --work $(CHECK_DIR)/xprop/rtl
@@ -50,6 +50,13 @@ check-targets-top:
 	$(CHECK_PYTHON) checks/targets_top.py --odb $(BUILD)/bpd_top/2_floorplan.odb \
 	  --log $(TOP_GROUTE_LOG) --report $(TOP_CONGESTION)
 
+# The finished partition's utilization, beside the placed figure.
+check-utilization:
+	$(CHECK_PYTHON) flow/check_targets.py --level bpd_part --odb $(BUILD)/bpd_part/4_place.odb \
+	  --settings flow/settings/bpd_part.tcl | grep "utilization:"
+	$(CHECK_PYTHON) flow/check_targets.py --level bpd_part --odb $(BUILD)/bpd_part/$(FINAL_STAGE).odb \
+	  --settings flow/settings/bpd_part.tcl --finished
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases/checks, for the reason named.
 CHECK_BAD := $(CHECK_DIR)/bad
@@ -77,4 +84,8 @@ checks-bad: $(BUILD)/bpd_part/4_place.odb $(BUILD)/bpd_top/4_place.odb $(BUILD)/
 	  --log tests/cases/checks/strip_overflow/groute.log --report tests/cases/checks/strip_overflow/congestion.rpt \
 	  > $(CHECK_BAD)/targets_top.log 2>&1; \
 	  $(call check_expect_fail,targets_top,overflow in the north strip,strip_overflow)
+	@$(CHECK_PYTHON) flow/check_targets.py --level bpd_part --odb $(BUILD)/bpd_part/4_place.odb \
+	  --settings flow/settings/bpd_part.tcl --finished > $(CHECK_BAD)/utilization.log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep -q "^FAIL finished_utilization" $(CHECK_BAD)/utilization.log; then \
+	  echo "utilization did not fail on the placed partition"; exit 1; else grep "^FAIL" $(CHECK_BAD)/utilization.log; fi
 	@echo "checks-bad: every check failed on its bad input"

@@ -74,15 +74,15 @@ The height follows from the synthesized cell area, with ABC's buffers removed.
 =========================================  ===============
 Item                                       Value
 =========================================  ===============
-cell area after synthesis                  256,000 um2
-growth for scan, clock tree and repair     1.28
+cell area after synthesis                  254,300 um2
+growth for scan, clock tree and repair     1.345
 target utilization                         52%
-free core needed                           630,000 um2
+free core needed                           658,000 um2
 history with halo                          794.48 x 201.34 um, 160,000 um2
 windows with halos                         794.48 x 74.36 um each, 177,000 um2 for three
 core width                                 784.48 + 784.48 + 110 (gap) = 1,679.04 um
-core height                                574.56 um
-die (margins 4.80 and 3.78 um)             1,688.64 x 582.12 um
+core height                                593.46 um
+die (margins 4.80 and 3.78 um)             1,688.64 x 601.02 um, 1,014,900 um2
 =========================================  ===============
 
 Halos count on two sides only, since each macro lies in a corner of the core.
@@ -106,10 +106,14 @@ Growth over the synthesized cell area       Factor
 scan flops (2,248 flops from 49 to 64 um2)  1.13
 buffers and sizing at placement             1.05
 clock tree, hold buffers, later repair      1.085 (budget)
-total                                       1.28
+total, first estimate                       1.28
+total, finished partition of run 018        1.345
 ==========================================  ==============
 
-The core is sized with 1.28, so the partition reads 48% at placement and 52% when finished.
+The core of runs 008 to 018 was sized with 1.28, and the finished partition of run 018 came out at 54.6% (342,600 um2 of cells without fill).
+Routing repair, antenna diodes and the finishing ECO add more than the first budget allowed.
+The core is now sized with the measured 1.345, so the partition reads about 47% at placement and 52% when finished.
+The project's check measures both, the finished figure on ``8_final.odb`` against 52% within one point.
 The target check holds the placed design to 44% to 52%:
 
 * above 52%, placement would already have used the room that the clock tree and hold buffers need

@@ -9,12 +9,13 @@ import odb
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # TARGETS
-# Utilization is judged at placement. The 52% target holds for the finished
-# partition, which then reads 48%. The window is derived in Floorplan and
-# power grid, section Utilization.
+# Utilization is judged at placement, and on the finished partition against
+# the 52% target within a point. The placed window is derived in Floorplan
+# and power grid, section Utilization.
 TARGETS = {
     "bpd_part": {
         "utilization": (0.44, 0.52),
+        "finished_utilization": (0.51, 0.53),
         "halo": 10.0,
         "orients": {"R0", "MX"},
         "max_layer": "Metal5",
@@ -105,7 +106,7 @@ def edge_of(box, die):
     return min(distances, key=distances.get)
 
 
-def check_utilization(report, target, block, unit, macros, halo):
+def check_utilization(report, target, block, unit, macros, halo, item="utilization"):
     core = box_um(block.getCoreArea(), unit)
     kept_out = [grow(box, halo, core) for _, box in macros]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(kept_out)
@@ -115,8 +116,8 @@ def check_utilization(report, target, block, unit, macros, halo):
         if not master.isBlock() and not master.isFiller():
             cells += master.getWidth() * master.getHeight() / unit / unit
     utilization = cells / free
-    low, high = target["utilization"]
-    report.result("utilization", low <= utilization <= high,
+    low, high = target[item]
+    report.result(item, low <= utilization <= high,
                   f"{100 * utilization:.1f}% of {free:.0f} um2 free core "
                   f"(window {100 * low:.0f} to {100 * high:.0f}%)")
 
@@ -296,6 +297,8 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--finished", action="store_true",
+                        help="judge the finished database's utilization only")
     args = parser.parse_args()
 
     missing = [path for path in [args.odb] + args.settings if not os.path.isfile(path)]
@@ -314,6 +317,16 @@ def main():
               for inst in block.getInsts() if inst.getMaster().isBlock()]
 
     report = Report()
+    if args.finished:
+        if "finished_utilization" not in target:
+            print(f"FAIL inputs: {args.level} has no finished utilization target")
+            finish(2)
+        check_utilization(report, target, block, unit, macros, target["halo"], "finished_utilization")
+        if report.failed:
+            print("targets: finished utilization missed")
+            finish(1)
+        print("targets: finished utilization met")
+        finish(0)
     if "utilization" in target:
         check_utilization(report, target, block, unit, macros, target["halo"])
     check_keepouts(report, target, settings, block, unit, macros)

@@ -50,3 +50,6 @@ set cap_margin 20
 # CLOCK TREE
 set cts_buffer_distance 200.0
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# the last one is the root buffer
+
+# FINISH
+set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl

@@ -133,15 +133,23 @@ $(PART)/views/bpd_part.lef: $(PART)/views/bpd_part_slow.lib
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partition's views from its
 # finished database, then the sign-off command on each level and the
-# project's own checks. Each part runs even when an earlier one fails, and
-# the target fails if any did.
+# project's own checks. The partition's sign-off runs beside the top's flow.
+# Each part runs even when an earlier one fails, and the target fails if any
+# did. Stage and wall times go to build/signoff_times.txt.
 signoff:
-	@status=0; \
-	$(MAKE) part-final || status=1; \
-	$(MAKE) VIEW_STAGE=8_final part-views top-final || status=1; \
-	signoff run signoff/bpd_part.toml --out $(BUILD)/signoff/bpd_part || status=1; \
-	signoff run signoff/bpd_top.toml --out $(BUILD)/signoff/bpd_top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	@status=0; start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
+	stamp() { echo "$$1 $$(( $$(date +%s) - start ))" >> $(BUILD)/signoff_times.txt; }; \
+	echo "threads $(THREADS)" > $(BUILD)/signoff_times.txt; \
+	$(MAKE) part-final || status=1; stamp part_final; \
+	$(MAKE) VIEW_STAGE=8_final part-views || status=1; stamp part_views; \
+	( signoff run signoff/bpd_part.toml --out $(BUILD)/signoff/bpd_part > $(BUILD)/signoff/bpd_part.log 2>&1; \
+	  echo "part_signoff $$(( $$(date +%s) - start )) $$?" >> $(BUILD)/signoff_times.txt ) & part=$$!; \
+	$(MAKE) top-final || status=1; stamp top_final; \
+	wait $$part; tail -n 1 $(BUILD)/signoff/bpd_part.log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/bpd_part.log || status=1; \
+	signoff run signoff/bpd_top.toml --out $(BUILD)/signoff/bpd_top 2>&1 | tee $(BUILD)/signoff/bpd_top.log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/bpd_top.log || status=1; stamp top_signoff; \
+	$(MAKE) -k checks || status=1; stamp checks; \
 	exit $$status
 
 include checks/checks.mk

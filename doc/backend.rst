@@ -70,30 +70,33 @@ Buffers on the output of the ``clk_rpt`` root mux bring the mean arrival of its 
 They sit behind the mux, so that in shift mode, where ``scan_clk`` passes both muxes, the two trees keep the same balance.
 Ahead of the mux they had left the ``clk_rpt`` registers about 0.7 ns early in shift mode, and the readout outputs missed their hold there (run 009).
 
-At the top the ``clk_smp`` registers lie over 9 mm, in the column and in the strip above each partition, and a single H-tree over them hung clusters at the east end of the strip from branches in the column (run 012).
-The root mux net therefore feeds one tap buffer per region (the column and the strip above each partition), and the tree builder makes one tree below each tap.
-The mux net itself is a trunk of ``sg13g2_buf_16`` built by the script: one line of buffers to the west and one to the east, along the strip's top row, 600 um apart, each tap taking the clock from the segment over its own x.
-Left to the tree builder, the trunk's root buffer stood at the taps' centroid, a millimetre from the mux, and the mux drove that wire with a 0.7 ns edge; the column's registers then came at 5.4 ns (run 013) against 4.3 ns with the script's trunk (run 015).
-After the tree, delay buffers at the taps' inputs bring every region's mean arrival to that of the latest region, the column, whose tree is the deepest (5,873 sinks).
+Top clock distribution
+^^^^^^^^^^^^^^^^^^^^^^
 
-The ``clk_smp`` and ``clk_rpt`` pins also feed the partitions' pins.
-A buffer right under each pin takes the partition pins onto a net of their own, which gets its own tree, so that the root mux sees one short net.
-Each partition's ``clk_smp`` and ``clk_rpt`` pins are then brought to the mean arrival of the top's registers less the partition's own tree latency.
-That latency is the mean of the minimum and maximum clock tree paths of the partition's slow view, and delay buffers at the pin add the difference.
-The clock pins stand over the channel between partitions 1 and 2, about 4.5 mm from the column's tap and at most 3.4 mm from a partition pin.
+At the top the registers of each functional clock lie in the column and in the strip above each partition, over 8.7 mm, and each partition has its own tree below its clock pins.
+Runs 016 to 021 reached these sinks over paths of very different length (the clock pins over the middle of the partition row, the column 4.4 mm away, ``scan_clk`` from the west pin to the middle and back) and balanced them with delay buffers fitted at one corner.
+Those trims scaled differently from the long wires between corners, and flat timing of run 021 found block skew of 1.05 ns (``clk_smp``), 1.52 ns (``clk_rpt``) and 2.73 ns (``scan_clk``), and 7.99 ns of ``scan_clk`` insertion.
 
-``scan_clk`` comes in at the west pin and reaches the ``clk_smp`` and ``clk_rpt`` muxes 5 mm away with a slew of about 1.1 ns.
-The timer passes the worst slew at any mux input to its output, so that slew reached the functional launch paths too and cost a 0.5 ns setup miss from the strip into the column.
-A buffer right at each of the two muxes' scan inputs restores the edge.
+The distribution is now built from clock lines (``clock_line`` in ``flow/clock_procs.tcl``):
 
-The ``pclk`` and ``clk_ncr`` trees are short.
-In ``func`` both clocks are asynchronous to ``clk_smp``, and their budgets count from their own mean arrival, so they are left short.
-In ``shift`` every tree carries ``scan_clk``.
-Balanced in ``func`` instead, behind the muxes, the ``scan_clk`` offset stayed, and the shift hold repair padded the functional handshake paths from ``pclk`` into ``clk_smp`` with 878 delay cells, which broke their setup by up to 4 ns (run 013).
-Delaying ``scan_clk`` on the two muxes' scan inputs alone took 63 and 66 delay buffers, balanced at the fast corner on placement parasitics; routed, the registers behind them came out 1.47 ns late at the fast corner and 3.86 ns at the slow one (run 016).
-The two muxes' scan inputs now take ``scan_clk`` where it reaches the centre muxes, through a line of ``sg13g2_buf_16`` back west like the ``clk_smp`` trunk, so that both paths run out and back on buffered lines, and delay buffers take up the rest (run 019).
-The partitions' ``scan_clk`` pins take ``scan_clk`` from the centre too, through a line of their own along the strip with a buffer above each pin, as their ``clk_smp`` pins take ``clk_smp``.
-The shift session then pads each of them like the functional pins, against the top registers' mean ``scan_clk`` arrival at the fast corner: 7 to 15 delay buffers in run 020, against 10 to 38 taken from the west pin in run 016.
+* Each region (the column, and the strip above each partition) gets one tap buffer (``sg13g2_buf_16``) at the centre of its sinks behind each functional root mux, and the tree builder makes a tree below each tap.
+* Every tap, every partition clock pin (``clk_smp``, ``clk_rpt`` and ``scan_clk``) and the scan inputs of the ``pclk`` and ``clk_ncr`` muxes is reached by a line of its own: a chain of ``sg13g2_buf_16`` with the same length and the same stage count for every line of every clock, about 600 um a stage.
+  The length is that of the farthest load, and a nearer load gets a detour along the strip, out beyond its x on one row and back on another, with a buffer at the turn, so that every stage keeps its wire.
+* The functional pins stand on the north edge where the lines to the column's tap and to the last partition's pins are equally long, about 4.3 mm from the west edge, and the two root muxes stand under them.
+  The taps hang on the mux outputs, the partition pins on the port buffers' outputs beside the muxes.
+* ``scan_clk`` enters at the north end of the west edge and runs along the strip to the root muxes' scan inputs.
+  There it takes lines of the same length to the four partitions' ``scan_clk`` pins and to the ``pclk`` and ``clk_ncr`` muxes in the column, so that in mode ``shift`` every register is reached through the same buffers as in ``func``.
+
+What differs between paths is then the tree below each tap or partition pin, which is built of cells at short distances and scales like the cells of the lines.
+Delay buffers (``sg13g2_buf_4``, as before) take up only that difference, in this order:
+
+#. the taps of each clock up to the latest region's mean (the column, whose tree is the deepest);
+#. the ``clk_smp`` mux output until no partition's registers, at its pin's arrival plus the latency of its slow view, are later than the top's mean;
+#. the ``clk_rpt`` mux output until its registers' mean meets that of ``clk_smp``;
+#. each partition pin up to the top's mean less the partition's own latency.
+
+In mode ``shift`` the shift session delays the scan inputs of the ``pclk`` and ``clk_ncr`` muxes to the ``clk_smp`` registers' mean, and each partition's ``scan_clk`` pin like its functional pins, at the fast corner.
+``flow/clock_report.tcl`` estimates the arrivals that flat timing will measure from a placed or routed top and the partitions' views, per mode and corner, so that the distribution is judged at both corners before routing.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 

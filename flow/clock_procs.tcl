@@ -47,7 +47,11 @@ proc mux_output {name} {
 
 # Each item is {kind target location shortfall}, the shortfall a script in
 # ns. One buffer goes in at each target and is timed, and the rest that its
-# step calls for follow.
+# step calls for follow, rounded down, since a buffer in a chain adds more
+# than the first one beside a larger load (0.17 ns over after six at the
+# clk_smp root). A first buffer goes in only for a shortfall of half a buf_4
+# at the slow corner, since below that it overshoots further.
+set balance_threshold 0.065
 proc balance {items} {
   set counts {}
   set before {}
@@ -55,7 +59,7 @@ proc balance {items} {
     lassign $item kind target location script
     set short [eval $script]
     lappend before $short
-    if {$short > 0.03} {
+    if {$short > $::balance_threshold} {
       add_delay $kind $target 1 $location
     }
   }
@@ -66,11 +70,11 @@ proc balance {items} {
     set short [eval $script]
     set first [lindex $before $index]
     set count 0
-    if {$first > 0.03} {
+    if {$first > $::balance_threshold} {
       set step [expr {$first - $short}]
       set count 0
       if {$step > 0.02} {
-        set count [expr {min(40, max(0, int(round($short / $step))))}]
+        set count [expr {min(40, max(0, int(floor($short / $step))))}]
       }
       add_delay $kind $target $count $location
       incr count
@@ -86,65 +90,123 @@ proc balance {items} {
       [lindex $counts $index] [lindex $before $index] [eval $script]]
     incr index
   }
+  return $counts
 }
 
-# A trunk is a line of buffers along the row of its driver, one line to the
-# west and one to the east, with a buffer every spacing um. Each tap takes
-# the clock from the line segment over its own x. The tree builder would
-# place its root buffer at the taps' centroid, a millimetre from the mux,
-# and leave the mux a long wire to drive.
-proc trunk_lines {net taps spacing master {prefix clock_trunk}} {
+# Loads of a clock net, traced through the buffers that placement repair put
+# on it. Those buffers and their nets are removed, and the loads are left
+# unconnected for the lines below.
+proc detach_loads {net} {
+  set loads {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match sg13g2_inv* $name]} {
+        error "clock line: inverter [$inst getName] on [$net getName]"
+      } elseif {[string match sg13g2_buf* $name]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return $loads
+}
+
+# Point at arc length along a path of {x y} corners.
+proc path_point {corners distance} {
+  lassign [lindex $corners 0] x y
+  foreach corner [lrange $corners 1 end] {
+    lassign $corner next_x next_y
+    set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    if {$distance <= $step && $step > 0} {
+      set share [expr {double($distance) / $step}]
+      return [list [expr {round($x + ($next_x - $x) * $share)}] [expr {round($y + ($next_y - $y) * $share)}]]
+    }
+    set distance [expr {$distance - $step}]
+    set x $next_x
+    set y $next_y
+  }
+  return [list $x $y]
+}
+
+# A clock line is a chain of stages from a root net to one load pin. Every
+# line has about the same length and the same stage count, so that all of
+# them scale alike between corners. A load nearer than the length gets a
+# detour: out along the line row beyond the load's x (or away from it where
+# the core ends), down to the return row, and back. The buffer at the turn
+# stands at the turn, so that no stage loses its wire there. Lengths and
+# places are in database units.
+proc clock_line {root_net root_x iterm load_x load_y length stages rows master prefix} {
+  lassign $rows row_y return_y
   set block [ord::get_db_block]
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set core [$block getCoreArea]
+  set offset [expr {abs($load_x - $root_x)}]
+  set direction [expr {$load_x >= $root_x ? 1 : -1}]
+  set drop [expr {abs($row_y - $return_y) + abs($return_y - $load_y)}]
+  set spare [expr {$length - $drop - $offset}]
+  if {$offset + abs($row_y - $load_y) > $length + [dbu 1.0]} {
+    error "clock line $prefix: load beyond [um $length] um"
   }
-  lassign [$driver getLocation] origin_x origin_y
-  set count 0
-  foreach side {-1 1} {
-    set members {}
-    foreach tap $taps {
-      set x [lindex [$tap getLocation] 0]
-      if {($x - $origin_x) * $side >= 0 && !($side == 1 && $x == $origin_x)} {
-        lappend members [list [expr {abs($x - $origin_x)}] $tap]
-      }
+  if {$spare < [dbu 20.0]} {
+    set corners [list [list $root_x $row_y] [list $load_x $row_y] [list $load_x $load_y]]
+    set turn_stage $stages
+  } else {
+    set reach [expr {($length - $drop + $offset) / 2}]
+    set turn_x [expr {$root_x + $direction * $reach}]
+    if {$turn_x < [$core xMin] || $turn_x > [$core xMax]} {
+      set reach [expr {($length - $drop - $offset) / 2}]
+      set turn_x [expr {$root_x - $direction * $reach}]
     }
-    if {![llength $members]} {
-      continue
-    }
-    set members [lsort -integer -index 0 $members]
-    set reach [lindex $members end 0]
-    set step [dbu $spacing]
-    set segment $net
-    set position 0
-    set index 0
-    while {1} {
-      set buffer [odb::dbInst_create $block $master ${prefix}_${side}_$index]
-      $buffer setLocation [expr {$origin_x + $side * $position}] $origin_y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $segment
-      set segment [odb::dbNet_create $block ${prefix}_net_${side}_$index]
-      $segment setSigType CLOCK
-      [$buffer findITerm X] connect $segment
-      incr count
-      # Taps up to the next buffer hang on this segment.
-      set next [expr {$position + $step}]
-      while {[llength $members] && [lindex $members 0 0] < $next} {
-        set tap [lindex $members 0 1]
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $segment
-        set members [lrange $members 1 end]
-      }
-      if {![llength $members]} {
-        break
-      }
-      set position $next
-      incr index
-    }
+    set corners [list [list $root_x $row_y] [list $turn_x $row_y] [list $turn_x $return_y] \
+      [list $load_x $return_y] [list $load_x $load_y]]
+    set turn_stage [expr {max(1, min($stages - 1, round(double($reach) / $length * $stages)))}]
   }
-  puts "clock trunk [$net getName]: $count buffers"
+  set total 0
+  set previous [lindex $corners 0]
+  foreach corner [lrange $corners 1 end] {
+    incr total [expr {abs([lindex $corner 0] - [lindex $previous 0]) + abs([lindex $corner 1] - [lindex $previous 1])}]
+    set previous $corner
+  }
+  set turn_arc [expr {$turn_stage == $stages ? $total : abs([lindex $corners 1 0] - $root_x)}]
+  set output [expr {[string match *_inv_* [$master getName]] ? "Y" : "X"}]
+
+  # Stage 0 stands at the root and the last stage at the load.
+  set net $root_net
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    if {$stage <= $turn_stage} {
+      set arc [expr {$turn_arc * $stage / double($turn_stage)}]
+    } else {
+      set arc [expr {$turn_arc + ($total - $turn_arc) * ($stage - $turn_stage) / double($stages - $turn_stage)}]
+    }
+    lassign [path_point $corners $arc] x y
+    set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm $output] connect $net
+  }
+  $iterm connect $net
+  puts [format "clock line %s: %.0f um in %d stages, turn after stage %d" $prefix [um $total] $stages $turn_stage]
 }
 
 # Register clock pins (and macro clock pins) behind an instance's output,

@@ -8,7 +8,7 @@ read_timing {slow fast}
 read_constraints func
 set_parasitics
 set_dont_use $place_dont_use
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 
 # TIE CELLS
 # Synthesis leaves one tie cell for hundreds of reset pins, while the kit
@@ -16,38 +16,37 @@ set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 repair_tie_fanout -separation 5 -max_fanout 8 */sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 -max_fanout 8 */sg13g2_tielo/L_LO
 
-# CLOCK REGIONS
-# At the top the clk_smp registers lie in the column and in the strip above
-# each partition, over 9 mm. The tree builder's single H-tree matched
-# clusters at the east end to branches in the column, and one relay register
-# came 7.9 ns late. Each region therefore gets a tap buffer of its own on the
-# mux net, one tree is built below each tap, and the mux net becomes a trunk
-# to the taps, which are balanced after the tree.
+# CLOCK LINES
+# At the top the registers of each functional clock lie in the column and in
+# the strip above each partition, over 9 mm, and each partition has a tree of
+# its own below its pins. Each region gets a tap buffer at the centre of its
+# sinks and a tree below it. The taps, the partitions' clock pins and the
+# scan inputs of the root muxes are then reached from the clock pins by
+# clock lines of one length and stage count, so that every path has the
+# same buffers and about the same wire per stage. Delay buffers take up only
+# what the trees below differ by. Trims fitted at one corner on paths of
+# different length missed at the other by up to 2.7 ns (runs 016 to 021).
 set region_pins {}
 set tree_nets {}
 if {[llength $blocks]} {
+  set block [ord::get_db_block]
   set parts [lsort -command compare_names [macro_instances [lindex $blocks 0]]]
   set bounds [list [lindex [macro_box [lindex $parts 0]] 0]]
   foreach part $parts {
     lappend bounds [lindex [macro_box $part] 2]
   }
-  set mux [[ord::get_db_block] findInst u_smp_mux/u_mux]
-  set trunk [[$mux findITerm X] getNet]
-  set members {}
-  foreach iterm [$trunk getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set region 0
-    while {$region < [llength $bounds] && $x >= [lindex $bounds $region]} {
-      incr region
-    }
-    dict lappend members $region $iterm
-  }
   set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
-  dict for {region iterms} $members {
+  set line_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+  # Lines are built of inverters, which take about 0.09 ns a stage at the
+  # slow corner where a buf_16 takes 0.17 ns. Every path then passes an even
+  # number of them, so each line has an odd count of stages.
+  set stage_master [[ord::get_db] findMaster $clock_line_cell]
+  set core_top [[$block getCoreArea] yMax]
+  set row [dbu $row_height]
+  # Each entry: clock, root net, load pin, load place.
+  set lines {}
+
+  proc centre {iterms} {
     set xs 0
     set ys 0
     foreach iterm $iterms {
@@ -55,75 +54,140 @@ if {[llength $blocks]} {
       incr xs [$box xMin]
       incr ys [$box yMin]
     }
-    set tap [odb::dbInst_create [ord::get_db_block] $tap_master clock_tap_$region]
-    $tap setLocation [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
-    $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] clock_tap_net_$region]
-    $net setSigType CLOCK
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$tap findITerm A] connect $trunk
-    [$tap findITerm X] connect $net
-    set names {}
-    foreach iterm $iterms {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set region_pins $region $names
-    lappend tree_nets [$net getName]
-    puts "clock region $region: [llength $iterms] sinks"
+    return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
   }
-  set taps {}
-  dict for {region iterms} $members {
-    lappend taps [[ord::get_db_block] findInst clock_tap_$region]
-  }
-  trunk_lines $trunk $taps $cts_buffer_distance [[ord::get_db] findMaster [lindex $cts_buffers end]]
 
-  # The clk_smp and clk_rpt pins feed the partitions' pins and the root mux
-  # right under them. The partitions' pins get a buffer of their own at the
-  # pin and a tree below it, so that the mux sees one short net. The net is
-  # the one behind the port buffer: taken at the port itself, this buffer was
-  # left with no load and the port buffer drove the partitions (run 016).
-  foreach name {clk_smp clk_rpt} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    set net [$bterm getNet]
+  # Region taps behind each functional root mux. Region 0 is the column and
+  # region k the strip above partition k - 1.
+  # The mux is weak for five lines, so a root buffer like the port buffer
+  # that feeds the partitions' lines stands behind it.
+  foreach {clock mux_name} {clk_smp u_smp_mux clk_rpt u_rpt_mux} {
+    set mux [$block findInst $mux_name/u_mux]
+    set mux_net [[$mux findITerm X] getNet]
+    set loads [detach_loads $mux_net]
+    set root [odb::dbInst_create $block $line_master clock_root_$clock]
+    $root setLocation {*}[$mux getLocation]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $mux_net
+    set trunk [odb::dbNet_create $block clock_root_net_$clock]
+    $trunk setSigType CLOCK
+    [$root findITerm X] connect $trunk
+    set members {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set region 0
+      while {$region < [llength $bounds] && $x >= [lindex $bounds $region]} {
+        incr region
+      }
+      dict lappend members $region $iterm
+    }
+    dict for {region iterms} $members {
+      set tap [odb::dbInst_create $block $tap_master clock_tap_${clock}_$region]
+      $tap setLocation {*}[centre $iterms]
+      $tap setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_tap_net_${clock}_$region]
+      $net setSigType CLOCK
+      [$tap findITerm X] connect $net
+      set names {}
+      foreach iterm $iterms {
+        $iterm connect $net
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      dict set region_pins $clock $region $names
+      lappend tree_nets [$net getName]
+      lappend lines [list $clock $trunk [$tap findITerm A] {*}[centre $iterms] tap_${region}]
+      puts "clock region $clock $region: [llength $iterms] sinks"
+    }
+  }
+
+  # The partitions' clock pins hang on the net behind each clock port's
+  # buffer, beside the root mux. The last stage of a line stands 10 um above
+  # the pin.
+  foreach clock {clk_smp clk_rpt} {
+    set net [[$block findBTerm $clock] getNet]
     foreach iterm [$net getITerms] {
       if {[string match port_buffer_* [[$iterm getInst] getName]]} {
         set net [[[$iterm getInst] findITerm X] getNet]
       }
     }
-    set buffer [odb::dbInst_create [ord::get_db_block] $tap_master clock_partitions_$name]
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] - [dbu 10.0]}]
-    $buffer setPlacementStatus PLACED
-    set parts_net [odb::dbNet_create [ord::get_db_block] clock_partitions_net_$name]
-    $parts_net setSigType CLOCK
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         $iterm disconnect
-        $iterm connect $parts_net
+        set box [$iterm getBBox]
+        lappend lines [list $clock $net $iterm [$box xMin] [expr {[$box yMax] + [dbu 10.0]}] \
+          [[$iterm getInst] getName]]
       }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $parts_net
-    lappend tree_nets [$parts_net getName]
   }
-  # scan_clk reaches the clk_smp and clk_rpt muxes from the west pin, 5 mm
-  # away, with a slew of 1.1 ns. The timer passes the worst slew at any mux
-  # input to its output, so that slew reached the functional trees' launch
-  # paths too. A buffer right at each scan input restores the edge.
-  foreach name {u_smp_mux u_rpt_mux} {
-    set mux [[ord::get_db_block] findInst $name/u_mux]
-    lassign [$mux getLocation] mux_x mux_y
-    insert_buffer -load_pins [get_pins $name/u_mux/A1] -buffer_cell sg13g2_buf_8 \
-      -buffer_name scan_clock_drive_$name -net_name scan_clock_drive_net_$name \
-      -location [list [um $mux_x] [um $mux_y]]
+
+  # scan_clk enters at the west pin and runs along the strip to the root
+  # muxes under the functional pins, where it takes the same lines to the
+  # partitions' scan_clk pins. The pclk and clk_ncr muxes in the column take
+  # it through lines of the same length, like the column's tap.
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  foreach iterm [$scan_net getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+      set scan_net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  set smp_mux [$block findInst u_smp_mux/u_mux]
+  lassign [$smp_mux getLocation] root_x root_y
+  set scan_root [odb::dbInst_create $block $line_master scan_root]
+  $scan_root setLocation $root_x [expr {$core_top - 4 * $row}]
+  $scan_root setPlacementStatus PLACED
+  set scan_root_net [odb::dbNet_create $block scan_root_net]
+  $scan_root_net setSigType CLOCK
+  [$scan_root findITerm X] connect $scan_root_net
+  foreach iterm [detach_loads $scan_net] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {$name in {u_smp_mux/u_mux u_rpt_mux/u_mux}} {
+      $iterm connect $scan_root_net
+    } elseif {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend lines [list scan_clk $scan_root_net $iterm [$box xMin] [expr {[$box yMax] + [dbu 10.0]}] $name]
+    } elseif {$name in {u_apb_mux/u_mux u_ncr_mux/u_mux}} {
+      lappend lines [list scan_clk $scan_root_net $iterm {*}[$inst getLocation] [lindex [split $name /] 0]]
+    } else {
+      error "scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [[[$block findBTerm scan_clk] getBBox] xMin] scan_x
+  set west_length [expr {abs($root_x - $scan_x)}]
+  set west_stages [expr {int(ceil(double($west_length) / [dbu $clock_line_spacing])) | 1}]
+  clock_line $scan_net $scan_x [$scan_root findITerm A] $root_x [expr {$core_top - 4 * $row}] $west_length \
+    $west_stages [list [expr {$core_top - 4 * $row}] [expr {$core_top - 4 * $row}]] $stage_master line_scan_clk_west
+
+  # One length and stage count for every line, from the farthest load.
+  set length 0
+  foreach line $lines {
+    lassign $line clock net iterm x y name
+    set reach [expr {abs($x - $root_x) + abs($core_top - $y)}]
+    if {$reach > $length} {
+      set length $reach
+      set farthest "$clock $name"
+    }
+  }
+  set stages [expr {int(ceil(double($length) / [dbu $clock_line_spacing])) | 1}]
+  puts [format "clock lines: %d lines of %.0f um in %d stages, set by %s" [llength $lines] [um $length] $stages $farthest]
+  set rows {clk_smp {2 6} clk_rpt {3 7} scan_clk {4 8}}
+  foreach line $lines {
+    lassign $line clock net iterm x y name
+    set driver_x $root_x
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_x [lindex [[$driver getInst] getLocation] 0]
+      }
+    }
+    lassign [dict get $rows $clock] line_row return_row
+    clock_line $net $driver_x $iterm $x $y $length $stages \
+      [list [expr {$core_top - $line_row * $row}] [expr {$core_top - $return_row * $row}]] $stage_master line_${clock}_$name
   }
   connect_supplies
   detailed_placement
-  foreach name {u_rpt_mux u_apb_mux u_ncr_mux} {
-    lappend tree_nets [[[[[ord::get_db_block] findInst $name/u_mux] findITerm X] getNet] getName]
+  foreach name {u_apb_mux u_ncr_mux} {
+    lappend tree_nets [[[[$block findInst $name/u_mux] findITerm X] getNet] getName]
   }
 }
 
@@ -191,11 +255,12 @@ estimate_parasitics -placement
 
 # REGION BALANCE
 # Each region's tree is as deep as its register count asks, so the taps of
-# the shallower regions get delay buffers up to the latest region's mean.
-proc region_mean {region} {
+# the shallower regions get delay buffers up to the latest region's mean of
+# the same clock.
+proc region_mean {clock region} {
   set total 0.0
   set count 0
-  foreach name [dict get $::region_pins $region] {
+  foreach name [dict get $::region_pins $clock $region] {
     set arrival [get_property [get_pins $name] arrival_max_rise]
     if {[string is double -strict $arrival]} {
       set total [expr {$total + $arrival}]
@@ -205,26 +270,28 @@ proc region_mean {region} {
   return [expr {$total / max(1, $count)}]
 }
 
-proc region_target {} {
+proc region_target {clock} {
   set latest 0.0
-  foreach region [dict keys $::region_pins] {
-    set latest [expr {max($latest, [region_mean $region])}]
+  foreach region [dict keys [dict get $::region_pins $clock]] {
+    set latest [expr {max($latest, [region_mean $clock $region])}]
   }
   return $latest
 }
 
-set items {}
-foreach region [dict keys $region_pins] {
-  set box [[[ord::get_db_block] findInst clock_tap_$region] getBBox]
-  lappend items [list pin clock_tap_$region/A [list [um [$box xMin]] [um [$box yMin]]] \
-    "expr {\$::region_latest - \[region_mean $region\]}"]
-}
 # The target is fixed for each round, so that no region chases another.
-if {[llength $items]} {
-  set region_latest [region_target]
-  balance $items
-  set region_latest [region_target]
-  balance $items
+foreach clock [dict keys $region_pins] {
+  set items {}
+  foreach region [dict keys [dict get $region_pins $clock]] {
+    set box [[[ord::get_db_block] findInst clock_tap_${clock}_$region] getBBox]
+    lappend items [list pin clock_tap_${clock}_$region/A [list [um [$box xMin]] [um [$box yMin]]] \
+      "expr {\$::region_latest - \[region_mean $clock $region\]}"]
+  }
+  if {[llength $items] > 1} {
+    set region_latest [region_target $clock]
+    balance $items
+    set region_latest [region_target $clock]
+    balance $items
+  }
 }
 
 # CLOCK GROUP
@@ -259,8 +326,23 @@ if {[llength $partition_pins]} {
     }
     expr {$latest - [mean_arrival clk_smp]}
   }
-  lassign [mux_output u_smp_mux] net location
-  balance [list [list net $net $location $script]]
+  # One buffer at a time, since those in a chain add more than the first
+  # one before the root buffer: balanced in two steps, six buffers came out
+  # 0.15 ns over, and every partition pin then took one more.
+  lassign [mux_output u_smp_mux] smp_net smp_location
+  set short [eval $script]
+  set step 0.0
+  set count 0
+  while {$short > max(0.03, $step / 2) && $count < 24} {
+    insert_buffer -net [get_nets $smp_net] -buffer_cell sg13g2_buf_4 -buffer_name clk_smp_delay_$count \
+      -net_name clk_smp_delay_net_$count -location $smp_location
+    estimate_parasitics -placement
+    set next [eval $script]
+    set step [expr {$short - $next}]
+    set short $next
+    incr count
+  }
+  puts [format "clock group: %d delay buffers behind the clk_smp mux, partitions %.3f ns later than the top" $count $short]
 }
 
 lassign [mux_output u_rpt_mux] rpt_net rpt_location
@@ -284,17 +366,42 @@ puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of clk_smp" $
 # arrival, so they are not delayed here. In shift mode, where every tree
 # carries scan_clk, the shift session delays scan_clk ahead of their muxes.
 
-set items {}
-foreach item $partition_pins {
-  lassign $item pin clock latency box
-  set location [list [um [$box xMin]] [expr {[um [$box yMax]] + 10.0}]]
-  lappend items [list pin $pin $location \
-    "expr {\[mean_arrival $clock\] - $latency - \[get_property \[get_pins $pin\] arrival_max_rise\]}"]
-}
-# A second round takes up what the first step's estimate missed.
-if {[llength $items]} {
-  balance $items
-  balance $items
+# Each partition's clk_rpt pin then follows its own clk_smp pin, less the
+# difference of the two latencies, so that the offset at the history macro
+# does not add the rounding of two trims against two means. Each scan_clk
+# pin takes the same trim as the clk_smp pin beside it: the two lines are
+# alike, so shift mode keeps the balance at every corner.
+foreach wanted {clk_smp clk_rpt} {
+  set items {}
+  foreach item $partition_pins {
+    lassign $item pin clock latency box
+    if {$clock ne $wanted} {
+      continue
+    }
+    set location [list [um [$box xMin]] [expr {[um [$box yMax]] + 10.0}]]
+    if {$clock eq "clk_smp"} {
+      set script "expr {\[mean_arrival clk_smp\] - $latency - \[get_property \[get_pins $pin\] arrival_max_rise\]}"
+    } else {
+      set part [lindex [split $pin /] 0]
+      set smp_latency [view_latency [[[[ord::get_db_block] findInst $part] getMaster] getName] clk_smp]
+      set script "expr {\[get_property \[get_pins $part/clk_smp\] arrival_max_rise\] + $smp_latency - $latency\
+        - \[get_property \[get_pins $pin\] arrival_max_rise\]}"
+    }
+    lappend items [list pin $pin $location $script]
+  }
+  # A second round takes up what the first step's estimate missed.
+  if {[llength $items]} {
+    set first [balance $items]
+    set second [balance $items]
+    if {$wanted eq "clk_smp"} {
+      foreach item $items count_first $first count_second $second {
+        lassign $item kind pin location
+        set scan_pin [lindex [split $pin /] 0]/scan_clk
+        add_delay pin $scan_pin [expr {$count_first + $count_second}] $location
+        puts "clock balance: $scan_pin, [expr {$count_first + $count_second}] delay buffers as $pin"
+      }
+    }
+  }
 }
 detailed_placement
 

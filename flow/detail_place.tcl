@@ -13,7 +13,7 @@ foreach port $place_free_ports {
 }
 set_parasitics
 set_dont_use $place_dont_use
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 
 # PORT BUFFERS
 # Each port that switches meets a buffer first. A port whose net reaches any

@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $out/6_grt.odb
 
 # DETAILED ROUTE
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS

@@ -77,7 +77,7 @@ proc eco_size_overloaded_buffers {} {
 # callback (signal 11 in GlobalRouter::addDirtyNet).
 proc eco_route_start {} {
   global grt_metal3_adjustment grt_upper_adjustment max_layer
-  set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+  set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
   set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment

@@ -7,7 +7,7 @@ read_db $out/7_eco_shift.odb
 # Swaps listed for the level, each in place and no wider than the cell it
 # replaces, and a detailed route that mends the nets on the swapped pins.
 source flow/eco/$level.tcl
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 foreach {name master_name} $eco_swaps {
   set inst [[ord::get_db_block] findInst $name]
   set master [[ord::get_db] findMaster $master_name]

@@ -69,13 +69,14 @@ block_halos $halo
 set column_right [expr {$core_x + $column_width}]
 set_io_pin_constraint -region [format "top:0-%.2f" $column_right] -pin_names [port_list $pins_north]
 
-# The clock pins stand over the channel between partitions 1 and 2. The
-# partitions' own trees make their registers about 2 ns later than their
-# pins, so the top's trunk is shortest to the partitions and longer to the
-# column, which has that time to spare.
-set row_left [lindex [macro_box [lindex $parts 0]] 0]
+# The clock pins stand where the clock lines (cts.tcl) to the farthest load
+# on each side are equally long: in the west the report queue's clk_rpt
+# registers beside their pins at the foot of the column, in the east the
+# last partition's pins under the strip.
 set row_right [lindex [macro_box [lindex $parts end]] 2]
-set clock_x [expr {($row_left + $row_right) / 2}]
+set last_centre [expr {$row_right - $part_width / 2}]
+set report_centre [expr {[lindex [macro_box $timeplan] 2] + $halo + $report_pin_span / 2}]
+set clock_x [expr {($report_centre + $last_centre - $core_height + $strip_height) / 2}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$clock_x - $clock_pin_span / 2}] \
   [expr {$clock_x + $clock_pin_span / 2}]] -pin_names [port_list $pins_clock]
 # Each readout pin stands right under the partition's pin of the same name:
@@ -97,11 +98,18 @@ foreach part $parts {
       -location [list $x 0] -pin_size [list [um [$pin_box dx]] [um [$pin_box dy]]] -force_to_die_boundary
   }
 }
+# The report queue fills the column above the time plan, so its pins stand
+# on the south edge right beside the macro's halo. Allowed the whole column
+# east of it, they went to its east end, 1 mm from their drivers.
 set report_start [expr {[lindex [macro_box $timeplan] 2] + $halo}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $report_start $column_right] \
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $report_start [expr {$report_start + $report_pin_span}]] \
   -pin_names [port_list m_rpt_*]
+# scan_clk enters at the north end of the west edge, where its line runs
+# east along the strip to the root muxes.
 set west_start [expr {[lindex [macro_box $timeplan] 3] + $halo}]
-set_io_pin_constraint -region [format "left:%.2f-*" $west_start] -pin_names [port_list $pins_west]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_top - 20.0}] $core_top] -pin_names scan_clk
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $west_start [expr {$core_top - 20.0}]] \
+  -pin_names [lsearch -all -inline -not -exact [port_list $pins_west] scan_clk]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 2 -min_distance_in_tracks
 
@@ -118,6 +126,21 @@ foreach {port mux} {clk_smp u_smp_mux/u_mux clk_rpt u_rpt_mux/u_mux} {
     }
   }
   place_at [[ord::get_db_block] findInst $mux] [um [$pin_box xMin]] $row_y $row_orient
+  set row_y [expr {$row_y - $row_height}]
+}
+
+# The pclk and clk_ncr muxes stand at the column's north-east corner, so
+# that their scan_clk lines are no longer than the line to the column's tap.
+# Left to the placer beside their west pins, they set the length of every
+# line.
+set row_y [expr {$core_top - $row_height}]
+foreach mux {u_apb_mux/u_mux u_ncr_mux/u_mux} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == [dbu $row_y]} {
+      set row_orient [$row getOrient]
+    }
+  }
+  place_at [[ord::get_db_block] findInst $mux] [expr {$column_right - 20.0}] $row_y $row_orient
   set row_y [expr {$row_y - $row_height}]
 }
 

@@ -9,7 +9,7 @@ read_constraints func
 unset_case_analysis [get_ports scan_en]
 set_parasitics
 set_dont_use $place_dont_use
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density \

@@ -15,7 +15,7 @@ set_dont_use $place_dont_use
 # Metal3 would speed detailed routing, but they overflowed the partition's
 # north pin gap and the rows under the north macros, where the port nets and
 # their hold cells meet.
-set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
 set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
@@ -82,13 +82,21 @@ corner_summary $out/6_grt_timing_before.txt
 # capacitance keeps 35%. Changed nets are rerouted incrementally.
 repair_design -slew_margin $slew_margin -cap_margin 35 {*}$place_wire_option
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+
+# Hold is repaired on the placement estimate. On the global route's
+# parasitics the repair legalized and rerouted after every pass, and 49 hold
+# buffers took 25 minutes in the partition (run 022). Hold paths are short,
+# their delay lies in the cells, and the margin of 0.1 ns stands. The
+# incremental route starts first, so that it knows the new cells' nets:
+# started after them, legalization crashed in the router's callback.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_grt_congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $out/6_grt_antennas.rpt
 connect_supplies

@@ -38,8 +38,9 @@ set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 set pins_north {s_smp_*}
 set pins_clock {clk_smp clk_rpt}
-set clock_pin_span 40.0               ;# centred on the north edge of the partition row
+set clock_pin_span 40.0               ;# centred where the clock lines are equally long
 set pins_south {rd0_* rd1_* rd2_* rd3_* m_rpt_*}
+set report_pin_span 100.0              ;# 49 report pins, two tracks apart on Metal2 and Metal4
 set pins_west {apb_* pclk presetn clk_ncr rst_ncr_n rst_n scan_*}
 set scan_chains 4
 set scan_async_trees {apb_root ncr_root}  ;# all in the last band
@@ -64,10 +65,10 @@ set place_free_ports {scan_en scan_mode}  ;# freed for repair, see detail_place.
 # A 5 mm wire from the strip to the column, driven by one buffer, took 3.1 ns
 # at the slow corner without breaking any limit, and timing repair left it.
 set place_max_wire_length 1000
-# The functional clock ports meet a strong buffer at the pin: placed at the
-# centre of the loads, the clk_smp port's buf_4 drove the four partitions'
-# pins over 6 mm, 301 fF with a 0.49 ns edge (run 016).
-set place_clock_ports {clk_smp clk_rpt}
+# The clock ports meet a strong buffer at the pin: placed at the centre of
+# the loads, the clk_smp port's buf_4 drove the four partitions' pins over
+# 6 mm, 301 fF with a 0.49 ns edge (run 016). scan_clk starts its line there.
+set place_clock_ports {clk_smp clk_rpt scan_clk}
 set place_clock_port_master sg13g2_buf_16
 # Matcher cells that global placement drew into the strip, up to 5 mm east
 # of the column, go back to the column's east edge before legalization: in
@@ -78,7 +79,14 @@ set slew_margin 20
 set cap_margin 20
 
 # CLOCK TREE
+# Clock nets route on Metal4 and up, so that the long clock lines along the
+# strip run on Metal5, at about half the resistance of the lower layers, and
+# alike on every line. Their estimate before routing takes the two layers'
+# resistance with a share for the vias, and the stock capacitance.
 set cts_buffer_distance 600.0
+set clock_min_layer Metal4
+set clock_wire_rc {0.8E-03 1.44812E-04}
+set clock_line_spacing 750.0
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is the root buffer
 
 # GLOBAL ROUTE
@@ -88,6 +96,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is th
 # 020); the partition's reasons for 0.3 (its north pin gap) do not hold here.
 set grt_metal3_adjustment 0.05
 set grt_upper_adjustment 0.05
+
+# A stricter reading of the kit's antenna rule, in which a diode protects a
+# gate only at the metal levels that already join the two, found 5 top nets
+# at cumulative ratios of 200 to 239 against 200 where the kit's deck passed
+# (run 021). Diodes go in from 70% of the limit.
+set antenna_margin 30
 
 # FINISH
 set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl

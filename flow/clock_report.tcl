@@ -1,0 +1,78 @@
+source flow/common.tcl
+source flow/floorplan_procs.tcl
+source flow/clock_procs.tcl
+
+# Clock arrivals of one mode at one corner on a placed or routed top, with
+# each partition's registers estimated from its pin and the latency range of
+# its timing view, as flat timing will measure them.
+set stage $::env(CLOCK_STAGE)
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+read_db $out/$stage.odb
+read_timing $corner
+set ::clock_tree_built 1
+read_constraints $mode
+set_propagated_clock [all_clocks]
+set_parasitics
+if {$stage eq "6_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+proc view_range {block clock corner} {
+  set handle [open $::env(BUILD_DIR)/$block/views/${block}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$clock\")" $text]
+  set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
+  set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body]
+  if {[llength $values] < 4} {
+    error "no clock tree path for $clock in the $corner view"
+  }
+  return [list [expr {min([lindex $values 1], [lindex $values 3])}] [expr {max([lindex $values 1], [lindex $values 3])}]]
+}
+
+set file $out/${stage}_clocks_${mode}_$corner.txt
+set handle [open $file w]
+puts $handle [format "%-22s %6s %8s %8s %8s" sinks count min_ns max_ns mean_ns]
+set clocks [expr {$mode eq "func" ? {clk_smp clk_rpt} : {scan_clk}}]
+foreach clock $clocks {
+  set times {}
+  set all {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend times $arrival
+    }
+  }
+  if {![llength $times]} {
+    error "no $clock register with an arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $handle [format "%-22s %6d %8.3f %8.3f %8.3f" "$clock top" [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  lappend all [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+  # In shift mode a partition's registers take scan_clk through its own
+  # muxes, with about its clk_smp tree's latency.
+  set view_clock [expr {$clock eq "scan_clk" ? "clk_smp" : $clock}]
+  set names {}
+  foreach cell [get_cells -filter "ref_name == bpd_part"] {
+    lappend names [get_full_name $cell]
+  }
+  foreach inst [lsort $names] {
+    set arrival [get_property [get_pins $inst/$clock] arrival_max_rise]
+    lassign [view_range bpd_part $view_clock $corner] low high
+    puts $handle [format "%-22s %6s %8.3f %8.3f %8.3f  pin %.3f" "$clock $inst" - \
+      [expr {$arrival + $low}] [expr {$arrival + $high}] [expr {$arrival + ($low + $high) / 2}] $arrival]
+    lappend all [expr {$arrival + $low}] [expr {$arrival + $high}]
+  }
+  puts $handle [format "%-22s %6s %8.3f  insertion %.3f" "$clock block skew" - \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [tcl::mathfunc::max {*}$all]]
+}
+close $handle
+puts [exec cat $file]

@@ -92,7 +92,8 @@
       "+test=registers",
       "+test=edges",
       "+test=timer",
-      "+test=capture"
+      "+test=capture",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

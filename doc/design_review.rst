@@ -25,7 +25,7 @@ Every row below is fixed in the design plan, and the last column names the test 
      - Read phase lost after gating or reset. A ``clk_smp`` phase counter restarts at either parity, so the read lands on the wrong edge.
      - medium
      - Phase taken every cycle from a ``clk_rpt`` toggle register sampled on ``clk_smp``, in each partition and the top.
-     - partition bench ``test=reset`` (release at both phases) and ``test=gating`` (gates closed for 37 and 3 cycles), top bench ``test=resets``
+     - partition bench ``test=reset`` (release at both phases) and ``test=gating`` (gates closed for 37 and 3 cycles), top bench ``test=resets`` and ``test=restart`` (a request on every cycle while stopped clocks start again, at both phases)
    * - R3
      - Tag cleared by the superframe marker: the last samples before the marker are overwritten early, and a slot across the marker never closes.
      - medium
@@ -50,7 +50,7 @@ Every row below is fixed in the design plan, and the last column names the test 
      - ``rst_n`` alone returns the page state to page 0 active while software keeps writing page 0, and an APB access during the reset hangs ``apb_pready``.
      - medium
      - ``rst_n`` synchronized into ``pclk``, accesses needing the sample domain end with ``apb_pslverr`` during its reset, no page active after reset, port A writes checked against a ``pclk`` copy.
-     - top bench ``test=resets`` and ``test=registers``
+     - top bench ``test=resets`` (long resets, and pulses shorter than a ``pclk`` cycle with an access in the first cycle after them) and ``test=registers``
    * - R8
      - Top column too small for a flip-flop-heavy top (0.42 mm2 of cells in 0.59 mm2).
      - medium

@@ -69,7 +69,28 @@ Readout ports
 * A lane never written since reset reads an undefined value.
 * ``rdK_valid`` is low in every other cycle, and ``rdK_data`` is then undefined.
 * A request is ignored, with no ``rdK_valid``, while ``rst_n`` is asserted or in the two ``clk_rpt`` cycles after it, and while the partition's ``cfg_clock_en`` is low.
-  In the 8 ``clk_smp`` cycles after ``cfg_clock_en`` rises, a request may or may not be taken.
+  After ``cfg_clock_en`` rises, the first request taken is given below.
+
+Readout after a clock start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's clocks stop at the eighth ``clk_smp`` edge after its ``cfg_clock_en`` falls, and start again at the second edge after it rises.
+We call a ``clk_smp`` edge aligned when a ``clk_rpt`` edge coincides with it, and middle otherwise.
+The read slot is found again from phase registers that stopped with the clocks, so the first request taken depends on the edges at which the clocks stopped and started.
+
+=========================  ==============================  ======================================================
+``cfg_clock_en`` rose at   Clocks stopped at               First request taken
+=========================  ==============================  ======================================================
+a middle edge              any edge                        the one at the ``clk_rpt`` edge 3 cycles after the rise
+an aligned edge            a middle edge, or after reset   the one at the ``clk_rpt`` edge 2 cycles after the rise
+an aligned edge            an aligned edge                 the one at the ``clk_rpt`` edge 4 cycles after the rise
+=========================  ==============================  ======================================================
+
+Cycles are ``clk_smp`` cycles.
+In the first two rows this is the first ``clk_rpt`` edge of the started clocks.
+In the last row that edge is lost while the phase registers catch up, and its request gets no ``rdK_valid``.
+Every request before the first one taken is ignored, and every later one is taken.
+The stop that follows the release of ``rst_n`` counts as a stop at a middle edge.
 
 Report port
 -----------
@@ -155,8 +176,11 @@ Write outcomes
   Otherwise the page becomes pending, and at the next marker it becomes active.
 * A write to ``CARRIER_EN``, ``UW_LO``, ``UW_HI`` or ``SCALE`` is in force in every partition within 64 ``clk_smp`` cycles of its ``apb_pready``.
   Offsets computed in between may use old or new bytes.
+* The bytes of a ``CARRIER_EN`` write leave on the settings bus in partition order, one a cycle, and each relay station adds a cycle.
+  When no earlier setting is still waiting on the bus, partition K therefore sees the write exactly 2K ``clk_smp`` cycles after partition 0, and its ``cfg_clock_en`` rises, or its gating timer starts, that much later.
 * While the sample domain is in reset, an access to a sample-domain register ends in its second access cycle with ``apb_pslverr`` and does nothing.
-  The sample domain counts as in reset from 4 ``pclk`` cycles after ``rst_n`` falls.
+  The sample domain counts as in reset from the fall of ``rst_n`` until the second ``pclk`` edge after its rise.
+  An access already waiting for the sample domain when ``rst_n`` falls ends with ``apb_pslverr``, unless its answer came first.
 * An access whose setup phase begins within 3 ``pclk`` cycles after ``presetn`` rises is served, but may take up to 16 access cycles.
   From the ``pclk`` edge at which the synchronized ``rst_n`` is released, such accesses are served.
 
@@ -177,6 +201,48 @@ carrier enabled in mid-traffic                  no report before the next marker
 partition gated while a readout is pending      cannot happen: requests stop with ``cfg_clock_en`` and the clocks run 8 more cycles
 two hits of one carrier in one window           the stronger is kept, the earlier on a tie
 ==============================================  =============================================================
+
+Short ``rst_n`` pulses
+======================
+
+Every synchronizer of ``rst_n``, in the top and in the partitions, resets its flops asynchronously.
+A low pulse on ``rst_n`` of any width therefore clears the sample domain exactly as a long reset does:
+
+* every setting returns to zero, so every carrier is disabled and every partition stops its clocks,
+* no page is active, and the open slots and the queued reports are dropped without a report,
+* ``MALFORMED``, ``DROPPED`` and ``NCR_MARK`` read zero,
+* the plan memory and the history keep their contents.
+
+The ``pclk`` side sees the pulse through its own synchronizer, as the write outcomes above give, from the fall of ``rst_n`` until the second ``pclk`` edge after its rise.
+An access whose setup phase is taken at or before that edge is handled as during reset.
+The access set up in the first ``pclk`` cycle after a pulse shorter than a ``pclk`` cycle is therefore refused like any other: a sample-domain access ends in its second access cycle with ``apb_pslverr``, a plan write ends with ``apb_pslverr``, and ``PAGE_STATE`` reads bit 4 low.
+From the next edge, sample-domain accesses are served.
+The page-state copy becomes valid 2 to 5 ``pclk`` cycles after the release edge, depending on where the pulse fell in the copy's refresh, so software polls bit 4 as after a long reset.
+
+Words on ``s_smp`` are dropped from the fall of ``rst_n`` up to and including the second ``clk_smp`` edge after its rise.
+
+Scan mode
+=========
+
+``scan_mode`` is static and is changed only while ``rst_n``, ``presetn`` and ``rst_ncr_n`` are asserted.
+With ``scan_mode`` high and ``scan_en`` low (capture), every clock root of the top and the partitions runs on ``scan_clk``, and ``clk_smp``, ``clk_rpt``, ``pclk`` and ``clk_ncr`` are not used.
+The resets reach the registers without their synchronizers, and the partition clock gates are open.
+The history and the report queue take their read phase from the ``clk_rpt`` toggle seen on ``clk_smp``, which now changes at every edge, so no read slot ever comes.
+
+==================  ==============================================================
+Output              While ``scan_mode`` is high
+==================  ==============================================================
+``apb_*``           as in functional mode, on ``scan_clk``
+``rdK_valid``       low, because no request is taken
+``rdK_data``        holds its value
+``m_rpt_tvalid``    low
+``m_rpt_tdata``     holds its value, which is zero after ``rst_n``
+``scan_out``        low in RTL, and the last register of each chain once stitched
+==================  ==============================================================
+
+Registers read and write as in functional mode, and ``NCR_TIME`` counts ``scan_clk`` cycles.
+Slots still close and their reports are queued.
+The first 32 reports after ``rst_n`` stay in the queue, and every later one is dropped and counted in ``DROPPED``.
 
 Partition ports (``bpd_part``)
 ==============================

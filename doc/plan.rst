@@ -301,7 +301,7 @@ The ``clk_rpt`` gate's enable is a timed 2:1 path from that root.
 * A sample that reaches a partition in the 8 cycles after its ``cfg_clock_en`` falls may or may not be processed.
   ``F`` and ``A`` of a disabled carrier are cleared on clock edges, so a carrier disabled and enabled again while its partition's clocks are stopped keeps them.
   The top never does either, because it stops a partition only after all its carriers have been disabled for over 8,000 cycles.
-* Readout in capture mode is not defined.
+* Readout in capture mode is not served, and no report leaves (interface note, section Scan mode).
 * While its clocks are stopped, a partition takes no sample and writes nothing, whatever its carrier enables say.
   In mode ``shift`` and in capture (``scan_mode`` high) the gates are forced open, and the whole partition runs on ``scan_clk``.
   A readout of a gated partition gets no ``rd_valid``.

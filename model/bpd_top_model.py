@@ -7,6 +7,7 @@ from bpd_part_model import PartitionModel  # noqa: E402
 
 CARRIERS = 32
 SLOTS = 8
+QUEUE_DEPTH = 32
 MAX_HALF_WIDTH = 80
 COUNT_MAX = (1 << 17) - 1
 HOLD_16 = 65535
@@ -300,6 +301,11 @@ class TopModel:
 
     def idle(self):
         self.position += 1
+
+    # SCAN MODE
+    def scan_dropped(self, since=0):
+        # While scan_mode is high no report leaves, so the queue keeps the first 32 since the reset.
+        return max(0, len(self.reports) - since - QUEUE_DEPTH)
 
     # HISTORY
     def history_word(self, partition, address):

@@ -38,6 +38,8 @@ OP_CHECK_DROPPED = 18
 OP_NCR_CHECK = 19
 OP_WAIT_REPORTS = 20
 OP_APB_RD_RANGE = 21
+OP_START_CHECK = 22
+OP_RST_PULSE = 23
 
 OK = 0
 ERR = 1
@@ -51,6 +53,7 @@ RD_NONE = 0
 RD_VALID = 1
 RD_ANY = 2
 RD_MAYBE = 4
+RD_START = 5
 
 MODE_FUNC = 0
 MODE_CAPTURE = 1
@@ -149,7 +152,7 @@ class Scenario:
         for request in self.unresolved:
             position, port, address, mode = request
             if force or self.model.position > position + 4:
-                data, mask = self.model.readout(port, address, position) if mode in (RD_VALID, RD_MAYBE) else (0, 0)
+                data, mask = self.model.readout(port, address, position) if mode in (RD_VALID, RD_MAYBE, RD_START) else (0, 0)
                 self.reads.append((position, port, address, mode, mask, data))
             else:
                 left.append(request)
@@ -282,6 +285,9 @@ class Scenario:
         self.cmd(OP_WAIT_POS, self.position)
 
     def expected_reports(self):
+        # no report leaves while scan_mode is high
+        if self.mode == MODE_CAPTURE:
+            return []
         lines = []
         for report in self.model.reports:
             fields = top.unpack_report(report.word)
@@ -866,9 +872,81 @@ def build_resets(knobs):
     s.idle(8 * ROUND)
     s.wait_end()
     s.cmd(OP_NCR_CHECK)
+
+    # rst_n pulses shorter than a pclk cycle in mid-traffic: inside one pclk cycle, across a pclk
+    # edge, very short, and one under a settings write in flight
+    pulses = [(3000, 6000, "write"), (15000, 9000, "plan"), (8000, 1500, "state"), (12000, 4000, "flight")]
+    for number, (offset_ps, width_ps, first) in enumerate(pulses):
+        s.rounds(12)
+        fetch = s.position
+        for port in range(4):
+            for k in range(8):
+                carrier = 8 * port + k
+                if carrier == 31:
+                    continue
+                tag = (s.model.tags[carrier] - 16) & 0xFF
+                s.read(fetch + 2 * k, port, (k << 6) | (tag >> 2))
+        pulse_at = s.position + ROUND
+        pulse_short_checks(s, pulse_at, offset_ps, width_ps, first)
+        s.rounds(1)
+        # The pulse falls within a few words of pulse_at, so the words around it go to carrier 31,
+        # which stays disabled, and the model restarts inside that stretch.
+        s.at(pulse_at + 8, lambda: (s._resolve_reads(force=True), s.model.reset_sample_domain()))
+        for port in range(4):
+            for k in range(12):
+                s.read(pulse_at - 8 + 2 * k, port, 3 * k, RD_ANY)
+            for k in range(40):
+                s.read(pulse_at + 16 + 2 * k, port, 5 * k, RD_NONE)
+        s.rounds(1, order=[31] * 16)
+        s.rounds(6)
+        s.cmd(OP_BEFORE, s.position)
+        s.rounds(4)
+        s.cmd(OP_HOLD, s.position)
+        s.setup_settings(uw, 0x80, 0x7FFFFFFF)
+        s.apb_wr(top.ADDR_PAGE_SW, 1)
+        s.cmd(OP_WAIT_SMP, SETTLE)
+        s.cmd(OP_RELEASE)
+        s.rounds(40)
+        readouts_after_reset(s)
+        if number in (0, len(pulses) - 1):
+            s.rounds(40)
+            frame = 140
+            s.expect_marker_in(0)
+            bursts(page1, 1, frame)
+            s.rounds(frame, marker=True)
+        else:
+            s.rounds(24)
+    s.idle(8 * ROUND)
+    s.wait_end()
+    s.cmd(OP_NCR_CHECK)
     s.finish()
     check_found(s, "resets")
     return s
+
+
+def pulse_short_checks(s, pulse_at, offset_ps, width_ps, first):
+    """A short rst_n pulse, the access set up in the first pclk cycle after it, and the cleared state."""
+    s.wait_pos(pulse_at - 2)
+    if first == "flight":
+        # The write may land before the pulse or be dropped, and the pulse clears it either way.
+        s.cmd(OP_RST_PULSE, offset_ps, width_ps, 1)
+        s.apb_wr(top.ADDR_SCALE, 0x44, expect=ANY, apply=False)
+    else:
+        s.cmd(OP_RST_PULSE, offset_ps, width_ps)
+        if first == "write":
+            s.apb_wr(top.ADDR_SCALE, 0x5A, expect=ERR, apply=False)
+        elif first == "plan":
+            s.apb_wr(top.ADDR_PLAN + 4 * 0x00A, 0, expect=ERR, apply=False)
+        else:
+            s.apb_rd(top.ADDR_PAGE_STATE, 0, 0x10)
+    s.apb_rd(top.ADDR_MALFORMED, 0)
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x10, 0x1F, 400)
+    s.apb_rd(top.ADDR_CARRIER_EN, 0)
+    s.apb_rd(top.ADDR_SCALE, 0)
+    s.apb_rd(top.ADDR_UW_LO, 0)
+    s.apb_rd(top.ADDR_DROPPED, 0)
+    s.apb_rd(top.ADDR_NCR_MARK, 0)
+    s.apb_rd(top.ADDR_CLOCK_EN, 0, 0xF)
 
 
 def reset_checks(s, phase, plan_word):
@@ -1180,6 +1258,55 @@ def build_timer(knobs):
     return s
 
 
+# CLOCK START AFTER A STOP
+def build_restart(knobs):
+    s = Scenario("restart", 89, knobs, length=1280)
+    rng = s.rng
+    uw = random_uw(rng)
+    s.signal.set_uw(uw)
+    delay = knobs.get("settings_delay", 0)
+    stopped = 0xFFFF0000
+
+    # No page is active, so no slot closes and no report leaves to reload the timers. One write then
+    # stops partitions 0 and 1 on edges of the same clk_rpt phase and starts them again two clk_smp
+    # cycles apart, and port 1 takes its first request exactly one clk_rpt cycle after port 0.
+    s.setup_settings(uw, 0x80, 0xFFFFFFFF)
+    s.cmd(OP_WAIT_SMP, SETTLE)
+    s.cmd(OP_RELEASE)
+    s.rounds(80)
+
+    # The APB writes move by whole pclk cycles, so that the four restarts take each pair of stop and
+    # start phases.
+    for disable_wait, enable_wait in ((0, 0), (1, 2), (2, 2), (3, 1)):
+        disable_at = s.position
+        s.wait_pos(disable_at)
+        s.cmd(OP_WAIT_PCLK, disable_wait)
+        s.apb_wr(top.ADDR_CARRIER_EN, stopped, apply=False)
+        s.at(disable_at + delay, lambda: s.model.set_carrier_en(stopped))
+        s.rounds((8192 + 400) // ROUND)
+        s.wait_pos(disable_at + 8192 + 300)
+        s.apb_rd(top.ADDR_CLOCK_EN, 0xC, 0xF)
+
+        enable_at = s.position
+        s.wait_pos(enable_at)
+        s.cmd(OP_WAIT_PCLK, enable_wait)
+        s.apb_wr(top.ADDR_CARRIER_EN, 0xFFFFFFFF, apply=False)
+        s.at(enable_at + delay, lambda: s.model.set_carrier_en(0xFFFFFFFF))
+        base = (enable_at - 16) & ~1
+        for k in range(120):
+            address = ((k & 7) << 6) | ((7 * k) & 63)
+            s.read(base + 2 * k, 0, address, RD_START)
+            s.read(base + 2 * k, 1, address, RD_START)
+        s.rounds(9)
+        s.wait_pos(s.position)
+        s.cmd(OP_START_CHECK, 0, 1, 1)
+        s.apb_rd(top.ADDR_CLOCK_EN, 0xF, 0xF)
+    s.idle(8 * ROUND)
+    s.wait_end()
+    s.finish()
+    return s
+
+
 # CAPTURE MODE, EVERY ROOT ON SCAN_CLK
 def build_capture(knobs):
     s = Scenario("capture", 97, knobs, length=256)
@@ -1212,7 +1339,7 @@ def build_capture(knobs):
     malformed = {(2, 6): 0x0400_0000 | (6 << 16), (3, 20): 0x8020_0000 | (20 << 16) | 0x4321}
     s.rounds(6, marker=True, malformed=malformed)
     s.idle(2 * ROUND)
-    s.wait_end()
+    s.cmd(OP_HOLD, s.position)
     s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x11, 0x1F, 400)
     s.apb_wr(top.ADDR_PLAN + 4 * 0x005, 0, expect=ERR)
     s.apb_check(top.ADDR_MALFORMED)
@@ -1222,6 +1349,25 @@ def build_capture(knobs):
     s.apb_wr(top.ADDR_CARRIER_EN, 0)
     s.apb_rd(top.ADDR_CARRIER_EN, 0)
     s.cmd(OP_CLOCK_WATCH, 9200)
+
+    # Two slots of every carrier close, so the queue fills and the rest are dropped, while requests
+    # come on every port. The bench holds the readout and report outputs to their scan mode values.
+    reports_before = len(s.model.reports)
+    page1 = {(carrier, slot): top.plan_entry(12 + 10 * slot, 0, carrier) for carrier in range(top.CARRIERS) for slot in range(2)}
+    s.write_page(1, page1)
+    s.apb_wr(top.ADDR_CARRIER_EN, 0xFFFFFFFF)
+    s.apb_wr(top.ADDR_PAGE_SW, 1)
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x1D, 0x1F, 400)
+    s.cmd(OP_RELEASE)
+    start = s.position
+    for port in range(4):
+        for k in range(60):
+            s.read(start + 2 * k, port, (11 * k + port) & 511, RD_NONE)
+    s.rounds(40, marker=True)
+    s.idle(2 * ROUND)
+    s.wait_end()
+    s.apb_rd(top.ADDR_DROPPED, s.model.scan_dropped(reports_before))
+    s.apb_rd(top.ADDR_CLOCK_EN, 0xF)
     s.finish()
     return s
 
@@ -1238,6 +1384,7 @@ BUILDERS = {
     "overrun": build_overrun,
     "timer": build_timer,
     "capture": build_capture,
+    "restart": build_restart,
 }
 
 # The interface fixes neither the cycle at which a settings write takes hold (within 64 cycles) nor

@@ -34,6 +34,8 @@ module bpd_top_tb;
   localparam int OP_NCR_CHECK = 19;
   localparam int OP_WAIT_REPORTS = 20;
   localparam int OP_APB_RD_RANGE = 21;
+  localparam int OP_START_CHECK = 22;
+  localparam int OP_RST_PULSE = 23;
 
   localparam int RESP_OK = 0;
   localparam int RESP_ERR = 1;
@@ -44,6 +46,7 @@ module bpd_top_tb;
   localparam int RD_ANY = 2;
   localparam int RD_IDLE = 3;
   localparam int RD_MAYBE = 4;
+  localparam int RD_START = 5;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CARRIER_EN = 12'h004;
@@ -275,11 +278,14 @@ module bpd_top_tb;
   logic [3:0] pipe_mask [4][3];
   logic [63:0] pipe_data [4][3];
   int pipe_id [4][3];
+  longint rpt_count = 0;
+  longint first_taken [4];
 
   initial begin
     for (int k = 0; k < 4; k++) begin
       rd_addr[k] = '0;
       port_next[k] = 0;
+      first_taken[k] = -1;
       now_mode[k] = RD_IDLE;
       launch_mode[k] = RD_IDLE;
       for (int s = 0; s < 3; s++) begin
@@ -330,6 +336,7 @@ module bpd_top_tb;
   // the value that edge captures.
   always @(negedge clk_smp) begin
     if (!clk_rpt && !capture) begin
+      rpt_count++;
       for (int k = 0; k < 4; k++) begin
         check_response(k);
         pipe_mode[k][2] = pipe_mode[k][1];
@@ -356,7 +363,15 @@ module bpd_top_tb;
     if (mode == RD_ANY || !started) begin
       return;
     end
-    if (mode == RD_MAYBE && rd_valid[k] !== 1'b1) begin
+    // After a clock start, requests are ignored up to the first one taken and taken from then on.
+    if (mode == RD_START) begin
+      if (rd_valid[k] === 1'b1 && first_taken[k] < 0) begin
+        first_taken[k] = rpt_count;
+      end else if (rd_valid[k] !== 1'b1 && first_taken[k] >= 0) begin
+        fail($sformatf("rd%0d read %0d ignored after the first request taken since the clocks started", k, pipe_id[k][2]));
+      end
+    end
+    if ((mode == RD_MAYBE || mode == RD_START) && rd_valid[k] !== 1'b1) begin
       return;
     end
     if (mode == RD_IDLE || mode == RD_NONE) begin
@@ -424,6 +439,7 @@ module bpd_top_tb;
   int rst_n_low_cycles = 0;
   bit apb_after_reset;
   bit apb_in_smp_reset;
+  bit pulse_first = 1'b0;               // next access is set up in the first pclk cycle after an rst_n pulse
 
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -456,7 +472,8 @@ module bpd_top_tb;
     apb_chained = 1'b0;
     apb_start_cycle = smp_cycle;
     apb_after_reset = presetn_high_cycles < 3;
-    apb_in_smp_reset = rst_n_low_cycles > 4;
+    apb_in_smp_reset = rst_n_low_cycles > 4 || pulse_first;
+    pulse_first = 1'b0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -550,6 +567,30 @@ module bpd_top_tb;
   assert property (@(negedge clk_smp) disable iff (!started || capture) (!clk_rpt && m_rpt_tvalid) |-> m_rpt_tdata == $past(m_rpt_tdata))
     else fail("m_rpt_tdata changes inside a clk_rpt cycle");
 
+  // SCAN MODE OUTPUTS
+  // With every root on scan_clk there is no 2:1 read phase, so no readout or report is served and
+  // the data outputs hold.
+  logic [63:0] rd_data_last [4];
+  bit rd_data_seen = 1'b0;
+
+  always @(negedge scan_clk) begin
+    if (capture && started) begin
+      if (rd_valid !== 4'd0) begin
+        fail($sformatf("rd_valid is %b while scan_mode is high", rd_valid));
+      end
+      if (m_rpt_tvalid !== 1'b0 || m_rpt_tdata !== 48'd0) begin
+        fail($sformatf("report output %b %h while scan_mode is high", m_rpt_tvalid, m_rpt_tdata));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (rd_data_seen && rd_data[k] !== rd_data_last[k]) begin
+          fail($sformatf("rd%0d_data changes while scan_mode is high", k));
+        end
+      end
+      rd_data_seen = 1'b1;
+    end
+    rd_data_last = rd_data;
+  end
+
   // NO UNKNOWN CONTROL OUTPUT
   assert property (@(negedge clk_smp) disable iff (!started || smp_reset) !$isunknown({m_rpt_tvalid, rd_valid}))
     else fail("unknown value on m_rpt_tvalid or rd_valid");
@@ -557,18 +598,40 @@ module bpd_top_tb;
     else fail("unknown value on apb_pready or apb_pslverr");
 
   // RESETS
+  task automatic assert_rst_n();
+    rst_n = 1'b0;
+    smp_reset = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 3; s++) begin
+        pipe_mode[k][s] = RD_ANY;
+      end
+      launch_mode[k] = RD_ANY;
+    end
+  endtask
+
+  task automatic release_watch();
+    fork
+      begin
+        repeat (6) @(posedge clk_rpt);
+        smp_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic rst_n_pulse(input int offset_ps, input int width_ps);
+    @(posedge pclk);
+    #(real'(offset_ps) / 1000.0);
+    assert_rst_n();
+    #(real'(width_ps) / 1000.0);
+    rst_n = 1'b1;
+    release_watch();
+  endtask
+
   task automatic drive_reset(input int which, input int level, input int phase);
     if (which == 0) begin
       if (level == 0) begin
         #1.0;
-        rst_n = 1'b0;
-        smp_reset = 1'b1;
-        for (int k = 0; k < 4; k++) begin
-          for (int s = 0; s < 3; s++) begin
-            pipe_mode[k][s] = RD_ANY;
-          end
-          launch_mode[k] = RD_ANY;
-        end
+        assert_rst_n();
       end else begin
         // phase 0 releases after a clk_smp edge that is aligned with clk_rpt, phase 1 after a middle edge
         forever begin
@@ -579,12 +642,7 @@ module bpd_top_tb;
           end
         end
         rst_n = 1'b1;
-        fork
-          begin
-            repeat (6) @(posedge clk_rpt);
-            smp_reset = 1'b0;
-          end
-        join_none
+        release_watch();
       end
     end else if (which == 1) begin
       #1.0;
@@ -790,6 +848,33 @@ module bpd_top_tb;
         end
         OP_CLOCK_WATCH: begin
           clock_watch(int'(a));
+        end
+        OP_RST_PULSE: begin
+          // rst_n low for b ps, starting a ps after a pclk edge, or c pclk cycles on beside the next commands
+          if (c != 0) begin
+            fork
+              begin
+                automatic int offset_ps = int'(a);
+                automatic int width_ps = int'(b);
+                automatic int delay = int'(c);
+                repeat (delay) @(posedge pclk);
+                rst_n_pulse(offset_ps, width_ps);
+              end
+            join_none
+          end else begin
+            rst_n_pulse(int'(a), int'(b));
+            pulse_first = 1'b1;
+          end
+        end
+        OP_START_CHECK: begin
+          if (first_taken[a] < 0 || first_taken[b] < 0) begin
+            fail($sformatf("no request taken on rd%0d or rd%0d after the clocks started", a, b));
+          end else if (first_taken[b] - first_taken[a] != longint'(c)) begin
+            fail($sformatf("first request taken on rd%0d %0d clk_rpt cycles after the one on rd%0d, expected %0d",
+                           b, first_taken[b] - first_taken[a], a, c));
+          end
+          first_taken[a] = -1;
+          first_taken[b] = -1;
         end
         OP_WAIT_REPORTS: begin
           wait_reports();

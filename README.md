@@ -10,7 +10,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 **Status: the partition signs off; the block does not yet.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 The partition (`bpd_part`, 1,688.64 x 582.12 um) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 018).
 The top (`bpd_top`, 8,830.08 x 759.78 um) as routed in run 020 and finished with the timing ECO in run 021 passes slack (setup +0.114 ns, hold +0.114 ns over both modes and all three corners), clocks, electrical, DRC (862 rules without a marker, 8,747 s, density not checked), LVS, IR drop and every other check of its full sign-off run but one.
-That one is `mutants`, listed in `signoff/pending`: 25 of 30 caught against a bar of 26, and the survivors change no specified port behaviour.
+That one was `mutants`, 25 of 30 caught against a bar of 26. A readout test at the restart of stopped partition clocks now catches a 26th, and the function checks pass with 26 of 30 and 16 of 20, which a full sign-off run has yet to repeat.
 Flat timing of the block fails on the block-wide skew, shift-mode hold and the partition's port budgets at its four placements; the project's other checks pass on the final netlists.
 Each figure below names the run that gave it (`runs/`).
 
@@ -35,7 +35,7 @@ Each figure below names the run that gave it (`runs/`).
 | Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 021 |
 | Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow, 0 router markers, DRC 0 markers, LVS clean | 018, 021 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
-| Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 25 of 30 (open, listed) and 16 of 20 | CI |
+| Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |
 
 ## Using the repository

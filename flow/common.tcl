@@ -31,9 +31,6 @@ if {![info exists clock_line_spacing]} {
 if {![info exists clock_line_cell]} {
   set clock_line_cell sg13g2_inv_16
 }
-if {![info exists clock_wire_rc]} {
-  set clock_wire_rc {2.48603E-03 1.44812E-04}
-}
 set place_wire_option {}
 if {[info exists place_max_wire_length]} {
   set place_wire_option [list -max_wire_length $place_max_wire_length]
@@ -100,7 +97,7 @@ proc set_parasitics {} {
   set_layer_rc -via TopVia1 -resistance 0.4E-3
   set_layer_rc -via TopVia2 -resistance 0.22E-3
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
 proc connect_supplies {} {

@@ -81,11 +81,13 @@ set cap_margin 20
 # CLOCK TREE
 # Clock nets route on Metal4 and up, so that the long clock lines along the
 # strip run on Metal5, at about half the resistance of the lower layers, and
-# alike on every line. Their estimate before routing takes the two layers'
-# resistance with a share for the vias, and the stock capacitance.
+# alike on every line. Their estimate before routing keeps the stock clock
+# wire, whose delay per length is that of the stock signal wire: the timer
+# took the lines to the partitions' pins for signal nets, and with a clock
+# wire of Metal5's resistance those lines read 0.6 ns slower than the
+# others.
 set cts_buffer_distance 600.0
 set clock_min_layer Metal4
-set clock_wire_rc {0.8E-03 1.44812E-04}
 set clock_line_spacing 750.0
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is the root buffer
 

@@ -129,10 +129,12 @@ foreach {port mux} {clk_smp u_smp_mux/u_mux clk_rpt u_rpt_mux/u_mux} {
   set row_y [expr {$row_y - $row_height}]
 }
 
-# The pclk and clk_ncr muxes stand at the column's north-east corner, so
-# that their scan_clk lines are no longer than the line to the column's tap.
-# Left to the placer beside their west pins, they set the length of every
-# line.
+# The pclk and clk_ncr muxes stand at the west end of the column's top row,
+# above their registers and still no farther from the clock pins than the
+# last partition's pins. Left to the placer beside their west pins, lower
+# down, they set the length of every line; at the column's north-east
+# corner their trees ran 2 mm back west and spread their registers over
+# 0.65 ns.
 set row_y [expr {$core_top - $row_height}]
 foreach mux {u_apb_mux/u_mux u_ncr_mux/u_mux} {
   foreach row [[ord::get_db_block] getRows] {
@@ -140,7 +142,7 @@ foreach mux {u_apb_mux/u_mux u_ncr_mux/u_mux} {
       set row_orient [$row getOrient]
     }
   }
-  place_at [[ord::get_db_block] findInst $mux] [expr {$column_right - 20.0}] $row_y $row_orient
+  place_at [[ord::get_db_block] findInst $mux] [expr {$core_x + 20.0}] $row_y $row_orient
   set row_y [expr {$row_y - $row_height}]
 }
 

@@ -148,7 +148,7 @@ Global-route parasitics put the clock trunks' wire delays at twice the extracted
 * ``flow/eco_shift.tcl`` repairs setup in mode ``shift`` (0.05 ns margin).
   In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
   The two modes need separate sessions, because an input delay with a reference pin can't be replaced by another mode's.
-* Finishing then repairs setup (0.05 ns margin, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and resizes each buffer whose extracted load breaks its capacitance limit.
+* Finishing then repairs setup (0.05 ns margin, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and mends each pin over its capacitance or slew limit at the driver of its net: a buffer or another cell takes the next drive strength, and a macro output gets a buffer beside its pin.
 
 A net that a repair changes loses its extracted parasitics and is estimated from placement.
 ``repair_design`` is not used here: it estimates every net afresh, so it missed two port buffers with 1 mm of wire behind them, and a ``buf_1`` that it added for fanout came out 0.6 ns slower than it had estimated (run 021).

@@ -45,31 +45,84 @@ proc eco_timing {mode} {
   report_worst_slack -min -digits 3
 }
 
-# Buffers whose load breaks their capacitance limit, each resized to the
-# next buffer that can drive it. Repair_design can't see these loads, since
-# it estimates every net afresh and leaves the extracted wire out.
-proc eco_size_overloaded_buffers {} {
+# Pins over their capacitance or slew limit in the extracted timing, each
+# mended at the driver of its net. Repair_design can't see these loads,
+# since it estimates every net afresh and leaves the extracted wire out.
+# A buffer is resized to the next buffer that drives the load, and any
+# other cell to the next drive strength of its kind. A macro output gets a
+# buffer beside its pin: two window SRAM outputs of the partition drove up
+# to 74 fF against 64 after the ECO's hold cells (run 022).
+proc eco_repair_electrical {} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_slew -violators
   set report [sta::redirect_string_end]
+  set block [ord::get_db_block]
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set resized {}
+  set mended {}
+  set buffered 0
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
-    set name [file dirname $pin]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL" || [dict exists $resized $name]} {
+    # The database escapes the brackets of names that the timer prints bare.
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      puts "ECO: $pin over its limit, instance not found"
       continue
     }
-    set at [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$at < 0 || $at == [llength $sizes] - 1} {
-      puts "ECO: $pin over its capacitance limit, not a buffer that can grow"
+    set iterm [$inst findITerm [file tail $pin]]
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set iterm $other
+        }
+      }
+    }
+    set driver [$iterm getInst]
+    set name [$driver getName]
+    if {[[$driver getMaster] isBlock]} {
+      set name $name/[[$iterm getMTerm] getName]
+    }
+    if {[dict exists $mended $name]} {
       continue
     }
-    set master [lindex $sizes [expr {max($at + 1, 2)}]]
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    dict set resized $name $master
+    set master_name [[$driver getMaster] getName]
+    set at [lsearch -exact $sizes $master_name]
+    if {[[$driver getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set scale [expr {double([$block getDbUnitsPerMicron])}]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -buffer_name eco_macro_buffer_$buffered \
+        -net_name eco_macro_buffer_net_$buffered -location [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}]]
+      incr buffered
+      dict set mended $name sg13g2_buf_4
+      continue
+    } elseif {$at >= 0} {
+      if {$at == [llength $sizes] - 1} {
+        puts "ECO: $pin over its limit, driven by the largest buffer"
+        continue
+      }
+      set master [lindex $sizes [expr {max($at + 1, 2)}]]
+    } elseif {[regexp {^(.*_)(\d+)$} $master_name -> stem strength]} {
+      set master {}
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $strength && [[ord::get_db] findMaster $stem$candidate] ne "NULL"} {
+          set master $stem$candidate
+          break
+        }
+      }
+      if {$master eq {}} {
+        puts "ECO: $pin over its limit, driven by $master_name with no stronger kind"
+        continue
+      }
+    } else {
+      puts "ECO: $pin over its limit, driven by $master_name"
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    dict set mended $name $master
   }
-  puts "ECO: [dict size $resized] overloaded buffers resized"
+  puts "ECO: [expr {[dict size $mended] - $buffered}] drivers resized, $buffered macro outputs buffered"
 }
 
 # Every repair in a session goes through the incremental global router, which

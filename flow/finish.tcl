@@ -42,7 +42,7 @@ if {$finish_eco_hold_margin ne {}} {
   eco_route_start
   repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_pin_swap
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
-  eco_size_overloaded_buffers
+  eco_repair_electrical
   lassign [eco_release $snapshot] cells nets
   global_route -end_incremental
   puts "timing ECO: $cells cells added or resized, $nets nets routed again"

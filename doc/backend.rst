@@ -274,3 +274,38 @@ What is open is the top's, as run 016 records it:
 * The readout ports have no buffer at the top, and a clock port's buffer stands at the centre of its loads.
 * Flat timing finds block skew over 0.8 ns and partition budget misses, most of them on ``shift`` input minimums.
 * The block's chains shift clean on the final netlists (``checks/scan_shift``).
+
+Hand-off views
+==============
+
+``flow/handoff.mk`` writes the views of both levels from their finished databases into ``build/handoff/LEVEL`` (``make handoff``).
+The partition's Liberty and abstract are copies of the views that the top was built with.
+The top's are written by ``flow/views.tcl`` in the same way, one corner a session from ``8_final.odb`` with its nominal SPEF.
+
+* ``flow/handoff_extract.tcl`` extracts each finished layout once, with the kit flow's rules, and writes the nominal figures as ``typ`` and the same scaled by 1.12 and 0.88 as ``slow`` and ``fast``.
+* ``write_abstract_lef`` writes no antenna figures, so ``flow/handoff_lef.py`` adds them to each signal pin of the abstract.
+  From the finished database it sums the gate and diffusion areas that the cells' LEF gives for the pins on the port's net, and the net's metal and cut area on each layer.
+  The pins and obstructions stay as written.
+* ``flow/handoff_sdc.tcl`` replaces each ``at_mean_arrival`` of the committed SDC by the clock pin that it picks with all three corners loaded, and sets the clocks propagated in place of the sign-off procs.
+  A second session reads the result alone and must give the same worst setup and hold slack at every corner, over all paths and over the paths from inputs and to outputs.
+* The top's netlist carries the partition's module ahead of its own.
+
+``make hold-report`` writes ``build/hold_report.txt`` with ``checks/hold_buffers.py``, and ``make hold-report-part`` the partition's part alone.
+Hold cells are counted as in the hold-buffer check, by cell type and against the standard-cell area.
+Each is placed in a region by what its chain of buffers and delay cells joins:
+
+==============================  =============================================================================
+Region                          Hold cells
+==============================  =============================================================================
+ports (partition)               on a chain that reaches one of the partition's ports
+inside (partition)              every other one
+scan steps (top)                on a chain that reaches a chain port, a scan input or a lock-up latch
+partition ports (top)           on a chain that reaches a partition's pin, wherever it stands
+strip segments (top)            every other one standing above the partitions
+column (top)                    every other one standing west of partition 0
+elsewhere (top)                 every other one, under or between the partitions
+==============================  =============================================================================
+
+Hold is timed in both modes at the three corners with propagated clocks on the hand-off SPEFs, one session for each mode and corner.
+Each level is timed on its own database as sign-off times it, and the block as placed in ``sta`` on the hand-off netlist of the top, with the partition's SPEF read for each ``u_partK``.
+``make handoff-bad`` shows each hand-off script and the report failing on its case in ``tests/cases/handoff``.

@@ -2,53 +2,194 @@
 Integration notes
 =================
 
-Tukums-BPD is delivered as one hard block, ``bpd_top``, with four placed copies of the partition ``bpd_part`` inside it.
-These notes give what the chip must provide around it.
+Tukums-BPD is delivered as one hard block, ``bpd_top``, which holds four placed copies of the partition ``bpd_part`` and 17 SRAMs.
+These notes give what the chip must provide around the block and what it can rely on.
+Each figure names the run in ``runs/`` that gave it.
+Figures marked *estimate* rest on the SRAMs' Liberty and LEF abstracts rather than on their layout.
+Entries marked **PLACEHOLDER** wait for the first hand-off run of the top, which has not been made yet.
 
-Placement and power
-===================
+Views
+=====
 
-* The block is a rectangle of at least 5:1.
-  Its north edge faces the channelizer, its south edge the demodulator array, and its west edge the APB, NCR and scan sources.
-* Signals use Metal1 to TopMetal1.
-  TopMetal2 is reserved for chip power, and the block's supply pins are on TopMetal2.
-* The block's static IR drop is within 1.5% of each rail.
-  The chip grid must keep its own drop to the block's pins within 1.5%, so that the total stays within 3%.
+``make handoff`` writes the views from the finished databases into ``build/handoff/bpd_top``, and the partition's into ``build/handoff/bpd_part``.
+
+========================  ==============================================================================
+File                      Content
+========================  ==============================================================================
+``bpd_top.gds``           full layout, partitions and SRAMs included
+``bpd_top.lef``           abstract with pins, obstructions and the antenna figures of each signal pin
+``bpd_top_CORNER.lib``    interface timing model in mode ``func`` at ``slow``, ``typ`` and ``fast``
+``bpd_top.v``             final netlist, with the ``bpd_part`` module in the same file
+``bpd_top_CORNER.spef``   parasitics of the top at each corner
+``bpd_part_CORNER.spef``  parasitics of the partition (in ``bpd_part/``), read once for each ``u_partK``
+``bpd_top.MODE.sdc``      the constraints the block was signed off with, for ``func`` and ``shift``
+========================  ==============================================================================
+
+* The SPEFs are the nominal extraction at ``typ``, scaled by 1.12 at ``slow`` and 0.88 at ``fast`` as the block's sign-off scales them.
+* The Liberty models are written from the nominal extraction at every corner, one corner a session, in the same way as the partition's views that the top was built with.
+* The SDC files name the clock pin of the register nearest each clock's mean arrival as the reference of the port delays, so they read in any STA with the netlist and the SPEFs.
+  The hand-off run checks that each one times the layout exactly as the committed constraints do.
+
+Outline and pins
+================
+
+The die is 8,830.08 x 759.78 um, 11.6:1 (run 020).
+Signals and the block's own grid use Metal1 to TopMetal1, and TopMetal2 carries the supply straps.
+The abstract obstructs every layer up to TopMetal2 over the whole block, apart from the pins, so the chip routes no signal over the block and its grid joins the block only at the supply pins.
+
+=====  ===================================================================  ======================================================
+Edge   Ports                                                                Where
+=====  ===================================================================  ======================================================
+north  ``s_smp_tdata``, ``s_smp_tvalid``                                    above the top column
+north  ``clk_smp``, ``clk_rpt``                                             a 40 um span above the partition row (``bpd_top.lef``)
+south  ``rdK_req``, ``rdK_addr``, ``rdK_data``, ``rdK_valid``               under partition K (K = 0 to 3)
+south  ``m_rpt_tdata``, ``m_rpt_tvalid``                                    under the top column, east of the time plan
+west   APB, ``pclk``, ``presetn``, ``clk_ncr``, ``rst_ncr_n``, ``rst_n``,   above the time plan
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  ===================================================================  ======================================================
+
+Signal pins are on Metal2 and Metal4 along the north and south edges and on Metal3 along the west edge.
+
+Power
+=====
+
+==========================  ==========================================================================================================================
+Item                        Value
+==========================  ==========================================================================================================================
+supply pins                 ``VDD`` and ``VSS`` on TopMetal2, 5 um straps at 75.6 um pitch and 20 um offset, running east to west over the whole block
+block grid                  Metal1 rails and TopMetal1 straps (4 um at 75.6 um), Metal5 straps over the SRAMs
+power at typical, workload  205.5 mW, of which 4 x 33.3 mW in the partitions (run 021), *estimate*
+==========================  ==========================================================================================================================
+
+The specification limits the static IR drop to 3% of each rail and shares it 1.5% to each level, because the drops add along the supply path.
+For the chip, the block is one level: the chip grid may drop at most 1.5% of each rail up to the block's TopMetal2 pins, and the block's two grids share the other 1.5%.
+
+=======================================  ==================================  ========
+Drop                                     Measured                            Run
+=======================================  ==================================  ========
+top grid, from the TopMetal2 pins        0.094% (``VSS``), 0.091% (``VDD``)  021
+partition grid, from its TopMetal1 pins  0.056% (0.68 mV)                    018
+block, the two added                     0.150%                              018, 021
+=======================================  ==================================  ========
+
+Each level was analysed with ideal supplies at its own pins, and the figures are *estimates*.
 
 Clocks
 ======
 
-=============  ===========  ========================================================================
-Clock          Frequency    Requirement at the pins
-=============  ===========  ========================================================================
-``clk_smp``    115.2 MHz    main clock
-``clk_rpt``    57.6 MHz     divided from ``clk_smp``, rising edges aligned with it within 0.15 ns
-``pclk``       50 MHz       asynchronous
-``clk_ncr``    27 MHz       asynchronous
-``scan_clk``   25 MHz       shift only, with ``scan_mode`` and ``scan_en`` high
-=============  ===========  ========================================================================
+Port budgets count from the mean clock arrival at the block's registers.
+The chip's clock tree must therefore bring each functional clock pin ahead of its own registers on the far side of the block's ports by the block's latency, which the Liberty models carry as their clock tree paths.
+The setup uncertainty of 3% of each period and the hold uncertainty of 50 ps must cover the chip's jitter.
 
-The block's timing already allows 0.15 ns between the ``clk_smp`` and ``clk_rpt`` pin edges, in either direction.
-A larger offset at the pins eats into the hold margin of the two readout hand-offs and the report port, and is not covered.
+============  ===========  ==============================================  =========================  ==============================
+Pin           Period (ns)  Required at the pin                             Insertion, slow (run 021)  Clock tree path in the Liberty
+============  ===========  ==============================================  =========================  ==============================
+``clk_smp``   8.68         reference of the sample domain                  4.26 ns, skew 1.05 ns      **PLACEHOLDER**
+``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  4.30 ns, skew 1.52 ns      **PLACEHOLDER**
+                           edge, within 0.15 ns of it either way
+``pclk``      20.0         asynchronous                                    not recorded               **PLACEHOLDER**
+``clk_ncr``   37.03        asynchronous                                    not recorded               no port counts from it
+``scan_clk``  40.0         mode ``shift`` only                             7.99 ns, skew 2.73 ns      not modelled (``func`` only)
+============  ===========  ==============================================  =========================  ==============================
+
+The offset between the ``clk_smp`` and ``clk_rpt`` pins is timed as 0.15 ns in both directions, added to the uncertainty of every path between the two clocks.
+A larger offset at the pins eats into the hold margin of the readout hand-offs and the report port, and is not covered.
+Insertion and skew are those of flat timing over the whole block, and they exceed the specification's 5.1 ns and 0.8 ns (see Open items).
 
 Resets
 ======
 
-``rst_n``, ``presetn`` and ``rst_ncr_n`` are asynchronous and active low, and each is synchronized inside the block.
-Each can be asserted alone, with the outcomes given in the design plan ("Resets alone").
-After ``rst_n`` every carrier is disabled and no page of the time plan is active, so software must program the settings and request a page switch again.
+The three resets are asynchronous and active low, and each is synchronized inside the block.
+No order is required between them.
+A port takes transfers from the third edge of its clock after its reset is released.
+After ``rst_n`` or ``presetn``, plan writes are refused until ``PAGE_STATE`` bit 4 (copy valid) is set, about 8 ``pclk`` cycles later.
+In mode ``shift`` the tester holds all three inactive.
 
-Demodulator readout
-===================
+=============  ==========================================  ============================================================================================================
+Reset          Clears                                      Asserted alone (design plan, "Resets alone")
+=============  ==========================================  ============================================================================================================
+``rst_n``      every ``clk_smp`` and ``clk_rpt`` register  Settings return to zero, so every carrier is disabled, and no page is active.
+               of the top and the partitions               APB accesses to the sample domain end at once with ``apb_pslverr``, and a transfer in flight is dropped.
+                                                           Both plan pages stay locked until the sample domain runs again.
+``presetn``    the APB slave and the ``pclk`` side of      A settings write that the sample domain has seen completes, and one it has not seen is dropped.
+               both handshakes                             Both plan pages stay locked until the first refresh, and a plan write in progress may or may not take place.
+``rst_ncr_n``  the NCR counter                             ``NCR_TIME`` may read any value for two ``clk_smp`` cycles after the reset falls or rises.
+                                                           Nothing else changes.
+=============  ==========================================  ============================================================================================================
 
-* A demodulator fetches a burst from the history of the partition that owns its carrier, over that partition's readout port ``rdK``.
-  It computes the word address from the report's tag, ``{carrier[2:0], tag[7:2]}``, and reads back from the UW end.
-* A request made at a ``clk_rpt`` edge is answered at the fourth edge after its launch, with one request possible every cycle.
-* A reported burst can be fetched for at least 8,192 ``clk_smp`` cycles after its report, even after its carrier has been disabled.
-  With the half-width limit of 80 samples, its UW start stays in the history for at least 17 samples (over 540 ``clk_rpt`` cycles) after the eighth fetch of one partition could have ended.
+After ``rst_n``, software must write the settings again and request a page switch, which takes effect at the next superframe marker.
 
-Reports
-=======
+Port budgets
+============
 
-The report port has no TREADY.
-The receiver must take a report in every ``clk_rpt`` cycle in which ``m_rpt_tvalid`` is high.
+Budgets are the specification's, in ns, with every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+All of them are met in the sign-off of run 021, whose worst setup slack is +0.191 ns in ``func`` (+0.114 ns on the ``rst_n`` recovery in ``shift``) and whose worst hold slack is +0.114 ns over both modes and all corners.
+
+======================================  ========  ===============  ================  ============
+Ports                                   Clock     Input min / max  Output min / max  In ``shift``
+======================================  ========  ===============  ================  ============
+``s_smp_tdata``, ``s_smp_tvalid``       clk_smp   0.4 / 3.9                          0.4 / 10.0
+``rdK_req``, ``rdK_addr``               clk_rpt   0.8 / 6.9                          0.8 / 10.0
+``rdK_data``, ``rdK_valid``             clk_rpt                    0.8 / 6.9         0.8 / 10.0
+``m_rpt_tdata``, ``m_rpt_tvalid``       clk_rpt                    0.0 / 7.8         0.0 / 10.0
+APB                                     pclk      0.0 / 10.0       0.0 / 10.0        0.0 / 10.0
+``scan_in``, ``scan_en``, ``scan_out``  scan_clk                                     0.0 / 10.0
+======================================  ========  ===============  ================  ============
+
+In mode ``shift`` every port is timed against ``scan_clk``.
+
+* A readout request taken at a ``clk_rpt`` edge is answered with ``rdK_valid`` at the third edge after it, so launch to capture is exactly 4 ``clk_rpt`` cycles, and a request can be made every cycle (Tukums-BPD interface, "Readout ports").
+* A reported burst stays readable for at least 8,192 ``clk_smp`` cycles after its report, even after its carrier has been disabled.
+* The channelizer and report ports have no TREADY, so the receiver of ``m_rpt`` must take a report in every ``clk_rpt`` cycle in which ``m_rpt_tvalid`` is high.
+
+Scan
+====
+
+Shift runs with ``scan_mode`` and ``scan_en`` high, the functional clocks held low and the resets inactive.
+Block chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of partitions 0 to 3, then the top's chain ``k``, to ``scan_out[k]``.
+
+=====  ======================  ==========================
+Chain  Shift cycles (run 021)  Shift simulation (run 021)
+=====  ======================  ==========================
+0      4,068                   pass
+1      4,063                   pass
+2      4,068                   pass
+3      4,063                   pass
+=====  ======================  ==========================
+
+* A lock-up latch (``sg13g2_dllrq_1``, open while the clock of the flop before it is low) stands ahead of each partition's ``scan_out`` and at every change of clock tree inside a chain.
+  The latches add no shift cycle.
+* ``scan_out[k]`` follows the last flop of the top's chain through its port buffer, so it changes after the rising edge of ``scan_clk``.
+* Capture is not timed.
+
+Antennas
+========
+
+Behind every input pin that switches, the block's own net reaches only a buffer, a delay cell or a diode, and every output pin is driven by a buffer.
+
+==========================================  ===================================================  ============
+Figure                                      Value                                                Run
+==========================================  ===================================================  ============
+figures on each signal pin of the abstract  partial metal and cut area of the pin's net on each  hand-off
+                                            layer, gate area, diffusion area
+largest gate area on an input pin           **PLACEHOLDER**                                      top hand-off
+inputs with no diode inside the block       **PLACEHOLDER**                                      top hand-off
+kit deck on the block's GDS                 no violation                                         021
+stricter deck on the top's GDS              5 nets at cumulative ratios of 200.3 to 238.7,       021
+                                            against 200
+==========================================  ===================================================  ============
+
+The partial metal areas count the whole net on each layer, so they overstate a net that reaches its gate only through a higher layer.
+The chip's antenna check must protect each input pin from the chip's own wire with these figures.
+
+Open items and what was not checked
+===================================
+
+* The block is not signed off: the top's testbench catches 25 of 30 mutants against a bar of 26 (``signoff/pending``).
+* Flat timing of the block (run 021) finds hold misses of up to -0.533 ns in ``shift`` at the slow corner and -0.169 ns in ``func``, block skew over 0.8 ns, ``scan_clk`` insertion over 5.1 ns, and 1,133 partition budget misses at the four placements.
+  The block's own sign-off, which times the partitions through their views, meets every budget.
+* The Liberty models cover mode ``func`` only, and they rest on the nominal extraction at every corner.
+* DRC density was not checked (run 021).
+* The five nets that the stricter antenna deck flags have no extra diode (run 021).
+* Reset pulses shorter than one ``pclk`` period were not verified, and the specification gives no minimum width.
+* IR drop was analysed for each level with ideal supplies at its pins, and the chip grid was not modelled.

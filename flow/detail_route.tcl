@@ -10,7 +10,7 @@ detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 # One more round of diodes where rerouted nets broke the rule again. Each
 # round reruns the router's first passes.
 if {[check_antennas -report_file $out/7_route_antennas.rpt]} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $antenna_margin
   check_placement -verbose
   connect_supplies
   detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -159,11 +159,22 @@ if {[llength $blocks]} {
   clock_line $scan_net $scan_x [$scan_root findITerm A] $root_x [expr {$core_top - 4 * $row}] $west_length \
     $west_stages [list [expr {$core_top - 4 * $row}] [expr {$core_top - 4 * $row}]] $stage_master line_scan_clk_west
 
-  # One length and stage count for every line, from the farthest load.
+  # One length and stage count for every line, from the farthest load. Each
+  # clock's lines run out on a row of their own and back on another.
+  set rows {clk_smp {2 6} clk_rpt {3 7} scan_clk {4 8}}
+  proc driver_x {net} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        return [lindex [[$driver getInst] getLocation] 0]
+      }
+    }
+    error "clock line: [$net getName] has no driver"
+  }
   set length 0
   foreach line $lines {
     lassign $line clock net iterm x y name
-    set reach [expr {abs($x - $root_x) + abs($core_top - $y)}]
+    set line_y [expr {$core_top - [lindex [dict get $rows $clock] 0] * $row}]
+    set reach [expr {abs($x - [driver_x $net]) + abs($line_y - $y)}]
     if {$reach > $length} {
       set length $reach
       set farthest "$clock $name"
@@ -171,15 +182,9 @@ if {[llength $blocks]} {
   }
   set stages [expr {int(ceil(double($length) / [dbu $clock_line_spacing])) | 1}]
   puts [format "clock lines: %d lines of %.0f um in %d stages, set by %s" [llength $lines] [um $length] $stages $farthest]
-  set rows {clk_smp {2 6} clk_rpt {3 7} scan_clk {4 8}}
   foreach line $lines {
     lassign $line clock net iterm x y name
-    set driver_x $root_x
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set driver_x [lindex [[$driver getInst] getLocation] 0]
-      }
-    }
+    set driver_x [driver_x $net]
     lassign [dict get $rows $clock] line_row return_row
     clock_line $net $driver_x $iterm $x $y $length $stages \
       [list [expr {$core_top - $line_row * $row}] [expr {$core_top - $return_row * $row}]] $stage_master line_${clock}_$name

@@ -28,7 +28,7 @@ TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start 
 .SECONDARY:
 
 
-.PHONY: part-route part-final top-route top-final signoff
+.PHONY: part-route part-final top-route top-final top-clocks signoff
 .PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
   top-synth top-floorplan top-pdn top-place ci ci-flow ci-check ci-check-bad check clean
 
@@ -102,6 +102,17 @@ $(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco_shift.odb flow/finish.tcl flow/eco_proc
 	$(call TIMED,$(ENV) KLAYOUT=$(KLAYOUT) $(OPENROAD) -log $(BUILD)/$*/8_final.log flow/finish.tcl,finish)
 
 $(TOP)/8_final.odb: $(PART)/8_final.odb
+
+# Clock arrivals of the top per mode and corner, with each partition's
+# registers estimated from its pin and its view (default: global route).
+CLOCK_STAGE ?= 6_grt
+top-clocks: $(TOP)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@for mode in func shift; do for corner in slow fast; do \
+	  LEVEL=bpd_top BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) CLOCK_STAGE=$(CLOCK_STAGE) \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) -log $(TOP)/$(CLOCK_STAGE)_clocks_$${mode}_$$corner.log \
+	    flow/clock_report.tcl > /dev/null || exit 1; \
+	  echo "$$mode $$corner"; cat $(TOP)/$(CLOCK_STAGE)_clocks_$${mode}_$$corner.txt; \
+	done; done
 
 part-route: $(PART)/7_route.odb
 part-final: $(PART)/8_final.odb

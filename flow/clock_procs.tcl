@@ -11,14 +11,23 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-proc view_latency {block clock {corner slow}} {
+# The minimum and maximum clock tree paths of a block's clock pin in its
+# timing view, and their mean.
+proc view_range {block clock {corner slow}} {
   set handle [open $::env(BUILD_DIR)/$block/views/${block}_$corner.lib]
   set text [read $handle]
   close $handle
   set start [string first "pin(\"$clock\")" $text]
   set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
   set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body]
-  return [expr {([lindex $values 1] + [lindex $values 3]) / 2}]
+  if {[llength $values] < 4} {
+    error "no clock tree path for $clock in the $corner view of $block"
+  }
+  return [list [expr {min([lindex $values 1], [lindex $values 3])}] [expr {max([lindex $values 1], [lindex $values 3])}]]
+}
+
+proc view_latency {block clock {corner slow}} {
+  return [expr {[tcl::mathop::+ {*}[view_range $block $clock $corner]] / 2}]
 }
 
 # Buffers go in one at a time on a net (ahead of all its loads) or ahead of

@@ -20,19 +20,6 @@ if {$stage eq "6_grt"} {
   estimate_parasitics -placement
 }
 
-proc view_range {block clock corner} {
-  set handle [open $::env(BUILD_DIR)/$block/views/${block}_$corner.lib]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"$clock\")" $text]
-  set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
-  set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body]
-  if {[llength $values] < 4} {
-    error "no clock tree path for $clock in the $corner view"
-  }
-  return [list [expr {min([lindex $values 1], [lindex $values 3])}] [expr {max([lindex $values 1], [lindex $values 3])}]]
-}
-
 set file $out/${stage}_clocks_${mode}_$corner.txt
 set handle [open $file w]
 puts $handle [format "%-22s %6s %8s %8s %8s" sinks count min_ns max_ns mean_ns]

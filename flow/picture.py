@@ -15,6 +15,7 @@ config.produce_via_geometry = False
 config.produce_special_routing = True
 config.produce_regions = False
 config.macro_resolution_mode = 1
+config.instance_property_name = 1
 
 view = pya.LayoutView()
 view.load_layout(design, options, False)
@@ -52,7 +53,32 @@ for info in layout.layer_infos():
     props.width = 1
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-box = layout.top_cell().dbbox()
+# MARKED CELLS
+# Instances whose names start with one of the given prefixes (the clock
+# lines, roots and taps) get a filled box of their own, so that the trunks
+# show.
+top = layout.top_cell()
+marked = tuple(name for name in globals().get("mark", "").split(",") if name)
+if marked:
+    marker = layout.layer(pya.LayerInfo(1000, 0, "MARK"))
+    for inst in top.each_inst():
+        if str(inst.property(1) or "").startswith(marked):
+            top.shapes(marker).insert(inst.bbox().enlarged(6000, 6000))
+    props = pya.LayerPropertiesNode()
+    props.source_layer = 1000
+    props.source_datatype = 0
+    props.frame_color = 0x00a000
+    props.fill_color = 0x00a000
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+
+# A window in um zooms to part of the layout.
+if globals().get("window"):
+    x0, y0, x1, y1 = (float(value) for value in window.split())
+    box = pya.DBox(x0, y0, x1, y1)
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
+    box = top.dbbox()
 pixels = int(width)
 view.save_image(png, pixels, max(1, int(pixels * box.height() / box.width())))

@@ -80,14 +80,19 @@ Those trims scaled differently from the long wires between corners, and flat tim
 The distribution is now built from clock lines (``clock_line`` in ``flow/clock_procs.tcl``):
 
 * Each region (the column, and the strip above each partition) gets one tap buffer (``sg13g2_buf_16``) at the centre of its sinks behind each functional root mux, and the tree builder makes a tree below each tap.
-* Every tap, every partition clock pin (``clk_smp``, ``clk_rpt`` and ``scan_clk``) and the scan inputs of the ``pclk`` and ``clk_ncr`` muxes is reached by a line of its own: a chain of ``sg13g2_buf_16`` with the same length and the same stage count for every line of every clock, about 600 um a stage.
+* Every tap, every partition clock pin (``clk_smp``, ``clk_rpt`` and ``scan_clk``) and the scan inputs of the ``pclk`` and ``clk_ncr`` muxes is reached by a line of its own: a chain of ``sg13g2_inv_16`` with the same length and the same odd stage count for every line of every clock, about 750 um a stage, so that every path passes an even number of inverters.
+  An inverter stage takes about 0.09 ns at the slow corner where a ``sg13g2_buf_16`` stage takes 0.17 ns.
   The length is that of the farthest load, and a nearer load gets a detour along the strip, out beyond its x on one row and back on another, with a buffer at the turn, so that every stage keeps its wire.
 * The functional pins stand on the north edge where the lines to the column's tap and to the last partition's pins are equally long, about 4.3 mm from the west edge, and the two root muxes stand under them.
   The taps hang on the mux outputs, the partition pins on the port buffers' outputs beside the muxes.
 * ``scan_clk`` enters at the north end of the west edge and runs along the strip to the root muxes' scan inputs.
-  There it takes lines of the same length to the four partitions' ``scan_clk`` pins and to the ``pclk`` and ``clk_ncr`` muxes in the column, so that in mode ``shift`` every register is reached through the same buffers as in ``func``.
+  There it takes lines of the same length to the four partitions' ``scan_clk`` pins and to the ``pclk`` and ``clk_ncr`` muxes at the west end of the column's top row.
+  In mode ``shift`` every path is thus the functional one with the west line in front, except that the partitions take their own lines of the same shape and the ``pclk`` and ``clk_ncr`` registers a line that they do not use in ``func``.
+* Clock nets at the top route on Metal4 and up, so that the lines run on Metal5 along the strip.
 
-What differs between paths is then the tree below each tap or partition pin, which is built of cells at short distances and scales like the cells of the lines.
+What differs between paths is then the tree below each tap or partition pin and the trims.
+Trees and trims are cells at short distances, which scale between the slow and fast corners by about 2.2 to 2.4, while a line stage scales by about 1.5.
+The trims are therefore kept to the difference of the trees, which the lines do not carry.
 Delay buffers (``sg13g2_buf_4``, as before) take up only that difference, in this order:
 
 #. the taps of each clock up to the latest region's mean (the column, whose tree is the deepest);
@@ -95,8 +100,11 @@ Delay buffers (``sg13g2_buf_4``, as before) take up only that difference, in thi
 #. the ``clk_rpt`` mux output until its registers' mean meets that of ``clk_smp``;
 #. each partition pin up to the top's mean less the partition's own latency.
 
-In mode ``shift`` the shift session delays the scan inputs of the ``pclk`` and ``clk_ncr`` muxes to the ``clk_smp`` registers' mean, and each partition's ``scan_clk`` pin like its functional pins, at the fast corner.
-``flow/clock_report.tcl`` estimates the arrivals that flat timing will measure from a placed or routed top and the partitions' views, per mode and corner, so that the distribution is judged at both corners before routing.
+Each partition's ``scan_clk`` pin takes the same trim as its ``clk_smp`` pin.
+The shift session delays the scan inputs of the ``pclk`` and ``clk_ncr`` muxes to the ``clk_smp`` registers' mean at the slow corner, with both corners loaded.
+Trims go in one buffer at a time at the ``clk_smp`` root, since buffers in a chain add more than the first one beside a larger load, and elsewhere a first buffer goes in only for a shortfall of 0.065 ns, half a ``sg13g2_buf_4`` at the slow corner.
+Each partition's ``clk_rpt`` pin is trimmed against its own ``clk_smp`` pin and the two latencies of its view, so that the offset at the history macro does not add two roundings.
+``make top-clocks`` (``flow/clock_report.tcl``) estimates the arrivals that flat timing will measure from a placed or routed top and the partitions' views, per mode and corner, so that the distribution is judged at both corners before detailed routing.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 

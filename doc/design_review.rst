@@ -83,3 +83,55 @@ Every row below is fixed in the design plan, and the last column names the test 
      - constraints of both levels (timing notes); flat timing with the offset (run 016: hand-offs met, block skew and budgets open)
 
 These were also checked and found sound: two window reads and one masked write in four cycles, history write bandwidth, input buffer depth, the window and time-plan read paths, pins per edge, the 3.3 + 1.8 ns insertion split, the 1.5% + 1.5% IR split, scan chain lengths and lock-up latches, hold padding at SRAM inputs, and rotating the UW instead of the data.
+
+Top clock distribution
+======================
+
+The clock lines of the top (Back-end notes, "Top clock distribution") changed the clock architecture, so they were reviewed in the same way before their first run: one reviewer with no part in them, given the requirements, the plan and the new distribution, worked cases through both modes at both corners with the kit's Liberty on hand-built chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``scan_clk`` insertion in ``shift``: west pin, a 4.3 mm line along the strip to the root muxes, a line of the common length to partition 3 and its tree make 5.8 to 6.0 ns at the slow corner with ``sg13g2_buf_16`` stages, against 5.1 ns, before any trim.
+     - high
+     - Lines of ``sg13g2_inv_16`` (0.09 ns a stage where a buffer takes 0.17 ns), clock nets on Metal4 and up so that the lines run on Metal5, and the root placed where the lines balance. The ``scan_clk`` pin stays on the west edge, as the specification gives it.
+     - ``make top-clocks`` at the clock tree and global route of run 023; flat timing of the finished top (not yet run)
+   * - C2
+     - ``scan_clk`` skew inside a partition (0.55 to 0.79 ns against 0.5 in run 021) counts only the partition's registers, which all hang on its one ``scan_clk`` pin, so no change at the top can mend it.
+     - high
+     - None at the top. On the partition's own clock tree database (run 022, placement estimate, slow corner) its registers in ``shift`` span 0.19 ns, so the larger flat figure comes from what the partition sees at its pin in the block, which flat timing of run 023 is to show.
+     - flat timing of the finished top, per partition (not yet run)
+   * - C3
+     - The common line length is set by whichever load is farthest, and the placer put the ``pclk`` and ``clk_ncr`` muxes beside their west pins, which made every line 0.6 mm longer (8 stages instead of 7).
+     - medium
+     - Both muxes stand fixed at the west end of the column's top row, and the clock tree log names the line that sets the length.
+     - ``5_cts.log`` of run 023: 20 lines of 4,011 um in 7 stages, set by the ``clk_ncr`` mux's line
+   * - C4
+     - The shift session fitted the partitions' ``scan_clk`` trims at the fast corner, where the functional trims were fitted at the slow one, so in ``shift`` at the slow corner the partitions land 0.2 to 0.35 ns off the top's mean.
+     - medium
+     - Each partition's ``scan_clk`` pin takes the trim of its ``clk_smp`` pin, and the ``pclk`` and ``clk_ncr`` trims are fitted at the slow corner with both corners loaded.
+     - ``make top-clocks`` in ``shift`` at both corners (run 023)
+   * - C5
+     - The lines are alike only on the placement estimate. With no layer rule one line can route on Metal3 and another on Metal5, 1.73 against 1.24 ns for 3.7 mm at the slow corner, which breaks the 0.3 ns offset between a partition's two pins.
+     - medium
+     - Clock nets at the top route on Metal4 and up, and the distribution is judged again on global-route parasitics before detailed routing.
+     - ``make top-clocks`` at global route (run 023)
+   * - C6
+     - The trim step overshoots: a first buffer for a shortfall of 0.045 ns leaves 0.085 ns over, and the two pins of a partition are rounded separately against two means, up to 0.19 ns of offset.
+     - low
+     - A first buffer only for a shortfall of 0.065 ns, counts rounded down, the ``clk_smp`` root trimmed one buffer at a time, and each ``clk_rpt`` pin trimmed against its own partition's ``clk_smp`` pin.
+     - ``5_cts.log`` balance lines (run 023)
+   * - C7
+     - The notes said that ``shift`` reaches every register through the functional buffers and that the trees scale like the lines' cells; neither holds (the west line is added, and line stages scale by 1.5 against 2.4 for trims).
+     - low
+     - Notes corrected.
+     - Back-end notes, "Top clock distribution"
+
+Checked and found sound: line geometry inside the core with stage lengths of 118 to 806 um, fanout at every root (at most 8), line loads and slews well inside their limits, the mux selects and case analysis in both modes, hold on the relay-to-partition paths and at the 2:1 hand-offs within the budgets' 1.15 ns allowance, and the lock-up latches at the scan chain steps.

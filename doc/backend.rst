@@ -111,6 +111,10 @@ After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that
 Hold
 ----
 
+Every timing and repair session of the flow reads the SDC with its 5% derates on cells and nets, and OpenSTA's default analysis is on-chip variation with clock reconvergence pessimism removed.
+On the partition's clock tree database of run 022 at the fast corner the default and ``set_operating_conditions -analysis_type on_chip_variation`` both give +0.046 ns of hold and +2.273 ns of setup, where a single-corner analysis gives +0.067 and +2.394 ns.
+The flow therefore sets nothing more; the 0.03 ns by which the ECO of run 020 read hold worse than sign-off came from its nominal parasitics, which finishing has scaled since run 021.
+
 Timing is repaired at the slow and fast corners together, setup first and then hold with a margin of 0.05 ns.
 Shift mode is repaired for hold afterwards in a session of its own at the fast corner (``flow/cts_shift.tcl``), also with a margin of 0.05 ns.
 Both modes can't share a session, because an input delay that counts from the mean arrival can't be given again for another clock on the same port.

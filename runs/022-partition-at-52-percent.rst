@@ -48,3 +48,35 @@ The ECO now mends every pin over its capacitance or slew limit at its net's driv
 A name that can't be found is printed.
 
 The partition was then rebuilt from its clock tree with the committed scripts, since the top's build found them newer than the partition's clock tree database.
+
+Sign-off
+========
+
+The rebuilt partition (stages from the clock tree on at commit ``1b30e30``, synthesis to placement at ``863ebea``, whose scripts are the same for the partition) signs off: ``signoff run signoff/bpd_part.toml --record`` ended ::
+
+    PASS  electrical   19 of 19 items passed, 69 s
+    PASS  slack        39 of 39 items passed, 70 s
+    PASS  lvs          11 of 11 items passed, 514 s
+    PASS  drc          3 of 3 items passed, 1496 s
+    SIGNOFF PASS bpd_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The ECO buffered one window SRAM output and sized one driver this time (``ECO: 1 drivers resized, 1 macro outputs buffered``), besides 9 cells sized for setup and 20 hold cells.
+
+====================================  ======================  ======================
+Figure                                Run 018                 Run 022
+====================================  ======================  ======================
+setup slack, func, slow               +0.089 ns               +0.192 ns
+hold slack, fast (worst mode)         +0.036 ns               +0.072 ns
+clock latency / skew / port skew      2.352 / 0.420 / 0.066   2.418 / 0.333 / 0.151
+clock slew                            46.8 ps                 43.1 ps
+placed cells                          23,107                  23,140
+standard-cell area                    342,622 um2             343,366 um2
+wire length                           1.095 m                 1.108 m
+DRC / LVS                             0 / pass                0 (1,496 s) / pass (514 s)
+power (typical, workload)             33.30 mW                33.52 mW
+IR drop                               0.056%                  0.076% (0.91 mV)
+====================================  ======================  ======================
+
+Stage times at 8 threads: synthesis 362 s, floorplan 2 s, power grid 2 s, global placement 58 s, scan stitching 1 s, detailed placement 14 s, clock tree 89 s, shift hold 10 s, global route 155 s, detailed route 1,027 s, extraction 10 s, shift ECO 25 s, finish 833 s, views 12 to 19 s each.
+The routed picture is ``pictures/bpd_part_routed_022.png``.
+DRC density was not checked by the sign-off run.

@@ -1,0 +1,74 @@
+=========================================
+023 Top with clock lines of one length
+=========================================
+
+Flat timing of run 021 failed on the block's clock distribution: block skew of 1.05 ns (``clk_smp``), 1.52 ns (``clk_rpt``) and 2.73 ns (``scan_clk``) at the slow corner, 7.99 ns of ``scan_clk`` insertion, and 1,133 partition budget misses that followed from the ``shift`` offsets.
+Its paths to the column, the partitions and the ``scan_clk`` muxes differed in length by up to 5 mm, and delay buffers fitted at one corner balanced them, which the long wires did not follow at the other corner.
+
+This run builds the top against the partition of run 022 with the distribution of the Back-end notes, "Top clock distribution" (commit ``1b30e30``): every region tap, partition clock pin and scan input of a root mux is reached by a line of ``sg13g2_inv_16`` of one length and stage count from clock pins placed where the lines balance, and delay buffers take up only the difference of the trees below.
+The distribution was reviewed before its first run (Design review, findings C1 to C7).
+
+Trials before the run
+=====================
+
+Five clock tree trials ran in a scratch build against the partition's clock tree views, from one placement each, and were judged with ``make top-clocks`` (placement estimate):
+
+============================================================  ==================  =====================  ===============
+Trial                                                         ``func`` skew slow  ``shift`` skew slow    ``shift``
+                                                                                                         insertion slow
+============================================================  ==================  =====================  ===============
+buffer lines, clock pins over the row's middle                0.37 ns             0.42 ns                5.46 ns
+buffer lines, pins where the lines balance                    0.31 ns             0.38 ns                5.32 ns
+inverter lines, clock wire of Metal5's resistance             0.38 ns             1.43 ns                5.60 ns
+inverter lines, stock clock wire                              0.30 ns             0.88 ns                6.29 ns
+the same, ``pclk`` and ``clk_ncr`` muxes at the column's      (this run)          (this run)             (this run)
+west end
+============================================================  ==================  =====================  ===============
+
+* A ``sg13g2_buf_16`` stage takes 0.17 ns at the slow corner where a ``sg13g2_inv_16`` stage takes 0.09 ns, so the lines are built of inverters, with an odd stage count so that every path passes an even number.
+* With a clock wire of Metal5's resistance for the estimate, the lines to the partitions' pins read 0.6 ns slower than the others, since the timer estimated them as signal nets (``report_dcalc``: Rpi 1.061 kohm against 0.435 kohm on lines of the same length), and the trims followed that error.
+  The estimate keeps the stock clock wire, whose delay per length is that of the stock signal wire.
+* At the column's north-east corner the ``pclk`` and ``clk_ncr`` trees ran 2 mm back west, and the ``clk_ncr`` registers spread over 0.65 ns in ``shift``, which set the block skew of the fourth trial.
+* The ``clk_smp`` root took six trim buffers in one step and came out 0.15 ns over; it is now trimmed one buffer at a time.
+
+Clock tree and global route
+===========================
+
+The run's clock tree built 20 lines of 4,015 um in 7 stages (the line to the ``pclk`` mux sets the length), trimmed the strip taps by 4 buffers each against the column, the ``clk_smp`` root by 4 buffers and the ``clk_rpt`` root by 10, and one partition pin by one buffer, which its ``scan_clk`` pin copied::
+
+    clock lines: 20 lines of 4015 um in 7 stages, set by scan_clk u_apb_mux
+    clock group: 4 delay buffers behind the clk_smp mux, partitions 0.060 ns later than the top
+    clock group: 10 delay buffers, clk_rpt 0.008 ns ahead of clk_smp
+
+Global routing ended with no overflow (4.65 m of wire, 896 diodes beside the partitions' pins, 185 jumpers and 2 diodes from antenna repair), and setup and hold met at both corners on its parasitics.
+``make top-clocks`` on the clock tree (placement estimate) and on the global route, with each partition's registers estimated from its pin and the clock tree paths of its view:
+
+===============================  ====================  ====================  ==========
+Figure (slow / fast)             Clock tree            Global route          Target
+===============================  ====================  ====================  ==========
+block skew ``clk_smp``           0.30 / 0.38 ns        0.42 / 0.18 ns        0.8 ns
+block skew ``clk_rpt``           0.34 / 0.42 ns        0.24 / 0.16 ns        0.8 ns
+block skew ``scan_clk``          0.42 / 0.42 ns        0.53 / 0.28 ns        0.8 ns
+insertion ``clk_smp``            4.24 ns               3.41 ns               5.1 ns
+insertion ``clk_rpt``            4.30 ns               3.40 ns               5.1 ns
+insertion ``scan_clk``           5.94 ns               4.26 ns               5.1 ns
+===============================  ====================  ====================  ==========
+
+These are estimates: the partitions' registers are taken from the views' clock tree paths, not timed inside the netlist.
+Flat timing on the finished databases is what the targets are judged by.
+
+Floorplan
+=========
+
+The larger partition of run 022 makes the die 8,780.16 x 778.68 um (6,836,900 um2, goal 7,000,000; 11.3:1).
+The report pins stand on the south edge beside the time plan's halo, under the report queue, where run 021 had put them at the column's east end, 1 mm from their drivers.
+The clock pins stand at x = 4,038 um, where the lines to the report queue's ``clk_rpt`` tap and to the last partition's pins are equally long.
+
+Pictures, from the global route (clock lines, roots and taps marked in green):
+
+* ``pictures/bpd_top_groute_023.png``: the block
+* ``pictures/bpd_top_column_023.png``: the column with the time plan
+* ``pictures/bpd_top_strip_entrance_023.png``: where the strip leaves the column above partition 0
+* ``pictures/bpd_top_partition1_023.png``: partition 1 with its neighbours
+
+Stage times at 8 threads: floorplan 3 s, power grid 4 s, global placement 426 s, scan stitching 2 s, detailed placement 139 s, clock tree 493 s, shift hold 138 s, global route 545 s.

@@ -11,7 +11,7 @@ The distribution was reviewed before its first run (Design review, findings C1 t
 Trials before the run
 =====================
 
-Five clock tree trials ran in a scratch build against the partition's clock tree views, from one placement each, and were judged with ``make top-clocks`` (placement estimate):
+Four clock tree trials ran in a scratch build against the partition's clock tree views and were judged with ``make top-clocks`` (placement estimate); the fifth line is this run:
 
 ============================================================  ==================  =====================  ===============
 Trial                                                         ``func`` skew slow  ``shift`` skew slow    ``shift``

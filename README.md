@@ -5,35 +5,34 @@ It takes 32 carriers of 1.8 Msym/s from the channelizer, one sample a cycle at 1
 The demodulators then fetch the burst from a 256-sample history over a readout port per partition.
 It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, eight carriers each) and a top (`bpd_top`), with 17 SRAMs.
 
-![Routed block, 8,830 x 760 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge](runs/pictures/bpd_top_routed_021.png)
+![Block at global route, 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
 **Status: the partition signs off; the block does not yet.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
-The partition (`bpd_part`, 1,688.64 x 582.12 um) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 018).
-The top (`bpd_top`, 8,830.08 x 759.78 um) as routed in run 020 and finished with the timing ECO in run 021 passes slack (setup +0.114 ns, hold +0.114 ns over both modes and all three corners), clocks, electrical, DRC (862 rules without a marker, 8,747 s, density not checked), LVS, IR drop and every other check of its full sign-off run but one.
-That one was `mutants`, 25 of 30 caught against a bar of 26. A readout test at the restart of stopped partition clocks now catches a 26th, and the function checks pass with 26 of 30 and 16 of 20, which a full sign-off run has yet to repeat.
-Flat timing of the block fails on the block-wide skew, shift-mode hold and the partition's port budgets at its four placements; the project's other checks pass on the final netlists.
+The partition (`bpd_part`, 1,688.64 x 601.02 um, sized for 52% finished) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 022).
+The top was rebuilt around it with a new clock distribution (run 023), whose estimates at global route meet the block's skew and insertion targets at both corners; it is being routed, and it has not been signed off since run 021.
+Run 021's top, built against the earlier partition, passed every check of its sign-off run but `mutants`, which now passes (26 of 30 in the function checks), and its flat timing failed on the block's clocks; those figures are kept below where no later run measured them.
 Each figure below names the run that gave it (`runs/`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.089 ns at sign-off; top +0.191 ns (`func`), +0.114 ns (`shift` recovery of `rst_n`) | 018, 021 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.036 ns; top +0.127 ns (`func`, fast), +0.114 ns (`shift`, fast) | 018, 021 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 1.78%, top 0.87%, 1.43% as placed (`make check-hold-buffers` on the final databases) | 021 |
-| Placed cells | about 83,000 | 139,228 (4 x 23,107 + 46,800) | 018, 021 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.191 ns (`func`), +0.114 ns (`shift` recovery of `rst_n`) | 022, 021 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.127 ns (`func`, fast), +0.114 ns (`shift`, fast) | 022, 021 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 1.77% (`make hold-report-part`); top 0.87%, 1.43% as placed | 022, 021 |
+| Placed cells | about 83,000 | partition 23,140; block 139,228 in run 021 (4 x 23,107 + 46,800) | 022, 021 |
 | SRAMs | 17 | 17 | 003 |
-| Outline | rectangle of at least 5:1 | 8,830.08 x 759.78 um, 11.6:1 | 020 |
-| Partition utilization | 52% | 48.7% at placement, sized for 52% finished | 010 |
+| Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,900 um2 (goal 7,000,000) | 023 |
+| Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,900 um2 (goal 1,030,000) | 022 |
 | Channels between partitions | at most 30 um | 19.7 um | 012 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.056%; top 0.094% (supplies ideal at the TopMetal pins) | 018, 021 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | block 4.26 ns for `clk_smp` and 4.30 ns for `clk_rpt` in flat timing at the slow corner; `scan_clk` 7.99 ns in `shift`, over target; partition alone 2.35 ns | 021, 018 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | partition 0.42 ns alone; block 1.05 ns for `clk_smp`, 1.52 ns for `clk_rpt` and 2.73 ns for `scan_clk` in flat timing at the slow corner, over target; port skew at the top within its limits in both modes | 018, 021 |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.094% (supplies ideal at the TopMetal pins) | 022, 021 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | estimated at global route: 3.41 ns `clk_smp`, 3.40 ns `clk_rpt`, 4.26 ns `scan_clk`; flat timing of run 021: 4.26, 4.30 and 7.99 ns (`scan_clk` over target); partition alone 2.42 ns | 023, 021, 022 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | partition 0.33 ns alone; block estimated at global route 0.42 / 0.24 / 0.53 ns (`clk_smp`, `clk_rpt`, `scan_clk`, slow; 0.18 / 0.16 / 0.28 fast); flat timing of run 021: 1.05, 1.52 and 2.73 ns, over target | 022, 023, 021 |
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.18 to 0.30 ns at the four partitions in flat timing (slow corner) | 021 |
-| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 1,133 budget misses at the four placements, nearly all input minimums (`cfg` and `smp`, most in `shift`) | 018, 021 |
+| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing of run 021 finds 1,133 budget misses at the four placements, nearly all input minimums (`cfg` and `smp`, most in `shift`) | 022, 021 |
 | Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 021 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow, 0 router markers, DRC 0 markers, LVS clean | 018, 021 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow at global route (023), 0 router markers, DRC 0 markers, LVS clean (021) | 022, 023, 021 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |
@@ -52,7 +51,10 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 | `make check` | floorplan and scan targets of both placed levels |
 | `make part-route`, `make top-route` | each level through scan stitching, clock tree, global and detailed routing |
 | `make part-final`, `make top-final` | each level through fill and GDS |
-| `make signoff` | every level to GDS, the sign-off command on each level and the project's own checks (hours) |
+| `make top-clocks` | clock arrivals of the top per mode and corner, with the partitions estimated from their views (`CLOCK_STAGE`, default `6_grt`) |
+| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (hours; not yet run in one piece) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`: GDS, abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make hold-report`, `make hold-report-part` | hold cells by type and region, and hold timing per mode at the slow, typical and fast corners, per level and as placed |
 | `make -f checks/checks.mk checks-bad` | shows each of the project's own checks failing on its bad input |
 
 Open items stand in `signoff/pending`, the sign-off command's own under `LEVEL:CHECK` keys and the project's own checks under their script names.

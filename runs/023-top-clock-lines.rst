@@ -72,3 +72,46 @@ Pictures, from the global route (clock lines, roots and taps marked in green):
 * ``pictures/bpd_top_partition1_023.png``: partition 1 with its neighbours
 
 Stage times at 8 threads: floorplan 3 s, power grid 4 s, global placement 426 s, scan stitching 2 s, detailed placement 139 s, clock tree 493 s, shift hold 138 s, global route 545 s.
+
+Detailed route
+==============
+
+Detailed routing converged with no stalled pass: 27,364, 13,469, then 442, 10, 1, 1 and 0 markers after the seventh pass (49 min 44 s), against 4 h 3 min in run 020, whose seventh and eighth passes had each spent over an hour on one worker.
+Antenna checking then found 101 nets, 179 diodes went in, and the second route ended clean; the stage took 4,004 s in all (16,760 s in run 020).
+This run differs from run 020 in the clock distribution (clock nets on Metal4 and up, the lines in place of the trunks and the long shift delay chains), the report pins, the hold repair at global route and the antenna margin of 30%, so which of them removed the stall was not isolated.
+
+Flat timing of the routed top
+=============================
+
+Flat timing ran on the routed top before its finishing ECO (netlist of ``7_route.odb``, its own extraction scaled 1.12 and 0.88) with the partition's final netlist and sign-off parasitics, through ``checks/flat_timing.tcl``::
+
+    func  slow skew clk_smp  block    0.671 ns (limit 0.8)
+    func  slow skew clk_rpt  block    0.487 ns (limit 0.8)
+    shift slow insertion scan_clk  5.184 ns (16294 registers)
+    shift slow skew scan_clk block    0.899 ns (limit 0.8)
+    shift slow skew scan_clk u_part0  0.350 ns (limit 0.5)
+    980 misses (2 setup, 2 offset, 969 budget, 3 hold, 2 hand-off, 1 insertion, 1 skew)
+
+==========================================  ==========================  ==========================
+Figure                                      Run 021 (final)             Run 023 (routed, pre-ECO)
+==========================================  ==========================  ==========================
+block skew clk_smp, slow / fast             1.049 / -                   0.671 / 0.325 ns
+block skew clk_rpt, slow / fast             1.520 / -                   0.487 / 0.211 ns
+block skew scan_clk, slow / fast            2.728 / 0.951 ns            0.899 / 0.411 ns
+skew in a partition, clk_smp / clk_rpt      0.25-0.33 / 0.34-0.44 ns    0.214 / 0.30-0.31 ns
+skew in a partition, scan_clk               0.55-0.79 ns                0.350 ns at all four
+insertion clk_smp / clk_rpt, slow           4.262 / 4.303 ns            4.024 / 3.807 ns
+insertion scan_clk, slow                    7.989 ns                    5.184 ns
+clk_smp to clk_rpt offset, slow             0.18-0.30 ns                0.236-0.326 ns
+hold func fast / shift slow / shift fast    +0.002 / -0.533 / -0.276    -0.202 / -0.135 / -0.131
+budget misses                               1,133                       969
+==========================================  ==========================  ==========================
+
+The partitions' ``scan_clk`` skew, which differed between the four placements in run 021, is now the same at all four, so the difference came from what the top drove into the pin.
+What is left over target:
+
+* ``scan_clk`` at the slow corner: block skew 0.899 ns and insertion 5.184 ns, against 0.8 and 5.1, where the global-route estimate had read 0.53 and 4.26 ns.
+* The offset at partitions 0 and 3, 0.326 and 0.324 ns against 0.3 at the slow corner.
+* Input minimums of ``cfg_*`` and ``smp_*`` at all four placements, down to -0.545 ns (``func`` slow) and -0.701 ns (``shift`` slow) against -0.1: the strip's relay registers launch ahead of the partitions' mean, and the top's hold repair pads only to what the partitions' views ask, which is less than the budget.
+* ``det_*`` output maximum 5.077 ns against 4.6 and ``scan_in`` maximum 5.49 ns against 2.2 in ``func``.
+* Setup -0.085 ns (``func`` slow) and -0.650 ns (``shift`` slow) and hold at the fast corner, before the finishing ECO that repairs them at the top's own constraints.

@@ -9,7 +9,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 **Status: the partition signs off; the block does not yet.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 The partition (`bpd_part`, 1,688.64 x 601.02 um, sized for 52% finished) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 022).
-The top was rebuilt around it with a new clock distribution (run 023), whose estimates at global route meet the block's skew and insertion targets at both corners; it is being routed, and it has not been signed off since run 021.
+The top was rebuilt around it with a new clock distribution (run 023) and routed in 66 minutes; flat timing of the routed top meets the block's skew and insertion targets for `clk_smp` and `clk_rpt` at both corners and misses `scan_clk` narrowly (0.90 ns skew, 5.18 ns insertion), and the partition's port budgets still miss on input minimums. The top has not been signed off since run 021.
 Run 021's top, built against the earlier partition, passed every check of its sign-off run but `mutants`, which now passes (26 of 30 in the function checks), and its flat timing failed on the block's clocks; those figures are kept below where no later run measured them.
 Each figure below names the run that gave it (`runs/`).
 
@@ -27,10 +27,10 @@ Each figure below names the run that gave it (`runs/`).
 | Channels between partitions | at most 30 um | 19.7 um | 012 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
 | Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.094% (supplies ideal at the TopMetal pins) | 022, 021 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | estimated at global route: 3.41 ns `clk_smp`, 3.40 ns `clk_rpt`, 4.26 ns `scan_clk`; flat timing of run 021: 4.26, 4.30 and 7.99 ns (`scan_clk` over target); partition alone 2.42 ns | 023, 021, 022 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | partition 0.33 ns alone; block estimated at global route 0.42 / 0.24 / 0.53 ns (`clk_smp`, `clk_rpt`, `scan_clk`, slow; 0.18 / 0.16 / 0.28 fast); flat timing of run 021: 1.05, 1.52 and 2.73 ns, over target | 022, 023, 021 |
-| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.18 to 0.30 ns at the four partitions in flat timing (slow corner) | 021 |
-| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing of run 021 finds 1,133 budget misses at the four placements, nearly all input minimums (`cfg` and `smp`, most in `shift`) | 022, 021 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing of the routed top, slow: 4.02 ns `clk_smp`, 3.81 ns `clk_rpt`, 5.18 ns `scan_clk` (over target; 7.99 ns in run 021); partition alone 2.42 ns | 023, 022 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing of the routed top, slow: block 0.67 / 0.49 / 0.90 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.33 / 0.21 / 0.41 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements | 023 |
+| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.24 to 0.33 ns at the four partitions in flat timing (slow corner; partitions 0 and 3 over), 0.15 to 0.20 ns fast | 023 |
+| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing of the routed top finds 969 budget misses, nearly all input minimums of `cfg` and `smp` (down to -0.70 ns against -0.1) | 022, 023 |
 | Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 021 |
 | Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow at global route (023), 0 router markers, DRC 0 markers, LVS clean (021) | 022, 023, 021 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |

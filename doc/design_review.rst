@@ -102,27 +102,27 @@ The clock lines of the top (Back-end notes, "Top clock distribution") changed th
      - ``scan_clk`` insertion in ``shift``: west pin, a 4.3 mm line along the strip to the root muxes, a line of the common length to partition 3 and its tree make 5.8 to 6.0 ns at the slow corner with ``sg13g2_buf_16`` stages, against 5.1 ns, before any trim.
      - high
      - Lines of ``sg13g2_inv_16`` (0.09 ns a stage where a buffer takes 0.17 ns), clock nets on Metal4 and up so that the lines run on Metal5, and the root placed where the lines balance. The ``scan_clk`` pin stays on the west edge, as the specification gives it.
-     - ``make top-clocks`` at the clock tree and global route of run 023; flat timing of the finished top (not yet run)
+     - run 023: estimated 4.26 ns at global route (``make top-clocks``), and 5.184 ns in flat timing of the routed top before its ECO, still over target (open)
    * - C2
      - ``scan_clk`` skew inside a partition (0.55 to 0.79 ns against 0.5 in run 021) counts only the partition's registers, which all hang on its one ``scan_clk`` pin, so no change at the top can mend it.
      - high
      - None at the top. On the partition's own clock tree database (run 022, placement estimate, slow corner) its registers in ``shift`` span 0.19 ns, so the larger flat figure comes from what the partition sees at its pin in the block, which flat timing of run 023 is to show.
-     - flat timing of the finished top, per partition (not yet run)
+     - run 023, flat timing of the routed top: 0.350 ns in each of the four partitions, the same at every placement
    * - C3
      - The common line length is set by whichever load is farthest, and the placer put the ``pclk`` and ``clk_ncr`` muxes beside their west pins, which made every line 0.6 mm longer (8 stages instead of 7).
      - medium
      - Both muxes stand fixed at the west end of the column's top row, and the clock tree log names the line that sets the length.
-     - ``5_cts.log`` of run 023: 20 lines of 4,011 um in 7 stages, set by the ``clk_ncr`` mux's line
+     - ``5_cts.log`` of run 023: 20 lines of 4,015 um in 7 stages, set by the ``pclk`` mux's line
    * - C4
      - The shift session fitted the partitions' ``scan_clk`` trims at the fast corner, where the functional trims were fitted at the slow one, so in ``shift`` at the slow corner the partitions land 0.2 to 0.35 ns off the top's mean.
      - medium
      - Each partition's ``scan_clk`` pin takes the trim of its ``clk_smp`` pin, and the ``pclk`` and ``clk_ncr`` trims are fitted at the slow corner with both corners loaded.
-     - ``make top-clocks`` in ``shift`` at both corners (run 023)
+     - run 023: ``scan_clk`` block skew 0.42 ns at the clock tree and 0.53 ns at global route (estimates), 0.899 ns slow and 0.411 ns fast in flat timing of the routed top (slow over target, open)
    * - C5
      - The lines are alike only on the placement estimate. With no layer rule one line can route on Metal3 and another on Metal5, 1.73 against 1.24 ns for 3.7 mm at the slow corner, which breaks the 0.3 ns offset between a partition's two pins.
      - medium
      - Clock nets at the top route on Metal4 and up, and the distribution is judged again on global-route parasitics before detailed routing.
-     - ``make top-clocks`` at global route (run 023)
+     - run 023: offset 0.236 to 0.326 ns at the slow corner in flat timing of the routed top, over 0.3 at partitions 0 and 3 (open)
    * - C6
      - The trim step overshoots: a first buffer for a shortfall of 0.045 ns leaves 0.085 ns over, and the two pins of a partition are rounded separately against two means, up to 0.19 ns of offset.
      - low

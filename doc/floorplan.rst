@@ -206,11 +206,11 @@ top cell area after synthesis          574,000 um2
 growth for scan, tree and repair       1.2
 column utilization                     55%
 time plan with halo                    695.49 x 229.77 um
-core height                            37.80 + 582.12 + 109.62 = 729.54 um
-column width                           1,974.72 um
+core height                            37.80 + 601.02 + 109.62 = 748.44 um
+column width                           1,924.80 um
 channels between partitions            20 um (at most 30)
-core                                   8,799.36 x 729.54 um
-die (margins 15.36 and 15.12 um)       8,830.08 x 759.78 um, 11.6:1
+core                                   8,749.44 x 748.44 um
+die (margins 15.36 and 15.12 um)       8,780.16 x 778.68 um, 11.3:1, 6,836,900 um2
 =====================================  ========================
 
 The top is larger than first estimated (6,966 flops against about 4,500), and the low partitions make the column wider: 2.1 mm instead of the 1 mm of the first estimate.
@@ -227,11 +227,12 @@ Pins
 ================  ==================================================  ======================================
 Edge              Ports                                               Span
 ================  ==================================================  ======================================
-north             ``s_smp_*``, ``clk_smp``, ``clk_rpt``               above the column
+north             ``s_smp_*``                                         above the column
+north             ``clk_smp``, ``clk_rpt``                            a 40 um span where the clock lines balance (x = 4,038 um)
 south             ``rdK_*``                                           under partition K's own readout pins
-south             ``m_rpt_*``                                         under the column, east of the time plan
-west              ``apb_*``, ``pclk``, ``presetn``, ``clk_ncr``,      above the time plan
-                  ``rst_ncr_n``, ``rst_n``, ``scan_*``
+south             ``m_rpt_*``                                         100 um beside the time plan's halo, under the report queue
+west              ``apb_*``, ``pclk``, ``presetn``, ``clk_ncr``,      above the time plan, ``scan_clk`` in the
+                  ``rst_ncr_n``, ``rst_n``, ``scan_*``                top 20 um
 ================  ==================================================  ======================================
 
 Power grid

@@ -33,7 +33,7 @@ File                      Content
 Outline and pins
 ================
 
-The die is 8,830.08 x 759.78 um, 11.6:1 (run 020).
+The die is 8,780.16 x 778.68 um, 11.3:1 (run 023).
 Signals and the block's own grid use Metal1 to TopMetal1, and TopMetal2 carries the supply straps.
 The abstract obstructs every layer up to TopMetal2 over the whole block, apart from the pins, so the chip routes no signal over the block and its grid joins the block only at the supply pins.
 
@@ -41,7 +41,7 @@ The abstract obstructs every layer up to TopMetal2 over the whole block, apart f
 Edge   Ports                                                                Where
 =====  ===================================================================  ======================================================
 north  ``s_smp_tdata``, ``s_smp_tvalid``                                    above the top column
-north  ``clk_smp``, ``clk_rpt``                                             a 40 um span above the partition row (``bpd_top.lef``)
+north  ``clk_smp``, ``clk_rpt``                                             a 40 um span at x = 4,038 um (run 023, ``bpd_top.lef``)
 south  ``rdK_req``, ``rdK_addr``, ``rdK_data``, ``rdK_valid``               under partition K (K = 0 to 3)
 south  ``m_rpt_tdata``, ``m_rpt_tvalid``                                    under the top column, east of the time plan
 west   APB, ``pclk``, ``presetn``, ``clk_ncr``, ``rst_ncr_n``, ``rst_n``,   above the time plan

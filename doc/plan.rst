@@ -385,7 +385,7 @@ The first synthesis and placement corrected them:
 * Partition: 17,453 cells and 256,000 um2 after synthesis, and a growth of 1.28 measured for scan, placement buffers, tree and hold repair.
   At 1,200 um wide no two 784 um macros fit side by side, so two windows had to lie back to back across the middle.
   That split the logic into two bands joined by a narrow corridor, and global routing overflowed on Metal2 and Metal4 (1,181 and 2,133).
-  One macro therefore stands in each corner, all facing one band of logic, which makes the partition 1,688.64 x 582.12 um and routed without overflow.
+  One macro therefore stands in each corner, all facing one band of logic, which makes the partition 1,688.64 x 582.12 um and routed without overflow (601.02 um high since run 022, sized for 52% finished).
   The floorplan notes give the derivation.
 * Top: 33,624 cells and 6,966 flip-flops after synthesis (matcher 2,960 flops, report queue 1,503), 0.57 mm2.
   With the lower partitions the column is 2,086 um wide.

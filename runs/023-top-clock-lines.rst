@@ -115,3 +115,21 @@ What is left over target:
 * Input minimums of ``cfg_*`` and ``smp_*`` at all four placements, down to -0.545 ns (``func`` slow) and -0.701 ns (``shift`` slow) against -0.1: the strip's relay registers launch ahead of the partitions' mean, and the top's hold repair pads only to what the partitions' views ask, which is less than the budget.
 * ``det_*`` output maximum 5.077 ns against 4.6 and ``scan_in`` maximum 5.49 ns against 2.2 in ``func``.
 * Setup -0.085 ns (``func`` slow) and -0.650 ns (``shift`` slow) and hold at the fast corner, before the finishing ECO that repairs them at the top's own constraints.
+
+Finish and sign-off
+===================
+
+The shift ECO sized 2 cells, and finishing's timing ECO sized 1 cell for setup (``func`` slow read -0.085 ns) and 3 drivers over their limits, with hold at +0.114 ns on the top's own timing; the route after it and one antenna round (8 nets, 34 diodes) ended clean (``finish: routed clean, fill placed, GDS written``, 1,390 s).
+
+Flat timing of the finished top (``make -f checks/checks.mk check-flat-timing``, sign-off parasitics of both levels)::
+
+    func  slow setup WNS    0.097 ns  TNS      0.000 ns
+    func  fast hold  WNS   -0.202 ns  TNS     -1.384 ns
+    func  fast hand-off hold clk_rpt to clk_smp   -0.202 ns
+    shift slow hold  WNS    0.049 ns  TNS      0.000 ns
+    shift fast hold  WNS   -0.052 ns  TNS     -1.006 ns
+    974 misses (2 offset, 966 budget, 2 hold, 2 hand-off, 1 insertion, 1 skew)
+    CHECK flat_timing: FAIL (974 misses, first offset u_part0 slow 0.326 ns)
+
+Setup is met in both modes, the clock figures are those of the routed top above, and the budget misses are the same input minimums (``cfg`` down to -0.701 ns, ``smp`` to -0.473 ns against -0.1), ``det`` output maximum 5.078 ns against 4.6 and ``scan_in`` maximum 5.492 ns against 2.2.
+The hold miss at the fast corner is inside the partitions, at the ``clk_rpt`` to ``clk_smp`` hand-off, which the top's own timing with the partition's views does not see.

@@ -133,3 +133,35 @@ Flat timing of the finished top (``make -f checks/checks.mk check-flat-timing``,
 
 Setup is met in both modes, the clock figures are those of the routed top above, and the budget misses are the same input minimums (``cfg`` down to -0.701 ns, ``smp`` to -0.473 ns against -0.1), ``det`` output maximum 5.078 ns against 4.6 and ``scan_in`` maximum 5.492 ns against 2.2.
 The hold miss at the fast corner is inside the partitions, at the ``clk_rpt`` to ``clk_smp`` hand-off, which the top's own timing with the partition's views does not see.
+
+The sign-off run on this GDS with every check but DRC (``--only``, 27 checks passed)::
+
+    FAIL  slack        38 of 39 items passed, 184 s
+            fail output_hold/shift/fast_1p32V_m40C: -0.01909 ns (at least 0), u_apb/apb_prdata[30]_reg/Q to apb_prdata[30]; 23 of 82 endpoints miss, by 0.16 ns in all
+    PASS  mutants      2 of 2 items passed, 678 s
+    PASS  lvs          11 of 11 items passed, 953 s
+    FAIL  record       15 of 18 items passed, 0 s
+    SIGNOFF FAIL bpd_top (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, rebuilt, faults; not run: drc
+
+==================================  ======================  ======================
+Figure                              Run 021                 Run 023
+==================================  ======================  ======================
+setup, func slow / shift slow       +0.191 / +0.114 ns      +0.378 / +0.317 ns
+hold, func fast / shift fast        +0.127 / +0.114 ns      +0.130 / -0.019 ns
+clock latency / skew (top)          -                       4.365 / 0.612 ns
+port skew                           -                       0.291 ns
+placed cells (top)                  46,800                  47,218
+standard-cell area (top)            853,071 um2             861,764 um2
+die                                 8,830.08 x 759.78 um    8,780.16 x 778.68 um
+power (typical, workload)           205.5 mW                207.1 mW
+IR drop                             0.094%                  0.113%
+LVS                                 pass                    pass (953 s)
+hold buffers top / as placed        0.87% / 1.43%           1.52% / 1.67%
+==================================  ======================  ======================
+
+* The output hold miss sits at the APB outputs in ``shift``: the ``pclk`` registers are trimmed to the ``clk_smp`` mean at the slow corner, and no ECO repairs hold in ``shift`` on the routed layout (the shift ECO repairs setup only).
+* ``record`` fails because this run was not recorded: its die, core and slack differ from run 021's entries.
+* The project's other checks pass on the final netlists: ``xprop``, ``scan_shift`` (chains of 4,068, 4,063, 4,068 and 4,063 flops), ``hold_buffers`` (partition 1.77%, top 1.52%, 1.67% as placed; fast hold +0.047 and +0.114 ns), ``targets_top`` and the partition's utilization.
+
+What was not run: the top's DRC (run 021's layout had passed it), the stricter antenna deck of run 021 and the hand-off of the top.
+Stage times at 8 threads after global route: detailed route 4,004 s, extraction 35 s, shift ECO 90 s, finish 1,390 s; the top took about 2 h 5 min from floorplan to GDS.

@@ -32,4 +32,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 021  021-top-eco                   4     bpd_top   sign-off        -0.280    -1.621    +0.005             0         -        -                    run 020 without the ECO: 8 setup, 10 shift recovery, 2 capacitance misses
 021  021-top-eco                   4     bpd_top   sign-off        +0.114    0         +0.114             0         0        853,071              timing ECO at finish; every check passes but mutants (open)
 022  022-partition-at-52-percent  4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              SIGNOFF PASS; core for 52% finished (52.6%), hold repair at global route on the placement estimate
+023  023-top-clock-lines          4     bpd_top   sign-off        +0.317    0         -0.019 (shift)     0         -        861,764              clock lines; routed in 66 min; output hold in shift, DRC not run
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

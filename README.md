@@ -5,34 +5,35 @@ It takes 32 carriers of 1.8 Msym/s from the channelizer, one sample a cycle at 1
 The demodulators then fetch the burst from a 256-sample history over a readout port per partition.
 It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, eight carriers each) and a top (`bpd_top`), with 17 SRAMs.
 
-![Block at global route, 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
+![Block at global route (run 023), 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
 **Status: the partition signs off; the block does not yet.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 The partition (`bpd_part`, 1,688.64 x 601.02 um, sized for 52% finished) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 022).
-The top was rebuilt around it with a new clock distribution (run 023) and routed in 66 minutes; flat timing of the routed top meets the block's skew and insertion targets for `clk_smp` and `clk_rpt` at both corners and misses `scan_clk` narrowly (0.90 ns skew, 5.18 ns insertion), and the partition's port budgets still miss on input minimums. The top has not been signed off since run 021.
-Run 021's top, built against the earlier partition, passed every check of its sign-off run but `mutants`, which now passes (26 of 30 in the function checks), and its flat timing failed on the block's clocks; those figures are kept below where no later run measured them.
+The top (`bpd_top`, 8,780.16 x 778.68 um) was rebuilt around it with a new clock distribution and routed in 66 minutes (run 023).
+Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns) and on its unrecorded figures; the top's DRC has not run on this layout.
+Flat timing of the finished block meets setup in both modes and the skew and insertion of `clk_smp` and `clk_rpt` at both corners, and misses `scan_clk` narrowly (0.90 ns skew, 5.19 ns insertion at the slow corner), two `clk_smp` to `clk_rpt` offsets (0.33 ns), hold inside the partitions at the fast corner (-0.20 ns) and the partition's input minimums at its four placements.
 Each figure below names the run that gave it (`runs/`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.191 ns (`func`), +0.114 ns (`shift` recovery of `rst_n`) | 022, 021 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.127 ns (`func`, fast), +0.114 ns (`shift`, fast) | 022, 021 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 1.77% (`make hold-report-part`); top 0.87%, 1.43% as placed | 022, 021 |
-| Placed cells | about 83,000 | partition 23,140; block 139,228 in run 021 (4 x 23,107 + 46,800) | 022, 021 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.378 ns (`func`), +0.317 ns (`shift`); flat +0.097 ns | 022, 023 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.130 ns (`func`, fast), -0.019 ns (`shift`, fast, APB outputs); flat -0.202 ns (`func`, fast, inside the partitions) | 022, 023 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 1.77%, top 1.52%, 1.67% as placed (`make check-hold-buffers` on the final databases) | 022, 023 |
+| Placed cells | about 83,000 | 139,778 (4 x 23,140 + 47,218) | 022, 023 |
 | SRAMs | 17 | 17 | 003 |
 | Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,900 um2 (goal 7,000,000) | 023 |
 | Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,900 um2 (goal 1,030,000) | 022 |
 | Channels between partitions | at most 30 um | 19.7 um | 012 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.094% (supplies ideal at the TopMetal pins) | 022, 021 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing of the routed top, slow: 4.02 ns `clk_smp`, 3.81 ns `clk_rpt`, 5.18 ns `scan_clk` (over target; 7.99 ns in run 021); partition alone 2.42 ns | 023, 022 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing of the routed top, slow: block 0.67 / 0.49 / 0.90 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.33 / 0.21 / 0.41 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements | 023 |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.113% (supplies ideal at the TopMetal pins) | 022, 023 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.02 ns `clk_smp`, 3.81 ns `clk_rpt`, 5.19 ns `scan_clk` (over target; 7.99 ns in run 021); partition alone 2.42 ns | 023, 022 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.67 / 0.49 / 0.90 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.33 / 0.21 / 0.41 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements | 023 |
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.24 to 0.33 ns at the four partitions in flat timing (slow corner; partitions 0 and 3 over), 0.15 to 0.20 ns fast | 023 |
-| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing of the routed top finds 969 budget misses, nearly all input minimums of `cfg` and `smp` (down to -0.70 ns against -0.1) | 022, 023 |
-| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 021 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow at global route (023), 0 router markers, DRC 0 markers, LVS clean (021) | 022, 023, 021 |
+| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 966 budget misses, nearly all input minimums of `cfg` and `smp` (down to -0.70 ns against -0.1) | 022, 023 |
+| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 023 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow, 0 router markers, LVS clean, DRC not run on this layout (run 021's passed) | 022, 023 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |

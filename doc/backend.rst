@@ -150,9 +150,9 @@ Finishing
 ---------
 
 Finishing first makes the level's ECO: the in-place cell swaps that ``flow/eco/LEVEL.tcl`` lists, each no wider than the cell it replaces so that no neighbour moves, and a detailed route that mends the nets on the swapped pins.
-The partition swaps one hold delay cell for a shorter one (run 018); the top lists none.
+Neither level lists a swap now: run 018's one swap named a cell of that layout, which the re-placed partition of run 022 no longer has.
 
-At the top a timing ECO follows (``finish_eco_hold_margin``), in three sessions.
+A timing ECO follows at both levels (``finish_eco_hold_margin``), in three sessions.
 Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016), and a few nets that global routing took round the strip's entrance came out slow (run 020).
 
 * ``flow/extract.tcl`` extracts the routed layout with the kit flow's OpenRCX rules and writes one SPEF for the slow corner and one for the fast corner, scaled by 1.12 and 0.88 as sign-off scales them.

@@ -3,6 +3,15 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk_smp", "clk_rpt"]]
 
+# DRC DECKS
+# The kit deck's extra rules are left out at the top, as a release run over
+# 10,000 cells leaves them out. With them the top's DRC alone took 8,747 s
+# (run 021), which puts make signoff from an empty build over its 5.5 hour
+# bound. The main rules (front end, back end and wells) run in full;
+# the partition's sign-off runs the extra rules on its own GDS.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/bpd_top/1_synth.v"
 odb = "build/bpd_top/8_final.odb"

@@ -28,7 +28,7 @@ TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start 
 .SECONDARY:
 
 
-.PHONY: part-route part-final top-route top-final top-clocks signoff
+.PHONY: part-route part-final top-route top-final top-clocks signoff release release-bpd_part release-bpd_top
 .PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
   top-synth top-floorplan top-pdn top-place ci ci-flow ci-check ci-check-bad check clean
 
@@ -162,6 +162,21 @@ signoff:
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/bpd_top.log || status=1; stamp top_signoff; \
 	$(MAKE) -k checks || status=1; stamp checks; \
 	exit $$status
+
+# RELEASE
+# After make signoff, make handoff and the hold-buffer reports: the sign-off
+# command's release bars on each level, each in its own folder, so that the
+# levels can run side by side (make -j2 release). A level fails unless it
+# ends SIGNOFF PASS. RELEASE_FLAGS=--record writes the release run's figures
+# to runs/signoff.csv.
+RELEASE_FLAGS ?=
+release: release-bpd_part release-bpd_top
+
+release-bpd_part release-bpd_top: release-%:
+	@mkdir -p $(BUILD)/release; start=$$(date +%s); \
+	signoff run signoff/$*.toml --release $(RELEASE_FLAGS) --out $(BUILD)/release/$* > $(BUILD)/release/$*.log 2>&1; \
+	echo "$* $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(BUILD)/release/$*.log)" | tee -a $(BUILD)/release/times.txt; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/release/$*.log
 
 include checks/checks.mk
 

@@ -157,8 +157,11 @@ Global-route parasitics put the clock trunks' wire delays at twice the extracted
 
 * ``flow/extract.tcl`` extracts the routed layout with the kit flow's OpenRCX rules and writes one SPEF for the slow corner and one for the fast corner, scaled by 1.12 and 0.88 as sign-off scales them.
   It runs in a session of its own, because a detailed route after an extraction in the same session stopped at once on wires that it read as diagonal (DRT-1010, run 021).
-* ``flow/eco_shift.tcl`` repairs setup in mode ``shift`` (0.05 ns margin).
+* ``flow/eco_shift.tcl`` repairs setup (0.05 ns margin) in mode ``shift``, and at the top hold as well (0.1 ns margin, ``eco_shift_hold_margin``).
   In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
+  At the top the APB read data registers stand at the column's west end, where ``scan_clk`` arrives early, and their outputs missed the tester's hold of 0 ns after the mean arrival by up to 0.019 ns at the fast corner on the routed layout of run 023, which the clock tree step's shift repair had passed on its estimate.
+  On that layout the hold repair added 51 delay cells (``apb_prdata`` outputs and the NCR count's synchronizer inputs), and the sign-off's slack check then passed with +0.130 ns of hold.
+  The partition leaves hold to the clock tree step: in run 024 the same repair put 13 delay cells on ``cfg_carrier_en`` paths, which then missed setup in ``func`` by 0.243 ns, and the finishing ECO's sizing could not recover it.
   The two modes need separate sessions, because an input delay with a reference pin can't be replaced by another mode's.
 * Finishing then repairs setup (0.05 ns margin, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and mends each pin over its capacitance or slew limit at the driver of its net: a buffer or another cell takes the next drive strength, and a macro output gets a buffer beside its pin.
 

@@ -185,6 +185,11 @@ That is 6% of the strip's free rows, and it counts against the top's hold cell b
 These counts assume the shortest segment and the full offset c, so the top's hold repair, which works from the real offset, will add less.
 The top's segments must therefore take at least 1.05 ns at the fast corner (0.65 ns for ``cfg_carrier_en``), counted from the relay register's clock pin for inputs and to it for outputs.
 
+The top's hold repair pads to these minimums through the partition's budget views.
+The plain views ask only for what the registers behind each pin need, which is counted from those registers' own clock arrival, so the top padded a segment only up to that, and flat timing of run 023 found the north inputs at down to -0.545 ns (``func``) and -0.701 ns (``shift``) at the slow corner against -0.1 ns.
+``flow/views.tcl`` therefore writes a second view at each corner in which every input hold check that a budget names is raised to the budget's minimum plus the partition's mean register arrival behind the pin (0.967 ns for ``clk_smp`` at the fast corner in run 022's partition), and every session of the top's flow reads that view.
+Sign-off, the hand-off and flat timing read the plain views.
+
 The settings ``cfg_*`` are static in operation but are still timed as ``clk_smp`` paths, because they are written from the relay station while the partition runs.
 
 Scan budgets

@@ -59,7 +59,7 @@ proc read_physical {} {
   }
 }
 
-proc read_timing {corners} {
+proc read_timing {corners {view _budget}} {
   global cell_dir sram_dir macros blocks corner_libs
   if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -71,8 +71,10 @@ proc read_timing {corners} {
     foreach macro $macros {
       read_liberty {*}$option $sram_dir/lib/${macro}_$sram_name.lib
     }
+    # The flow times the partitions with their budget views, whose input
+    # hold checks stand at the port budgets (flow/views.tcl).
     foreach block $blocks {
-      read_liberty {*}$option $::env(BUILD_DIR)/$block/views/${block}_$corner.lib
+      read_liberty {*}$option $::env(BUILD_DIR)/$block/views/${block}_$corner$view.lib
     }
   }
 }

@@ -10,17 +10,20 @@ read_db $out/7_route.odb
 # sessions of their own, since one SDC's input delays with a reference pin
 # can't be replaced by another's. The changed nets lose their wires here and
 # are routed at finish.
-# Hold in shift is repaired here too: the APB read data registers stand at
-# the column's west end, where scan_clk comes early, and their outputs missed
-# the tester's hold of 0 ns after the mean arrival by up to 0.019 ns at the
-# fast corner on the routed layout (run 023), after the clock tree stage's
-# shift repair had passed them on the placement estimate.
+# At the top, hold in shift is repaired here too: the APB read data
+# registers stand at the column's west end, where scan_clk comes early, and
+# their outputs missed the tester's hold of 0 ns after the mean arrival by up
+# to 0.019 ns at the fast corner on the routed layout (run 023). The
+# partition leaves it out, because its delay cells on cfg_carrier_en broke
+# setup in func by 0.243 ns (run 024).
 if {$finish_eco_hold_margin ne {}} {
   eco_timing shift
   set snapshot [eco_snapshot]
   eco_route_start
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
-  repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
+  if {$eco_shift_hold_margin ne {}} {
+    repair_timing -hold -hold_margin $eco_shift_hold_margin -skip_pin_swap
+  }
   lassign [eco_release $snapshot] cells nets
   global_route -end_incremental
   puts "shift ECO: $cells cells added or resized, $nets nets to route again"

@@ -8,7 +8,7 @@ set resolved $dir/$level.$mode.sdc
 set record $out/handoff_$mode.slack
 
 read_db $out/8_final.odb
-read_timing $corners
+read_timing $corners {}
 foreach corner $corners {
   read_spef -corner $corner $dir/${level}_$corner.spef
 }

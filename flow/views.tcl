@@ -5,7 +5,7 @@ file mkdir $out/views
 
 set stage $::env(VIEW_STAGE)
 read_db $out/$stage.odb
-read_timing $corner
+read_timing $corner {}
 
 # After the clock tree the views carry its latency, which the top's tree
 # balances against.
@@ -32,6 +32,27 @@ if {$::clock_tree_built} {
 # The top adds its own source latency, so the model starts at the pin.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
+
+# BUDGET VIEW
+# A partition's views only. The top's flow times the partition with a copy
+# whose input hold checks are raised to the port budgets' minimums, counted
+# from the mean register arrival as the budgets are. Its hold repair then
+# pads each segment into the partition up to the budget, where the plain view
+# asks only for what the registers behind the pin need (run 023: inputs down
+# to -0.70 ns against -0.1).
+if {![llength $blocks]} {
+  set means {}
+  foreach clock {clk_smp clk_rpt} {
+    lassign [::clock_arrival::measure $clock] name pins mean
+    if {![dict size $mean]} {
+      puts "views: no mean arrival of $clock"
+      exit 1
+    }
+    lappend means --mean $clock=[expr {[lindex [dict values $mean] 0] * 1e9}]
+  }
+  puts [exec python3 flow/budget_view.py --lib $out/views/${top}_$corner.lib --out $out/views/${top}_${corner}_budget.lib \
+    --budgets signoff/$top.toml --mode func {*}$means]
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$top.lef

@@ -53,3 +53,4 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# the last one is the
 
 # FINISH
 set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl
+set eco_shift_hold_margin {}             ;# no hold repair in the shift ECO, see eco_shift.tcl

@@ -107,3 +107,4 @@ set antenna_margin 30
 
 # FINISH
 set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl
+set eco_shift_hold_margin 0.1            ;# hold repair in the shift ECO, see eco_shift.tcl

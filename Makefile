@@ -167,14 +167,13 @@ signoff:
 # After make signoff, make handoff and the hold-buffer reports: the sign-off
 # command's release bars on each level, each in its own folder, so that the
 # levels can run side by side (make -j2 release). A level fails unless it
-# ends SIGNOFF PASS. RELEASE_FLAGS=--record writes the release run's figures
-# to runs/signoff.csv.
-RELEASE_FLAGS ?=
+# ends SIGNOFF PASS. A release run compares its figures with runs/signoff.csv
+# and can't write them, so they are recorded by a run of their own first.
 release: release-bpd_part release-bpd_top
 
 release-bpd_part release-bpd_top: release-%:
 	@mkdir -p $(BUILD)/release; start=$$(date +%s); \
-	signoff run signoff/$*.toml --release $(RELEASE_FLAGS) --out $(BUILD)/release/$* > $(BUILD)/release/$*.log 2>&1; \
+	signoff run signoff/$*.toml --release --out $(BUILD)/release/$* > $(BUILD)/release/$*.log 2>&1; \
 	echo "$* $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(BUILD)/release/$*.log)" | tee -a $(BUILD)/release/times.txt; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/release/$*.log
 

@@ -89,6 +89,9 @@ The distribution is now built from clock lines (``clock_line`` in ``flow/clock_p
   There it takes lines of the same length to the four partitions' ``scan_clk`` pins and to the ``pclk`` and ``clk_ncr`` muxes at the west end of the column's top row.
   In mode ``shift`` every path is thus the functional one with the west line in front, except that the partitions take their own lines of the same shape and the ``pclk`` and ``clk_ncr`` registers a line that they do not use in ``func``.
 * Clock nets at the top route on Metal4 and up, so that the lines run on Metal5 along the strip.
+* Every net of a line and of its root routes at twice the width and spacing (``clock_line``, set in ``flow/global_route.tcl``).
+  On the routed layout of run 023, coupling made up 45 to 80% of a line stage's capacitance, from 0.056 to 0.141 pF on stages of the same length, so two lines of one structure differed by up to 0.2 ns at the fast corner.
+  The ``clk_smp`` line to partition 3 came in 0.28 ns after its ``clk_rpt`` line at the fast corner, and the hand-offs from ``clk_rpt`` to ``clk_smp`` inside that partition missed hold by up to 0.16 ns in flat timing, against the 0.15 ns pin offset that the partition's constraints allow.
 
 What differs between paths is then the tree below each tap or partition pin and the trims.
 Trees and trims are cells at short distances, which scale between the slow and fast corners by about 2.2 to 2.4, while a line stage scales by about 1.5.

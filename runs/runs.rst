@@ -33,4 +33,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 021  021-top-eco                   4     bpd_top   sign-off        +0.114    0         +0.114             0         0        853,071              timing ECO at finish; every check passes but mutants (open)
 022  022-partition-at-52-percent  4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              SIGNOFF PASS; core for 52% finished (52.6%), hold repair at global route on the placement estimate
 023  023-top-clock-lines          4     bpd_top   sign-off        +0.317    0         -0.019 (shift)     0         -        861,764              clock lines; routed in 66 min; output hold in shift, DRC not run
+024  024-one-piece-first-try      4     bpd_part  sign-off        -0.243    -4.829    -                  0         -        -                    make signoff stopped: shift ECO hold repair broke partition setup
+025  025-top-budget-views         4     bpd_top   finish          +0.109    0         +0.119             0         0 (DRT)  -                    budget views, clock line rule; flat timing 33 misses (974 in run 023)
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================

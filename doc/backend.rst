@@ -89,9 +89,6 @@ The distribution is now built from clock lines (``clock_line`` in ``flow/clock_p
   There it takes lines of the same length to the four partitions' ``scan_clk`` pins and to the ``pclk`` and ``clk_ncr`` muxes at the west end of the column's top row.
   In mode ``shift`` every path is thus the functional one with the west line in front, except that the partitions take their own lines of the same shape and the ``pclk`` and ``clk_ncr`` registers a line that they do not use in ``func``.
 * Clock nets at the top route on Metal4 and up, so that the lines run on Metal5 along the strip.
-* Every net of a line and of its root routes at twice the width and spacing (``clock_line``, set in ``flow/global_route.tcl``).
-  On the routed layout of run 023, coupling made up 45 to 80% of a line stage's capacitance, from 0.056 to 0.141 pF on stages of the same length, so two lines of one structure differed by up to 0.2 ns at the fast corner.
-  The ``clk_smp`` line to partition 3 came in 0.28 ns after its ``clk_rpt`` line at the fast corner, and the hand-offs from ``clk_rpt`` to ``clk_smp`` inside that partition missed hold by up to 0.16 ns in flat timing, against the 0.15 ns pin offset that the partition's constraints allow.
 
 What differs between paths is then the tree below each tap or partition pin and the trims.
 Trees and trims are cells at short distances, which scale between the slow and fast corners by about 2.2 to 2.4, while a line stage scales by about 1.5.
@@ -108,6 +105,14 @@ The shift session delays the scan inputs of the ``pclk`` and ``clk_ncr`` muxes t
 Trims go in one buffer at a time at the ``clk_smp`` root, since buffers in a chain add more than the first one beside a larger load, and elsewhere a first buffer goes in only for a shortfall of 0.065 ns, half a ``sg13g2_buf_4`` at the slow corner.
 Each partition's ``clk_rpt`` pin is trimmed against its own ``clk_smp`` pin and the two latencies of its view, so that the offset at the history macro does not add two roundings.
 ``make top-clocks`` (``flow/clock_report.tcl``) estimates the arrivals that flat timing will measure from a placed or routed top and the partitions' views, per mode and corner, so that the distribution is judged at both corners before detailed routing.
+
+Coupling on the lines is not evened out yet.
+On the routed layout of run 023 it made up 45 to 80% of a line stage's capacitance, from 0.056 to 0.141 pF on stages of the same length, so two lines of one structure differed by up to 0.2 ns at the fast corner.
+The ``clk_smp`` line to partition 3 came in 0.28 ns after its ``clk_rpt`` line there, and the hand-offs from ``clk_rpt`` to ``clk_smp`` inside that partition missed hold by up to 0.16 ns in flat timing, against the 0.15 ns pin offset that the partition's constraints allow.
+Runs 025 and 026 routed every line net at twice the width and spacing (``create_ndr``, ``assign_ndr``).
+Detailed routing reported no marker, and the one line net that was traced was whole after it, but after finishing's incremental reroute 102 of the 176 line nets were open, and a few broke metal spacing and minimum area.
+Finishing's own checks did not see it, and the sign-off's routing and parasitics checks did (run 026).
+The rule is therefore out of the flow again until finishing keeps those nets whole.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so that port budgets count from the built tree's mean arrival.
 

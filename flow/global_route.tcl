@@ -61,32 +61,6 @@ if {$diodes} {
   detailed_placement
 }
 
-# CLOCK LINE RULE
-# Coupling made up 45 to 80% of the clock lines' capacitance, 0.056 to
-# 0.141 pF on stages of one length (run 023), so lines of one structure
-# differed by 0.2 ns at the fast corner and the clk_smp to clk_rpt hand-offs
-# inside the partitions missed hold. Every net of a line and of its root is
-# routed at twice the width and spacing.
-set line_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(line_|clock_root_|scan_root)} [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set line_nets [$net getName] 1
-    }
-  }
-}
-if {[dict size $line_nets]} {
-  create_ndr -name clock_line -spacing {*2} -width {*2}
-  foreach name [dict keys $line_nets] {
-    assign_ndr -ndr clock_line -net $name
-  }
-  puts "clock line rule: [dict size $line_nets] nets"
-}
-
 # GLOBAL ROUTE
 pin_access
 if {[catch {global_route -congestion_report_file $out/6_grt_congestion.rpt -verbose} message]} {

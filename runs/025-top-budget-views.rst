@@ -16,7 +16,7 @@ Run 023's flat timing left two causes that the top's flow could reach:
 
   The ``clk_smp`` line to partition 3 thus came in 0.28 ns after its ``clk_rpt`` line at the fast corner, and the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partition missed hold by up to 0.16 ns (``u_part3/u_cfar/noise[17]_reg/SCD`` from the lock-up latch ``scan_lockup_1_0``).
 
-The flow now times the partitions with budget views (Timing constraints, "Functional budgets") and routes every line net at twice the width and spacing (Back end, "Top clock distribution").
+The flow was changed to time the partitions with budget views (Timing constraints, "Functional budgets") and to route every line net at twice the width and spacing (Back end, "Top clock distribution").
 This run tried both on a copy of run 023's placed top, from the clock tree step to GDS, at 6 threads beside other runs, with the views of run 022's partition written again by the new ``flow/views.tcl``.
 
 Stage times: clock tree 623 s, shift hold 164 s, global route 846 s, detailed route 6,403 s, extraction 25 s, shift ECO 77 s, finishing 1,978 s.
@@ -45,7 +45,7 @@ The sign-off command's slack, electrical and clock checks on the finished top (v
             fail pending/*: nothing fails under the pending row bpd_top:slack: remove the row
     figures: period_ns=8.68 setup_slack_ns=0.10883 hold_slack_ns=0.1189
 
-Flat timing of the finished top with the partition's netlist at the four placements (``checks/flat_timing.tcl``, top parasitics from the hand-off extraction scaled as sign-off scales them, the partition's from its sign-off run)::
+Flat timing of the finished top with the partition's netlist at the four placements (``checks/flat_timing.tcl``, top parasitics from the hand-off extraction scaled as sign-off scales them, the partition's from its sign-off run), on parasitics that later proved split on 102 clock line nets (see the end of this record)::
 
     33 misses (3 offset, 26 budget, 1 hold, 2 hand-off, 1 skew)
     CHECK flat_timing: FAIL (33 misses, first offset u_part0 slow 0.315 ns)
@@ -67,10 +67,14 @@ offset slow, partitions 0 to 3             0.326 / 0.236 /     0.315 / 0.302 /
 offset fast, partitions 0 to 3             0.150 to 0.203      0.088 to 0.193
 =========================================  ==================  ===================
 
-The wider lines took about 0.45 ns of insertion off every clock at the slow corner, and ``scan_clk`` now meets 5.1 ns.
+Insertion read about 0.45 ns lower on every clock at the slow corner, and ``scan_clk`` read under 5.1 ns, but the split line nets account for at least part of that.
 Every ``cfg`` and ``det`` budget is met now, and of ``smp`` only ``smp_data[5]`` of partition 0 is left (-0.176 ns at the slow corner, -0.042 ns at the fast one), where the budget view's padding at the fast corner leaves the slow corner short.
 The other 24 budget misses are the ``scan_in`` maximums in ``func`` (up to 5.579 ns against 2.2), which the chain steps between partitions set, and which carry nothing while ``scan_en`` holds every scan flop on D.
 The hand-off holds still miss at the fast corner, and the offsets at partitions 0 to 2 are 0.002 to 0.015 ns over at the slow one.
 ``scan_clk``'s block skew rose to 0.943 ns, so its trims need another look.
 
-Not checked on this run: DRC, LVS, the rest of the sign-off checks and the project's other checks; ``make signoff`` of run 026 runs them on the same flow.
+Not checked on this run: DRC, LVS, the rest of the sign-off checks and the project's other checks.
+
+Run 026 then built the same layout from an empty build, byte for byte (``8_final.def``), and its sign-off found 102 of the 176 line nets open after finishing (run 026).
+The flat figures above and the ``--only`` checks read parasitics in which those nets are split, and OpenSTA timed them without an error, so the clock figures of this run do not stand.
+The line rule has been taken out of the flow again; the budget views stay.

@@ -5,9 +5,9 @@ Runs
 Slacks are at the slow corner for ``clk_smp``, hold at the fast corner, with 5% OCV and the specification's uncertainty.
 Areas are standard-cell areas. A dash means the stage did not produce the figure.
 
-===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================
+===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================
 Run  Record                        Bins  Level     Stage           WNS (ns)  TNS (ns)  Hold (ns)          Overflow  DRC      Area (um2)           Note
-===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================
+===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================
 001  001-first-synthesis           8     both      synthesis       -         -         -                  -         -        343,944 / 589,100    counts at 4, 8 and 16 bins; 4 chosen
 002  002-partition-outline         8     bpd_part  global route    -2.49     -         -                  3,314     -        -                    two bands; one band: 0 overflow, -0.38 ns
 003  003-placement                 4     bpd_part  placement       +0.875    0         -1.02              -         -        302,475              utilization 48.2%
@@ -31,8 +31,10 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 020  020-top-second-pass           4     bpd_top   detailed route  met       0         met (repair)       0         -        839,915 (tree)       0 router markers after 9 passes (4 h); raised partitions, readout buffers, 109.62 um strip
 021  021-top-eco                   4     bpd_top   sign-off        -0.280    -1.621    +0.005             0         -        -                    run 020 without the ECO: 8 setup, 10 shift recovery, 2 capacitance misses
 021  021-top-eco                   4     bpd_top   sign-off        +0.114    0         +0.114             0         0        853,071              timing ECO at finish; every check passes but mutants (open)
-022  022-partition-at-52-percent  4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              SIGNOFF PASS; core for 52% finished (52.6%), hold repair at global route on the placement estimate
-023  023-top-clock-lines          4     bpd_top   sign-off        +0.317    0         -0.019 (shift)     0         -        861,764              clock lines; routed in 66 min; output hold in shift, DRC not run
-024  024-one-piece-first-try      4     bpd_part  sign-off        -0.243    -4.829    -                  0         -        -                    make signoff stopped: shift ECO hold repair broke partition setup
-025  025-top-budget-views         4     bpd_top   finish          +0.109    0         +0.119             0         0 (DRT)  -                    budget views, clock line rule; flat timing 33 misses (974 in run 023)
-===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ======================================================
+022  022-partition-at-52-percent   4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              SIGNOFF PASS; core for 52% finished (52.6%), hold repair at global route on the placement estimate
+023  023-top-clock-lines           4     bpd_top   sign-off        +0.317    0         -0.019 (shift)     0         -        861,764              clock lines; routed in 66 min; output hold in shift, DRC not run
+024  024-one-piece-first-try       4     bpd_part  sign-off        -0.243    -4.829    -                  0         -        -                    make signoff stopped: shift ECO hold repair broke partition setup
+025  025-top-budget-views          4     bpd_top   finish          +0.109    0         +0.119             0         0 (DRT)  -                    budget views, line rule; figures on split line nets (run 026), do not stand
+026  026-one-piece                 4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              make signoff in one piece: SIGNOFF PASS, release run PASS
+026  026-one-piece                 4     bpd_top   sign-off        +0.109    0         +0.119             0         -        -                    102 line nets open after finishing (parasitics, routing); line rule taken out
+===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

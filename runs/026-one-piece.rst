@@ -1,0 +1,67 @@
+==========================
+Run 026: make signoff
+==========================
+
+``make signoff`` ran in one piece from an empty ``build/`` on a clean checkout of commit ``d9940e3``, at 8 threads, with scratch runs beside it for most of the time.
+The partition's views carry budget views now, and the top's line nets had the double width and spacing rule, which this run showed to be broken.
+
+============================================  ==================
+Step (``build/signoff_times.txt``)            Seconds from start
+============================================  ==================
+partition to GDS                              2,690
+partition views                               2,746
+partition sign-off, beside the top's flow     4,233
+top to GDS                                    11,564
+============================================  ==================
+
+==================  =========  ========
+Stage               Partition  Top
+==================  =========  ========
+synthesis           422        64
+global placement    56         506
+detailed placement  15         139
+clock tree          109        551
+shift hold          13         152
+global route        154        578
+detailed route      1,075      5,055
+extraction          8          36
+shift ECO           24         89
+finishing           810        1,636
+==================  =========  ========
+
+Partition
+=========
+
+The partition's layout is run 022's, byte for byte (``8_final.def``), since the shift ECO now leaves hold alone there.
+Its sign-off passes::
+
+    SIGNOFF PASS bpd_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with setup +0.192 ns, hold +0.072 ns, DRC with the kit's extra rules clean in 1,482 s and LVS clean.
+The release run (``make release-bpd_part``, its own folder, beside the top's flow) passes as well, with the extra rules left out as a release of over 10,000 cells does::
+
+    PASS  drc          3 of 3 items passed, 675 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bpd_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Top
+===
+
+Up to global route the top matched run 025 in every count (hold cells 660, 2, 258 and 123, no overflow), and its detailed route and finished layout are run 025's byte for byte.
+The sign-off run found the line nets open::
+
+    FAIL  parasitics   0 of 3 items passed, 177 s
+            fail slow_1p08V_125C: 102 of 46727 loaded nets have no or partial parasitics (unrouted or open?): line_scan_clk_west_net_4, line_scan_clk_west_net_1, port_buffer_net_79, port_buffer_net_80, line_scan_clk_west_net_2 and 97 more
+    FAIL  routing      4 of 11 items passed, 939 s
+            fail opens: 102 of 47045 signal nets open: port_buffer_net_79 (line_clk_rpt_u_part3_0_26872/A on Metal1 at 4708.085 754.320 um does not reach u_rpt_mux/u_mux/A0), ...
+            fail rules/Min_Area/Metal4: 14 in .../routing/violations.txt: line_scan_clk_u_apb_mux_net_4 at 1175.520 745.500 um, ...
+
+In ``7_route.odb`` and ``7_eco_shift.odb``, ``port_buffer_net_79`` still has its 533 um of Metal5 from x = 4,068 to 4,601 um, and the flow's own extraction of the routed layout gives it a whole RC tree.
+In ``8_final.odb`` that wire is gone, and the far line inputs hang on a piece of their own.
+Finishing reroutes incrementally after its timing ECO and its antenna rounds, and the nets with the width and spacing rule came out of it broken, while the router reported no marker and finishing's own checks (markers, antennas, supply pins, grid) have no open check.
+
+The line rule is taken out of ``flow/global_route.tcl`` again.
+The top's release run was stopped, since it could only repeat these failures.
+
+Pictures: ``pictures/bpd_top_groute_026.png`` (global route, clock lines, roots and taps marked) and ``pictures/bpd_top_routed_026.png`` (the finished top, whose line nets are open).

@@ -6,7 +6,7 @@ Tukums-BPD is delivered as one hard block, ``bpd_top``, which holds four placed 
 These notes give what the chip must provide around the block and what it can rely on.
 Each figure names the run in ``runs/`` that gave it.
 Figures marked *estimate* rest on the SRAMs' Liberty and LEF abstracts rather than on their layout.
-Entries marked **PLACEHOLDER** wait for the first hand-off run of the top, which has not been made yet.
+The top's views and figures come from run 023, the last top whose layout is whole, with run 022's partition, and the partition's from run 026, whose partition is run 022's byte for byte.
 
 Views
 =====
@@ -29,6 +29,8 @@ File                      Content
 * The Liberty models are written from the nominal extraction at every corner, one corner a session, in the same way as the partition's views that the top was built with.
 * The SDC files name the clock pin of the register nearest each clock's mean arrival as the reference of the port delays, so they read in any STA with the netlist and the SPEFs.
   The hand-off run checks that each one times the layout exactly as the committed constraints do.
+* No view rests on a typical-only SRAM model, since the kit's SRAM Liberty covers all three corners.
+  The SRAMs are the kit's black boxes in DRC and LVS, and the power and IR-drop figures rest on their Liberty power tables, so those figures are *estimates*.
 
 Outline and pins
 ================
@@ -58,7 +60,7 @@ Item                        Value
 ==========================  ==========================================================================================================================
 supply pins                 ``VDD`` and ``VSS`` on TopMetal2, 5 um straps at 75.6 um pitch and 20 um offset, running east to west over the whole block
 block grid                  Metal1 rails and TopMetal1 straps (4 um at 75.6 um), Metal5 straps over the SRAMs
-power at typical, workload  205.5 mW, of which 4 x 33.3 mW in the partitions (run 021), *estimate*
+power at typical, workload  207.1 mW, of which 4 x 33.5 mW in the partitions (runs 023 and 026), *estimate*
 ==========================  ==========================================================================================================================
 
 The specification limits the static IR drop to 3% of each rail and shares it 1.5% to each level, because the drops add along the supply path.
@@ -67,9 +69,9 @@ For the chip, the block is one level: the chip grid may drop at most 1.5% of eac
 =======================================  ==================================  ========
 Drop                                     Measured                            Run
 =======================================  ==================================  ========
-top grid, from the TopMetal2 pins        0.094% (``VSS``), 0.091% (``VDD``)  021
-partition grid, from its TopMetal1 pins  0.056% (0.68 mV)                    018
-block, the two added                     0.150%                              018, 021
+top grid, from the TopMetal2 pins        0.113%                              023
+partition grid, from its TopMetal1 pins  0.076% (0.91 mV)                    026
+block, the two added                     0.189%                              023, 026
 =======================================  ==================================  ========
 
 Each level was analysed with ideal supplies at its own pins, and the figures are *estimates*.
@@ -81,20 +83,26 @@ Port budgets count from the mean clock arrival at the block's registers.
 The chip's clock tree must therefore bring each functional clock pin ahead of its own registers on the far side of the block's ports by the block's latency, which the Liberty models carry as their clock tree paths.
 The setup uncertainty of 3% of each period and the hold uncertainty of 50 ps must cover the chip's jitter.
 
-============  ===========  ==============================================  =========================  ==============================
-Pin           Period (ns)  Required at the pin                             Insertion, slow (run 021)  Clock tree path in the Liberty
-============  ===========  ==============================================  =========================  ==============================
-``clk_smp``   8.68         reference of the sample domain                  4.26 ns, skew 1.05 ns      **PLACEHOLDER**
-``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  4.30 ns, skew 1.52 ns      **PLACEHOLDER**
-                           edge, within 0.15 ns of it either way
-``pclk``      20.0         asynchronous                                    not recorded               **PLACEHOLDER**
-``clk_ncr``   37.03        asynchronous                                    not recorded               no port counts from it
-``scan_clk``  40.0         mode ``shift`` only                             7.99 ns, skew 2.73 ns      not modelled (``func`` only)
-============  ===========  ==============================================  =========================  ==============================
+============  ===========  ==============================================  ==========================  ===============================
+Pin           Period (ns)  Required at the pin                             Insertion and skew, slow /  Clock tree path in the Liberty,
+                                                                           fast (flat, run 023)        slow, min / max (run 023)
+============  ===========  ==============================================  ==========================  ===============================
+``clk_smp``   8.68         reference of the sample domain                  4.02 / 2.00 ns, skew 0.67   2.230 / 1.197 ns
+                                                                           / 0.33 ns
+``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.81 / 1.86 ns, skew 0.49   3.031 / 1.039 ns
+                           edge, within 0.15 ns of it either way           / 0.21 ns
+``pclk``      20.0         asynchronous                                    1.56 / 0.69 ns, skew 0.08   0.855 / 1.307 ns
+                                                                           / 0.05 ns
+``clk_ncr``   37.03        asynchronous                                    1.36 / 0.65 ns, skew 0.08   no port counts from it
+                                                                           / 0.06 ns
+``scan_clk``  40.0         mode ``shift`` only                             5.19 / 2.69 ns, skew 0.90   not modelled (``func`` only)
+                                                                           / 0.41 ns
+============  ===========  ==============================================  ==========================  ===============================
 
 The offset between the ``clk_smp`` and ``clk_rpt`` pins is timed as 0.15 ns in both directions, added to the uncertainty of every path between the two clocks.
 A larger offset at the pins eats into the hold margin of the readout hand-offs and the report port, and is not covered.
-Insertion and skew are those of flat timing over the whole block, and they exceed the specification's 5.1 ns and 0.8 ns (see Open items).
+Insertion and skew are those of flat timing over the whole block; ``scan_clk`` exceeds the specification's 5.1 ns and 0.8 ns at the slow corner (see Open items).
+The Liberty models give a minimum clock tree path above the maximum for ``clk_smp`` and ``clk_rpt``, as ``write_timing_model`` wrote them; this was not reconciled with flat timing.
 
 Resets
 ======
@@ -123,7 +131,8 @@ Port budgets
 ============
 
 Budgets are the specification's, in ns, with every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
-All of them are met in the sign-off of run 021, whose worst setup slack is +0.191 ns in ``func`` (+0.114 ns on the ``rst_n`` recovery in ``shift``) and whose worst hold slack is +0.114 ns over both modes and all corners.
+The sign-off of run 023 meets all of them but the APB outputs' hold in ``shift`` at the fast corner (-0.019 ns against the tester's 0 ns), with worst setup slack +0.378 ns in ``func`` and +0.317 ns in ``shift`` (``rst_n`` recovery) and worst hold slack +0.130 ns in ``func``.
+The shift ECO's hold repair on that layout brought the APB outputs to +0.130 ns as well (run 023, "Shift ECO with hold repair").
 
 ======================================  ========  ===============  ================  ============
 Ports                                   Clock     Input min / max  Output min / max  In ``shift``
@@ -149,7 +158,7 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, the functional clocks held l
 Block chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of partitions 0 to 3, then the top's chain ``k``, to ``scan_out[k]``.
 
 =====  ======================  ==========================
-Chain  Shift cycles (run 021)  Shift simulation (run 021)
+Chain  Shift cycles (run 023)  Shift simulation (run 023)
 =====  ======================  ==========================
 0      4,068                   pass
 1      4,063                   pass
@@ -172,11 +181,11 @@ Figure                                      Value                               
 ==========================================  ===================================================  ============
 figures on each signal pin of the abstract  partial metal and cut area of the pin's net on each  hand-off
                                             layer, gate area, diffusion area
-largest gate area on an input pin           **PLACEHOLDER**                                      top hand-off
-inputs with no diode inside the block       **PLACEHOLDER**                                      top hand-off
-kit deck on the block's GDS                 no violation                                         021
-stricter deck on the top's GDS              5 nets at cumulative ratios of 200.3 to 238.7,       021
-                                            against 200
+largest gate area on an input pin           1.45 um2 (``clk_rpt``, its ``sg13g2_buf_16``)        023
+inputs with no diode inside the block       133 of 134                                           023
+kit deck on the block's GDS                 no violation (sign-off antenna check)                023
+stricter deck on the top's GDS              no violation (5 nets at 200.3 to 238.7 against       023
+                                            200 in run 021)
 ==========================================  ===================================================  ============
 
 The partial metal areas count the whole net on each layer, so they overstate a net that reaches its gate only through a higher layer.
@@ -185,11 +194,12 @@ The chip's antenna check must protect each input pin from the chip's own wire wi
 Open items and what was not checked
 ===================================
 
-* The block is not signed off: the top's testbench catches 25 of 30 mutants against a bar of 26 (``signoff/pending``).
-* Flat timing of the block (run 021) finds hold misses of up to -0.533 ns in ``shift`` at the slow corner and -0.169 ns in ``func``, block skew over 0.8 ns, ``scan_clk`` insertion over 5.1 ns, and 1,133 partition budget misses at the four placements.
+* The block is not signed off (``signoff/pending``): flat timing of run 023 finds 974 misses, among them hold at the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partitions (-0.202 ns, ``func`` fast), ``scan_clk`` skew and insertion (0.90 and 5.19 ns at the slow corner), two ``clk_smp`` to ``clk_rpt`` offsets (0.33 ns) and 966 partition budget misses at the four placements.
   The block's own sign-off, which times the partitions through their views, meets every budget.
+* The top now pads the partition inputs to their budgets, and no whole finished top has been built with it yet: run 026's top had 102 open clock line nets from a routing rule that has been taken out again.
+* The top's figures were not recorded in ``runs/signoff.csv`` after run 021.
+* The top's DRC ran without the kit's extra rules (README), and not at all on run 023's layout; run 021's passed.
 * The Liberty models cover mode ``func`` only, and they rest on the nominal extraction at every corner.
-* DRC density was not checked (run 021).
-* The five nets that the stricter antenna deck flags have no extra diode (run 021).
-* Reset pulses shorter than one ``pclk`` period were not verified, and the specification gives no minimum width.
+* DRC density was not checked.
+* Pulses on ``rst_n`` of any width are specified and tested (Tukums-BPD interface, "Short rst_n pulses"); pulses on ``presetn`` and ``rst_ncr_n`` shorter than one period of their clock were not verified.
 * IR drop was analysed for each level with ideal supplies at its pins, and the chip grid was not modelled.

@@ -165,3 +165,22 @@ hold buffers top / as placed        0.87% / 1.43%           1.52% / 1.67%
 
 What was not run: the top's DRC (run 021's layout had passed it), the stricter antenna deck of run 021 and the hand-off of the top.
 Stage times at 8 threads after global route: detailed route 4,004 s, extraction 35 s, shift ECO 90 s, finish 1,390 s; the top took about 2 h 5 min from floorplan to GDS.
+
+Shift ECO with hold repair
+==========================
+
+The output hold miss in ``shift`` was mended afterwards on a copy of this run's routed database: ``flow/eco_shift.tcl`` with hold repair in ``shift`` (0.1 ns margin) and then finishing, at 6 threads.
+The repair added 51 delay cells (``apb_prdata`` outputs and the NCR count's synchronizer inputs), finishing routed clean (2,048 s), and the sign-off's slack and electrical checks (``--only``) passed::
+
+    FAIL  slack        39 of 40 items passed, 201 s
+            fail pending/*: nothing fails under the pending row bpd_top:slack: remove the row
+    figures: period_ns=8.68 setup_slack_ns=0.3218 hold_slack_ns=0.12997
+
+The one failure is the pending row of the miss itself.
+DRC, LVS and the other checks were not run on that copy.
+
+Antennas
+========
+
+A stricter copy of the kit's antenna deck, which does not count protection that only a higher metal joins to the gate, ran on this run's GDS (partitions included) in 2,244 s and found no violation, where run 021's GDS had 5 nets at cumulative ratios of 200.3 to 238.7 against 200.
+The top's hand-off abstract written from this run gives 134 input pins, of which 133 have no diode inside the block, and 1.45 um2 as the largest gate area on an input (``clk_rpt``, its ``sg13g2_buf_16``).

@@ -7,33 +7,38 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Block at global route (run 023), 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
-**Status: the partition signs off; the block does not yet.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
-The partition (`bpd_part`, 1,688.64 x 601.02 um, sized for 52% finished) ends `SIGNOFF PASS`: 28 checks pass, DRC and LVS among them (run 022).
-The top (`bpd_top`, 8,780.16 x 778.68 um) was rebuilt around it with a new clock distribution and routed in 66 minutes (run 023).
-Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns) and on its unrecorded figures; the top's DRC has not run on this layout.
-Flat timing of the finished block meets setup in both modes and the skew and insertion of `clk_smp` and `clk_rpt` at both corners, and misses `scan_clk` narrowly (0.90 ns skew, 5.19 ns insertion at the slow corner), two `clk_smp` to `clk_rpt` offsets (0.33 ns), hold inside the partitions at the fast corner (-0.20 ns) and the partition's input minimums at its four placements.
+**Status: the partition signs off; the block does not yet, and release 1.0 has not been made.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+
+- `make signoff` has run in one piece from an empty `build/` (run 026, commit `d9940e3`, 8 threads): the partition to GDS in 45 minutes and the top in 2 h 27 min after it, with the partition's sign-off beside the top's flow.
+- The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks).
+  Its layout is run 022's, byte for byte.
+- The top of run 026 is not usable: a double width and spacing rule on the clock line nets, new in that run, left 102 of them open after finishing, which the sign-off's routing and parasitics checks found. The rule has been taken out again, and the top's release run was stopped.
+- The last whole top is run 023's (`bpd_top`, 8,780.16 x 778.68 um). Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns), which the shift ECO now repairs (`slack` passes on that layout with it), and on its unrecorded figures.
+- Flat timing of run 023's finished block meets setup in both modes and misses `scan_clk` skew and insertion, two `clk_smp` to `clk_rpt` offsets, hold inside the partitions at the fast corner and 966 partition budgets at the four placements. The top now pads the partition inputs to their budgets (budget views), which no whole finished top has measured yet.
+
 Each figure below names the run that gave it (`runs/`).
+The open items are in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.378 ns (`func`), +0.317 ns (`shift`); flat +0.097 ns | 022, 023 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.130 ns (`func`, fast), -0.019 ns (`shift`, fast, APB outputs); flat -0.202 ns (`func`, fast, inside the partitions) | 022, 023 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 1.77%, top 1.52%, 1.67% as placed (`make check-hold-buffers` on the final databases) | 022, 023 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.378 ns (`func`), +0.317 ns (`shift`); flat +0.097 ns | 026, 023 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.130 ns (`func`, fast), -0.019 ns (`shift`, fast, APB outputs; +0.130 ns with the shift ECO's hold repair on the same layout); flat -0.202 ns (`func`, fast, inside the partitions) | 026, 023 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 1.77%, top 1.52%, 1.67% as placed (`make hold-report` on run 023's top and run 022's partition, `runs/hold_report_023.txt`) | 022, 023 |
 | Placed cells | about 83,000 | 139,778 (4 x 23,140 + 47,218) | 022, 023 |
 | SRAMs | 17 | 17 | 003 |
 | Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,900 um2 (goal 7,000,000) | 023 |
-| Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,900 um2 (goal 1,030,000) | 022 |
+| Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,900 um2 (goal 1,030,000) | 022, 026 |
 | Channels between partitions | at most 30 um | 19.7 um | 012 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.113% (supplies ideal at the TopMetal pins) | 022, 023 |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.113% (supplies ideal at the TopMetal pins) | 026, 023 |
 | Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.02 ns `clk_smp`, 3.81 ns `clk_rpt`, 5.19 ns `scan_clk` (over target; 7.99 ns in run 021); partition alone 2.42 ns | 023, 022 |
 | Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.67 / 0.49 / 0.90 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.33 / 0.21 / 0.41 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements | 023 |
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.24 to 0.33 ns at the four partitions in flat timing (slow corner; partitions 0 and 3 over), 0.15 to 0.20 ns fast | 023 |
 | Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 966 budget misses, nearly all input minimums of `cfg` and `smp` (down to -0.70 ns against -0.1) | 022, 023 |
 | Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 023 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC and LVS clean; top: 0 overflow, 0 router markers, LVS clean, DRC not run on this layout (run 021's passed) | 022, 023 |
+| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC (extra rules included) and LVS clean; top of run 023: 0 overflow, 0 router markers, LVS clean, DRC not run on that layout (run 021's passed); top of run 026: 102 open line nets | 026, 023 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | CI |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |
@@ -42,6 +47,7 @@ Each figure below names the run that gave it (`runs/`).
 
 The project needs these tools on the machine: the sign-off command `signoff`, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit under `/opt/pdk`.
 Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+The top's sign-off leaves out the kit deck's extra rules (`[decks] extra_rules = false` in `signoff/bpd_top.toml`), as a release run over 10,000 cells does: with them the top's DRC alone took 8,747 s (run 021), which put `make signoff` over its 5.5 hour bound. The main, back-end and well rules run in full; the extra rules (272 rules that the command runs flat in six parts, among them the metal slit, filler, seal ring, pad, MIM and device rules) are checked on the partition only, in `make signoff` (run 026: clean).
 Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly only at the same count; the runs in `runs/` from 014 on used 8, except run 020, whose stages up to global route ran at 6 (`make THREADS=6 build/bpd_top/6_grt.odb` repeats them, and the later stages ran at 8).
 
 | Command | What it does |
@@ -53,7 +59,8 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 | `make part-route`, `make top-route` | each level through scan stitching, clock tree, global and detailed routing |
 | `make part-final`, `make top-final` | each level through fill and GDS |
 | `make top-clocks` | clock arrivals of the top per mode and corner, with the partitions estimated from their views (`CLOCK_STAGE`, default `6_grt`) |
-| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (hours; not yet run in one piece) |
+| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 026: 3 h 13 min to the top's GDS) |
+| `make release`, `make release-LEVEL` | after `make signoff`: the sign-off command's release bars on each level in `build/release/LEVEL/` (`-j2` runs both side by side); a release run can't write `runs/signoff.csv`, so figures are recorded first by `signoff run signoff/LEVEL.toml --record` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`: GDS, abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make hold-report`, `make hold-report-part` | hold cells by type and region, and hold timing per mode at the slow, typical and fast corners, per level and as placed |
 | `make -f checks/checks.mk checks-bad` | shows each of the project's own checks failing on its bad input |
@@ -61,6 +68,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 Open items stand in `signoff/pending`, the sign-off command's own under `LEVEL:CHECK` keys and the project's own checks under their script names.
 The project's own checks in `checks/` cover what `signoff` does not measure: a four-state simulation (no control output unknown after reset), a scan shift simulation through every chain, flat timing of the block with the partition's port budgets at all four placements, the hold-buffer share and the north strip's overflow.
 Each is shown failing on a bad input in `tests/cases/checks` by `make -f checks/checks.mk checks-bad`.
+The flat timing check does not test that the parasitics it reads are whole: on run 025's layout it timed 102 open clock line nets without an error, which only the sign-off's parasitics and routing checks of each level catch.
 
 ## Layout
 

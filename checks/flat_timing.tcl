@@ -61,6 +61,21 @@ if {[setting FLAT_SESSION] ne ""} {
   read_sdc constraints/bpd_top.$mode.sdc
   set macros [split [setting FLAT_MACROS]]
 
+  # PARASITICS
+  # OpenSTA times a net whose RC tree the SPEF splits without an error: run
+  # 025's top had 102 open clock line nets and read as met.
+  if {!$estimate} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+      puts "FLAT parasitics $mode $corner $unannotated $partial"
+    } else {
+      puts "FLAT parasitics $mode $corner unread"
+    }
+  }
+
   # SLACK
   puts "FLAT slack $mode $corner setup [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]]"
   puts "FLAT slack $mode $corner hold [ns [sta::worst_slack_cmd min]] [ns [sta::total_negative_slack_cmd min]]"
@@ -442,6 +457,13 @@ if {[catch {
         }
       }
     }
+    foreach mode $modes {
+      foreach corner [dict keys $corner_libs] {
+        if {![regexp -line "^FLAT parasitics $mode $corner " [join $results \n]]} {
+          lappend misses "parasitic annotation missing in $mode at $corner"
+        }
+      }
+    }
     # Chain ends are timed only once the chains are stitched.
     foreach port {scan_in scan_out} {
       if {![regexp -line "^FLAT budget shift \\S+ \\S+ $port" [join $results \n]]} {
@@ -453,6 +475,15 @@ if {[catch {
   foreach line $results {
     set fields [lrange $line 1 end]
     switch -- [lindex $fields 0] {
+      parasitics {
+        lassign $fields - mode corner unannotated partial
+        if {$unannotated eq "unread"} {
+          lappend misses "parasitic annotation unread in $mode at $corner"
+          continue
+        }
+        show [format "%-5s %-4s parasitics: %d drivers unannotated, %d partly" $mode $corner $unannotated $partial]
+        if {$partial > 0} { lappend misses "parasitics $mode $corner: $partial drivers partly annotated" }
+      }
       slack {
         lassign $fields - mode corner kind worst total
         show [format "%-5s %-4s %-5s WNS %8s ns  TNS %10s ns" $mode $corner $kind $worst $total]

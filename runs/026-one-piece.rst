@@ -61,7 +61,21 @@ In ``7_route.odb`` and ``7_eco_shift.odb``, ``port_buffer_net_79`` still has its
 In ``8_final.odb`` that wire is gone, and the far line inputs hang on a piece of their own.
 Finishing reroutes incrementally after its timing ECO and its antenna rounds, and the nets with the width and spacing rule came out of it broken, while the router reported no marker and finishing's own checks (markers, antennas, supply pins, grid) have no open check.
 
+The whole sign-off run of the top (13,210 s from the start of ``make signoff``)::
+
+    FAIL  lvs          10 of 11 items passed, 1401 s
+            fail opens: 102 opens: line_scan_clk_west_net_3 is in 2 pieces, the smallest with line_scan_clk_west_4/A (2311.92, 750.33), ...
+    FAIL  drc          3 of 4 items passed, 1637 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (4042.32, 756.26) in bpd_top
+    OPEN  record       17 of 19 items passed, 0 s
+    SIGNOFF FAIL bpd_top (not signed off): 25 passed; failed: routing, drc, lvs, parasitics; open: record; not applicable: lock, frozen, rebuilt, faults
+
+The one DRC marker is on ``scan_root_net``, one of the line nets, by the root muxes.
+Without the kit's extra rules the top's DRC took 1,637 s, against 8,747 s with them in run 021.
+Setup (+0.109 ns, ``rst_n`` recovery in ``shift``) and hold (+0.119 ns) passed, on parasitics that are split on the open nets.
+
 The line rule is taken out of ``flow/global_route.tcl`` again.
 The top's release run was stopped, since it could only repeat these failures.
+The flat timing check now reads OpenSTA's parasitic annotation and counts every partly annotated driver as a miss; on this layout it reports 102 in each mode and corner (``37 misses (4 parasitics, ...)``), where it had passed them before.
 
 Pictures: ``pictures/bpd_top_groute_026.png`` (global route, clock lines, roots and taps marked) and ``pictures/bpd_top_routed_026.png`` (the finished top, whose line nets are open).

@@ -68,7 +68,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 Open items stand in `signoff/pending`, the sign-off command's own under `LEVEL:CHECK` keys and the project's own checks under their script names.
 The project's own checks in `checks/` cover what `signoff` does not measure: a four-state simulation (no control output unknown after reset), a scan shift simulation through every chain, flat timing of the block with the partition's port budgets at all four placements, the hold-buffer share and the north strip's overflow.
 Each is shown failing on a bad input in `tests/cases/checks` by `make -f checks/checks.mk checks-bad`.
-The flat timing check does not test that the parasitics it reads are whole: on run 025's layout it timed 102 open clock line nets without an error, which only the sign-off's parasitics and routing checks of each level catch.
+The flat timing check counts every partly annotated driver as a miss, since on run 025's layout it had timed 102 open clock line nets without an error. It also reports 686 drivers with no parasitics at all on run 023's and run 025's layouts (the unread APB inputs among them, and placement buffers with hierarchical names), which it does not count as misses and which were not investigated further.
 
 ## Layout
 

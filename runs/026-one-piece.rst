@@ -12,7 +12,11 @@ partition to GDS                              2,690
 partition views                               2,746
 partition sign-off, beside the top's flow     4,233
 top to GDS                                    11,564
+top sign-off                                  13,210
+project checks, end of ``make signoff``       14,614
 ============================================  ==================
+
+``make signoff`` took 14,615 s (4 h 4 min) in all, within its 5.5 hour bound, and failed, on the top's sign-off and on flat timing.
 
 ==================  =========  ========
 Stage               Partition  Top
@@ -77,5 +81,24 @@ Setup (+0.109 ns, ``rst_n`` recovery in ``shift``) and hold (+0.119 ns) passed, 
 The line rule is taken out of ``flow/global_route.tcl`` again.
 The top's release run was stopped, since it could only repeat these failures.
 The flat timing check now reads OpenSTA's parasitic annotation and counts every partly annotated driver as a miss; on this layout it reports 102 in each mode and corner (``37 misses (4 parasitics, ...)``), where it had passed them before.
+
+Project checks
+==============
+
+=====================  ==============================================================================
+Check                  Result
+=====================  ==============================================================================
+four-state simulation  PASS on the RTL, the synthesized and the final netlists
+scan shift             PASS, block chains of 4,068, 4,063, 4,068 and 4,063 flops
+flat timing            FAIL, 33 misses, as run 025; that version of the check did not count the split
+                       line nets, so the figures do not stand
+hold buffers           PASS: partition 1.77%, top 2.14% (1,129 cells, 358 at the partitions' ports
+                       against 76 in run 023), 1.91% as placed
+strip overflow         PASS, no overflow at global route
+utilization            PASS, 47.2% placed and 52.6% finished
+=====================  ==============================================================================
+
+``make handoff`` and ``make hold-report`` then built every view of both levels from this run, and each hand-off SDC timed its layout as the committed constraints do.
+The top's views describe the broken layout and are not used anywhere.
 
 Pictures: ``pictures/bpd_top_groute_026.png`` (global route, clock lines, roots and taps marked) and ``pictures/bpd_top_routed_026.png`` (the finished top, whose line nets are open).

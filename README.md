@@ -9,7 +9,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 **Status: the partition signs off; the block does not yet, and release 1.0 has not been made.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
-- `make signoff` has run in one piece from an empty `build/` (run 026, commit `d9940e3`, 8 threads): the partition to GDS in 45 minutes and the top in 2 h 27 min after it, with the partition's sign-off beside the top's flow.
+- `make signoff` has run in one piece from an empty `build/` (run 026, commit `d9940e3`, 8 threads) in 4 h 4 min: the partition to GDS in 45 minutes, the top in 2 h 27 min after it with the partition's sign-off beside it, then the top's sign-off (27 min) and the project's checks (23 min). It failed on the top's sign-off and on flat timing.
 - The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks).
   Its layout is run 022's, byte for byte.
 - The top of run 026 is not usable: a double width and spacing rule on the clock line nets, new in that run, left 102 of them open after finishing, which the sign-off's routing and parasitics checks found. The rule has been taken out again, and the top's release run was stopped.
@@ -59,7 +59,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 | `make part-route`, `make top-route` | each level through scan stitching, clock tree, global and detailed routing |
 | `make part-final`, `make top-final` | each level through fill and GDS |
 | `make top-clocks` | clock arrivals of the top per mode and corner, with the partitions estimated from their views (`CLOCK_STAGE`, default `6_grt`) |
-| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 026: 3 h 13 min to the top's GDS) |
+| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 026: 4 h 4 min in all) |
 | `make release`, `make release-LEVEL` | after `make signoff`: the sign-off command's release bars on each level in `build/release/LEVEL/` (`-j2` runs both side by side); a release run can't write `runs/signoff.csv`, so figures are recorded first by `signoff run signoff/LEVEL.toml --record` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`: GDS, abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make hold-report`, `make hold-report-part` | hold cells by type and region, and hold timing per mode at the slow, typical and fast corners, per level and as placed |

@@ -36,5 +36,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 024  024-one-piece-first-try       4     bpd_part  sign-off        -0.243    -4.829    -                  0         -        -                    make signoff stopped: shift ECO hold repair broke partition setup
 025  025-top-budget-views          4     bpd_top   finish          +0.109    0         +0.119             0         0 (DRT)  -                    budget views, line rule; figures on split line nets (run 026), do not stand
 026  026-one-piece                 4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              make signoff in one piece: SIGNOFF PASS, release run PASS
-026  026-one-piece                 4     bpd_top   sign-off        +0.109    0         +0.119             0         -        -                    102 line nets open after finishing (parasitics, routing); line rule taken out
+026  026-one-piece                 4     bpd_top   sign-off        +0.109    0         +0.119             0         1        867,460              102 line nets open after finishing (parasitics, routing); line rule taken out
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -37,4 +37,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 025  025-top-budget-views          4     bpd_top   finish          +0.109    0         +0.119             0         0 (DRT)  -                    budget views, line rule; figures on split line nets (run 026), do not stand
 026  026-one-piece                 4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              make signoff in one piece: SIGNOFF PASS, release run PASS
 026  026-one-piece                 4     bpd_top   sign-off        +0.109    0         +0.119             0         1        867,460              102 line nets open after finishing (parasitics, routing); line rule taken out
+027  027-top-budget-views-whole    4     bpd_top   finish          +0.371    0         +0.125             0         -        -                    budget views, no line rule; flat 33 misses, every cfg and smp minimum met
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

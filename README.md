@@ -14,7 +14,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
   Its layout is run 022's, byte for byte.
 - The top of run 026 is not usable: a double width and spacing rule on the clock line nets, new in that run, left 102 of them open after finishing, which the sign-off's routing and parasitics checks found. The rule has been taken out again, and the top's release run was stopped.
 - The last whole top is run 023's (`bpd_top`, 8,780.16 x 778.68 um). Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns), which the shift ECO now repairs (`slack` passes on that layout with it), and on its unrecorded figures.
-- Flat timing of run 023's finished block meets setup in both modes and misses `scan_clk` skew and insertion, two `clk_smp` to `clk_rpt` offsets, hold inside the partitions at the fast corner and 966 partition budgets at the four placements. The top now pads the partition inputs to their budgets (budget views), which no whole finished top has measured yet.
+- Flat timing of run 027's finished block (the current flow from global route on, on run 026's clock tree, whole parasitics) meets setup in both modes and every `cfg` and `smp` input minimum of the partitions at all four placements, now that the top pads the partition inputs to their budgets (budget views); 966 budget misses in run 023 are down to 27 (the `scan_in` maximums in `func`, whose budget needs deriving again, and three `det_carrier` outputs). It still misses hold at the `clk_rpt` to `clk_smp` hand-offs inside the partitions at the fast corner (-0.201 ns), one `clk_smp` to `clk_rpt` offset (0.322 ns) and `scan_clk` insertion and skew at the slow corner (5.19 and 0.92 ns). DRC and LVS were not run on run 027's layout.
 
 Each figure below names the run that gave it (`runs/`).
 The open items are in `signoff/pending`.
@@ -23,8 +23,8 @@ The open items are in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.378 ns (`func`), +0.317 ns (`shift`); flat +0.097 ns | 026, 023 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.130 ns (`func`, fast), -0.019 ns (`shift`, fast, APB outputs; +0.130 ns with the shift ECO's hold repair on the same layout); flat -0.202 ns (`func`, fast, inside the partitions) | 026, 023 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.378 ns (`func`), +0.317 ns (`shift`) in run 023, +0.371 ns in run 027 (`slack` check alone); flat +0.166 ns (run 027) | 026, 023, 027 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.130 ns (`func`, fast), -0.019 ns (`shift`, fast, APB outputs) in run 023, +0.125 ns in run 027 (`slack` check alone); flat -0.201 ns (`func`, fast, the hand-offs inside the partitions), +0.104 ns (`shift`, fast) (run 027) | 026, 023, 027 |
 | Hold buffers | under 10% of cell area per level and as placed | partition 1.77%, top 1.52%, 1.67% as placed (`make hold-report` on run 023's top and run 022's partition, `runs/hold_report_023.txt`) | 022, 023 |
 | Placed cells | about 83,000 | 139,778 (4 x 23,140 + 47,218) | 022, 023 |
 | SRAMs | 17 | 17 | 003 |
@@ -33,10 +33,10 @@ The open items are in `signoff/pending`.
 | Channels between partitions | at most 30 um | 19.7 um | 012 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
 | Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.113% (supplies ideal at the TopMetal pins) | 026, 023 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.02 ns `clk_smp`, 3.81 ns `clk_rpt`, 5.19 ns `scan_clk` (over target; 7.99 ns in run 021); partition alone 2.42 ns | 023, 022 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.67 / 0.49 / 0.90 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.33 / 0.21 / 0.41 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements | 023 |
-| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.24 to 0.33 ns at the four partitions in flat timing (slow corner; partitions 0 and 3 over), 0.15 to 0.20 ns fast | 023 |
-| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 966 budget misses, nearly all input minimums of `cfg` and `smp` (down to -0.70 ns against -0.1) | 022, 023 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.01 ns `clk_smp`, 3.91 ns `clk_rpt`, 5.19 ns `scan_clk` (over target); partition alone 2.42 ns | 027, 026 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.65 / 0.59 / 0.92 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.32 / 0.28 / 0.42 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements (run 023) | 027, 023 |
+| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.18 to 0.32 ns at the four partitions in flat timing (slow corner; partition 3 over), 0.10 to 0.20 ns fast | 027 |
+| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 27 budget misses: the `scan_in` maximums in `func` (up to 5.45 ns against 2.2) and three `det_carrier` maximums of partition 3 (up to 4.88 ns against 4.6); every input minimum is met (966 misses in run 023) | 026, 027 |
 | Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 023 |
 | Routing | no overflow, no DRC marker | partition: 0 overflow, DRC (extra rules included) and LVS clean; top of run 023: 0 overflow, 0 router markers, LVS clean, DRC not run on that layout (run 021's passed); top of run 026: 102 open line nets | 026, 023 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |

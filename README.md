@@ -13,7 +13,8 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 - The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks).
   Its layout is run 022's, byte for byte.
 - The top of run 026 is not usable: a double width and spacing rule on the clock line nets, new in that run, left 102 of them open after finishing, which the sign-off's routing and parasitics checks found. The rule has been taken out again, and the top's release run was stopped.
-- The last whole top is run 023's (`bpd_top`, 8,780.16 x 778.68 um). Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns), which the shift ECO now repairs (`slack` passes on that layout with it), and on its unrecorded figures.
+- The last top with a whole sign-off run is run 023's (`bpd_top`, 8,780.16 x 778.68 um). Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns), which the shift ECO now repairs (`slack` passes on that layout with it), and on its unrecorded figures.
+  Run 027 built the current flow's top from run 026's clock tree to GDS; the sign-off's routing, parasitics, timing and clock checks pass on it.
 - Flat timing of run 027's finished block (the current flow from global route on, on run 026's clock tree, whole parasitics) meets setup in both modes and every `cfg` and `smp` input minimum of the partitions at all four placements, now that the top pads the partition inputs to their budgets (budget views); 966 budget misses in run 023 are down to 27 (the `scan_in` maximums in `func`, whose budget needs deriving again, and three `det_carrier` outputs). It still misses hold at the `clk_rpt` to `clk_smp` hand-offs inside the partitions at the fast corner (-0.201 ns), one `clk_smp` to `clk_rpt` offset (0.322 ns) and `scan_clk` insertion and skew at the slow corner (5.19 and 0.92 ns). DRC and LVS were not run on run 027's layout.
 
 Each figure below names the run that gave it (`runs/`).

@@ -194,9 +194,9 @@ The chip's antenna check must protect each input pin from the chip's own wire wi
 Open items and what was not checked
 ===================================
 
-* The block is not signed off (``signoff/pending``): flat timing of run 023 finds 974 misses, among them hold at the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partitions (-0.202 ns, ``func`` fast), ``scan_clk`` skew and insertion (0.90 and 5.19 ns at the slow corner), two ``clk_smp`` to ``clk_rpt`` offsets (0.33 ns) and 966 partition budget misses at the four placements.
+* The block is not signed off (``signoff/pending``): flat timing of run 027, the current flow's top, finds 33 misses, among them hold at the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partitions (-0.201 ns, ``func`` fast), ``scan_clk`` skew and insertion (0.92 and 5.19 ns at the slow corner), one ``clk_smp`` to ``clk_rpt`` offset (0.32 ns) and 27 partition budget misses (``scan_in`` maximums in ``func`` and three ``det_carrier`` maximums).
   The block's own sign-off, which times the partitions through their views, meets every budget.
-* The top now pads the partition inputs to their budgets, and no whole finished top has been built with it yet: run 026's top had 102 open clock line nets from a routing rule that has been taken out again.
+* The views and most figures above are run 023's; run 027's layout passed the sign-off's routing, parasitics, timing and clock checks but not yet DRC, LVS or a hand-off.
 * The top's figures were not recorded in ``runs/signoff.csv`` after run 021.
 * The top's DRC ran without the kit's extra rules (README), and not at all on run 023's layout; run 021's passed.
 * The Liberty models cover mode ``func`` only, and they rest on the nominal extraction at every corner.

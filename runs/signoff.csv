@@ -25,7 +25,7 @@ bpd_top,exceptions,26
 bpd_top,hold_slack_ns,0.125283
 bpd_top,max_delays_ns,65.71
 bpd_top,period_ns,8.68
-bpd_top,power_mw,73.1637
+bpd_top,power_mw,207.263
 bpd_top,setup_slack_ns,0.371046
 bpd_top,synth_cells,37524
 bpd_top,timed_endpoints,44352

@@ -9,10 +9,11 @@ set_clock_uncertainty -setup 0.521 [get_clocks clk_rpt]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_rpt]
 
 # The two pins may lie 0.15 ns apart at chip level, either way, so the hand-offs carry that on top of 3%.
+# Hold also carries the top's spread between the two clocks at the partition's pins, up to 0.3 ns at the fast corner.
 set_clock_uncertainty -setup 0.671 -from [get_clocks clk_smp] -to [get_clocks clk_rpt]
 set_clock_uncertainty -setup 0.411 -from [get_clocks clk_rpt] -to [get_clocks clk_smp]
-set_clock_uncertainty -hold 0.200 -from [get_clocks clk_smp] -to [get_clocks clk_rpt]
-set_clock_uncertainty -hold 0.200 -from [get_clocks clk_rpt] -to [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.500 -from [get_clocks clk_smp] -to [get_clocks clk_rpt]
+set_clock_uncertainty -hold 0.500 -from [get_clocks clk_rpt] -to [get_clocks clk_smp]
 
 # MODE
 # Functional mode: every root mux passes its own clock and the scan flops take D.
@@ -49,13 +50,12 @@ set_output_delay {*}$outside -max 8.4 [get_ports {rd_data* rd_valid}]
 set_output_delay {*}$outside -min -0.3 [get_ports {rd_data* rd_valid}]
 
 # SCAN PORTS
-# scan_en is held at 0, so no scan flop takes its scan input here. The chain
-# heads are still timed, so scan_in gets the clk_smp input budget; a head on
-# clk_rpt is then timed as an ordinary 2:1 path. The chain ends are bounded to
-# one sample period, because the last element of a chain may be on either clock.
-set outside [at_mean_arrival clk_smp]
-set_input_delay {*}$outside -max 2.2 [get_ports scan_in*]
-set_input_delay {*}$outside -min -1.1 [get_ports scan_in*]
+# scan_en is held at 0, so no scan flop takes its scan input and the chain
+# ends carry nothing here. They are bounded to one sample period like the
+# top's, because a chain may start or end on either clock, and the step into
+# scan_in leaves the previous partition's lock-up latch at the falling edge.
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 

@@ -37,6 +37,9 @@ Stitching then runs on the globally placed database, before detailed placement, 
 * Synchronizer flops (``bpd_sync`` and ``bpd_reset_sync``) stay on the chains, each first stage directly followed by its own second stage.
   No chain or group can therefore end on a first stage.
 * ``SCE`` is on ``scan_en`` everywhere, and ``SCD`` on the previous element.
+  Timing-driven global placement has by then buffered the ``scan_en`` net, since case analysis is lifted for it there, and stitching puts every ``SCE`` straight on the port's net.
+  The buffer tree left behind drives nothing, so stitching removes every buffer whose output reaches no pin or port, leaf first, and detailed placement buffers ``scan_en`` again.
+  Up to release 1.0 (run 028) these trees stayed in the layout, 343 buffers in each partition and 949 at the top (run 029), and ``make ci-flow`` now fails on any cell that drives nothing.
 * In a partition the RTL ties ``scan_out`` low.
   Stitching removes the tie cell and drives each port from its chain's last latch.
   At the top, chain ``k`` continues from ``u_part3/scan_out[k]``, whose own latch covers the change of clock, to the port ``scan_out[k]``.

@@ -27,12 +27,20 @@ Setup uncertainty is 3% of the capturing clock's period and hold uncertainty is 
 Between ``clk_smp`` and ``clk_rpt`` the SDC adds the 0.15 ns that the two pins may lie apart at chip level (design plan, "Clock offset at the pins").
 OpenSTA replaces a clock's own uncertainty with an inter-clock value where one is set, so the inter-clock values are written in full:
 
-==================  ==============  =============
-Launch to capture   Setup unc (ns)  Hold unc (ns)
-==================  ==============  =============
-clk_smp to clk_rpt  0.671           0.200
-clk_rpt to clk_smp  0.411           0.200
-==================  ==============  =============
+==================  ==============  ===================  ========================
+Launch to capture   Setup unc (ns)  Hold unc, top (ns)   Hold unc, partition (ns)
+==================  ==============  ===================  ========================
+clk_smp to clk_rpt  0.671           0.200                0.500
+clk_rpt to clk_smp  0.411           0.200                0.500
+==================  ==============  ===================  ========================
+
+The partition's hand-offs also carry what the top adds between its own two pins and the partition's.
+The two clocks come from different pins, so their paths share nothing and OCV counts in full on both.
+At the fast corner, where hand-off hold binds, run 027 measured up to 0.28 ns between the early ``clk_rpt`` arrival and the late ``clk_smp`` arrival at a partition's pins (partition 3), and 0.18 ns the other way (partition 0).
+The partition therefore closes hold on the hand-offs against 0.05 + 0.15 + 0.30 = 0.50 ns.
+With 0.20 ns, run 027's flat timing missed hold on them by up to 0.201 ns at the fast corner.
+At the slow corner the same spread reaches 0.44 ns, but the padding that the fast corner sets is about twice as long there (flat hold +0.175 ns in run 027 with 0.20 ns).
+Setup keeps 0.15 ns, since the hand-offs keep at least 2.2 ns of setup slack in flat timing (run 027, slow corner).
 
 Cells and nets are derated by 5% early and late, on clock and data paths alike.
 Every input, clocks included, is driven by ``sg13g2_buf_4`` and every output sees 20 fF.
@@ -232,6 +240,12 @@ scan ports, APB, ``m_rpt_*``            top        0.0 / 10.0   0.0 / 10.0
 
 ``scan_en`` is held at 1 in ``shift``, so its budget binds nothing today, and is there for a capture mode.
 ``scan_mode`` is static and has no budget.
+
+In ``func`` the scan ports have no budget.
+``scan_en`` holds every chain step idle there, so ``scan_in`` and ``scan_out`` are bounded to one sample period instead (see Exceptions), with no hold check.
+A step into ``scan_in`` leaves the previous partition's lock-up latch at the falling edge of ``clk_smp``, so a clocked budget could not start before 4.34 ns.
+Run 027's flat timing saw these arrivals 4.8 to 5.4 ns after the partition's mean, against the 2.2 ns ``clk_smp`` input budget that the partition had until then.
+The chain heads keep their padding for the -1.1 ns minimum of ``shift``.
 
 Exceptions
 ==========

@@ -95,8 +95,29 @@ foreach net {VDD VSS} {
   }
 }
 
+# UNLOADED CELLS
+# A cell whose output net reaches no pin and no port serves nothing.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { incr loads }
+    }
+    if {!$loads} {
+      lappend unloaded [$inst getName]
+    }
+  }
+}
+if {[llength $unloaded]} {
+  fail unloaded "[llength $unloaded] cells drive nothing, among them [lrange $unloaded 0 4]"
+}
+
 if {[llength $failures]} {
   puts "ci-flow: [llength $failures] failures"
   exit 1
 }
-puts "ci-flow: constraints, macros and supplies clean"
+puts "ci-flow: constraints, macros, supplies and loads clean"

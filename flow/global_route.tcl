@@ -78,9 +78,10 @@ corner_summary $out/6_grt_timing_before.txt
 # at the fast corner (runs 010 and 014), so hold keeps 0.1 ns.
 # Sign-off takes 1.12 times the nominal extracted capacitance at the slow
 # corner, and three SRAM outputs that met the placement's 20% margin here came
-# out up to 35% above this estimate there (68.98 fF against 64, run 014), so
-# capacitance keeps 35%. Changed nets are rerouted incrementally.
-repair_design -slew_margin $slew_margin -cap_margin 35 {*}$place_wire_option
+# out up to 35% above this estimate there (68.98 fF against 64, run 014), and
+# one more at 35% (64.03 fF, run 029), so capacitance keeps 40%. Changed nets
+# are rerouted incrementally.
+repair_design -slew_margin $slew_margin -cap_margin 40 {*}$place_wire_option
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # Hold is repaired on the placement estimate. On the global route's

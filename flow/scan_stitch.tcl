@@ -301,6 +301,32 @@ for {set band 0} {$band < $scan_chains} {incr band} {
   dict set summary $chain [list $flop_count $latch_count $group_count [um $length]]
 }
 
+# UNLOADED BUFFERS
+# Timing-driven placement buffered the scan enable net, and the stitching
+# above ties every SCE pin to that net directly, so the buffers that it added
+# drive nothing now. They are removed, leaf first, and detailed placement
+# buffers the net again.
+set removed 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || (![llength [$net getBTerms]] && [llength [$net getITerms]] == 1)} {
+      lappend unloaded $inst $net
+    }
+  }
+  if {![llength $unloaded]} break
+  foreach {inst net} $unloaded {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "unloaded buffers removed: $removed"
+
 # REPORTS
 set handle [open $out/scan_chains.txt w]
 puts $handle [join $lines \n]

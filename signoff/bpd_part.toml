@@ -52,11 +52,6 @@ modes = ["shift"]
 input_ns = [-1.1, 24.5]
 
 [[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [-1.1, 2.2]
-
-[[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [-1.1, 16.0]

@@ -1,0 +1,101 @@
+====================================================================
+Run 029: partition hand-off hold, chain heads and unloaded buffers
+====================================================================
+
+Two partition runs from run 026's power grid (``3_pdn.odb``) to GDS, at 4 threads, beside the release run, each signed off alone and timed flat with run 027's finished top (its netlist and hand-off SPEF, since run 028's top is the same layout).
+The top was not rebuilt, so its budget views, hold padding and clock tree are run 027's.
+
+Causes
+======
+
+Hand-off hold.
+Run 027's flat timing missed hold at the fast corner on the partitions' hand-offs, -0.201 ns from ``clk_rpt`` to ``clk_smp`` (the history macro's write enable and address, and a lock-up latch into a ``clk_smp`` chain) and -0.104 ns the other way.
+The partition closed them against 0.05 + 0.15 ns, the 0.15 ns being the offset of the block's two pins at chip level.
+At a partition's pins the top adds its own spread between the two trees, which share no path, so OCV counts in full on both.
+Arrivals at the partitions' clock pins, from the top's netlist and SPEF of run 027 (ns)::
+
+    fast  u_part0  clk_smp 0.550 / 0.713  clk_rpt 0.562 / 0.730   (early / late)
+    fast  u_part3  clk_smp 0.591 / 0.772  clk_rpt 0.494 / 0.664
+    slow  u_part3  clk_smp 1.094 / 1.364  clk_rpt 0.923 / 1.166
+
+So a ``clk_rpt`` launch and a ``clk_smp`` capture at partition 3 lie up to 0.28 ns apart at the fast corner before the chip's 0.15 ns.
+The partition's hand-off hold uncertainty is now 0.05 + 0.15 + 0.30 = 0.50 ns (``doc/timing.rst``, "Clocks").
+
+Unloaded buffers.
+The flat check's 686 drivers without parasitics are drivers of nets with no load at all: a few unread inputs, and buffers that drive nothing.
+Timing-driven global placement buffers ``scan_en`` (its case analysis is lifted there so that repair sees the net), and stitching then ties every ``SCE`` to the port's net directly, which leaves that buffer tree driving nothing.
+It is 343 buffers (2,489 um2) in each partition and 949 (6,887 um2) at the top of run 027, 2,321 cells of the block in all.
+Stitching now removes every buffer whose output reaches no pin or port, leaf first, and ``make ci-flow`` fails on any cell that drives nothing.
+The new item failed on run 026's partition placement and passed on this run's::
+
+    FAIL unloaded: 92 cells drive nothing, among them u_window/place5131 u_window/place5246 ...
+    ci-flow: constraints, macros, supplies and loads clean
+
+Chain heads in ``func``.
+Run 027's flat timing found the 24 ``scan_in`` inputs of partitions 1 to 3 arriving 4.8 to 5.4 ns after the partition's mean in ``func``, against a ``clk_smp`` input budget of 2.2 ns.
+They come from the previous partition's lock-up latch, which opens at the falling edge, so no clocked budget under 4.34 ns can fit them, and in ``func`` they carry nothing.
+The partition now bounds ``scan_in`` in ``func`` to one sample period with no hold check, as the top does with its own chain ends, and the ``func`` entry for ``scan_in`` is gone from the partition's budgets (``doc/timing.rst``, "Scan budgets").
+``shift`` keeps the -1.1 / 24.5 ns budget and the chain heads' padding.
+
+Capacitance.
+The second partition run failed one electrical item, an SRAM output at 64.03 fF against 64 fF (``u_window/g_macro[1].u_sram/u_macro/A_DOUT[12]``), with the 35% capacitance margin of global route's repair.
+The margin is now 40%, and the third run starts from the second's clock tree.
+
+Results
+=======
+
+================================  ==============  ==============  ==============  ==============
+Partition, alone                  Run 028         Hand-off hold,  and chain       and 40% cap
+                                                  unloaded        heads           margin
+                                                  buffers
+================================  ==============  ==============  ==============  ==============
+sign-off                          PASS, 29        PASS, 29        FAIL:           FAIL: record
+                                                                  electrical,
+                                                                  record
+setup / hold (ns)                 +0.192 /        +0.101 /        +0.234 /        +0.189 /
+                                  +0.072          +0.092          +0.101          +0.089
+cells                             23,086          22,829          22,815          22,821
+hold cells, area share            349, 1.65%      428, 2.04%      463, 2.21%      464, 2.22%
+================================  ==============  ==============  ==============  ==============
+
+The ``record`` failures of the last two runs are the two new exceptions of the chain heads (12 exceptions and 652 excepted endpoints against the recorded 10 and 640); the third run's sign-off passes every other check, DRC with the kit's extra rules among them::
+
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 652, recorded as 640 (within 0.02)
+            fail exceptions: 12, recorded as 10 (within 0.02)
+    SIGNOFF FAIL bpd_part (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Hold cells are counted here by instance name (``hold*``) over standard cells without fill, so the shares sit below those of ``make hold-report``.
+
+================================  ==============  ==============  ==============  ==============
+Flat, with run 028's top          Run 028         Hand-off hold,  and chain       and 40% cap
+                                                  unloaded        heads           margin
+                                                  buffers
+================================  ==============  ==============  ==============  ==============
+misses                            33              30              4               4
+hold, func fast (ns)              -0.201          +0.107          +0.102          +0.107
+hand-off hold fast, smp to rpt /  -0.104 /        +0.250 /        +0.225 /        +0.224 /
+rpt to smp (ns)                   -0.201          +0.146          +0.148          +0.174
+setup, func slow / shift slow     +0.166 /        +0.166 /        +0.166 /        +0.166 /
+(ns)                              +0.338          +0.338          +0.338          +0.338
+offset slow, partitions 0 to 3    0.182 / 0.233   0.199 / 0.257   0.217 / 0.148   0.229 / 0.160
+(ns)                              / 0.237 /       / 0.260 /       / 0.146 /       / 0.158 /
+                                  0.322           0.346           0.209           0.217
+scan_in maximum, func (ns)        5.448           5.448           no budget       no budget
+det_carrier maximum, part 3 (ns)  4.876           4.897           4.832           4.821
+scan_clk insertion / block skew,  5.192 / 0.917   5.170 / 0.896   5.220 / 0.946   5.224 / 0.949
+slow (ns)
+drivers without parasitics        686             318             318             318
+================================  ==============  ==============  ==============  ==============
+
+The hand-off hold is closed at every placement and corner, and every partition budget but two ``det_carrier`` outputs of partition 3 is met.
+The offsets moved by up to 0.14 ns between the three partition runs, with no change aimed at them, so the partition's own clock tree sets them as much as the top does; the 0.3 ns target held in the last two runs without being designed for.
+The other 318 drivers without parasitics are the top's own unloaded buffers and unread inputs, since the top was not rebuilt.
+
+Left open
+=========
+
+* ``det_carrier[0]`` and ``[1]`` of partition 3 (4.82 ns against 4.6): the top's way from that pin to its relay register is three ``sg13g2_buf_2`` stages driving 0.2 pF each (0.6 to 0.8 ns of slew).
+  The top's timing has 2.2 ns of setup slack there and so never repairs it, because the top times the partition through its view, not its budget.
+* ``scan_clk`` insertion and block skew at the slow corner, set by the top's tree.
+* None of this has been through ``make signoff``: the top must be rebuilt on this partition, and its views and budget views change with it.

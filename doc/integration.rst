@@ -6,7 +6,7 @@ Tukums-BPD is delivered as one hard block, ``bpd_top``, which holds four placed 
 These notes give what the chip must provide around the block and what it can rely on.
 Each figure names the run in ``runs/`` that gave it.
 Figures marked *estimate* rest on the SRAMs' Liberty and LEF abstracts rather than on their layout.
-The top's views and figures come from run 023, the last top whose layout is whole, with run 022's partition, and the partition's from run 026, whose partition is run 022's byte for byte.
+The views and figures are those of release 1.0 (run 028), whose partition is run 022's byte for byte and whose top is run 027's.
 
 Views
 =====
@@ -35,7 +35,7 @@ File                      Content
 Outline and pins
 ================
 
-The die is 8,780.16 x 778.68 um, 11.3:1 (run 023).
+The die is 8,780.16 x 778.68 um, 11.3:1 (run 028).
 Signals and the block's own grid use Metal1 to TopMetal1, and TopMetal2 carries the supply straps.
 The abstract obstructs every layer up to TopMetal2 over the whole block, apart from the pins, so the chip routes no signal over the block and its grid joins the block only at the supply pins.
 
@@ -43,7 +43,7 @@ The abstract obstructs every layer up to TopMetal2 over the whole block, apart f
 Edge   Ports                                                                Where
 =====  ===================================================================  ======================================================
 north  ``s_smp_tdata``, ``s_smp_tvalid``                                    above the top column
-north  ``clk_smp``, ``clk_rpt``                                             a 40 um span at x = 4,038 um (run 023, ``bpd_top.lef``)
+north  ``clk_smp``, ``clk_rpt``                                             at x = 4,038.6 and 4,039.6 um (run 028, ``bpd_top.lef``)
 south  ``rdK_req``, ``rdK_addr``, ``rdK_data``, ``rdK_valid``               under partition K (K = 0 to 3)
 south  ``m_rpt_tdata``, ``m_rpt_tvalid``                                    under the top column, east of the time plan
 west   APB, ``pclk``, ``presetn``, ``clk_ncr``, ``rst_ncr_n``, ``rst_n``,   above the time plan
@@ -60,7 +60,7 @@ Item                        Value
 ==========================  ==========================================================================================================================
 supply pins                 ``VDD`` and ``VSS`` on TopMetal2, 5 um straps at 75.6 um pitch and 20 um offset, running east to west over the whole block
 block grid                  Metal1 rails and TopMetal1 straps (4 um at 75.6 um), Metal5 straps over the SRAMs
-power at typical, workload  207.1 mW, of which 4 x 33.5 mW in the partitions (runs 023 and 026), *estimate*
+power at typical, workload  207.3 mW, of which 4 x 33.5 mW in the partitions (run 028), *estimate*
 ==========================  ==========================================================================================================================
 
 The specification limits the static IR drop to 3% of each rail and shares it 1.5% to each level, because the drops add along the supply path.
@@ -69,9 +69,9 @@ For the chip, the block is one level: the chip grid may drop at most 1.5% of eac
 =======================================  ==================================  ========
 Drop                                     Measured                            Run
 =======================================  ==================================  ========
-top grid, from the TopMetal2 pins        0.113%                              023
-partition grid, from its TopMetal1 pins  0.076% (0.91 mV)                    026
-block, the two added                     0.189%                              023, 026
+top grid, from the TopMetal2 pins        0.113%                              028
+partition grid, from its TopMetal1 pins  0.076% (0.91 mV)                    028
+block, the two added                     0.189%                              028
 =======================================  ==================================  ========
 
 Each level was analysed with ideal supplies at its own pins, and the figures are *estimates*.
@@ -85,18 +85,18 @@ The setup uncertainty of 3% of each period and the hold uncertainty of 50 ps mus
 
 ============  ===========  ==============================================  ==========================  ===============================
 Pin           Period (ns)  Required at the pin                             Insertion and skew, slow /  Clock tree path in the Liberty,
-                                                                           fast (flat, run 023)        slow, min / max (run 023)
+                                                                           fast (flat, run 028)        slow, min / max (run 028)
 ============  ===========  ==============================================  ==========================  ===============================
-``clk_smp``   8.68         reference of the sample domain                  4.02 / 2.00 ns, skew 0.67   2.230 / 1.197 ns
-                                                                           / 0.33 ns
-``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.81 / 1.86 ns, skew 0.49   3.031 / 1.039 ns
-                           edge, within 0.15 ns of it either way           / 0.21 ns
-``pclk``      20.0         asynchronous                                    1.56 / 0.69 ns, skew 0.08   0.855 / 1.307 ns
+``clk_smp``   8.68         reference of the sample domain                  4.01 / 2.00 ns, skew 0.65   2.231 / 1.173 ns
+                                                                           / 0.32 ns
+``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.91 / 1.93 ns, skew 0.59   3.028 / 1.123 ns
+                           edge, within 0.15 ns of it either way           / 0.28 ns
+``pclk``      20.0         asynchronous                                    1.56 / 0.69 ns, skew 0.09   0.880 / 1.325 ns
                                                                            / 0.05 ns
-``clk_ncr``   37.03        asynchronous                                    1.36 / 0.65 ns, skew 0.08   no port counts from it
-                                                                           / 0.06 ns
-``scan_clk``  40.0         mode ``shift`` only                             5.19 / 2.69 ns, skew 0.90   not modelled (``func`` only)
-                                                                           / 0.41 ns
+``clk_ncr``   37.03        asynchronous                                    1.36 / 0.65 ns, skew 0.08   1.082 / 1.167 ns, no port
+                                                                           / 0.06 ns                   counts from it
+``scan_clk``  40.0         mode ``shift`` only                             5.19 / 2.69 ns, skew 0.92   not modelled (``func`` only)
+                                                                           / 0.42 ns
 ============  ===========  ==============================================  ==========================  ===============================
 
 The offset between the ``clk_smp`` and ``clk_rpt`` pins is timed as 0.15 ns in both directions, added to the uncertainty of every path between the two clocks.
@@ -131,8 +131,7 @@ Port budgets
 ============
 
 Budgets are the specification's, in ns, with every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
-The sign-off of run 023 meets all of them but the APB outputs' hold in ``shift`` at the fast corner (-0.019 ns against the tester's 0 ns), with worst setup slack +0.378 ns in ``func`` and +0.317 ns in ``shift`` (``rst_n`` recovery) and worst hold slack +0.130 ns in ``func``.
-The shift ECO's hold repair on that layout brought the APB outputs to +0.130 ns as well (run 023, "Shift ECO with hold repair").
+The sign-off of run 028 meets all of them, with worst setup slack +0.447 ns in ``func`` and +0.371 ns in ``shift`` at the slow corner and worst hold slack +0.125 ns in both modes at the fast corner.
 
 ======================================  ========  ===============  ================  ============
 Ports                                   Clock     Input min / max  Output min / max  In ``shift``
@@ -158,7 +157,7 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, the functional clocks held l
 Block chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of partitions 0 to 3, then the top's chain ``k``, to ``scan_out[k]``.
 
 =====  ======================  ==========================
-Chain  Shift cycles (run 023)  Shift simulation (run 023)
+Chain  Shift cycles (run 028)  Shift simulation (run 028)
 =====  ======================  ==========================
 0      4,068                   pass
 1      4,063                   pass
@@ -181,11 +180,11 @@ Figure                                      Value                               
 ==========================================  ===================================================  ============
 figures on each signal pin of the abstract  partial metal and cut area of the pin's net on each  hand-off
                                             layer, gate area, diffusion area
-largest gate area on an input pin           1.45 um2 (``clk_rpt``, its ``sg13g2_buf_16``)        023
-inputs with no diode inside the block       133 of 134                                           023
-kit deck on the block's GDS                 no violation (sign-off antenna check)                023
-stricter deck on the top's GDS              no violation (5 nets at 200.3 to 238.7 against       023
-                                            200 in run 021)
+largest gate area on an input pin           1.45 um2 (``clk_rpt``, its ``sg13g2_buf_16``)        028
+inputs with no diode inside the block       134 of 134                                           028
+kit deck on the block's GDS                 no violation (sign-off antenna check)                028
+stricter deck on the top's GDS              no violation on run 023's GDS (5 nets at 200.3 to    023
+                                            238.7 against 200 in run 021); not run on run 028's
 ==========================================  ===================================================  ============
 
 The partial metal areas count the whole net on each layer, so they overstate a net that reaches its gate only through a higher layer.
@@ -194,11 +193,12 @@ The chip's antenna check must protect each input pin from the chip's own wire wi
 Open items and what was not checked
 ===================================
 
-* The block is not signed off (``signoff/pending``): flat timing of run 027, the current flow's top, finds 33 misses, among them hold at the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partitions (-0.201 ns, ``func`` fast), ``scan_clk`` skew and insertion (0.92 and 5.19 ns at the slow corner), one ``clk_smp`` to ``clk_rpt`` offset (0.32 ns) and 27 partition budget misses (``scan_in`` maximums in ``func`` and three ``det_carrier`` maximums).
+* The block is not signed off (``signoff/pending``): flat timing of release 1.0 finds 33 misses, among them hold at the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partitions (-0.201 ns, ``func`` fast), ``scan_clk`` skew and insertion (0.92 and 5.19 ns at the slow corner), one ``clk_smp`` to ``clk_rpt`` offset (0.32 ns) and 27 partition budget misses (``scan_in`` maximums in ``func`` and three ``det_carrier`` maximums).
   The block's own sign-off, which times the partitions through their views, meets every budget.
-* The views and most figures above are run 023's; run 027's layout passed the sign-off's routing, parasitics, timing and clock checks but not yet DRC, LVS or a hand-off.
-* The top's figures were not recorded in ``runs/signoff.csv`` after run 021.
-* The top's DRC ran without the kit's extra rules (README), and not at all on run 023's layout; run 021's passed.
+  A later partition (run 029) closes all but four of them, and it has not been through ``make signoff``.
+* The release's layout holds 2,321 buffers that drive nothing, left by scan stitching (run 029).
+* The top's DRC ran without the kit's extra rules (README); the partition's ran with them.
+* The stricter antenna deck ran on run 023's GDS, not on the release's.
 * The Liberty models cover mode ``func`` only, and they rest on the nominal extraction at every corner.
 * DRC density was not checked.
 * Pulses on ``rst_n`` of any width are specified and tested (Tukums-BPD interface, "Short rst_n pulses"); pulses on ``presetn`` and ``rst_ncr_n`` shorter than one period of their clock were not verified.

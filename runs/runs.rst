@@ -38,4 +38,7 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 026  026-one-piece                 4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              make signoff in one piece: SIGNOFF PASS, release run PASS
 026  026-one-piece                 4     bpd_top   sign-off        +0.109    0         +0.119             0         1        867,460              102 line nets open after finishing (parasitics, routing); line rule taken out
 027  027-top-budget-views-whole    4     bpd_top   finish          +0.371    0         +0.125             0         -        -                    budget views, no line rule; flat 33 misses, every cfg and smp minimum met
+028  028-release-1.0               4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              release 1.0: make signoff 3 h 59 min; SIGNOFF PASS, release run PASS
+028  028-release-1.0               4     bpd_top   sign-off        +0.371    0         +0.125             0         0        870,328              run 027's layout; record failed (power recorded without partitions), release run PASS; flat 33 misses
+029  029-partition-hand-offs       4     bpd_part  sign-off        +0.189    0         +0.089             0         0        342,350              hand-off hold 0.5 ns, scan_in unclocked in func, unloaded buffers removed; flat 4 misses with run 028's top
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -7,15 +7,13 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Block at global route (run 023), 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
-**Status: the partition signs off; the block does not yet, and release 1.0 has not been made.** RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: release 1.0 is made, and the block is not signed off.** Release 1.0 is the build of run 028 at commit `61a2fa8`, whose flow, constraints and RTL are those of commit `887b37d`. Both levels pass their release runs; the block fails the project's flat timing check, with 33 misses listed in `signoff/pending`. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
-- `make signoff` has run in one piece from an empty `build/` (run 026, commit `d9940e3`, 8 threads) in 4 h 4 min: the partition to GDS in 45 minutes, the top in 2 h 27 min after it with the partition's sign-off beside it, then the top's sign-off (27 min) and the project's checks (23 min). It failed on the top's sign-off and on flat timing.
-- The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks).
-  Its layout is run 022's, byte for byte.
-- The top of run 026 is not usable: a double width and spacing rule on the clock line nets, new in that run, left 102 of them open after finishing, which the sign-off's routing and parasitics checks found. The rule has been taken out again, and the top's release run was stopped.
-- The last top with a whole sign-off run is run 023's (`bpd_top`, 8,780.16 x 778.68 um). Its sign-off run without DRC passes 27 checks, LVS and mutants among them, and fails on output hold at the APB outputs in `shift` (-0.019 ns), which the shift ECO now repairs (`slack` passes on that layout with it), and on its unrecorded figures.
-  Run 027 built the current flow's top from run 026's clock tree to GDS; the sign-off's routing, parasitics, timing and clock checks pass on it.
-- Flat timing of run 027's finished block (the current flow from global route on, on run 026's clock tree, whole parasitics) meets setup in both modes and every `cfg` and `smp` input minimum of the partitions at all four placements, now that the top pads the partition inputs to their budgets (budget views); 966 budget misses in run 023 are down to 27 (the `scan_in` maximums in `func`, whose budget needs deriving again, and three `det_carrier` outputs). It still misses hold at the `clk_rpt` to `clk_smp` hand-offs inside the partitions at the fast corner (-0.201 ns), one `clk_smp` to `clk_rpt` offset (0.322 ns) and `scan_clk` insertion and skew at the slow corner (5.19 and 0.92 ns). DRC and LVS were not run on run 027's layout.
+- `make signoff` ran in one piece from an empty `build/` (run 028, 8 threads) in 3 h 59 min: the partition to GDS in 58 minutes, the top to GDS in a further 2 h 19 min with the partition's sign-off beside it, then the top's sign-off (18 min) and the project's checks (23 min).
+- The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks). Its layout is run 022's, byte for byte.
+- The top (`bpd_top`, 8,780.16 x 778.68 um) passes 29 checks in that run, DRC (1,046 s) and LVS (948 s) among them, and fails one, `record`: the figures in `runs/signoff.csv` had been recorded from run 027's layout, which is the same byte for byte, but in a folder without the partition's sign-off, so its power figure left the partitions out (73.2 mW against 207.3 mW). The figures were recorded again from run 028, and the top's release run (`make release-bpd_top`) ends `SIGNOFF PASS bpd_top: 30 passed`.
+- Flat timing of the finished block (`checks/flat_timing.tcl`) meets setup in both modes (`func` +0.166 ns, `shift` +0.338 ns at the slow corner) and every `cfg`, `smp` and `rd` budget of the partitions at all four placements. It misses hold at the `clk_rpt` to `clk_smp` hand-offs inside the partitions at the fast corner (-0.201 ns), one `clk_smp` to `clk_rpt` offset (0.322 ns at partition 3), `scan_clk` insertion and skew at the slow corner (5.19 and 0.92 ns), the 24 `scan_in` maximums in `func` (a budget that no longer fits the chain steps) and three `det_carrier` maximums of partition 3 (up to 4.876 ns against 4.6).
+- Since the release, main carries partition changes that run 029 tried on the partition alone, timed flat with the release's top: hand-off hold closed against the top's clock spread, no clocked budget on `scan_in` in `func`, buffers that drive nothing removed after stitching (2,321 cells of the release's block), and a wider capacitance margin at global route. With them, flat timing of that partition and the release's top leaves 4 misses: `scan_clk` insertion and block skew (5.22 and 0.95 ns at the slow corner) and two `det_carrier` maximums of partition 3 (up to 4.82 ns). They have not been through `make signoff`, and the top has not been rebuilt on them.
 
 Each figure below names the run that gave it (`runs/`).
 The open items are in `signoff/pending`.
@@ -24,25 +22,27 @@ The open items are in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns at sign-off; top +0.378 ns (`func`), +0.317 ns (`shift`) in run 023, +0.371 ns in run 027 (`slack` check alone); flat +0.166 ns (run 027) | 026, 023, 027 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns; top +0.130 ns (`func`, fast), -0.019 ns (`shift`, fast, APB outputs) in run 023, +0.125 ns in run 027 (`slack` check alone); flat -0.201 ns (`func`, fast, the hand-offs inside the partitions), +0.104 ns (`shift`, fast) (run 027) | 026, 023, 027 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 1.77%, top 1.52%, 1.67% as placed (`make hold-report` on run 023's top and run 022's partition, `runs/hold_report_023.txt`) | 022, 023 |
-| Placed cells | about 83,000 | 139,778 (4 x 23,140 + 47,218) | 022, 023 |
-| SRAMs | 17 | 17 | 003 |
-| Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,900 um2 (goal 7,000,000) | 023 |
-| Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,900 um2 (goal 1,030,000) | 022, 026 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.192 ns; top +0.447 ns (`func`), +0.371 ns (`shift`); flat +0.166 ns (`func`), +0.338 ns (`shift`) | 028 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.072 ns, top +0.125 ns (fast, both modes); flat -0.201 ns (`func`, fast, the hand-offs inside the partitions), +0.104 ns (`shift`, fast); with main's partition changes, flat +0.107 ns (`func`, fast) | 028, 029 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 1.77%, top 2.53%, 2.06% as placed (`make hold-report`, `runs/hold_report_028.txt`) | 028 |
+| Placed cells | about 83,000 | 140,276 (4 x 23,140 + 47,716) | 028 |
+| SRAMs | 17 | 17 | 028 |
+| Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,930 um2 (goal 7,000,000) | 028 |
+| Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,906 um2 (goal 1,030,000) | 028 |
 | Channels between partitions | at most 30 um | 19.7 um | 012 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%; top 0.113% (supplies ideal at the TopMetal pins) | 026, 023 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.01 ns `clk_smp`, 3.91 ns `clk_rpt`, 5.19 ns `scan_clk` (over target); partition alone 2.42 ns | 027, 026 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.65 / 0.59 / 0.92 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.32 / 0.28 / 0.42 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements (run 023) | 027, 023 |
-| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.18 to 0.32 ns at the four partitions in flat timing (slow corner; partition 3 over), 0.10 to 0.20 ns fast | 027 |
-| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 27 budget misses: the `scan_in` maximums in `func` (up to 5.45 ns against 2.2) and three `det_carrier` maximums of partition 3 (up to 4.88 ns against 4.6); every input minimum is met (966 misses in run 023) | 026, 027 |
-| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 023 |
-| Routing | no overflow, no DRC marker | partition: 0 overflow, DRC (extra rules included) and LVS clean; top of run 023: 0 overflow, 0 router markers, LVS clean, DRC not run on that layout (run 021's passed); top of run 026: 102 open line nets | 026, 023 |
-| Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | CI |
-| Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | CI |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | CI |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%, top 0.113% (supplies ideal at the TopMetal pins) | 028 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.01 ns `clk_smp`, 3.91 ns `clk_rpt`, 5.19 ns `scan_clk` (over target); partition alone 2.42 ns | 028 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.65 / 0.59 / 0.92 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.32 / 0.28 / 0.42 ns; in a partition 0.21 / 0.31 / 0.35 ns at all four placements | 028 |
+| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.18 to 0.32 ns at the four partitions in flat timing (slow corner; partition 3 over), 0.10 to 0.20 ns fast; 0.16 to 0.23 ns with main's partition changes | 028, 029 |
+| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 27 budget misses: the `scan_in` maximums in `func` (up to 5.45 ns against 2.2) and three `det_carrier` maximums of partition 3 (up to 4.88 ns against 4.6); every `cfg`, `smp` and `rd` budget is met. With main's partition changes, two `det_carrier` misses are left (up to 4.82 ns) | 028, 029 |
+| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 028 |
+| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 028 |
+| Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | 028 |
+| Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | 028 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | 028 |
+
+Run 028 is release 1.0 (commit `61a2fa8`); run 029 tried main's later partition changes on the partition alone, timed flat with run 028's top.
 
 ## Using the repository
 
@@ -60,7 +60,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 | `make part-route`, `make top-route` | each level through scan stitching, clock tree, global and detailed routing |
 | `make part-final`, `make top-final` | each level through fill and GDS |
 | `make top-clocks` | clock arrivals of the top per mode and corner, with the partitions estimated from their views (`CLOCK_STAGE`, default `6_grt`) |
-| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 026: 4 h 4 min in all) |
+| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 028: 3 h 59 min in all) |
 | `make release`, `make release-LEVEL` | after `make signoff`: the sign-off command's release bars on each level in `build/release/LEVEL/` (`-j2` runs both side by side); a release run can't write `runs/signoff.csv`, so figures are recorded first by `signoff run signoff/LEVEL.toml --record` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`: GDS, abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make hold-report`, `make hold-report-part` | hold cells by type and region, and hold timing per mode at the slow, typical and fast corners, per level and as placed |
@@ -69,7 +69,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 Open items stand in `signoff/pending`, the sign-off command's own under `LEVEL:CHECK` keys and the project's own checks under their script names.
 The project's own checks in `checks/` cover what `signoff` does not measure: a four-state simulation (no control output unknown after reset), a scan shift simulation through every chain, flat timing of the block with the partition's port budgets at all four placements, the hold-buffer share and the north strip's overflow.
 Each is shown failing on a bad input in `tests/cases/checks` by `make -f checks/checks.mk checks-bad`.
-The flat timing check counts every partly annotated driver as a miss, since on run 025's layout it had timed 102 open clock line nets without an error. It also reports 686 drivers with no parasitics at all on run 023's and run 025's layouts (the unread APB inputs among them, and placement buffers with hierarchical names), which it does not count as misses and which were not investigated further.
+The flat timing check counts every partly annotated driver as a miss, since on run 025's layout it had timed 102 open clock line nets without an error. It also reports drivers with no parasitics at all, which it does not count as misses: they drive nets with no load, which the extraction leaves out. Release 1.0 has 686: three unread APB inputs, two unused SRAM outputs, and the 681 leaves of buffer trees (2,321 buffers in all) that scan stitching left driving nothing (run 029). Stitching now removes such buffers, and `make ci-flow` fails on any cell that drives nothing.
 
 ## Layout
 

@@ -29,7 +29,7 @@ The open items are in `signoff/pending`.
 | SRAMs | 17 | 17 | 028 |
 | Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,930 um2 (goal 7,000,000) | 028 |
 | Partition utilization | 52% | 52.6% finished, 47.2% placed; die 1,014,906 um2 (goal 1,030,000) | 028 |
-| Channels between partitions | at most 30 um | 19.7 um | 012 |
+| Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
 | Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%, top 0.113% (supplies ideal at the TopMetal pins) | 028 |
 | Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 4.01 ns `clk_smp`, 3.91 ns `clk_rpt`, 5.19 ns `scan_clk` (over target); partition alone 2.42 ns | 028 |

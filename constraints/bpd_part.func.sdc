@@ -54,6 +54,10 @@ set_output_delay {*}$outside -min -0.3 [get_ports {rd_data* rd_valid}]
 # ends carry nothing here. They are bounded to one sample period like the
 # top's, because a chain may start or end on either clock, and the step into
 # scan_in leaves the previous partition's lock-up latch at the falling edge.
+# The zero delay on clk_smp only gives the chain heads a start, and the bound
+# below takes the place of its setup check.
+set outside [at_mean_arrival clk_smp]
+set_input_delay {*}$outside 0.0 [get_ports scan_in*]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports scan_out*]

@@ -243,6 +243,7 @@ scan ports, APB, ``m_rpt_*``            top        0.0 / 10.0   0.0 / 10.0
 
 In ``func`` the scan ports have no budget.
 ``scan_en`` holds every chain step idle there, so ``scan_in`` and ``scan_out`` are bounded to one sample period instead (see Exceptions), with no hold check.
+``scan_in`` keeps a zero input delay on ``clk_smp`` only so that the chain heads have a start; without it the flow's check counts the four first scan inputs as unconstrained endpoints, and the bound takes the place of its setup check.
 A step into ``scan_in`` leaves the previous partition's lock-up latch at the falling edge of ``clk_smp``, so a clocked budget could not start before 4.34 ns.
 Run 027's flat timing saw these arrivals 4.8 to 5.4 ns after the partition's mean, against the 2.2 ns ``clk_smp`` input budget that the partition had until then.
 The chain heads keep their padding for the -1.1 ns minimum of ``shift``.

@@ -37,6 +37,10 @@ They come from the previous partition's lock-up latch, which opens at the fallin
 The partition now bounds ``scan_in`` in ``func`` to one sample period with no hold check, as the top does with its own chain ends, and the ``func`` entry for ``scan_in`` is gone from the partition's budgets (``doc/timing.rst``, "Scan budgets").
 ``shift`` keeps the -1.1 / 24.5 ns budget and the chain heads' padding.
 
+With ``scan_in`` bounded and given no clock, the fresh-clone CI after landing failed its flow check, which counts the four chain heads' scan inputs as unconstrained endpoints (``FAIL unconstrained: 4 endpoints``, ``u_history/request_reg/SCD`` among them), although the sign-off's ``constrained`` check had passed.
+``scan_in`` now keeps a zero ``clk_smp`` input delay under the bound, so that the heads have a start.
+The sign-off's ``slack``, ``sdc``, ``constrained``, ``exceptions``, ``electrical`` and ``corners`` checks on the third run's layout with it give the same figures (setup +0.189 ns, hold +0.089 ns, 12 exceptions, 652 excepted endpoints); the flow was not run again with it.
+
 Capacitance.
 The second partition run failed one electrical item, an SRAM output at 64.03 fF against 64 fF (``u_window/g_macro[1].u_sram/u_macro/A_DOUT[12]``), with the 35% capacitance margin of global route's repair.
 The margin is now 40%, and the third run starts from the second's clock tree.

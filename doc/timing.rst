@@ -196,6 +196,11 @@ The top's segments must therefore take at least 1.05 ns at the fast corner (0.65
 The top's hold repair pads to these minimums through the partition's budget views.
 The plain views ask only for what the registers behind each pin need, which is counted from those registers' own clock arrival, so the top padded a segment only up to that, and flat timing of run 023 found the north inputs at down to -0.545 ns (``func``) and -0.701 ns (``shift``) at the slow corner against -0.1 ns.
 ``flow/views.tcl`` therefore writes a second view at each corner in which every input hold check that a budget names is raised to the budget's minimum plus the partition's mean register arrival behind the pin (0.967 ns for ``clk_smp`` at the fast corner in run 022's partition), and every session of the top's flow reads that view.
+At the slow corner the budget view also delays every output that a budget names, so that it leaves at the budget's maximum.
+Its clock-to-output arcs rise to the mean register arrival plus the period, less the maximum and the setup uncertainty, and keep their growth with load.
+The top's setup repair then fits the segment beyond each pin into the rest of the period.
+With the plain view the top saw over 2 ns of setup slack on ``det_carrier`` of partition 3, whose segment flat timing put 0.276 ns over its budget (run 027), and so never repaired it.
+The fast view keeps the real outputs, because hold repair works there and a later output would hide a hold miss.
 Sign-off, the hand-off and flat timing read the plain views.
 
 The settings ``cfg_*`` are static in operation but are still timed as ``clk_smp`` paths, because they are written from the relay station while the partition runs.

@@ -40,6 +40,11 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top
 # pads each segment into the partition up to the budget, where the plain view
 # asks only for what the registers behind the pin need (run 023: inputs down
 # to -0.70 ns against -0.1).
+# At the slow corner each budgeted output also leaves at its budget's maximum,
+# so that the top's setup repair fits the segment beyond it into the rest of
+# the period: with the plain view the top saw 2.2 ns of slack on det_carrier
+# of partition 3, whose segment flat timing put 0.276 ns over the budget
+# (run 027). The fast view keeps the real outputs, since hold binds there.
 if {![llength $blocks]} {
   set means {}
   foreach clock {clk_smp clk_rpt} {
@@ -51,7 +56,7 @@ if {![llength $blocks]} {
     lappend means --mean $clock=[expr {[lindex [dict values $mean] 0] * 1e9}]
   }
   puts [exec python3 flow/budget_view.py --lib $out/views/${top}_$corner.lib --out $out/views/${top}_${corner}_budget.lib \
-    --budgets signoff/$top.toml --mode func {*}$means]
+    --budgets signoff/$top.toml --mode func {*}$means {*}[expr {$corner eq "slow" ? "--outputs" : ""}]]
 }
 
 if {$corner eq "slow"} {

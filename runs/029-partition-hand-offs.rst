@@ -72,23 +72,23 @@ The ``record`` failures of the last two runs are the two new exceptions of the c
 Hold cells are counted here by instance name (``hold*``) over standard cells without fill, so the shares sit below those of ``make hold-report``.
 
 ================================  ==============  ==============  ==============  ==============
-Flat, with run 028's top          Run 028         Hand-off hold,  and chain       and 40% cap
+Flat, with run 028's top (ns)     Run 028         Hand-off hold,  and chain       and 40% cap
                                                   unloaded        heads           margin
                                                   buffers
 ================================  ==============  ==============  ==============  ==============
 misses                            33              30              4               4
 hold, func fast (ns)              -0.201          +0.107          +0.102          +0.107
-hand-off hold fast, smp to rpt /  -0.104 /        +0.250 /        +0.225 /        +0.224 /
-rpt to smp (ns)                   -0.201          +0.146          +0.148          +0.174
-setup, func slow / shift slow     +0.166 /        +0.166 /        +0.166 /        +0.166 /
-(ns)                              +0.338          +0.338          +0.338          +0.338
+hand-off hold fast, smp to rpt    -0.104          +0.250          +0.225          +0.224
+hand-off hold fast, rpt to smp    -0.201          +0.146          +0.148          +0.174
+setup, func slow                  +0.166          +0.166          +0.166          +0.166
+setup, shift slow                 +0.338          +0.338          +0.338          +0.338
 offset slow, partitions 0 to 3    0.182 / 0.233   0.199 / 0.257   0.217 / 0.148   0.229 / 0.160
-(ns)                              / 0.237 /       / 0.260 /       / 0.146 /       / 0.158 /
+                                  / 0.237 /       / 0.260 /       / 0.146 /       / 0.158 /
                                   0.322           0.346           0.209           0.217
-scan_in maximum, func (ns)        5.448           5.448           no budget       no budget
-det_carrier maximum, part 3 (ns)  4.876           4.897           4.832           4.821
-scan_clk insertion / block skew,  5.192 / 0.917   5.170 / 0.896   5.220 / 0.946   5.224 / 0.949
-slow (ns)
+scan_in maximum, func             5.448           5.448           no budget       no budget
+det_carrier maximum, part 3       4.876           4.897           4.832           4.821
+scan_clk insertion, slow          5.192           5.170           5.220           5.224
+scan_clk block skew, slow         0.917           0.896           0.946           0.949
 drivers without parasitics        686             318             318             318
 ================================  ==============  ==============  ==============  ==============
 
@@ -96,10 +96,34 @@ The hand-off hold is closed at every placement and corner, and every partition b
 The offsets moved by up to 0.14 ns between the three partition runs, with no change aimed at them, so the partition's own clock tree sets them as much as the top does; the 0.3 ns target held in the last two runs without being designed for.
 The other 318 drivers without parasitics are the top's own unloaded buffers and unread inputs, since the top was not rebuilt.
 
+Outputs in the budget view
+==========================
+
+Two tops were built from main's flow on the third partition run, to global route, at 8 threads: one with the budget views as they were, and one whose slow budget view also delays every budgeted output to its maximum (``flow/views.tcl``, "Budget view").
+Both have no overflow at global route.
+The second view raised all 190 output arcs of the slow view (``det_carrier[0]`` from 3.47 to 6.23 ns at light load).
+Setup slack from the plain view on global-route parasitics, at the slow corner (ns):
+
+==============================  ==============  ====================
+Path                            Budget views    With outputs delayed
+==============================  ==============  ====================
+partition 3 ``det_carrier[0]``  3.790           4.418
+partition 3 ``det_carrier[1]``  3.708           4.249
+partition 3 ``det_carrier[2]``  3.671           3.917
+partition 0 ``det_carrier[0]``  5.682           5.701
+hold cells, clock tree          636             623
+hold cells, shift               256             263
+hold cells, global route        411             410
+setup at GR, flow's views       met             -0.016 ns, 1 endpoint
+==============================  ==============  ====================
+
+The segments of partition 3 got 0.25 to 0.63 ns shorter, more than the 0.14 to 0.22 ns that the flat timing of the third run had them over their maximum.
+Neither top was routed to the end in this session, so no flat figure of them stands.
+
 Left open
 =========
 
-* ``det_carrier[0]`` and ``[1]`` of partition 3 (4.82 ns against 4.6): the top's way from that pin to its relay register is three ``sg13g2_buf_2`` stages driving 0.2 pF each (0.6 to 0.8 ns of slew).
-  The top's timing has 2.2 ns of setup slack there and so never repairs it, because the top times the partition through its view, not its budget.
+* ``det_carrier[0]`` and ``[1]`` of partition 3 (4.82 ns against 4.6): the top's way from that pin to its relay register is three ``sg13g2_buf_2`` stages driving 0.2 pF each (0.6 to 0.8 ns of slew), which the top's timing, with 2.2 ns of setup slack, did not repair.
+  The slow budget view now delays the outputs to their budgets, and global route shows the segments shorter (above); the routed figure is still to come.
 * ``scan_clk`` insertion and block skew at the slow corner, set by the top's tree.
 * None of this has been through ``make signoff``: the top must be rebuilt on this partition, and its views and budget views change with it.

@@ -118,7 +118,25 @@ setup at GR, flow's views       met             -0.016 ns, 1 endpoint
 ==============================  ==============  ====================
 
 The segments of partition 3 got 0.25 to 0.63 ns shorter, more than the 0.14 to 0.22 ns that the flat timing of the third run had them over their maximum.
-Neither top was routed to the end in this session, so no flat figure of them stands.
+The top with the views as they were was then routed and finished (detailed route 3,855 s, 0 markers; finishing 1,300 s) and timed flat with the third partition run's sign-off parasitics.
+The one with delayed outputs was not routed.
+Flat timing of that routed block finds 10 misses::
+
+    miss: setup func slow WNS -0.180
+    miss: skew clk_smp block func slow 0.838 ns
+    miss: offset u_part0 slow 0.404 ns
+    miss: offset u_part3 slow 0.312 ns
+    miss: budget u_part3 det_carrier[2] output max func slow 4.898 against 4.6
+    miss: budget u_part3 det_carrier[0] output max func slow 4.974 against 4.6
+    miss: insertion scan_clk 5.381 ns
+    miss: skew scan_clk block shift slow 1.156 ns
+    miss: budget u_part0 cfg_carrier_en[7] input min shift slow -0.537 against -0.5
+    miss: budget u_part0 cfg_uw[61] input min shift fast -0.102 against -0.1
+
+Hold is met in both modes at both corners (``func`` fast +0.098 ns, hand-offs +0.320 and +0.105 ns), and only 5 drivers lack parasitics, since stitching removed 948 unloaded buffers at the top too.
+The rebuilt top's clock tree came out worse than run 028's: ``clk_smp`` block skew 0.838 ns, ``scan_clk`` 5.381 ns and 1.156 ns, two offsets over 0.3 ns, and ``func`` setup -0.180 ns at the slow corner.
+The top's clock tree therefore varies between runs by more than its margins, and the four misses of the preview above hold only for run 028's tree; the causes were not read in this session.
+
 
 Left open
 =========

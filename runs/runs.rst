@@ -41,4 +41,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 028  028-release-1.0               4     bpd_part  sign-off        +0.192    0         +0.072             0         0        343,366              release 1.0: make signoff 3 h 59 min; SIGNOFF PASS, release run PASS
 028  028-release-1.0               4     bpd_top   sign-off        +0.371    0         +0.125             0         0        870,328              run 027's layout; record failed (power recorded without partitions), release run PASS; flat 33 misses
 029  029-partition-hand-offs       4     bpd_part  sign-off        +0.189    0         +0.089             0         0        342,350              hand-off hold 0.5 ns, scan_in unclocked in func, unloaded buffers removed; flat 4 misses with run 028's top
+030  030-one-piece-at-main         4     bpd_part  sign-off        +0.189    0         +0.089             0         0        342,346              make signoff in one piece in 1 h 51 min on a faster machine; record open, then recorded
+030  030-one-piece-at-main         4     bpd_top   sign-off        +0.028    0         +0.104             0         0        864,190              28 checks pass, record failed then recorded; flat 10 misses: setup -0.241, scan_clk 5.33 / 1.07 ns
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

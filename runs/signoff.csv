@@ -1,18 +1,18 @@
 name,figure,value
 bpd_part,bench_cycles,8889
-bpd_part,cell_area_um2,343366
+bpd_part,cell_area_um2,342346
 bpd_part,core_area_um2,996443
 bpd_part,die_area_um2,1.01491e+06
-bpd_part,excepted_endpoints,640
-bpd_part,exceptions,10
-bpd_part,hold_slack_ns,0.071705
+bpd_part,excepted_endpoints,652
+bpd_part,exceptions,12
+bpd_part,hold_slack_ns,0.088577
 bpd_part,max_delays_ns,8.68
 bpd_part,period_ns,8.68
-bpd_part,power_mw,33.525
-bpd_part,setup_slack_ns,0.192067
+bpd_part,power_mw,33.5115
+bpd_part,setup_slack_ns,0.18937
 bpd_part,synth_cells,18397
-bpd_part,timed_endpoints,10914
-bpd_part,wire_length_um,1.10838e+06
+bpd_part,timed_endpoints,10916
+bpd_part,wire_length_um,1.09669e+06
 bpd_top,bench_cycles,75038
 bpd_top,bench_planned_bursts,512
 bpd_top,bench_reported_bursts,512

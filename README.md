@@ -13,7 +13,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 - The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks). Its layout is run 022's, byte for byte.
 - The top (`bpd_top`, 8,780.16 x 778.68 um) passes 29 checks in that run, DRC (1,046 s) and LVS (948 s) among them, and fails one, `record`: the figures in `runs/signoff.csv` had been recorded from run 027's layout, which is the same byte for byte, but in a folder without the partition's sign-off, so its power figure left the partitions out (73.2 mW against 207.3 mW). The figures were recorded again from run 028, and the top's release run (`make release-bpd_top`) ends `SIGNOFF PASS bpd_top: 30 passed`.
 - Flat timing of the finished block (`checks/flat_timing.tcl`) meets setup in both modes (`func` +0.166 ns, `shift` +0.338 ns at the slow corner) and every `cfg`, `smp` and `rd` budget of the partitions at all four placements. It misses hold at the `clk_rpt` to `clk_smp` hand-offs inside the partitions at the fast corner (-0.201 ns), one `clk_smp` to `clk_rpt` offset (0.322 ns at partition 3), `scan_clk` insertion and skew at the slow corner (5.19 and 0.92 ns), the 24 `scan_in` maximums in `func` (a budget that no longer fits the chain steps) and three `det_carrier` maximums of partition 3 (up to 4.876 ns against 4.6).
-- Since the release, main carries partition changes that run 029 tried on the partition alone, timed flat with the release's top: hand-off hold closed against the top's clock spread, no clocked budget on `scan_in` in `func`, buffers that drive nothing removed after stitching (2,321 cells of the release's block), and a wider capacitance margin at global route. With them, flat timing of that partition and the release's top leaves 4 misses: `scan_clk` insertion and block skew (5.22 and 0.95 ns at the slow corner) and two `det_carrier` maximums of partition 3 (up to 4.82 ns). A top rebuilt on them and routed (run 029) meets hold everywhere but leaves 10 flat misses, its clock tree worse than the release's (`func` setup -0.180 ns, `clk_smp` block skew 0.84 ns, `scan_clk` 5.38 / 1.16 ns, two offsets); none of this has been through `make signoff`, nor has the slow budget view's delayed outputs, landed last.
+- `make signoff` on main at `d016967` (run 030, 8 threads, on a faster machine) took 1 h 51 min. The partition ends with every check passing but `record`, which then was recorded from that build; the top passes 28 checks (setup +0.028 ns, hold +0.104 ns) and failed `record` on its lower setup slack, recorded from that build too. Flat timing of that block leaves 10 misses, listed in `signoff/pending`: `func` setup -0.241 ns, the offset at partition 3 (0.308 ns), `scan_clk` insertion and block skew (5.33 and 1.07 ns at the slow corner) and six `shift` input minimums of partition 0. Hold is met flat in both modes at both corners (+0.069 ns `func` fast), every `det_carrier` budget is met, and hold buffers are 2.26% (partition), 2.60% (top) and 2.39% as placed.
 
 Each figure below names the run that gave it (`runs/`).
 The open items are in `signoff/pending`.

@@ -41,8 +41,9 @@ part-synth: $(PART)/1_synth.v
 part-floorplan: $(PART)/2_floorplan.odb
 part-pdn: $(PART)/3_pdn.odb
 part-place: $(PART)/4_place.odb $(PART)/4_place.png
+SHIFT_VIEWS := $(PART)/views/bpd_part_slow_shift.lib $(PART)/views/bpd_part_fast_shift.lib
 part-views: $(PART)/views/bpd_part.lef $(PART)/views/bpd_part_slow.lib \
-  $(PART)/views/bpd_part_fast.lib $(PART)/views/bpd_part_typ.lib
+  $(PART)/views/bpd_part_fast.lib $(PART)/views/bpd_part_typ.lib $(SHIFT_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
@@ -138,6 +139,17 @@ $(PART)/views/bpd_part_%.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl constrain
 	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) CORNER=$* VIEW_STAGE=$(VIEW_STAGE) \
 	  $(OPENROAD) -log $(PART)/views/$*.log flow/views.tcl; \
 	echo "views_$* $$(( $$(date +%s) - start ))" >> $(PART)/times.txt
+
+# Shift-mode views, for the top's shift hold repair (flow/views.tcl).
+$(PART)/views/bpd_part_%_shift.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/budget_view.py \
+  constraints/bpd_part.shift.sdc signoff/bpd_part.toml
+	@mkdir -p $(PART)/views
+	@start=$$(date +%s); set -e; \
+	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) CORNER=$* VIEW_STAGE=$(VIEW_STAGE) \
+	  VIEW_MODE=shift $(OPENROAD) -log $(PART)/views/$*_shift.log flow/views.tcl; \
+	echo "views_$*_shift $$(( $$(date +%s) - start ))" >> $(PART)/times.txt
+
+$(TOP)/5_cts.odb $(TOP)/7_eco_shift.odb: $(SHIFT_VIEWS)
 
 $(PART)/views/bpd_part.lef: $(PART)/views/bpd_part_slow.lib
 

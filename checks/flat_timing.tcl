@@ -80,6 +80,16 @@ if {[setting FLAT_SESSION] ne ""} {
   puts "FLAT slack $mode $corner setup [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]]"
   puts "FLAT slack $mode $corner hold [ns [sta::worst_slack_cmd min]] [ns [sta::total_negative_slack_cmd min]]"
 
+  # PATHS
+  # The worst setup and hold paths, with the clock trees expanded, for the
+  # run record. They are read, not judged.
+  file mkdir $work
+  set paths $work/paths_${mode}_$corner.rpt
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $paths
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $paths
+
   # CLOCK ARRIVALS
   # Late latency of every register clock pin, and of the SRAM clock pins for
   # the insertion delay and the offset. Ideal clocks have no tree to measure:
@@ -125,6 +135,11 @@ if {[setting FLAT_SESSION] ne ""} {
     set values [dict values $pins]
     set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     puts "FLAT insertion $mode $corner $clock [ns $insertion] [dict size $pins]"
+    set order [lsort -real -stride 2 -index 1 $pins]
+    set handle [open $paths a]
+    puts $handle "clock $clock: earliest [lindex $order 0] [ns [lindex $order 1]],\
+      latest [lindex $order end-1] [ns [lindex $order end]]"
+    close $handle
     puts "FLAT skew $mode $corner $clock block [ns $skew]"
     foreach part $parts {
       set inside {}

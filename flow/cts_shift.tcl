@@ -5,7 +5,8 @@ source flow/clock_procs.tcl
 
 read_db $out/5_cts_func.odb
 # The top reads the slow corner too, for the scan clock balance below.
-read_timing [expr {[llength $blocks] ? {slow fast} : {fast}}]
+# Partitions are timed with their shift views (flow/views.tcl).
+read_timing [expr {[llength $blocks] ? {slow fast} : {fast}}] _shift_budget
 set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]

@@ -27,7 +27,7 @@ proc eco_snapshot {} {
 # Timing sessions of the ECO: both corners on the routed layout's extraction.
 proc eco_timing {mode} {
   global out place_dont_use
-  read_timing {slow fast}
+  read_timing {slow fast} [expr {$mode eq "shift" ? "_shift_budget" : "_budget"}]
   set ::clock_tree_built 1
   read_constraints $mode
   set_propagated_clock [all_clocks]

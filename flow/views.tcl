@@ -1,6 +1,11 @@
 source flow/common.tcl
 
 set corner $::env(CORNER)
+# A partition's views are written per mode: the functional one for the top's
+# timing and sign-off, and one of shift mode, clocked at the scan_clk pin,
+# for the top's shift hold repair.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view_name ${top}_$corner[expr {$mode eq "func" ? "" : "_$mode"}]
 file mkdir $out/views
 
 set stage $::env(VIEW_STAGE)
@@ -15,7 +20,7 @@ set ::clock_tree_built [expr {$stage ni {4_place}}]
 # views are written from the SDC without it.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-read_constraints func
+read_constraints $mode
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
@@ -31,7 +36,7 @@ if {$::clock_tree_built} {
 
 # The top adds its own source latency, so the model starts at the pin.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
+write_timing_model -library_name $view_name -cell_name $top $out/views/$view_name.lib
 
 # BUDGET VIEW
 # A partition's views only. The top's flow times the partition with a copy
@@ -45,9 +50,13 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top
 # the period: with the plain view the top saw 2.2 ns of slack on det_carrier
 # of partition 3, whose segment flat timing put 0.276 ns over the budget
 # (run 027). The fast view keeps the real outputs, since hold binds there.
+# The shift view's inputs hold against the scan_clk budgets' minimums in the
+# same way: without it the top timed no partition input in shift mode, and
+# flat timing found shift minimums at partition 0 down to -0.318 ns against
+# -0.1 (run 030). Its outputs stay real, since shift has 40 ns for setup.
 if {![llength $blocks]} {
   set means {}
-  foreach clock {clk_smp clk_rpt} {
+  foreach clock [expr {$mode eq "func" ? {clk_smp clk_rpt} : {scan_clk}}] {
     lassign [::clock_arrival::measure $clock] name pins mean
     if {![dict size $mean]} {
       puts "views: no mean arrival of $clock"
@@ -55,10 +64,11 @@ if {![llength $blocks]} {
     }
     lappend means --mean $clock=[expr {[lindex [dict values $mean] 0] * 1e9}]
   }
-  puts [exec python3 flow/budget_view.py --lib $out/views/${top}_$corner.lib --out $out/views/${top}_${corner}_budget.lib \
-    --budgets signoff/$top.toml --mode func {*}$means {*}[expr {$corner eq "slow" ? "--outputs" : ""}]]
+  puts [exec python3 flow/budget_view.py --lib $out/views/$view_name.lib --out $out/views/${view_name}_budget.lib \
+    --budgets signoff/$top.toml --mode $mode {*}$means \
+    {*}[expr {$corner eq "slow" && $mode eq "func" ? "--outputs" : ""}]]
 }
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$top.lef
 }

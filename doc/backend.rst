@@ -61,15 +61,18 @@ The tree builder traces through both, so the tree is built below the gate, and t
 
 * The kit's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks.
   The builder can still give a trunk buffer more children (16 at the ``clk_rpt`` root in run 009), so every load of such a net gets one more buffer, in groups of at most 8 by location, which keeps the branches level.
-* Trunk buffers stand 200 um apart.
-  At 100 um every upper level of the H-tree took two buffers on the partition, which added about 0.2 ns of insertion delay.
+* Trunk buffers stand 400 um apart.
+  At 100 um every upper level of the H-tree took two buffers on the partition, which added about 0.2 ns of insertion delay, and at 200 um the ``clk_smp`` path still passed eight ``sg13g2_buf_8`` levels below the clock gate, 2.55 ns of insertion at the slow corner (run 031) against the plan's 1.8 ns share.
+  On the same placed partition the tree's estimate was 1.83 to 2.28 ns at 400 um, against 1.98 to 2.47 ns at 200, 1.78 to 2.27 ns at 600 and 1.84 to 2.85 ns at 1,000, with skew of 0.45 to 0.50 ns up to 600 um.
 * The tree's root nets get no non-default rule, since timing repair can stop on one (ODB-0445).
 * The SRAM clock pins are sinks of the same tree and are balanced against the flops by the builder.
   Their arrival is reported with the registers' (``5_cts_arrivals.txt``).
 
 ``clk_smp`` and ``clk_rpt`` form one balanced group.
 ``clk_rpt`` has few sinks, so its tree comes out about 0.7 ns shorter.
-Buffers on the output of the ``clk_rpt`` root mux bring the mean arrival of its registers to that of the ``clk_smp`` registers at the slow corner.
+Buffers on the output of the ``clk_rpt`` root mux bring the mean arrival of its registers to the arrival at the history macro's clock pin at the slow corner, since the plan's 0.3 ns offset counts between that pin and the readout registers.
+Until run 031 they aimed at the ``clk_smp`` registers' mean, which in run 030's routed partition lay 0.075 ns after the macro, and the ``clk_rpt`` registers came out 0.20 to 0.27 ns after the macro with the two pins aligned; the top, which can only delay a pin, could not take that back, and partition 3's offset was 0.308 ns in flat timing.
+At the top the reference stays the ``clk_smp`` registers' mean, since the top has no history macro.
 They sit behind the mux, so that in shift mode, where ``scan_clk`` passes both muxes, the two trees keep the same balance.
 Ahead of the mux they had left the ``clk_rpt`` registers about 0.7 ns early in shift mode, and the readout outputs missed their hold there (run 009).
 

@@ -203,6 +203,11 @@ With the plain view the top saw over 2 ns of setup slack on ``det_carrier`` of p
 The fast view keeps the real outputs, because hold repair works there and a later output would hide a hold miss.
 Sign-off, the hand-off and flat timing read the plain views.
 
+Shift mode has views of its own.
+The functional views clock every register at the ``clk_smp`` and ``clk_rpt`` pins, which the top's shift constraints hold at 0, so until run 032 the top timed no partition input in ``shift`` at all, and flat timing of run 030 found ``shift`` minimums of partition 0 down to -0.318 ns against -0.1 (``smp_data[16]`` to ``[18]``) and -0.510 ns against -0.5 (``cfg_carrier_en[7]``), while the same segments met their ``func`` minimums.
+``flow/views.tcl`` therefore also writes each partition's slow and fast view from ``bpd_part.shift.sdc`` (``VIEW_MODE=shift``), clocked at the ``scan_clk`` pin, and a budget copy whose input hold checks stand at the ``shift`` budgets' minimums plus the mean ``scan_clk`` register arrival.
+The top's shift hold sessions (``flow/cts_shift.tcl`` and the shift ECO) read that copy; its outputs stay real, since ``shift`` has 40 ns for setup.
+
 The settings ``cfg_*`` are static in operation but are still timed as ``clk_smp`` paths, because they are written from the relay station while the partition runs.
 
 Scan budgets

@@ -189,6 +189,27 @@ if {[llength $blocks]} {
     clock_line $net $driver_x $iterm $x $y $length $stages \
       [list [expr {$core_top - $line_row * $row}] [expr {$core_top - $return_row * $row}]] $stage_master line_${clock}_$name
   }
+  # The west line's last stage stands at the root and drives the root's
+  # eight loads itself (the two root muxes and six line stages, the kit's
+  # fanout limit), so the root buffer, which every scan_clk path passed,
+  # comes out again: scan_clk was 0.23 ns over its insertion target (run 030).
+  set west_net [[$scan_root findITerm A] getNet]
+  set loads {}
+  foreach iterm [$scan_root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 8} {
+    error "scan_clk root: [llength $loads] loads, over the fanout limit"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $west_net
+  }
+  odb::dbInst_destroy $scan_root
+  odb::dbNet_destroy $scan_root_net
+  puts "scan_clk root: the west line drives [llength $loads] loads"
   connect_supplies
   detailed_placement
   foreach name {u_apb_mux u_ncr_mux} {

@@ -48,7 +48,14 @@ set slew_margin 20
 set cap_margin 20
 
 # CLOCK TREE
-set cts_buffer_distance 200.0
+# Trunk buffers 400 um apart. At 200 um the clk_smp path passed eight
+# sg13g2_buf_8 levels below the clock gate, and the partition's insertion
+# delay was 2.55 ns at the slow corner in run 031, against the plan's 1.8 ns
+# share; scan_clk, which adds the top's west line, missed the block's 5.1 ns.
+# On run 031's placed partition the tree's estimate at 400 um was 1.83 to
+# 2.28 ns (skew 0.45 ns), against 1.98 to 2.47 ns (0.49 ns) at 200, 1.78 to
+# 2.27 ns (0.50 ns) at 600 and 1.84 to 2.85 ns at 1,000.
+set cts_buffer_distance 400.0
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# the last one is the root buffer
 
 # FINISH

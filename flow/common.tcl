@@ -13,9 +13,6 @@ foreach name {place_clock_ports place_column_modules finish_eco_hold_margin} {
     set $name {}
   }
 }
-if {![info exists finish_eco_setup_margin]} {
-  set finish_eco_setup_margin 0.05
-}
 if {![info exists grt_metal3_adjustment]} {
   set grt_metal3_adjustment 0.3
 }

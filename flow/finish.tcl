@@ -84,7 +84,7 @@ if {$finish_eco_hold_margin ne {}} {
     }
     puts [format "clock offset: clk_rpt registers %.3f ns after the history macro" $late]
   }
-  repair_timing -setup -setup_margin $finish_eco_setup_margin -sequence sizeup -skip_pin_swap
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_pin_swap
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
   eco_repair_electrical
   lassign [eco_release $snapshot] cells nets

@@ -73,8 +73,6 @@ The tree builder traces through both, so the tree is built below the gate, and t
 Buffers on the output of the ``clk_rpt`` root mux bring the mean arrival of its registers to the arrival at the history macro's clock pin at the slow corner, since the plan's 0.3 ns offset counts between that pin and the readout registers.
 Until run 031 they aimed at the ``clk_smp`` registers' mean, which in run 030's routed partition lay 0.075 ns after the macro, and the ``clk_rpt`` registers came out 0.20 to 0.27 ns after the macro with the two pins aligned; the top, which can only delay a pin, could not take that back, and partition 3's offset was 0.308 ns in flat timing.
 At the top the reference stays the ``clk_smp`` registers' mean, since the top has no history macro.
-The tree aims on its placement estimate, which came out 0.10 ns (run 032) and 0.21 ns (run 033) early against the routed layout, so finishing's timing ECO takes delay buffers out of that chain, or puts more in, one at a time on the routed extraction, until the ``clk_rpt`` registers' mean lies within 0.065 ns (half a ``sg13g2_buf_4``) of the macro's clock pin at the slow corner; hold and setup are repaired after it.
-On run 033's routed partition two of five buffers came out, from 0.257 ns late to 0.045 ns early.
 They sit behind the mux, so that in shift mode, where ``scan_clk`` passes both muxes, the two trees keep the same balance.
 Ahead of the mux they had left the ``clk_rpt`` registers about 0.7 ns early in shift mode, and the readout outputs missed their hold there (run 009).
 

@@ -261,25 +261,3 @@ proc pins_mean {names} {
   }
   return [expr {$total / max(1, $count)}]
 }
-
-# The arrival that a level's clk_rpt registers aim at. In a partition that is
-# the history macro's clock pin instead of the clk_smp registers' mean, since
-# the offset target counts from the macro: at the registers' mean, run 030's
-# routed partition had its clk_rpt registers 0.20 to 0.27 ns after the macro
-# at the slow corner, with the pins aligned, and the top can only delay a
-# pin. Used by the clock tree (cts.tcl) and the offset ECO (finish.tcl).
-proc rpt_reference {} {
-  global blocks history_macro
-  if {[llength $blocks] || ![info exists history_macro]} {
-    return [mean_arrival clk_smp]
-  }
-  set macro [macro_instances $history_macro]
-  if {[llength $macro] != 1} {
-    error "clock group: [llength $macro] history macros"
-  }
-  set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    error "clock group: no clock arrival at [$macro getName]/A_CLK"
-  }
-  return $arrival
-}

@@ -324,7 +324,7 @@ foreach clock [dict keys $region_pins] {
 # clk_rpt has few sinks, so its tree comes out shorter than that of clk_smp.
 # Buffers after the clk_rpt root mux bring its registers to the mean arrival
 # of the clk_smp registers at the slow corner (in a partition, the history
-# macro's clock pin, rpt_reference in clock_procs.tcl). They sit behind the mux so
+# macro's clock pin; see below). They sit behind the mux so
 # that shift mode, where scan_clk passes both muxes, keeps the same balance.
 # At the top, the partitions' registers lie later than their clock pins by
 # the latency of their own trees, which their timing views give as clock
@@ -370,6 +370,27 @@ if {[llength $partition_pins]} {
     incr count
   }
   puts [format "clock group: %d delay buffers behind the clk_smp mux, partitions %.3f ns later than the top" $count $short]
+}
+
+# In a partition the clk_rpt registers aim at the history macro's clock pin
+# instead of the clk_smp registers' mean, since the offset target counts
+# from the macro: at the registers' mean, run 030's routed partition had its
+# clk_rpt registers 0.20 to 0.27 ns after the macro at the slow corner, with
+# the pins aligned, and the top can only delay a pin.
+proc rpt_reference {} {
+  global blocks history_macro
+  if {[llength $blocks] || ![info exists history_macro]} {
+    return [mean_arrival clk_smp]
+  }
+  set macro [macro_instances $history_macro]
+  if {[llength $macro] != 1} {
+    error "clock group: [llength $macro] history macros"
+  }
+  set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "clock group: no clock arrival at [$macro getName]/A_CLK"
+  }
+  return $arrival
 }
 
 lassign [mux_output u_rpt_mux] rpt_net rpt_location

@@ -1,7 +1,5 @@
 source flow/common.tcl
 source flow/eco_procs.tcl
-source flow/floorplan_procs.tcl
-source flow/clock_procs.tcl
 
 read_db $out/7_eco_shift.odb
 
@@ -42,48 +40,6 @@ if {$finish_eco_hold_margin ne {}} {
   report_check_types -max_slew -max_capacitance -violators
   set snapshot [eco_snapshot]
   eco_route_start
-  # CLOCK OFFSET
-  # A partition's clk_rpt registers were aimed at the history macro's clock
-  # pin on the tree's placement estimate, which put them 0.10 ns (run 032) and
-  # 0.21 ns (run 033) early against the routed layout, so the offset there
-  # came out 0.19 to 0.28 ns at the slow corner before the top added its own.
-  # Delay buffers of the clk_rpt chain behind the root mux come out, or go in,
-  # one at a time on the routed extraction, until the registers' mean lies
-  # within half a sg13g2_buf_4 (0.065 ns) of the macro's clock pin. Hold and
-  # setup are then repaired on the clock as it stands.
-  if {![llength $blocks] && [info exists history_macro]} {
-    set chain {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      # insert_buffer appends a number to the name that the tree gave.
-      if {[regexp {(^|/)clk_rpt_delay_\d+$} [$inst getName]]} {
-        lappend chain [list [$inst getName]]
-      }
-    }
-    set chain [lsort -dictionary -index 0 $chain]
-    set late [expr {[mean_arrival clk_rpt] - [rpt_reference]}]
-    puts [format "clock offset: clk_rpt registers %.3f ns after the history macro, %d delay buffers" $late [llength $chain]]
-    set added 0
-    while {$late > 0.065 && [llength $chain]} {
-      set name [lindex $chain end 0]
-      set chain [lrange $chain 0 end-1]
-      if {[get_cells -quiet $name] eq ""} {
-        puts "clock offset: $name not found"
-        exit 1
-      }
-      remove_buffers $name
-      set late [expr {[mean_arrival clk_rpt] - [rpt_reference]}]
-      puts [format "clock offset: %s removed, %.3f ns" $name $late]
-    }
-    while {$late < -0.065 && $added < 4} {
-      lassign [mux_output u_rpt_mux] rpt_net rpt_location
-      insert_buffer -net [get_nets $rpt_net] -buffer_cell sg13g2_buf_4 -buffer_name clk_rpt_offset_$added \
-        -net_name clk_rpt_offset_net_$added -location $rpt_location
-      incr added
-      set late [expr {[mean_arrival clk_rpt] - [rpt_reference]}]
-      puts [format "clock offset: clk_rpt_offset_%d added, %.3f ns" [expr {$added - 1}] $late]
-    }
-    puts [format "clock offset: clk_rpt registers %.3f ns after the history macro" $late]
-  }
   repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_pin_swap
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
   eco_repair_electrical

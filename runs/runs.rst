@@ -43,4 +43,8 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 029  029-partition-hand-offs       4     bpd_part  sign-off        +0.189    0         +0.089             0         0        342,350              hand-off hold 0.5 ns, scan_in unclocked in func, unloaded buffers removed; flat 4 misses with run 028's top
 030  030-one-piece-at-main         4     bpd_part  sign-off        +0.189    0         +0.089             0         0        342,346              make signoff in one piece in 1 h 51 min on a faster machine; record open, then recorded
 030  030-one-piece-at-main         4     bpd_top   sign-off        +0.028    0         +0.104             0         0        864,190              28 checks pass, record failed then recorded; flat 10 misses: setup -0.241, scan_clk 5.33 / 1.07 ns
+032  032-partition-clock-targets   4     bpd_part  sign-off        +0.143    0         +0.095             0         0        342,010              clk_rpt aimed at the history macro; shift views; record fails on the new layout
+032  032-partition-clock-targets   4     bpd_top   sign-off        -0.078    -0.142    +0.098             0         -        -                    matcher setup miss; flat 6 misses (setup -0.359, offset 0.396, scan_clk 5.161 / 1.014 ns)
+033  033-part-tree-scan-root       4     bpd_part  sign-off        +0.122    0         +0.065             0         0        342,690              SIGNOFF PASS; trunk buffers 400 um apart
+033  033-part-tree-scan-root       4     bpd_top   sign-off        +0.262    0         +0.120             0         0        863,858              29 checks pass, record failed then recorded; flat 7 misses (scan_clk skew 1.096, 5 shift minimums)
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

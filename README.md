@@ -25,7 +25,7 @@ The open items are in `signoff/pending`.
 |---|---|---|---|
 | Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.122 ns; top +0.262 ns; flat +0.080 ns (`func`), +0.308 ns (`shift`) | 033 |
 | Hold at every corner | met, within the hold-buffer budget | partition +0.065 ns, top +0.120 ns (sign-off, every mode and corner); flat +0.016 ns (`func`, fast), +0.058 ns (`shift`, fast), -0.007 ns (`func`, slow, the `m_rpt_tdata[26]` output against its minimum) | 033 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 2.32%, top 2.67%, 2.45% as placed (`checks/hold_buffers.py` in `make signoff`) | 033 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 2.32%, top 2.67%, 2.45% as placed (`make hold-report`, `runs/hold_report_033.txt`) | 033 |
 | Placed cells | about 83,000 | 140,276 (4 x 23,140 + 47,716) | 028 |
 | SRAMs | 17 | 17 | 028 |
 | Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,930 um2 (goal 7,000,000) | 028 |

@@ -110,6 +110,8 @@ Hold buffers (``checks/hold_buffers.py`` in the checks): partition 2.32%, top 2.
 Finished partition utilization 52.5% (``finished_utilization``, window 51 to 53%).
 Flat parasitics: 5 drivers without parasitics (nets with no load), none partly annotated.
 
+The stricter antenna deck (``signoff help closing``) on the top's GDS (1,047 s): 5 gates at cumulative ratios (Ant.b up to TopMetal2) of 201.5, 203.3, 203.3, 221.2 and 237.9 against 200; the kit's deck passes them (sign-off ``antenna``), and no diodes were added.
+
 Pictures: ``pictures/bpd_top_routed_033.png`` and ``pictures/bpd_part_routed_033.png``.
 
 Run 034

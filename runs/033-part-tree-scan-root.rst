@@ -117,5 +117,25 @@ Pictures: ``pictures/bpd_top_routed_033.png`` and ``pictures/bpd_part_routed_033
 Run 034
 =======
 
-Run 034 added two changes: finishing's timing ECO in the partition takes ``clk_rpt`` delay buffers out or puts them in on the routed extraction until the readout registers' mean is within 0.065 ns of the macro (tried on this run's routed partition: two of five buffers out, from 0.257 ns late to 0.045 ns early, routed clean), and the top's finishing setup repair works to 0.3 ns instead of 0.05.
-It could not finish within the session, so both changes are held back from the flow (commits ``bebdc95`` and ``21b38ca``, reverted) until a full run reads them.
+Run 034 (``make signoff`` at ``21b38ca``, 8 threads, 8,268 s beside run 033) added two changes to run 033's flow: finishing's timing ECO in the partition takes ``clk_rpt`` delay buffers out or puts them in on the routed extraction until the readout registers' mean is within 0.065 ns of the history macro, and the top's finishing setup repair works to 0.3 ns instead of 0.05.
+
+* The partition ECO took two of five buffers out (0.257 ns late to 0.045 ns early on the flow's extraction); alone, on its sign-off parasitics, the readout registers then stood 0.014 to 0.101 ns before the macro at the slow corner (2.220 to 2.307 against 2.321 ns) and within 0.054 ns at the fast one.
+  The partition ends ``SIGNOFF PASS`` (29 checks, setup +0.128 ns, hold +0.067 ns).
+* The top passes 29 checks and fails ``record`` (setup +0.144 ns, hold +0.099 ns).
+* Flat timing: 20 misses, against 7 for run 033.
+  ``func`` setup +0.202 ns and hold +0.121 ns (slow), +0.062 ns (fast), ``scan_clk`` insertion 4.823 ns are met, but the offsets are 0.150 / 0.255 / 0.290 / 0.407 ns at partitions 0 to 3 (slow), ``scan_clk`` block skew 1.036 ns, and 18 ``shift`` input minimums of partition 0 miss (``cfg_uw`` and others, down to -0.171 ns).
+
+Arrivals at the first cell behind each partition's clock pins, flat, slow corner (``port_buffer_86/A`` for ``clk_smp``, ``port_buffer_85/A`` for ``clk_rpt``)::
+
+    run 033  u_part0 smp 1.307 rpt 1.211 rpt-smp -0.096
+             u_part1 smp 1.214 rpt 1.112 rpt-smp -0.102
+             u_part2 smp 1.262 rpt 1.197 rpt-smp -0.065
+             u_part3 smp 1.382 rpt 1.163 rpt-smp -0.219
+    run 034  u_part0 smp 1.305 rpt 1.406 rpt-smp +0.101
+             u_part1 smp 1.212 rpt 1.168 rpt-smp -0.043
+             u_part2 smp 1.265 rpt 1.189 rpt-smp -0.076
+             u_part3 smp 1.357 rpt 1.160 rpt-smp -0.197
+
+The top's lines bring partition 3's ``clk_rpt`` pin about 0.2 ns ahead of its ``clk_smp`` pin on the routed layout in both runs, where the clock step aimed them within a trim of each other on its estimate.
+In run 033 that cancelled the partition's own late readout registers; with the partition mended, run 034's partition 3 shows it in full.
+So the partition ECO is right on its own but is held back (commits ``bebdc95`` and ``21b38ca`` reverted on main) until the top trims its partition pins on the routed extraction as well.

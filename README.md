@@ -45,7 +45,7 @@ The open items are in `signoff/pending`.
 
 Run 028 is release 1.0 (commit `61a2fa8`); rows marked 033 come from run 033 at commit `d31c02c`, whose flow is that of main.
 
-Open besides `signoff/pending`: the stricter reading of the kit's antenna rule (`signoff help closing`) finds 5 gates of run 033's top at cumulative ratios of 201.5 to 237.9 against 200, two over 220 (9 gates, 200.0 to 264.7, in run 032's), where the kit's deck and sign-off pass them; no diodes have been added for them. Two flow changes that a full run has not yet read are held back in the history (commits `bebdc95` and `21b38ca`): a finishing ECO that brings the partition's readout registers to the history macro's clock arrival on the routed extraction, and a 0.3 ns setup margin for the top's finishing repair.
+Open besides `signoff/pending`: the stricter reading of the kit's antenna rule (`signoff help closing`) finds 5 gates of run 033's top at cumulative ratios of 201.5 to 237.9 against 200, two over 220 (9 gates, 200.0 to 264.7, in run 032's), where the kit's deck and sign-off pass them; no diodes have been added for them. Two flow changes are held back in the history (commits `bebdc95` and `21b38ca`, run 034): a finishing ECO that brings the partition's readout registers to the history macro's clock arrival on the routed extraction, and a 0.3 ns setup margin for the top's finishing repair. Run 034 showed that the top's lines bring partition 3's `clk_rpt` pin about 0.2 ns ahead of its `clk_smp` pin on the routed layout, which run 033's late partition registers happened to cancel; with the partition mended, the offset there was 0.407 ns, so the partition ECO waits for a matching trim of the top's pins on the routed extraction.
 
 ## Using the repository
 

@@ -106,6 +106,13 @@ budget misses                          6                2                5
 * ``scan_clk`` block skew runs from the ``clk_ncr`` registers (``u_ncr/count[28]_reg``, 3.971 ns) to partition 0's ``rpt_toggle_reg`` (5.067 ns); partition 0's ``scan_clk`` pin takes the two trim buffers of its ``clk_smp`` pin, and the ``pclk`` and ``clk_ncr`` scan inputs are trimmed to the ``clk_smp`` registers' mean, not to the partitions' latest.
 * Partition 0's ``shift`` minimums missed by up to 0.056 ns, on other bits than in run 032 (``smp_data[5]``, ``[12]``, ``[18]``).
 
+Release runs on this build (``make -j2 release``, after the top's figures were recorded)::
+
+    bpd_part 571 s: SIGNOFF PASS bpd_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    bpd_top 1136 s: SIGNOFF PASS bpd_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+This build is release 1.1.
+
 Hold buffers (``checks/hold_buffers.py`` in the checks): partition 2.32%, top 2.67%, 2.45% as placed.
 Finished partition utilization 52.5% (``finished_utilization``, window 51 to 53%).
 Flat parasitics: 5 drivers without parasitics (nets with no load), none partly annotated.

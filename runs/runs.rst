@@ -45,8 +45,8 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 030  030-one-piece-at-main         4     bpd_top   sign-off        +0.028    0         +0.104             0         0        864,190              28 checks pass, record failed then recorded; flat 10 misses: setup -0.241, scan_clk 5.33 / 1.07 ns
 032  032-partition-clock-targets   4     bpd_part  sign-off        +0.143    0         +0.095             0         0        342,010              clk_rpt aimed at the history macro; shift views; record fails on the new layout
 032  032-partition-clock-targets   4     bpd_top   sign-off        -0.078    -0.142    +0.098             0         -        -                    matcher setup miss; flat 6 misses (setup -0.359, offset 0.396, scan_clk 5.161 / 1.014 ns)
-033  033-part-tree-scan-root       4     bpd_part  sign-off        +0.122    0         +0.065             0         0        342,690              SIGNOFF PASS; trunk buffers 400 um apart
-033  033-part-tree-scan-root       4     bpd_top   sign-off        +0.262    0         +0.120             0         0        863,858              29 checks pass, record failed then recorded; flat 7 misses (scan_clk skew 1.096, 5 shift minimums)
+033  033-part-tree-scan-root       4     bpd_part  sign-off        +0.122    0         +0.065             0         0        342,690              release 1.1: SIGNOFF PASS, release run PASS; trunk buffers 400 um apart
+033  033-part-tree-scan-root       4     bpd_top   sign-off        +0.262    0         +0.120             0         0        863,858              release 1.1: record failed then recorded, release runs PASS; flat 7 misses (scan_clk skew 1.096)
 034  033-part-tree-scan-root       4     bpd_part  sign-off        +0.128    0         +0.067             0         0        342,240              SIGNOFF PASS; clk_rpt offset ECO at finishing (held back)
 034  033-part-tree-scan-root       4     bpd_top   sign-off        +0.144    0         +0.099             0         0        863,910              29 checks pass, record fails; flat 20 misses (offset 0.407 at partition 3, 18 shift minimums)
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -7,7 +7,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Block at global route (run 023), 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
-**Status: release 1.0 is made, and the block is not signed off.** Release 1.0 is the build of run 028 at commit `61a2fa8`, whose flow, constraints and RTL are those of commit `887b37d`. Both levels pass their release runs; the block fails the project's flat timing check, with 33 misses. The latest build, run 033 at commit `d31c02c` (the flow of main), ends `SIGNOFF PASS` for the partition, passes every check of the top but `record`, which was then recorded from it, and leaves 7 flat timing misses, listed in `signoff/pending`; no release has been made from it. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: release 1.1 is made, and the block is not signed off.** Release 1.1 is the build of run 033 at commit `d31c02c` (the flow of main), with the figures recorded from it in `runs/signoff.csv`: both levels end `SIGNOFF PASS` in their release runs (`make release`: partition 29 checks in 571 s, top 30 checks in 1,136 s). The block still fails the project's flat timing check, with 7 misses listed in `signoff/pending`. Release 1.0 (run 028, commit `61a2fa8`) had 33. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
 - `make signoff` ran in one piece from an empty `build/` (run 028, 8 threads) in 3 h 59 min: the partition to GDS in 58 minutes, the top to GDS in a further 2 h 19 min with the partition's sign-off beside it, then the top's sign-off (18 min) and the project's checks (23 min).
 - The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks). Its layout is run 022's, byte for byte.
@@ -43,7 +43,7 @@ The open items are in `signoff/pending`.
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | 028 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | 028 |
 
-Run 028 is release 1.0 (commit `61a2fa8`); rows marked 033 come from run 033 at commit `d31c02c`, whose flow is that of main.
+Run 033 is release 1.1 (commit `d31c02c`, whose flow is that of main); run 028 is release 1.0 (commit `61a2fa8`).
 
 Open besides `signoff/pending`: the stricter reading of the kit's antenna rule (`signoff help closing`) finds 5 gates of run 033's top at cumulative ratios of 201.5 to 237.9 against 200, two over 220 (9 gates, 200.0 to 264.7, in run 032's), where the kit's deck and sign-off pass them; no diodes have been added for them. Two flow changes are held back in the history (commits `bebdc95` and `21b38ca`, run 034): a finishing ECO that brings the partition's readout registers to the history macro's clock arrival on the routed extraction, and a 0.3 ns setup margin for the top's finishing repair. Run 034 showed that the top's lines bring partition 3's `clk_rpt` pin about 0.2 ns ahead of its `clk_smp` pin on the routed layout, which run 033's late partition registers happened to cancel; with the partition mended, the offset there was 0.407 ns, so the partition ECO waits for a matching trim of the top's pins on the routed extraction.
 

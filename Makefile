@@ -94,8 +94,12 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_grt.odb flow/detail_route.tcl $(COMMON)
 $(BUILD)/%/7_route_slow.spef: $(BUILD)/%/7_route.odb flow/extract.tcl $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_extract.log flow/extract.tcl,extraction)
 
-$(BUILD)/%/7_eco_shift.odb: $(BUILD)/%/7_route.odb $(BUILD)/%/7_route_slow.spef flow/eco_shift.tcl flow/eco_procs.tcl \
-  constraints/%.shift.sdc $(COMMON)
+$(BUILD)/%/7_eco_clock.odb: $(BUILD)/%/7_route.odb $(BUILD)/%/7_route_slow.spef flow/eco_clock.tcl flow/eco_procs.tcl \
+  flow/clock_procs.tcl constraints/%.func.sdc $(COMMON)
+	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_eco_clock.log flow/eco_clock.tcl,clock_eco)
+
+$(BUILD)/%/7_eco_shift.odb: $(BUILD)/%/7_eco_clock.odb $(BUILD)/%/7_route_slow.spef flow/eco_shift.tcl flow/eco_procs.tcl \
+  flow/clock_procs.tcl constraints/%.shift.sdc $(COMMON)
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_eco_shift.log flow/eco_shift.tcl,shift_eco)
 
 $(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco_shift.odb flow/finish.tcl flow/eco_procs.tcl flow/eco/%.tcl \

@@ -11,37 +11,55 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# The minimum and maximum clock tree paths of a block's clock pin in its
-# timing view, and their mean.
-proc view_range {block clock {corner slow}} {
-  set handle [open $::env(BUILD_DIR)/$block/views/${block}_$corner.lib]
-  set text [read $handle]
+# A partition's register arrivals of one clock at one corner, as its views
+# stage measured them from the clock pin: mean, minimum and maximum.
+proc view_clock {block clock {corner slow} {mode func}} {
+  set name ${block}_$corner[expr {$mode eq "func" ? "" : "_$mode"}]
+  set handle [open $::env(BUILD_DIR)/$block/views/$name.clocks]
+  set lines [split [read $handle] \n]
   close $handle
-  set start [string first "pin(\"$clock\")" $text]
-  set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
-  set values [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body]
-  if {[llength $values] < 4} {
-    error "no clock tree path for $clock in the $corner view of $block"
+  foreach line $lines {
+    if {[lindex $line 0] eq "clock" && [lindex $line 1] eq $clock} {
+      return [lrange $line 2 4]
+    }
   }
-  return [list [expr {min([lindex $values 1], [lindex $values 3])}] [expr {max([lindex $values 1], [lindex $values 3])}]]
+  error "no $clock arrivals in $name.clocks"
 }
 
-proc view_latency {block clock {corner slow}} {
-  return [expr {[tcl::mathop::+ {*}[view_range $block $clock $corner]] / 2}]
+proc view_range {block clock {corner slow} {mode func}} {
+  return [lrange [view_clock $block $clock $corner $mode] 1 2]
+}
+
+proc view_latency {block clock {corner slow} {mode func}} {
+  return [lindex [view_clock $block $clock $corner $mode] 0]
+}
+
+# The history macro's clock arrival from the partition's clock pin.
+proc view_macro {block {corner slow}} {
+  set handle [open $::env(BUILD_DIR)/$block/views/${block}_$corner.clocks]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[lindex $line 0] eq "macro"} {
+      return [lindex $line 2]
+    }
+  }
+  error "no macro arrival in ${block}_$corner.clocks"
 }
 
 # Buffers go in one at a time on a net (ahead of all its loads) or ahead of
 # one pin, each new one nearest to the loads.
 set delay_index 0
+set delay_prefix clock_delay
 proc add_delay {kind target count location} {
-  global delay_index
+  global delay_index delay_prefix
   for {set index 0} {$index < $count} {incr index} {
+    set names [list -buffer_cell sg13g2_buf_4 -buffer_name ${delay_prefix}_$delay_index \
+      -net_name ${delay_prefix}_net_$delay_index -location $location]
     if {$kind eq "net"} {
-      insert_buffer -net [get_nets $target] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay_$delay_index \
-        -net_name clock_delay_net_$delay_index -location $location
+      insert_buffer -net [get_nets $target] {*}$names
     } else {
-      insert_buffer -load_pins [get_pins $target] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay_$delay_index \
-        -net_name clock_delay_net_$delay_index -location $location
+      insert_buffer -load_pins [get_pins $target] {*}$names
     }
     incr delay_index
   }

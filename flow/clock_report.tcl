@@ -44,16 +44,13 @@ foreach clock $clocks {
   puts $handle [format "%-22s %6d %8.3f %8.3f %8.3f" "$clock top" [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
   lappend all [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
-  # In shift mode a partition's registers take scan_clk through its own
-  # muxes, with about its clk_smp tree's latency.
-  set view_clock [expr {$clock eq "scan_clk" ? "clk_smp" : $clock}]
   set names {}
   foreach cell [get_cells -filter "ref_name == bpd_part"] {
     lappend names [get_full_name $cell]
   }
   foreach inst [lsort $names] {
     set arrival [get_property [get_pins $inst/$clock] arrival_max_rise]
-    lassign [view_range bpd_part $view_clock $corner] low high
+    lassign [view_range bpd_part $clock $corner $mode] low high
     puts $handle [format "%-22s %6s %8.3f %8.3f %8.3f  pin %.3f" "$clock $inst" - \
       [expr {$arrival + $low}] [expr {$arrival + $high}] [expr {$arrival + ($low + $high) / 2}] $arrival]
     lappend all [expr {$arrival + $low}] [expr {$arrival + $high}]

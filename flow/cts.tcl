@@ -414,9 +414,10 @@ puts [format "clock group: %d delay buffers, clk_rpt %.3f ns ahead of its refere
 # arrival, so they are not delayed here. In shift mode, where every tree
 # carries scan_clk, the shift session delays scan_clk ahead of their muxes.
 
-# Each partition's clk_rpt pin then follows its own clk_smp pin, less the
-# difference of the two latencies, so that the offset at the history macro
-# does not add the rounding of two trims against two means. Each scan_clk
+# Each partition's clk_rpt pin then follows its own clk_smp pin, so that its
+# clk_rpt registers' mean meets the history macro's clock, where the offset
+# target counts from, and the offset does not add the rounding of two trims
+# against two means. Each scan_clk
 # pin takes the same trim as the clk_smp pin beside it: the two lines are
 # alike, so shift mode keeps the balance at every corner.
 foreach wanted {clk_smp clk_rpt} {
@@ -431,8 +432,8 @@ foreach wanted {clk_smp clk_rpt} {
       set script "expr {\[mean_arrival clk_smp\] - $latency - \[get_property \[get_pins $pin\] arrival_max_rise\]}"
     } else {
       set part [lindex [split $pin /] 0]
-      set smp_latency [view_latency [[[[ord::get_db_block] findInst $part] getMaster] getName] clk_smp]
-      set script "expr {\[get_property \[get_pins $part/clk_smp\] arrival_max_rise\] + $smp_latency - $latency\
+      set macro_latency [view_macro [[[[ord::get_db_block] findInst $part] getMaster] getName]]
+      set script "expr {\[get_property \[get_pins $part/clk_smp\] arrival_max_rise\] + $macro_latency - $latency\
         - \[get_property \[get_pins $pin\] arrival_max_rise\]}"
     }
     lappend items [list pin $pin $location $script]

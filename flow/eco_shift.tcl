@@ -1,7 +1,9 @@
 source flow/common.tcl
 source flow/eco_procs.tcl
+source flow/floorplan_procs.tcl
+source flow/clock_procs.tcl
 
-read_db $out/7_route.odb
+read_db $out/7_eco_clock.odb
 
 # SHIFT MODE ECO
 # The raw resets reach the registers through the synchronizers' bypass in
@@ -20,6 +22,57 @@ if {$finish_eco_hold_margin ne {}} {
   eco_timing shift
   set snapshot [eco_snapshot]
   eco_route_start
+
+  # SCAN CLOCK TRIM
+  # At the top, scan_clk reaches the pclk and clk_ncr muxes and the
+  # partitions' scan_clk pins through lines of their own, which the routed
+  # layout moved against the estimate: the clk_ncr registers came out 0.3 ns
+  # ahead of the clk_smp registers' mean in shift mode (run 033). Each gets
+  # delay buffers, one sg13g2_buf_4 at a time, up to the latest of the top's
+  # clk_smp registers and the partitions.
+  if {[llength $blocks]} {
+    set delay_prefix scan_trim
+    set block_name [lindex $blocks 0]
+    set scan_latency [view_latency $block_name scan_clk slow shift]
+    set reference [clock_sinks u_smp_mux/u_mux]
+    set parts {}
+    foreach inst [lsort -command compare_names [macro_instances $block_name]] {
+      lappend parts [$inst getName]
+    }
+    set target [pins_mean $reference]
+    foreach part $parts {
+      set target [expr {max($target, [get_property [get_pins $part/scan_clk] arrival_max_rise] + $scan_latency)}]
+    }
+    puts [format "scan clock trim: target %.3f ns, top clk_smp registers at %.3f ns" $target [pins_mean $reference]]
+    foreach part $parts {
+      set box [[[[ord::get_db_block] findInst $part] findITerm scan_clk] getBBox]
+      set count 0
+      while {$count < 12} {
+        set short [expr {$target - $scan_latency - [get_property [get_pins $part/scan_clk] arrival_max_rise]}]
+        if {$short <= 0.065} {
+          break
+        }
+        add_delay pin $part/scan_clk 1 [list [um [$box xMin]] [expr {[um [$box yMax]] + 10.0}]]
+        incr count
+      }
+      puts [format "scan clock trim: %s/scan_clk, %d delay buffers, %.3f ns short" $part $count $short]
+    }
+    foreach mux {u_apb_mux u_ncr_mux} {
+      set sinks [clock_sinks $mux/u_mux]
+      set location [[[ord::get_db_block] findInst $mux/u_mux] getLocation]
+      set count 0
+      while {$count < 12} {
+        set short [expr {$target - [pins_mean $sinks]}]
+        if {$short <= 0.065} {
+          break
+        }
+        add_delay pin $mux/u_mux/A1 1 [list [um [lindex $location 0]] [um [lindex $location 1]]]
+        incr count
+      }
+      puts [format "scan clock trim: %s, %d delay buffers, %.3f ns short" $mux $count $short]
+    }
+  }
+
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   if {$eco_shift_hold_margin ne {}} {
     repair_timing -hold -hold_margin $eco_shift_hold_margin -skip_pin_swap

@@ -125,11 +125,16 @@ save_stage 8_final
 write_def $out/8_final.def
 write_verilog -remove_cells $fillers $out/8_final.v
 
-# Nominal parasitics with the kit flow's extraction rules, for the views and
-# the hand-off.
+# Parasitics with the kit flow's extraction rules for the views, nominal and
+# scaled as sign-off scales them at the slow and fast corners (see
+# extract.tcl).
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $out/8_final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/8_final_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $out/8_final_fast.spef
 
 # GDS
 set tech [file normalize $kit/../libs.tech/klayout/tech/sg13g2.lyt]

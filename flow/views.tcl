@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/floorplan_procs.tcl
 
 set corner $::env(CORNER)
 # A partition's views are written per mode: the functional one for the top's
@@ -25,8 +26,11 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 set_parasitics
+# The slow and fast views read the finished layout's extraction scaled as
+# sign-off scales it. With the nominal one, the partition's registers read
+# 0.07 ns earlier at the slow corner than in flat timing (run 033).
 if {$stage eq "8_final"} {
-  read_spef $out/8_final.spef
+  read_spef $out/8_final[expr {$corner eq "typ" ? "" : "_$corner"}].spef
 } else {
   estimate_parasitics -placement
 }
@@ -37,6 +41,45 @@ if {$::clock_tree_built} {
 # The top adds its own source latency, so the model starts at the pin.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $view_name -cell_name $top $out/views/$view_name.lib
+
+# CLOCK LATENCY
+# The top balances its trees against the partition's register arrivals,
+# written here beside the view. The view's own clock tree paths came out
+# 0.26 ns below the registers' mean arrival at the slow corner, so that the
+# top's trees put the partitions that much late (run 033).
+set handle [open $out/views/$view_name.clocks w]
+foreach clock [expr {$mode eq "func" ? {clk_smp clk_rpt} : {scan_clk}}] {
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend times $arrival
+    }
+  }
+  if {![llength $times]} {
+    puts "views: no register arrival of $clock"
+    exit 1
+  }
+  puts $handle [format "clock %s %.4f %.4f %.4f %d" $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+if {$mode eq "func" && [info exists history_macro]} {
+  set macro [macro_instances $history_macro]
+  if {[llength $macro] != 1} {
+    puts "views: [llength $macro] history macros"
+    exit 1
+  }
+  set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    puts "views: no clock arrival at the history macro"
+    exit 1
+  }
+  puts $handle [format "macro clk_smp %.4f" $arrival]
+}
+close $handle
 
 # BUDGET VIEW
 # A partition's views only. The top's flow times the partition with a copy

@@ -102,14 +102,18 @@ The trims are therefore kept to the difference of the trees, which the lines do 
 Delay buffers (``sg13g2_buf_4``, as before) take up only that difference, in this order:
 
 #. the taps of each clock up to the latest region's mean (the column, whose tree is the deepest);
-#. the ``clk_smp`` mux output until no partition's registers, at its pin's arrival plus the latency of its slow view, are later than the top's mean;
+#. the ``clk_smp`` mux output until no partition's registers, at its pin's arrival plus the partition's latency, are later than the top's mean;
 #. the ``clk_rpt`` mux output until its registers' mean meets that of ``clk_smp``;
 #. each partition pin up to the top's mean less the partition's own latency.
 
 Each partition's ``scan_clk`` pin takes the same trim as its ``clk_smp`` pin.
 The shift session delays the scan inputs of the ``pclk`` and ``clk_ncr`` muxes to the ``clk_smp`` registers' mean at the slow corner, with both corners loaded.
 Trims go in one buffer at a time at the ``clk_smp`` root, since buffers in a chain add more than the first one beside a larger load, and elsewhere a first buffer goes in only for a shortfall of 0.065 ns, half a ``sg13g2_buf_4`` at the slow corner.
-Each partition's ``clk_rpt`` pin is trimmed against its own ``clk_smp`` pin and the two latencies of its view, so that the offset at the history macro does not add two roundings.
+Each partition's ``clk_rpt`` pin is trimmed against its own ``clk_smp`` pin, so that its ``clk_rpt`` registers' mean meets its history macro's clock and the offset does not add two roundings.
+
+A partition's latency is the mean arrival of its registers from the clock pin, which the views stage measures on the finished partition at each corner and writes beside the view (``views/bpd_part_CORNER.clocks``, with the history macro's arrival).
+Until run 034 the top took the mean of the view's own minimum and maximum clock tree paths, which came out 0.26 ns below the registers' mean at the slow corner (2.02 against 2.28 ns in flat timing of run 033); the top then put every partition about that much after its own registers, and flat timing found the partitions' registers 0.25 to 0.40 ns after the top's in both modes.
+Part of it, 0.07 ns, was the views' nominal extraction, and the views now read the finished layout's extraction scaled as sign-off scales it.
 ``make top-clocks`` (``flow/clock_report.tcl``) estimates the arrivals that flat timing will measure from a placed or routed top and the partitions' views, per mode and corner, so that the distribution is judged at both corners before detailed routing.
 
 Coupling on the lines is not evened out yet.
@@ -166,12 +170,18 @@ Finishing
 Finishing first makes the level's ECO: the in-place cell swaps that ``flow/eco/LEVEL.tcl`` lists, each no wider than the cell it replaces so that no neighbour moves, and a detailed route that mends the nets on the swapped pins.
 Neither level lists a swap now: run 018's one swap named a cell of that layout, which the re-placed partition of run 022 no longer has.
 
-A timing ECO follows at both levels (``finish_eco_hold_margin``), in three sessions.
+A timing ECO follows at both levels (``finish_eco_hold_margin``), in four sessions.
 Global-route parasitics put the clock trunks' wire delays at twice the extracted ones, so sign-off found hold misses of up to 0.09 ns between regions where the global route's repair had seen 0.16 ns to spare (run 016), and a few nets that global routing took round the strip's entrance came out slow (run 020).
 
 * ``flow/extract.tcl`` extracts the routed layout with the kit flow's OpenRCX rules and writes one SPEF for the slow corner and one for the fast corner, scaled by 1.12 and 0.88 as sign-off scales them.
   It runs in a session of its own, because a detailed route after an extraction in the same session stopped at once on wires that it read as diagonal (DRT-1010, run 021).
-* ``flow/eco_shift.tcl`` repairs setup (0.05 ns margin) in mode ``shift``, and at the top hold as well (0.1 ns margin, ``eco_shift_hold_margin``).
+* ``flow/eco_clock.tcl`` trims the clocks on those SPEFs, in mode ``func``, since the tree stage balanced them on placement estimates.
+  In a partition, delay buffers of the ``clk_rpt`` chain behind the root mux come out, or more go in, one at a time, until the ``clk_rpt`` registers' mean lies within 0.065 ns (half a ``sg13g2_buf_4``) of the history macro's clock pin; on run 033's routed partition they lay 0.257 ns after it, and two of five buffers came out, to 0.045 ns before it.
+  At the top, the routed lines put the partitions' ``clk_smp`` pins up to 0.17 ns apart and partition 3's ``clk_rpt`` pin 0.22 ns ahead of its ``clk_smp`` pin (run 033).
+  Only delay can be added there, so the latest of the top's ``clk_smp`` registers and the partitions' registers (pin arrival plus latency) sets the target, and the ``clk_smp`` and ``clk_rpt`` root mux outputs and each partition's ``clk_smp`` pin get delay buffers up to it; each ``clk_rpt`` pin then follows its own ``clk_smp`` pin as in the tree stage.
+  The ``scan_clk`` pins are left to the shift ECO, which measures them in their own mode: copying the ``clk_smp`` trims there put partition 0's latest registers about 0.1 ns over the insertion target on run 033's layout.
+* ``flow/eco_shift.tcl`` first trims, at the top, the partitions' ``scan_clk`` pins and the scan inputs of the ``pclk`` and ``clk_ncr`` muxes up to the latest of the top's ``clk_smp`` registers and the partitions' registers in mode ``shift``; on run 033's layout the ``clk_ncr`` registers lay about 0.3 ns ahead of the ``clk_smp`` registers' mean there.
+  It then repairs setup (0.05 ns margin) in mode ``shift``, and at the top hold as well (0.1 ns margin, ``eco_shift_hold_margin``).
   In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
   At the top the APB read data registers stand at the column's west end, where ``scan_clk`` arrives early, and their outputs missed the tester's hold of 0 ns after the mean arrival by up to 0.019 ns at the fast corner on the routed layout of run 023, which the clock tree step's shift repair had passed on its estimate.
   On that layout the hold repair added 51 delay cells (``apb_prdata`` outputs and the NCR count's synchronizer inputs), and the sign-off's slack check then passed with +0.130 ns of hold.
@@ -191,8 +201,8 @@ A port buffer leaves the driver's net with the port's name, and Verilog takes a 
 
 Only plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) are placed, because the kit's decap cells can break M1.b.
 Supplies are connected again, and the stage fails on routing markers, antenna violations, an open supply pin or a grid that ``check_power_grid`` rejects.
-It writes ``8_final.odb``, ``8_final.def``, the netlist ``8_final.v`` (fill left out), a nominal SPEF extracted with the kit flow's OpenRCX rules (``8_final.spef``) and two pictures.
-The partition's timing views are written from ``8_final.odb`` with that SPEF and propagated clocks, one corner per session, so that they carry the tree's latency.
+It writes ``8_final.odb``, ``8_final.def``, the netlist ``8_final.v`` (fill left out), SPEF extracted with the kit flow's OpenRCX rules (``8_final.spef`` nominal, ``8_final_slow.spef`` and ``8_final_fast.spef`` scaled by 1.12 and 0.88) and two pictures.
+The partition's timing views are written from ``8_final.odb`` with the SPEF of their corner and propagated clocks, one corner per session, so that they carry the tree's latency.
 
 ``flow/stream_gds.py`` streams the GDS from the DEF in KLayout with the kit's cell and SRAM GDS, and at the top with the partition's own GDS.
 A ``.lyt`` file counts its LEF paths from the DEF's folder, and a DEF streamed from another folder then loses its vias with only a warning.

@@ -307,5 +307,6 @@ Open points
   The scan shift simulation must cover them.
 * The offsets of the partitions' clock arrivals are checked only in flat timing.
 * The partition's views are written from the finished partition with its extracted parasitics and propagated clocks, one corner per session.
-  Their clock tree paths (1.74 to 1.97 ns for ``clk_smp`` and 1.81 to 1.95 ns for ``clk_rpt`` at the slow corner) are what the top's tree balances against, so the top's hold repair now sees what the north segments need.
+  The top's tree balances against the mean arrival of the partition's registers from its clock pins, which the views stage measures at each corner and writes beside the views (``views/bpd_part_CORNER.clocks``), so the top's hold repair sees what the north segments need.
+  The views' own clock tree paths lay 0.26 ns below that mean at the slow corner (run 033), and are not used.
 * Until the chains are stitched, the four bounds on the chain ends in ``func`` match no path.

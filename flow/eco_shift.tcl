@@ -73,6 +73,43 @@ if {$finish_eco_hold_margin ne {}} {
     }
   }
 
+  # RESET TREE
+  # In shift mode the raw rst_n reaches every register through the
+  # synchronizers' bypass, over a buffer tree that placement repair built for
+  # slew alone. The repair below reads the nets of a resized buffer on
+  # placement estimates: in run 035 it sized that tree to +0.078 ns of
+  # recovery slack on its own reading, where the routed layout gave
+  # -0.389 ns. Every sg13g2_buf_1 and sg13g2_buf_2 on a recovery path with
+  # less than eco_reset_margin of slack therefore becomes an sg13g2_buf_4
+  # first.
+  if {[info exists eco_reset_margin]} {
+    set weak {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max $eco_reset_margin] {
+      if {![string match */RESET_B [get_full_name [$end pin]]]} {
+        continue
+      }
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] eq "output"
+            && [get_property [get_cells -of_objects $pin] ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+          dict set weak [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    foreach name [dict keys $weak] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "reset tree: $name not found"
+      }
+      $inst swapMaster $master
+    }
+    puts "reset tree: [dict size $weak] buffers resized to sg13g2_buf_4"
+  }
+
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   if {$eco_shift_hold_margin ne {}} {
     repair_timing -hold -hold_margin $eco_shift_hold_margin -skip_pin_swap

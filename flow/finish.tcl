@@ -35,12 +35,15 @@ if {[llength $eco_swaps]} {
 # buffer that repair_design added for fanout came out 0.6 ns slower than it
 # had estimated (run 021). Placed cells stay where they are, new and resized
 # ones are legalized, and the nets they touch are routed again.
+if {![info exists finish_eco_setup_margin]} {
+  set finish_eco_setup_margin 0.05
+}
 if {$finish_eco_hold_margin ne {}} {
   eco_timing func
   report_check_types -max_slew -max_capacitance -violators
   set snapshot [eco_snapshot]
   eco_route_start
-  repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_pin_swap
+  repair_timing -setup -setup_margin $finish_eco_setup_margin -sequence sizeup -skip_pin_swap
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
   eco_repair_electrical
   lassign [eco_release $snapshot] cells nets

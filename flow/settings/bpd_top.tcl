@@ -108,3 +108,8 @@ set antenna_margin 30
 # FINISH
 set finish_eco_hold_margin 0.1           ;# timing ECO on the routed layout, see finish.tcl
 set eco_shift_hold_margin 0.1            ;# hold repair in the shift ECO, see eco_shift.tcl
+set eco_reset_margin 0.3                 ;# reset tree sizing in the shift ECO, see eco_shift.tcl
+# The ECO's setup repair sized the matcher's worst paths in the column up to
+# +0.143 ns on its own reading, and sign-off read -0.078 ns on the same
+# endpoint (run 032), so it repairs to a wider margin at the top.
+set finish_eco_setup_margin 0.3

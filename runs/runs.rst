@@ -49,4 +49,8 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 033  033-part-tree-scan-root       4     bpd_top   sign-off        +0.262    0         +0.120             0         0        863,858              release 1.1: record failed then recorded, release runs PASS; flat 7 misses (scan_clk skew 1.096)
 034  033-part-tree-scan-root       4     bpd_part  sign-off        +0.128    0         +0.067             0         0        342,240              SIGNOFF PASS; clk_rpt offset ECO at finishing (held back)
 034  033-part-tree-scan-root       4     bpd_top   sign-off        +0.144    0         +0.099             0         0        863,910              29 checks pass, record fails; flat 20 misses (offset 0.407 at partition 3, 18 shift minimums)
+035  035-clock-eco                 4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,240              SIGNOFF PASS; clk_rpt chain trimmed to the history macro on the routed extraction
+035  035-clock-eco                 4     bpd_top   sign-off        +0.135    0         +0.105             0         0        861,440              views latency fixed, clock ECO; slack fails (shift rst_n -0.352); flat 2 misses, clocks met
+036  035-clock-eco                 4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,240              run 035 layout, SIGNOFF PASS
+036  035-clock-eco                 4     bpd_top   sign-off        +0.336    0         +0.105             0         0        861,630              reset tree sized in the shift ECO; record failed then recorded; flat timing PASS, 0 misses
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -7,14 +7,12 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Block at global route (run 023), 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
-**Status: release 1.1 is made, and the block is not signed off.** Release 1.1 is the build of run 033 at commit `d31c02c` (the flow of main), with the figures recorded from it in `runs/signoff.csv`: both levels end `SIGNOFF PASS` in their release runs (`make release`: partition 29 checks in 571 s, top 30 checks in 1,136 s). The block still fails the project's flat timing check, with 7 misses listed in `signoff/pending`. Release 1.0 (run 028, commit `61a2fa8`) had 33. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: both levels and the project's checks pass at commit `86b6be1` (run 036); release 1.2 is made from that build if its release runs pass (see `runs/035-clock-eco.rst`).** Run 036 is `make signoff` on run 035's build, restarted at the top's shift ECO: the partition ends `SIGNOFF PASS` (29 checks), the top passes all 29 of its checks but `record`, which failed only on the count of excepted endpoints (15,229 against run 033's 15,265) and was then recorded from that build, and flat timing of the block (`checks/flat_timing.tcl`) passes with no miss for the first time. Release 1.1 (run 033, commit `d31c02c`) had 7 flat misses and release 1.0 (run 028) 33. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
-- `make signoff` ran in one piece from an empty `build/` (run 028, 8 threads) in 3 h 59 min: the partition to GDS in 58 minutes, the top to GDS in a further 2 h 19 min with the partition's sign-off beside it, then the top's sign-off (18 min) and the project's checks (23 min).
-- The partition (`bpd_part`, 1,688.64 x 601.02 um, 52.6% finished) ends `SIGNOFF PASS` in that run (29 checks, DRC with the kit's extra rules and LVS among them) and in its release run (`make release-bpd_part`, 29 checks). Its layout is run 022's, byte for byte.
-- The top (`bpd_top`, 8,780.16 x 778.68 um) passes 29 checks in that run, DRC (1,046 s) and LVS (948 s) among them, and fails one, `record`: the figures in `runs/signoff.csv` had been recorded from run 027's layout, which is the same byte for byte, but in a folder without the partition's sign-off, so its power figure left the partitions out (73.2 mW against 207.3 mW). The figures were recorded again from run 028, and the top's release run (`make release-bpd_top`) ends `SIGNOFF PASS bpd_top: 30 passed`.
-- Flat timing of the finished block (`checks/flat_timing.tcl`) meets setup in both modes (`func` +0.166 ns, `shift` +0.338 ns at the slow corner) and every `cfg`, `smp` and `rd` budget of the partitions at all four placements. It misses hold at the `clk_rpt` to `clk_smp` hand-offs inside the partitions at the fast corner (-0.201 ns), one `clk_smp` to `clk_rpt` offset (0.322 ns at partition 3), `scan_clk` insertion and skew at the slow corner (5.19 and 0.92 ns), the 24 `scan_in` maximums in `func` (a budget that no longer fits the chain steps) and three `det_carrier` maximums of partition 3 (up to 4.876 ns against 4.6).
-- `make signoff` at `d31c02c` (run 033, 8 threads, beside two other runs, 2 h 22 min): the partition ends `SIGNOFF PASS` (29 checks, setup +0.122 ns, hold +0.065 ns); the top passes 29 checks (setup +0.262 ns, hold +0.120 ns, DRC and LVS clean) and fails `record` only (15,265 excepted endpoints against 15,226 recorded), recorded from that build. Flat timing leaves 7 misses: `scan_clk` block skew 1.096 ns at the slow corner, five `shift` input minimums of partition 0 (down to -0.156 ns against -0.1) and `func` hold -0.007 ns at the slow corner on one report output. `func` setup (+0.080 ns), `scan_clk` insertion (5.067 ns) and every `clk_smp` to `clk_rpt` offset (0.154 to 0.221 ns) are met. The partition's trunk buffers now stand 400 um apart (its insertion 2.37 ns where it was 2.55), the top's `scan_clk` root buffer is gone, the partition's `clk_rpt` registers aim at the history macro, and the top's shift hold repair reads shift views of the partition (`runs/033-part-tree-scan-root.rst`, `runs/032-partition-clock-targets.rst`).
-- `make signoff` on main at `d016967` (run 030, 8 threads, on a faster machine) took 1 h 51 min. The partition ends with every check passing but `record`, which then was recorded from that build; the top passes 28 checks (setup +0.028 ns, hold +0.104 ns) and failed `record` on its lower setup slack, recorded from that build too. Flat timing of that block leaves 10 misses, listed in `signoff/pending`: `func` setup -0.241 ns, the offset at partition 3 (0.308 ns), `scan_clk` insertion and block skew (5.33 and 1.07 ns at the slow corner) and six `shift` input minimums of partition 0. Hold is met flat in both modes at both corners (+0.069 ns `func` fast), every `det_carrier` budget is met, and hold buffers are 2.26% (partition), 2.60% (top) and 2.39% as placed.
+- `make signoff` ran in one piece from an empty `build/` at commit `8e5f482` (run 035, 8 threads, alone on the machine) in 1 h 59 min: the partition to GDS in 23 minutes, the top to GDS in a further 67 minutes with the partition's sign-off beside it, then the top's sign-off (14 min) and the project's checks (15 min). Run 036 restarted it at the top's shift ECO and took 47 minutes.
+- The clocks: the top's tree had taken a partition's latency from its view's clock tree paths, 0.26 ns below the mean arrival of its registers at the slow corner, and so put every partition that much after the top's registers. The views stage now writes the registers' arrivals beside each view, the views read the corner-scaled extraction, and a clock ECO on the routed extraction trims what routing moved: the partition's `clk_rpt` chain to its history macro, and at the top the root muxes and every partition pin to the latest group (`flow/eco_clock.tcl`, and the `scan_clk` trims in `flow/eco_shift.tcl`).
+- Flat timing of run 036: setup +0.156 ns (`func`) and +0.627 ns (`shift`), hold +0.109 ns at the fast corner in both modes; block skew 0.47 / 0.42 / 0.54 ns (`clk_smp`, `clk_rpt`, `scan_clk`, slow), insertion 3.95 / 3.87 / 4.86 ns, every `clk_smp` to `clk_rpt` offset 0.151 to 0.218 ns, and every port budget at all four placements in both modes and corners.
+- Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
 Each figure below names the run that gave it (`runs/`).
 The open items are in `signoff/pending`.
@@ -23,29 +21,29 @@ The open items are in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.122 ns; top +0.262 ns; flat +0.080 ns (`func`), +0.308 ns (`shift`) | 033 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.065 ns, top +0.120 ns (sign-off, every mode and corner); flat +0.016 ns (`func`, fast), +0.058 ns (`shift`, fast), -0.007 ns (`func`, slow, the `m_rpt_tdata[26]` output against its minimum) | 033 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 2.32%, top 2.67%, 2.45% as placed (`make hold-report`, `runs/hold_report_033.txt`) | 033 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.195 ns; top +0.336 ns; flat +0.156 ns (`func`), +0.627 ns (`shift`) | 036 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.069 ns, top +0.105 ns (sign-off, every mode and corner); flat +0.109 ns at the fast corner in both modes, +0.323 ns (`func`) and +0.338 ns (`shift`) at the slow corner | 036 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.35%, 2.25% as placed (`checks/hold_buffers.py`) | 036 |
 | Placed cells | about 83,000 | 140,276 (4 x 23,140 + 47,716) | 028 |
 | SRAMs | 17 | 17 | 028 |
 | Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,930 um2 (goal 7,000,000) | 028 |
-| Partition utilization | 52% | 52.5% finished; die 1,014,906 um2 (goal 1,030,000) | 033 |
+| Partition utilization | 52% | 52.4% finished (46.7% placed); die 1,014,906 um2 (goal 1,030,000) | 036 |
 | Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.076%, top 0.113% (supplies ideal at the TopMetal pins) | 028 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.80 ns `clk_smp`, 3.78 ns `clk_rpt`, 5.07 ns `scan_clk`; fast 1.91, 1.82 and 2.63 ns; partition alone 2.37 ns to its latest `clk_smp` register (over the plan's 1.8 ns share) | 033 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.72 / 0.75 / 1.10 ns (`clk_smp`, `clk_rpt`, `scan_clk`; `scan_clk` over target), fast 0.34 / 0.23 / 0.47 ns; in a partition 0.25 to 0.29 / 0.25 / 0.43 ns at all four placements | 033 |
-| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.154 to 0.221 ns at the four partitions in flat timing (slow), 0.051 to 0.153 ns (fast); the partition alone puts its readout registers 0.19 to 0.28 ns after the macro, so the margin is the top's | 033 |
-| Port budgets | met at all four placements, both modes and corners | partition met alone at sign-off; flat timing finds 5 misses, all `shift` input minimums of partition 0 (`smp_data[5]`, `[12]`, `[18]`, down to -0.156 ns against -0.1); every `func` budget is met | 033 |
-| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 028 |
-| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 033 |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.125% (supplies ideal at the TopMetal pins) | 036 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.95 ns `clk_smp`, 3.87 ns `clk_rpt`, 4.86 ns `scan_clk`; fast 1.99, 1.91 and 2.61 ns; partition alone 2.32 ns to its latest `clk_smp` register (over the plan's 1.8 ns share) | 036 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.47 / 0.42 / 0.54 ns (`clk_smp`, `clk_rpt`, `scan_clk`), fast 0.28 / 0.24 / 0.32 ns; in a partition 0.26 to 0.29 / 0.25 to 0.27 / 0.35 ns at all four placements | 036 |
+| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.151 to 0.218 ns at the four partitions in flat timing (slow), 0.056 to 0.136 ns (fast); the partition alone puts its readout registers 0.033 ns before the macro | 036 |
+| Port budgets | met at all four placements, both modes and corners | met in flat timing; narrowest margin 0.061 ns (`smp_data[9]` of partition 0, `shift` input minimum, fast) | 036 |
+| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 036 |
+| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 036 |
 | Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | 028 |
 | Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | 028 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.3% and 99.2% | 028 |
 
-Run 033 is release 1.1 (commit `d31c02c`, whose flow is that of main); run 028 is release 1.0 (commit `61a2fa8`).
+Run 036 is the build of commit `86b6be1`; run 033 is release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open besides `signoff/pending`: the stricter reading of the kit's antenna rule (`signoff help closing`) finds 5 gates of run 033's top at cumulative ratios of 201.5 to 237.9 against 200, two over 220 (9 gates, 200.0 to 264.7, in run 032's), where the kit's deck and sign-off pass them; no diodes have been added for them. Two flow changes are held back in the history (commits `bebdc95` and `21b38ca`, run 034): a finishing ECO that brings the partition's readout registers to the history macro's clock arrival on the routed extraction, and a 0.3 ns setup margin for the top's finishing repair. Run 034 showed that the top's lines bring partition 3's `clk_rpt` pin about 0.2 ns ahead of its `clk_smp` pin on the routed layout, which run 033's late partition registers happened to cancel; with the partition mended, the offset there was 0.407 ns, so the partition ECO waits for a matching trim of the top's pins on the routed extraction.
+Open: the stricter reading of the kit's antenna rule (`signoff help closing`) found 5 gates of run 033's top at cumulative ratios of 201.5 to 237.9 against 200, two over 220, where the kit's deck and sign-off pass them; no diodes have been added for them. Run 036's top is read by the same deck below.
 
 ## Using the repository
 
@@ -63,7 +61,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 | `make part-route`, `make top-route` | each level through scan stitching, clock tree, global and detailed routing |
 | `make part-final`, `make top-final` | each level through fill and GDS |
 | `make top-clocks` | clock arrivals of the top per mode and corner, with the partitions estimated from their views (`CLOCK_STAGE`, default `6_grt`) |
-| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 028: 3 h 59 min in all) |
+| `make signoff` | every level to GDS, the sign-off command on each level (the partition's beside the top's flow) and the project's own checks, with stage and wall times in `build/signoff_times.txt` (run 035: 1 h 59 min in all) |
 | `make release`, `make release-LEVEL` | after `make signoff`: the sign-off command's release bars on each level in `build/release/LEVEL/` (`-j2` runs both side by side); a release run can't write `runs/signoff.csv`, so figures are recorded first by `signoff run signoff/LEVEL.toml --record` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`: GDS, abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make hold-report`, `make hold-report-part` | hold cells by type and region, and hold timing per mode at the slow, typical and fast corners, per level and as placed |

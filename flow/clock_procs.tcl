@@ -11,6 +11,22 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# Late arrivals at the clock pins of a clock's registers, macros and
+# hardened blocks left out.
+proc register_arrivals {clock} {
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend times $arrival
+    }
+  }
+  return $times
+}
+
 # A partition's register arrivals of one clock at one corner, as its views
 # stage measured them from the clock pin: mean, minimum and maximum.
 proc view_clock {block clock {corner slow} {mode func}} {

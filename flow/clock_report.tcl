@@ -25,18 +25,8 @@ set handle [open $file w]
 puts $handle [format "%-22s %6s %8s %8s %8s" sinks count min_ns max_ns mean_ns]
 set clocks [expr {$mode eq "func" ? {clk_smp clk_rpt} : {scan_clk}}]
 foreach clock $clocks {
-  set times {}
+  set times [register_arrivals $clock]
   set all {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      lappend times $arrival
-    }
-  }
   if {![llength $times]} {
     error "no $clock register with an arrival"
   }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/floorplan_procs.tcl
+source flow/clock_procs.tcl
 
 set corner $::env(CORNER)
 # A partition's views are written per mode: the functional one for the top's
@@ -49,16 +50,7 @@ write_timing_model -library_name $view_name -cell_name $top $out/views/$view_nam
 # top's trees put the partitions that much late (run 033).
 set handle [open $out/views/$view_name.clocks w]
 foreach clock [expr {$mode eq "func" ? {clk_smp clk_rpt} : {scan_clk}}] {
-  set times {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      lappend times $arrival
-    }
-  }
+  set times [register_arrivals $clock]
   if {![llength $times]} {
     puts "views: no register arrival of $clock"
     exit 1

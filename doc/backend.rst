@@ -181,13 +181,15 @@ Global-route parasitics put the clock trunks' wire delays at twice the extracted
   Only delay can be added there, so the latest of the top's ``clk_smp`` registers and the partitions' registers (pin arrival plus latency) sets the target, and the ``clk_smp`` and ``clk_rpt`` root mux outputs and each partition's ``clk_smp`` pin get delay buffers up to it; each ``clk_rpt`` pin then follows its own ``clk_smp`` pin as in the tree stage.
   The ``scan_clk`` pins are left to the shift ECO, which measures them in their own mode: copying the ``clk_smp`` trims there put partition 0's latest registers about 0.1 ns over the insertion target on run 033's layout.
 * ``flow/eco_shift.tcl`` first trims, at the top, the partitions' ``scan_clk`` pins and the scan inputs of the ``pclk`` and ``clk_ncr`` muxes up to the latest of the top's ``clk_smp`` registers and the partitions' registers in mode ``shift``; on run 033's layout the ``clk_ncr`` registers lay about 0.3 ns ahead of the ``clk_smp`` registers' mean there.
+  At the top it then resizes every ``sg13g2_buf_1`` and ``sg13g2_buf_2`` on a recovery path with less than 0.3 ns of slack to ``sg13g2_buf_4`` (``eco_reset_margin``).
+  The raw ``rst_n`` reaches the registers over a buffer tree that placement repair built for slew alone, and the repair below reads the nets of a resized cell on placement estimates: in run 035 it sized that tree to +0.078 ns on its own reading, and sign-off read -0.352 ns. On that layout 22 buffers were resized, and the worst path read +1.723 ns on the routed extraction.
   It then repairs setup (0.05 ns margin) in mode ``shift``, and at the top hold as well (0.1 ns margin, ``eco_shift_hold_margin``).
   In that mode the raw resets reach the registers through the synchronizers' bypass, which no earlier step times, and sign-off found ``rst_n`` recovery 0.397 ns short (run 020).
   At the top the APB read data registers stand at the column's west end, where ``scan_clk`` arrives early, and their outputs missed the tester's hold of 0 ns after the mean arrival by up to 0.019 ns at the fast corner on the routed layout of run 023, which the clock tree step's shift repair had passed on its estimate.
   On that layout the hold repair added 51 delay cells (``apb_prdata`` outputs and the NCR count's synchronizer inputs), and the sign-off's slack check then passed with +0.130 ns of hold.
   The partition leaves hold to the clock tree step: in run 024 the same repair put 13 delay cells on ``cfg_carrier_en`` paths, which then missed setup in ``func`` by 0.243 ns, and the finishing ECO's sizing could not recover it.
   The two modes need separate sessions, because an input delay with a reference pin can't be replaced by another mode's.
-* Finishing then repairs setup (0.05 ns margin, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and mends each pin over its capacitance or slew limit at the driver of its net: a buffer or another cell takes the next drive strength, and a macro output gets a buffer beside its pin.
+* Finishing then repairs setup (0.05 ns margin, 0.3 ns at the top, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and mends each pin over its capacitance or slew limit at the driver of its net: a buffer or another cell takes the next drive strength, and a macro output gets a buffer beside its pin.
 
 A net that a repair changes loses its extracted parasitics and is estimated from placement.
 ``repair_design`` is not used here: it estimates every net afresh, so it missed two port buffers with 1 mm of wire behind them, and a ``buf_1`` that it added for fanout came out 0.6 ns slower than it had estimated (run 021).

@@ -43,6 +43,8 @@ At the slow corner the same spread reaches 0.44 ns, but the padding that the fas
 Setup keeps 0.15 ns, since the hand-offs keep at least 2.2 ns of setup slack in flat timing (run 027, slow corner).
 
 Cells and nets are derated by 5% early and late, on clock and data paths alike.
+The flow and flat timing read the kit's standard-cell Liberty (revision 0.1.4), while the sign-off command reads the flow platform's copy (revision 0.1.3), whose cells are 2 to 3% faster at the slow corner: flat timing read the matcher's column path 0.19 ns slower over its data path than the top's sign-off did (run 035).
+The flow keeps the kit's, the slower of the two.
 Every input, clocks included, is driven by ``sg13g2_buf_4`` and every output sees 20 fF.
 
 Modes

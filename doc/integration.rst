@@ -85,24 +85,25 @@ The setup uncertainty of 3% of each period and the hold uncertainty of 50 ps mus
 
 ============  ===========  ==============================================  ==========================  ===============================
 Pin           Period (ns)  Required at the pin                             Insertion and skew, slow /  Clock tree path in the Liberty,
-                                                                           fast (flat, run 028)        slow, min / max (run 028)
+                                                                           fast (flat, run 036)        slow, min / max (run 036)
 ============  ===========  ==============================================  ==========================  ===============================
-``clk_smp``   8.68         reference of the sample domain                  4.01 / 2.00 ns, skew 0.65   2.231 / 1.173 ns
+``clk_smp``   8.68         reference of the sample domain                  3.95 / 1.99 ns, skew 0.47   2.398 / 3.701 ns
+                                                                           / 0.28 ns
+``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.87 / 1.91 ns, skew 0.42   1.167 / 1.399 ns
+                           edge, within 0.15 ns of it either way           / 0.24 ns
+``pclk``      20.0         asynchronous                                    1.65 / 0.72 ns, skew 0.07   0.909 / 1.381 ns
+                                                                           / 0.03 ns
+``clk_ncr``   37.03        asynchronous                                    1.64 / 0.77 ns, skew 0.08   1.306 / 1.404 ns, no port
+                                                                           / 0.07 ns                   counts from it
+``scan_clk``  40.0         mode ``shift`` only                             4.86 / 2.61 ns, skew 0.54   not modelled (``func`` only)
                                                                            / 0.32 ns
-``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.91 / 1.93 ns, skew 0.59   3.028 / 1.123 ns
-                           edge, within 0.15 ns of it either way           / 0.28 ns
-``pclk``      20.0         asynchronous                                    1.56 / 0.69 ns, skew 0.09   0.880 / 1.325 ns
-                                                                           / 0.05 ns
-``clk_ncr``   37.03        asynchronous                                    1.36 / 0.65 ns, skew 0.08   1.082 / 1.167 ns, no port
-                                                                           / 0.06 ns                   counts from it
-``scan_clk``  40.0         mode ``shift`` only                             5.19 / 2.69 ns, skew 0.92   not modelled (``func`` only)
-                                                                           / 0.42 ns
 ============  ===========  ==============================================  ==========================  ===============================
 
 The offset between the ``clk_smp`` and ``clk_rpt`` pins is timed as 0.15 ns in both directions, added to the uncertainty of every path between the two clocks.
 A larger offset at the pins eats into the hold margin of the readout hand-offs and the report port, and is not covered.
-Insertion and skew are those of flat timing over the whole block; ``scan_clk`` exceeds the specification's 5.1 ns and 0.8 ns at the slow corner (see Open items).
-The Liberty models give a minimum clock tree path above the maximum for ``clk_smp`` and ``clk_rpt``, as ``write_timing_model`` wrote them; this was not reconciled with flat timing.
+Insertion and skew are those of flat timing over the whole block, all within the specification's 5.1 ns and 0.8 ns.
+The clock tree paths that ``write_timing_model`` writes into the Liberty models do not follow the registers' arrivals: in the partition's slow view they lay 0.26 ns below the registers' mean (run 033), and the top's ``clk_rpt`` paths lie far below its registers' 3.87 ns.
+The chip's clock tree should therefore be balanced against the flat figures above, not the Liberty's clock tree paths.
 
 Resets
 ======
@@ -193,13 +194,10 @@ The chip's antenna check must protect each input pin from the chip's own wire wi
 Open items and what was not checked
 ===================================
 
-* The block is not signed off (``signoff/pending``): flat timing of release 1.0 finds 33 misses, among them hold at the ``clk_rpt`` to ``clk_smp`` hand-offs inside the partitions (-0.201 ns, ``func`` fast), ``scan_clk`` skew and insertion (0.92 and 5.19 ns at the slow corner), one ``clk_smp`` to ``clk_rpt`` offset (0.32 ns) and 27 partition budget misses (``scan_in`` maximums in ``func`` and three ``det_carrier`` maximums).
-  The block's own sign-off, which times the partitions through their views, meets every budget.
-  A later partition (run 029) closes all but four of them, and it has not been through ``make signoff``.
-* The release's layout holds 2,321 buffers that drive nothing, left by scan stitching (run 029).
+* Release 1.2 (run 036) passes sign-off at both levels and the project's checks, flat timing among them; the clock table above is its. The other figures in these notes are release 1.0's (run 028) unless they name a run.
 * The top's DRC ran without the kit's extra rules (README); the partition's ran with them.
-* The stricter antenna deck ran on run 023's GDS, not on the release's.
-* The Liberty models cover mode ``func`` only, and they rest on the nominal extraction at every corner.
+* The stricter antenna deck, run on release 1.2's top GDS, flags 8 gates that the kit's deck and sign-off pass (README); no diodes were added for them.
+* The Liberty models cover mode ``func`` only. Since run 035 they rest on the extraction scaled as sign-off scales it at the slow and fast corners, and on the nominal one at typical.
 * DRC density was not checked.
 * Pulses on ``rst_n`` of any width are specified and tested (Tukums-BPD interface, "Short rst_n pulses"); pulses on ``presetn`` and ``rst_ncr_n`` shorter than one period of their clock were not verified.
 * IR drop was analysed for each level with ideal supplies at its pins, and the chip grid was not modelled.

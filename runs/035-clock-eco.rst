@@ -1,6 +1,6 @@
-=======================================================
-Runs 035 and 036: partition latency and the clock ECO
-=======================================================
+=============================================================
+Runs 035 to 037: partition latency, the clock ECO, sign-off
+=============================================================
 
 Run 035 is ``make signoff`` on a clean checkout of commit ``8e5f482``, 8 threads, alone on the 15-core machine.
 Run 036 is ``make signoff`` on commit ``86b6be1`` in the same build, restarted at the top's shift ECO: the stages before it have the same inputs in content, so only the top's shift ECO, finishing, both sign-off runs and the project's checks ran again.
@@ -132,4 +132,19 @@ The finished partition's utilization is 52.4%.
 
 Pictures: ``pictures/bpd_top_routed_036.png`` and ``pictures/bpd_part_routed_036.png`` (the partition's layout is run 035's).
 
-Not run here: the stricter antenna deck was started on run 036's top GDS after the record was written; its result is in the README.
+Run 037 and release 1.2
+=======================
+
+Run 036's top figures were recorded (``--only bench,size,placement,routing,power,slack,constrained,exceptions,goals,levels --record``, and the partition's likewise), ``signoff/pending`` was emptied, and ``make signoff`` ran again on the same build at commit ``b40886f`` (run 037, 2,346 s; no flow stage ran)::
+
+    SIGNOFF PASS bpd_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS bpd_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    CHECK flat_timing: PASS
+    make exit 0 after 2346 s
+
+Every project check passed (four-state simulation, scan shift, flat timing, hold buffers, strip overflow), with the figures of run 036.
+Before it, ``make -j2 release`` on run 036's build gave ``SIGNOFF PASS`` for the partition (29 checks, 501 s) and the top (30 checks, 963 s), and ``make handoff`` and ``make hold-report`` ran without an error (``hold_report_036.txt``: hold at the fast corner +0.056 ns in the partition and +0.103 ns at the top in ``func``).
+
+The signed-off build was not made from an empty ``build/`` at its own commit: run 035 was, at ``8e5f482``, which differs in the top's shift ECO and finishing margin only.
+
+The stricter antenna deck (``signoff help closing``) on run 036's top GDS took about 20 minutes and flags 8 gates that the kit's deck and sign-off pass: cumulative figures up to Metal3 of 199.4 to 269.1 against 200 for seven (two hold cells on ``apb_pwdata[16]`` and ``[17]``, a hold cell on a time-plan input, the time-plan SRAM, a relay buffer and a report register) and 51.1 for one inside partition 0. No diodes were added.

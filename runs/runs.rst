@@ -53,4 +53,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 035  035-clock-eco                 4     bpd_top   sign-off        +0.135    0         +0.105             0         0        861,440              views latency fixed, clock ECO; slack fails (shift rst_n -0.352); flat 2 misses, clocks met
 036  035-clock-eco                 4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,240              run 035 layout, SIGNOFF PASS
 036  035-clock-eco                 4     bpd_top   sign-off        +0.336    0         +0.105             0         0        861,630              reset tree sized in the shift ECO; record failed then recorded; flat timing PASS, 0 misses
+037  035-clock-eco                 4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,240              release 1.2: make signoff on run 036 build, SIGNOFF PASS; release run PASS
+037  035-clock-eco                 4     bpd_top   sign-off        +0.336    0         +0.105             0         0        861,630              release 1.2: SIGNOFF PASS, release run PASS; all project checks pass, flat timing 0 misses
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -7,15 +7,16 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 ![Block at global route (run 023), 8,780 x 779 um: top column with the time plan on the west, four partitions shown as their abstracts, the relay strip along the north edge, clock lines and taps in green](runs/pictures/bpd_top_groute_023.png)
 
-**Status: both levels and the project's checks pass at commit `86b6be1` (run 036); release 1.2 is made from that build if its release runs pass (see `runs/035-clock-eco.rst`).** Run 036 is `make signoff` on run 035's build, restarted at the top's shift ECO: the partition ends `SIGNOFF PASS` (29 checks), the top passes all 29 of its checks but `record`, which failed only on the count of excepted endpoints (15,229 against run 033's 15,265) and was then recorded from that build, and flat timing of the block (`checks/flat_timing.tcl`) passes with no miss for the first time. Release 1.1 (run 033, commit `d31c02c`) had 7 flat misses and release 1.0 (run 028) 33. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: signed off. Release 1.2 is the build of run 036 (commit `86b6be1`; main keeps its flow, with the views stage's arrival loop moved into a shared procedure that writes the same files), and `make signoff` on it (run 037, commit `b40886f`) ends `SIGNOFF PASS` at both levels with every project check passing.** The partition passes 29 checks and the top 30, DRC and LVS among them, in that run and in both release runs (`make -j2 release`: partition 501 s, top 963 s), and flat timing of the block (`checks/flat_timing.tcl`) passes with no miss. `signoff/pending` is empty. Release 1.1 (run 033, commit `d31c02c`) had 7 flat misses and release 1.0 (run 028) 33. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
+- Run 036 is `make signoff` on run 035's build, restarted at the top's shift ECO (the stages before it had the same inputs in content): the top's sign-off passed every check but `record`, which failed only on the count of excepted endpoints (15,229 against run 033's 15,265); the figures were recorded from that build, and run 037 repeated `make signoff` on it with every check passing. The signed-off build was therefore not made from an empty `build/` at its own commit: run 035 was, at `8e5f482`, which differs only in the top's shift ECO and finishing margin, and it took 1 h 59 min.
 - `make signoff` ran in one piece from an empty `build/` at commit `8e5f482` (run 035, 8 threads, alone on the machine) in 1 h 59 min: the partition to GDS in 23 minutes, the top to GDS in a further 67 minutes with the partition's sign-off beside it, then the top's sign-off (14 min) and the project's checks (15 min). Run 036 restarted it at the top's shift ECO and took 47 minutes.
 - The clocks: the top's tree had taken a partition's latency from its view's clock tree paths, 0.26 ns below the mean arrival of its registers at the slow corner, and so put every partition that much after the top's registers. The views stage now writes the registers' arrivals beside each view, the views read the corner-scaled extraction, and a clock ECO on the routed extraction trims what routing moved: the partition's `clk_rpt` chain to its history macro, and at the top the root muxes and every partition pin to the latest group (`flow/eco_clock.tcl`, and the `scan_clk` trims in `flow/eco_shift.tcl`).
 - Flat timing of run 036: setup +0.156 ns (`func`) and +0.627 ns (`shift`), hold +0.109 ns at the fast corner in both modes; block skew 0.47 / 0.42 / 0.54 ns (`clk_smp`, `clk_rpt`, `scan_clk`, slow), insertion 3.95 / 3.87 / 4.86 ns, every `clk_smp` to `clk_rpt` offset 0.151 to 0.218 ns, and every port budget at all four placements in both modes and corners.
 - Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
 Each figure below names the run that gave it (`runs/`).
-The open items are in `signoff/pending`.
+`signoff/pending` is empty; what is still open is listed under the table.
 
 ## Targets
 
@@ -31,7 +32,7 @@ The open items are in `signoff/pending`.
 | Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028 |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
 | Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.125% (supplies ideal at the TopMetal pins) | 036 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.95 ns `clk_smp`, 3.87 ns `clk_rpt`, 4.86 ns `scan_clk`; fast 1.99, 1.91 and 2.61 ns; partition alone 2.32 ns to its latest `clk_smp` register (over the plan's 1.8 ns share) | 036 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.95 ns `clk_smp`, 3.87 ns `clk_rpt`, 4.86 ns `scan_clk`; fast 1.99, 1.91 and 2.61 ns; partition alone 2.31 ns to its latest `clk_smp` register (over the plan's 1.8 ns share) | 036 |
 | Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.47 / 0.42 / 0.54 ns (`clk_smp`, `clk_rpt`, `scan_clk`), fast 0.28 / 0.24 / 0.32 ns; in a partition 0.26 to 0.29 / 0.25 to 0.27 / 0.35 ns at all four placements | 036 |
 | `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.151 to 0.218 ns at the four partitions in flat timing (slow), 0.056 to 0.136 ns (fast); the partition alone puts its readout registers 0.033 ns before the macro | 036 |
 | Port budgets | met at all four placements, both modes and corners | met in flat timing; narrowest margin 0.061 ns (`smp_data[9]` of partition 0, `shift` input minimum, fast) | 036 |
@@ -43,7 +44,8 @@ The open items are in `signoff/pending`.
 
 Run 036 is the build of commit `86b6be1`; run 033 is release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open: the stricter reading of the kit's antenna rule (`signoff help closing`) found 5 gates of run 033's top at cumulative ratios of 201.5 to 237.9 against 200, two over 220, where the kit's deck and sign-off pass them; no diodes have been added for them. Run 036's top is read by the same deck below.
+Open: the stricter reading of the kit's antenna rule (`signoff help closing`) flags 8 gates of run 036's top (a 20-minute run), where the kit's deck and sign-off pass them. The deck's cumulative figures up to Metal3 are 199.4 to 269.1 against 200 for seven of them (three over 220) and 51.1 for one inside partition 0, which it flags at higher metals. They are two hold cells on the `apb_pwdata[16]` and `[17]` input nets, one on a time-plan input, the time-plan SRAM, a relay buffer and a report register. No diodes were added: the flow's own antenna check reads the kit's rule and finds none of them, so a repair needs a per-gate list from this deck and one more finishing and sign-off run of the top, which this release did not take.
+Also open: the partition's insertion delay (2.31 ns to its latest `clk_smp` register) is over the plan's 1.8 ns share, although the block's total is within 5.1 ns.
 
 ## Using the repository
 

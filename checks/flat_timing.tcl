@@ -415,6 +415,10 @@ if {[catch {
   # Both corners of a mode run side by side, one sta session each.
   set timeout [setting FLAT_TIMEOUT 1800]
   set results {}
+  # The sessions take their SPEF paths from the same variables, so the
+  # CORNER patterns are kept here. Mapping the variables in place gave every
+  # session after the first the slow corner's parasitics.
+  set spef_patterns [list FLAT_TOP_SPEF [setting FLAT_TOP_SPEF] FLAT_PART_SPEF [setting FLAT_PART_SPEF]]
   foreach mode $modes {
     set running {}
     foreach corner [dict keys $corner_libs] {
@@ -423,8 +427,9 @@ if {[catch {
                          FLAT_TOP_NETLIST [dict get $netlists FLAT_TOP_NETLIST] \
                          FLAT_PART_NETLIST [dict get $netlists FLAT_PART_NETLIST]]
       if {!$estimate} {
-        set ::env(FLAT_TOP_SPEF) [string map [list CORNER [dict get $signoff_corner $corner]] [setting FLAT_TOP_SPEF]]
-        set ::env(FLAT_PART_SPEF) [string map [list CORNER [dict get $signoff_corner $corner]] [setting FLAT_PART_SPEF]]
+        dict for {name pattern} $spef_patterns {
+          set ::env($name) [string map [list CORNER [dict get $signoff_corner $corner]] $pattern]
+        }
       }
       set log $work/$mode.$corner.log
       set command "exec timeout $timeout sta -no_init -no_splash -exit [info script] > $log 2>&1"

@@ -15,10 +15,11 @@ PART_FINAL_SPEF ?= $(BUILD)/signoff/bpd_part/parasitics/CORNER.spef
 TOP_GROUTE_LOG ?= $(BUILD)/bpd_top/6_grt.log
 TOP_CONGESTION ?= $(BUILD)/bpd_top/6_grt_congestion.rpt
 
-.PHONY: checks check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top check-utilization \
-  flat-timing-estimate checks-bad
+.PHONY: checks check-xprop check-scan-shift check-flat-timing check-lib-clocks check-hold-buffers check-targets-top \
+  check-utilization flat-timing-estimate checks-bad
 
-checks: check-xprop check-scan-shift check-flat-timing check-hold-buffers check-targets-top check-utilization
+checks: check-xprop check-scan-shift check-flat-timing check-lib-clocks check-hold-buffers check-targets-top \
+  check-utilization
 
 check-xprop:
 	checks/xprop --work $(CHECK_DIR)/xprop/rtl
@@ -34,6 +35,12 @@ check-flat-timing:
 	FLAT_TOP_NETLIST=$(BUILD)/bpd_top/$(FINAL_STAGE).v FLAT_PART_NETLIST=$(BUILD)/bpd_part/$(FINAL_STAGE).v \
 	FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_PART_SPEF=$(PART_FINAL_SPEF) \
 	  $(CHECK_STA) checks/flat_timing.tcl
+
+# The clock tree paths of the timing views against the register arrivals
+# that flat timing measured, so it reads check-flat-timing's logs.
+check-lib-clocks: $(BUILD)/bpd_top/views/bpd_top_slow.lib $(BUILD)/bpd_top/views/bpd_top_fast.lib
+	python3 checks/lib_clocks.py --top-views $(BUILD)/bpd_top/views --part-views $(BUILD)/bpd_part/views \
+	  --flat $(CHECK_DIR)/flat_timing
 
 # Development only: placed databases, ideal clocks, no parasitics. Never passes.
 flat-timing-estimate:
@@ -88,4 +95,9 @@ checks-bad: $(BUILD)/bpd_part/4_place.odb $(BUILD)/bpd_top/4_place.odb $(BUILD)/
 	  --settings flow/settings/bpd_part.tcl --finished > $(CHECK_BAD)/utilization.log 2>&1; \
 	  if [ $$? -eq 0 ] || ! grep -q "^FAIL finished_utilization" $(CHECK_BAD)/utilization.log; then \
 	  echo "utilization did not fail on the placed partition"; exit 1; else grep "^FAIL" $(CHECK_BAD)/utilization.log; fi
+	@case=tests/cases/checks/clock_tree_paths_short; \
+	  python3 checks/lib_clocks.py --corners slow --top-views $$case --part-views $$case --flat $$case \
+	  > $(CHECK_BAD)/lib_clocks.log 2>&1; \
+	  $(call check_expect_fail,lib_clocks,bpd_top_slow.lib clk_smp min_clock_tree_path rise 2.398 ns against block earliest 3.481 ns,clock_tree_paths_short); \
+	  grep -q "^bpd_part_slow.lib .* clk_smp .* u_part0 .*MISS" $(CHECK_BAD)/lib_clocks.log || { echo "lib_clocks missed no partition view"; exit 1; }
 	@echo "checks-bad: every check failed on its bad input"

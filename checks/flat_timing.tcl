@@ -97,17 +97,27 @@ if {[setting FLAT_SESSION] ne ""} {
   # left out and the budgets count from the ideal edge.
   set registers {}
   set macro_pins {}
+  set source_edges {}
   set started [clock seconds]
   foreach pin [expr {$estimate ? {} : [sta::all_registers -clock_pins]}] {
     if {[[[$pin instance] cell] name] in $macros} continue
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
+    set name [get_full_name $pin]
     dict for {key time} [::clock_arrival::edges $vertex $edge max] {
       set clock [lindex $key 0]
-      set name [get_full_name $pin]
       if {![dict exists $registers $clock $name] || $time > [dict get $registers $clock $name]} {
         dict set registers $clock $name $time
+      }
+    }
+    # Both edges of the clock at the port, whichever way they arrive here
+    foreach transition {rise fall} {
+      dict for {key time} [::clock_arrival::edges $vertex $transition max] {
+        lassign $key clock - source
+        if {![dict exists $source_edges $clock $source $name] || $time > [dict get $source_edges $clock $source $name]} {
+          dict set source_edges $clock $source $name $time
+        }
       }
     }
   }
@@ -149,6 +159,46 @@ if {[setting FLAT_SESSION] ne ""} {
       if {[llength $inside]} {
         set skew [expr {[tcl::mathfunc::max {*}$inside] - [tcl::mathfunc::min {*}$inside]}]
         puts "FLAT skew $mode $corner $clock $part [ns $skew]"
+      }
+    }
+  }
+
+  # ARRIVAL RANGES
+  # Earliest and latest late arrival at the registers for each edge of each
+  # clock, from the edge at the block's port and, per partition, from the
+  # partition's clock pin, as the timing views' clock tree paths give them.
+  # A hierarchical pin has no timing vertex, so the partition's pin is timed
+  # at the input of the first cell inside on its net (the port buffer).
+  dict for {clock sources} $source_edges {
+    dict for {source pins} $sources {
+      set values [dict values $pins]
+      puts "FLAT arrival $mode $corner $clock block $source [ns [tcl::mathfunc::min {*}$values]]\
+        [ns [tcl::mathfunc::max {*}$values]] [llength $values]"
+      foreach part $parts {
+        set inside {}
+        dict for {pin time} $pins {
+          if {[string match $part/* $pin]} { lappend inside $time }
+        }
+        if {![llength $inside]} continue
+        set entry ""
+        set net [get_nets -quiet $part/$clock]
+        foreach leaf [expr {[llength $net] ? [get_pins -quiet -of_objects $net] : {}}] {
+          if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+          foreach transition {rise fall} {
+            dict for {key time} [::clock_arrival::edges [lindex [$leaf vertices] 0] $transition max] {
+              if {[lindex $key 0] ne $clock || [lindex $key 2] ne $source} continue
+              if {$entry eq "" || $time < [lindex $entry 0]} { set entry [list $time [get_full_name $leaf]] }
+            }
+          }
+        }
+        if {$entry eq ""} {
+          puts "FLAT arrival $mode $corner $clock $part $source none"
+          continue
+        }
+        lassign $entry entry_time entry_pin
+        puts "FLAT clock_pin $mode $corner $clock $part $source [ns $entry_time] $entry_pin"
+        puts "FLAT arrival $mode $corner $clock $part $source [ns [expr {[tcl::mathfunc::min {*}$inside] - $entry_time}]]\
+          [ns [expr {[tcl::mathfunc::max {*}$inside] - $entry_time}]] [llength $inside]"
       }
     }
   }
@@ -484,6 +534,21 @@ if {[catch {
         }
       }
     }
+    # Arrival ranges that the timing views' clock tree paths are held to
+    foreach {mode clocks} {func {clk_smp clk_rpt pclk clk_ncr} shift scan_clk} {
+      foreach corner [dict keys $corner_libs] {
+        foreach clock $clocks {
+          set scopes [expr {$clock in {pclk clk_ncr} ? "block" : [list block {*}$parts]}]
+          foreach scope $scopes {
+            foreach edge {rise fall} {
+              if {![regexp -line "^FLAT arrival $mode $corner $clock $scope $edge " [join $results \n]]} {
+                lappend misses "arrival range of $clock $scope $edge missing in $mode at $corner"
+              }
+            }
+          }
+        }
+      }
+    }
     # Chain ends are timed only once the chains are stitched.
     foreach port {scan_in scan_out} {
       if {![regexp -line "^FLAT budget shift \\S+ \\S+ $port" [join $results \n]]} {
@@ -534,6 +599,24 @@ if {[catch {
         lassign $fields - mode corner from to value
         show [format "%-5s %-4s hand-off hold %s to %s %8s ns" $mode $corner $from $to $value]
         if {$value eq "none" || $value < 0} { lappend misses "hand-off hold $from to $to $corner $value" }
+      }
+      arrival {
+        lassign $fields - mode corner clock scope edge earliest latest count
+        if {$earliest eq "none"} {
+          show "$mode $corner arrival $clock $scope $edge: no clock pin arrival found"
+          lappend misses "arrival range of $clock $scope $edge not measured in $mode at $corner"
+        } elseif {![string is double -strict $earliest] || ![string is double -strict $latest]
+                  || ![string is integer -strict $count]} {
+          lappend misses "arrival range unparsed: [join $fields]"
+        } else {
+          set origin [expr {$scope eq "block" ? "from the port" : "from the pin"}]
+          show [format "%-5s %-4s arrival %-8s %-7s %-4s %6s to %6s ns %s (%d registers)" \
+                  $mode $corner $clock $scope $edge $earliest $latest $origin $count]
+        }
+      }
+      clock_pin {
+        lassign $fields - mode corner clock part edge time pin
+        puts $report [format "%s%-5s %-4s clock pin %-8s %s %-4s %6s ns at %s" $label $mode $corner $clock $part $edge $time $pin]
       }
       budget_error {
         show [join $fields]

@@ -221,6 +221,61 @@ The page-state copy becomes valid 2 to 5 ``pclk`` cycles after the release edge,
 
 Words on ``s_smp`` are dropped from the fall of ``rst_n`` up to and including the second ``clk_smp`` edge after its rise.
 
+Short ``presetn`` pulses
+========================
+
+``presetn`` reaches the ``pclk`` side through one synchronizer, which asserts its reset asynchronously, and that reset also clears the ``pclk`` halves of both handshakes.
+A low pulse on ``presetn`` of any width, including one shorter than a ``pclk`` cycle that falls between two edges, therefore clears the ``pclk`` side exactly as a long reset does, and nothing else:
+
+* the APB slave returns to idle, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low from the fall,
+* the ``pclk`` copy of the page state becomes invalid, so ``PAGE_STATE`` reads zero and every plan write is refused until bit 4 is set again,
+* the settings, the page state, ``MALFORMED``, ``DROPPED``, ``NCR_TIME``, ``NCR_MARK`` and ``CLOCK_EN`` are not cleared, since they are held outside the ``pclk`` side, and the settings read back as written before the pulse,
+* the plan memory keeps its contents.
+
+The sample domain, the NCR counter and the readout and report ports are not disturbed.
+Words on ``s_smp`` are taken, reports leave and readouts are answered as if no pulse had come.
+
+Because ``presetn`` resets the whole APB bus, the master gives up the transfer in progress when it falls, and the slave gives no ``apb_pready`` for it.
+What that transfer leaves depends on where the pulse fell in it:
+
+=================================  ==============================================================================
+Transfer in progress               Outcome
+=================================  ==============================================================================
+read                               nothing changes
+sample-domain write, ``PAGE_SW``   takes effect if the sample domain had taken the request before the fall, and is dropped otherwise, never half applied
+plan write                         may or may not take place, and the entry then holds the old or the new word
+=================================  ==============================================================================
+
+The slave ignores ``apb_psel`` at the first three ``pclk`` edges after ``presetn`` rises, the synchronizer releasing at the second, and takes a transfer at the fourth at the earliest.
+The access whose setup phase begins in the first ``pclk`` cycle after the pulse is therefore taken at that fourth edge:
+
+* a read of ``ID``, ``PAGE_STATE`` or the plan, and a plan write, end in the fourth access cycle,
+* ``PAGE_STATE`` reads zero, and a plan write ends with ``apb_pslverr`` and writes nothing, because the copy is not valid yet,
+* a sample-domain access is served and ends within 16 access cycles, and a read returns the value held before the pulse.
+
+The copy becomes valid 8 to 10 ``pclk`` cycles after the rise, depending on where the ``clk_smp`` edges fall.
+It then shows the same pages as before the pulse, or the pending page made active when a marker came in between.
+Software polls bit 4 before it writes the plan, as after a long reset.
+
+Short ``rst_ncr_n`` pulses
+==========================
+
+``rst_ncr_n`` reaches the NCR counter through one synchronizer, which asserts its reset asynchronously.
+A low pulse on ``rst_ncr_n`` of any width, including one shorter than a ``clk_ncr`` cycle that falls between two edges, therefore returns the counter to zero exactly as a long reset does, and clears nothing else:
+
+* counting resumes at the third ``clk_ncr`` edge after the rise, and ``NCR_TIME`` reads N - 3 from the N-th edge after the rise on (zero until the fourth), seen up to 3 ``clk_smp`` cycles late,
+* ``NCR_MARK`` keeps its value until the next marker, which records the restarted count,
+* the settings, the page state and its ``pclk`` copy, ``MALFORMED``, ``DROPPED``, ``CLOCK_EN`` and the plan memory are not cleared, and ``PAGE_STATE`` bit 4 stays set,
+* the APB slave, the sample domain and the readout and report ports are not disturbed.
+
+When the pulse falls, the counter's Gray code changes in many bits at once, so ``NCR_TIME`` may read any value for two ``clk_smp`` cycles after the fall.
+A read of ``NCR_TIME`` in progress at the pulse may therefore return any value, and so may ``NCR_MARK`` when a marker is taken in those two cycles.
+The restart follows the ``clk_ncr`` edges, so where the rise falls between two of them moves it by up to one ``clk_ncr`` cycle.
+
+The access whose setup phase begins in the first ``pclk`` cycle after the pulse is served as at any other time.
+A ``pclk``-side access ends in its second access cycle, a plan write to a page that is neither active nor pending is taken, and a sample-domain read returns the value held before the pulse.
+A read of ``NCR_TIME`` returns zero, because its value is taken within 70 ns of the rise, and ``NCR_TIME`` leaves zero only after the fourth ``clk_ncr`` edge, over 111 ns after it.
+
 Scan mode
 =========
 

@@ -50,6 +50,9 @@ module bpd_top_tb;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CARRIER_EN = 12'h004;
+  localparam logic [11:0] ADDR_UW_LO = 12'h008;
+  localparam logic [11:0] ADDR_UW_HI = 12'h00C;
+  localparam logic [11:0] ADDR_SCALE = 12'h010;
   localparam logic [11:0] ADDR_PAGE_STATE = 12'h018;
   localparam logic [11:0] ADDR_DROPPED = 12'h020;
   localparam logic [11:0] ADDR_NCR_TIME = 12'h024;
@@ -652,6 +655,7 @@ module bpd_top_tb;
       rst_ncr_n = level[0];
       ncr_reset_since_marker = 1'b1;
       ncr_release_time = $realtime;
+      ncr_edges = 0;
     end
   endtask
 
@@ -700,6 +704,404 @@ module bpd_top_tb;
         fail($sformatf("CLOCK_EN[%0d] never fell", p));
       end
     end
+  endtask
+
+  // PRESETN AND RST_NCR_N PULSES
+  // The resets run takes these steps in its long waits for a stream position, so that samples,
+  // reports and readouts go on around every pulse. A step that cannot run in one wait (no free
+  // plan page, no traffic, a marker near an rst_ncr_n pulse) is taken up in the next.
+  localparam int CUT_NONE = 0;
+  localparam int CUT_SMP_READ = 1;
+  localparam int CUT_SMP_WRITE = 2;
+  localparam int CUT_PLAN_WRITE = 3;
+  localparam int CUT_NCR_READ = 4;
+
+  localparam int FIRST_STATE = 0;
+  localparam int FIRST_ID = 1;
+  localparam int FIRST_SMP_READ = 2;
+  localparam int FIRST_SMP_WRITE = 3;
+  localparam int FIRST_PLAN_WRITE = 4;
+  localparam int FIRST_PLAN_READ = 5;
+  localparam int FIRST_NCR = 6;
+
+  localparam int MEET_NONE = 0;
+  localparam int MEET_TRAFFIC = 1;
+
+  localparam int PULSE_COUNT = 14;
+  localparam int PULSE_ROOM = 1200;      // stream positions left before a step starts
+
+  typedef struct packed {
+    bit ncr;                             // rst_ncr_n, else presetn
+    int offset_ps;                       // after a rising edge of the pulsed domain's clock
+    int width_ps;
+    int cut;                             // access in progress when the pulse falls
+    int cut_cycles;                      // pclk edges from its setup phase to the pulse
+    int first;                           // access after the pulse
+    int meet;                            // wait for a report or a readout request
+  } pulse_t;
+
+  // Widths from 0.5 ns to three cycles, between two edges, across a falling edge, across a rising
+  // edge and just after one.
+  localparam pulse_t PULSES [PULSE_COUNT] = '{
+    '{1'b0, 2000, 500, CUT_NONE, 0, FIRST_STATE, MEET_NONE},
+    '{1'b1, 3000, 500, CUT_NONE, 0, FIRST_NCR, MEET_NONE},
+    '{1'b0, 7000, 9000, CUT_SMP_READ, 2, FIRST_SMP_READ, MEET_NONE},
+    '{1'b1, 10000, 15000, CUT_NCR_READ, 1, FIRST_STATE, MEET_NONE},
+    '{1'b0, 5000, 30000, CUT_NONE, 0, FIRST_SMP_WRITE, MEET_TRAFFIC},
+    '{1'b1, 500, 4000, CUT_NONE, 0, FIRST_SMP_WRITE, MEET_TRAFFIC},
+    '{1'b0, 15000, 8000, CUT_SMP_WRITE, 3, FIRST_PLAN_WRITE, MEET_TRAFFIC},
+    '{1'b1, 30000, 12000, CUT_NONE, 0, FIRST_PLAN_WRITE, MEET_TRAFFIC},
+    '{1'b0, 12000, 3000, CUT_PLAN_WRITE, 0, FIRST_PLAN_READ, MEET_TRAFFIC},
+    '{1'b1, 36500, 1000, CUT_SMP_READ, 2, FIRST_SMP_READ, MEET_TRAFFIC},
+    '{1'b0, 19500, 1000, CUT_PLAN_WRITE, 1, FIRST_ID, MEET_TRAFFIC},
+    '{1'b1, 20000, 80000, CUT_NONE, 0, FIRST_NCR, MEET_TRAFFIC},
+    '{1'b0, 11000, 62000, CUT_NCR_READ, 1, FIRST_NCR, MEET_TRAFFIC},
+    '{1'b0, 300, 700, CUT_NONE, 0, FIRST_SMP_READ, MEET_TRAFFIC}
+  };
+
+  int pulse_next = 0;
+  int ncr_edges = 0;                     // clk_ncr rising edges since rst_ncr_n rose
+  bit ncr_pulse_done = 1'b0;
+  realtime ncr_fall_time = 0;
+  int traffic_beats = 0;                 // clk_rpt cycles with a report or a readout response
+
+  always @(posedge clk_ncr) begin
+    ncr_edges <= ncr_edges + 1;
+  end
+
+  always @(negedge clk_smp) begin
+    if (!clk_rpt && started && (m_rpt_tvalid === 1'b1 || rd_valid != 4'd0)) begin
+      traffic_beats <= traffic_beats + 1;
+    end
+  end
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] rdata);
+    logic err;
+    apb_access(1'b0, address, 32'd0, rdata, err);
+    check_response_code(address, err, RESP_OK, "read");
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic err;
+    apb_access(1'b1, address, data, rdata, err);
+    check_response_code(address, err, RESP_OK, "write");
+  endtask
+
+  // Counting restarts at the third clk_ncr edge after the rise, and NCR_TIME lags the counter by
+  // less than one clk_ncr cycle, so a read lies between the edge counts at its start and its end.
+  task automatic ncr_read(input string what, output logic [31:0] rdata);
+    int edges_before;
+    edges_before = ncr_edges;
+    read_ok(ADDR_NCR_TIME, rdata);
+    if (int'(rdata) < edges_before - 4 || int'(rdata) > (ncr_edges > 3 ? ncr_edges - 3 : 0)) begin
+      fail($sformatf("%s: NCR_TIME is %0d, %0d to %0d clk_ncr edges after rst_ncr_n rose", what, rdata,
+                     edges_before, ncr_edges));
+    end
+  endtask
+
+  function automatic bit marker_near(input int back, input int ahead);
+    for (int n = position - back; n < position + ahead; n++) begin
+      if (n >= 0 && n < stream_len && stream[n][32] && stream[n][21] && stream[n][31:22] == 10'd0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The master gives up any transfer when presetn falls, since the reset is the whole bus's.
+  task automatic presetn_pulse(input int offset_ps, input int width_ps);
+    #(real'(offset_ps) / 1000.0);
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    #(real'(width_ps) / 1000.0);
+    presetn = 1'b1;
+  endtask
+
+  task automatic ncr_pulse(input int offset_ps, input int width_ps);
+    ncr_pulse_done = 1'b0;
+    @(posedge clk_ncr);
+    #(real'(offset_ps) / 1000.0);
+    rst_ncr_n = 1'b0;
+    ncr_fall_time = $realtime;
+    #(real'(width_ps) / 1000.0);
+    rst_ncr_n = 1'b1;
+    ncr_edges = 0;
+    ncr_release_time = $realtime;
+    ncr_reset_since_marker = 1'b1;
+    ncr_pulse_done = 1'b1;
+  endtask
+
+  task automatic presetn_cut(input pulse_t p, input bit write, input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    for (int k = 0; k < p.cut_cycles; k++) begin
+      @(posedge pclk);
+      #1.0;
+      apb_penable = 1'b1;
+      if (apb_pready === 1'b1) begin
+        fail($sformatf("access to %h ended before the presetn pulse meant to cut it", address));
+      end
+    end
+    #(real'(p.offset_ps) / 1000.0 - 1.0);
+    if (apb_pready === 1'b1) begin
+      fail($sformatf("access to %h ended before the presetn pulse meant to cut it", address));
+    end
+    presetn_pulse(0, p.width_ps);
+  endtask
+
+  task automatic pulse_step(input pulse_t p, input int target, output bit ran);
+    logic [31:0] state;
+    logic [31:0] carrier_en;
+    logic [31:0] uw_lo;
+    logic [31:0] uw_hi;
+    logic [31:0] scale;
+    logic [31:0] mark;
+    logic [31:0] entry;
+    logic [31:0] changed;
+    logic [31:0] rdata;
+    logic [31:0] time_before;
+    logic [11:0] entry_address;
+    logic [11:0] cut_address;
+    logic [1:0] busy;
+    logic err;
+    bit plan_used;
+    realtime step_start;
+    realtime access_start;
+    int beats_at_pulse;
+    string what;
+
+    ran = 1'b0;
+    what = $sformatf("%s pulse %0d (%0d ps at +%0d ps)", p.ncr ? "rst_ncr_n" : "presetn", pulse_next,
+                     p.width_ps, p.offset_ps);
+    plan_used = p.cut == CUT_PLAN_WRITE || p.first == FIRST_PLAN_WRITE || p.first == FIRST_PLAN_READ;
+
+    // A marker near an rst_ncr_n pulse may record any NCR value, so such a step waits for a quiet stretch.
+    if (p.ncr) begin
+      while (marker_near(64, 512)) begin
+        if (target - position < PULSE_ROOM) begin
+          return;
+        end
+        @(posedge clk_smp);
+      end
+    end
+
+    // STATE BEFORE THE PULSE
+    step_start = $realtime;
+    read_ok(ADDR_PAGE_STATE, state);
+    if (state[4] !== 1'b1) begin
+      fail($sformatf("%s: PAGE_STATE %h shows no valid copy before the pulse", what, state));
+      return;
+    end
+    busy[0] = (state[0] && !state[1]) || (state[2] && !state[3]);
+    busy[1] = (state[0] && state[1]) || (state[2] && state[3]);
+    entry_address = {1'b1, !busy[1], 5'd30, 3'd7, 2'b00};
+    if (plan_used) begin
+      if (busy == 2'b11) begin
+        return;
+      end
+      read_ok(entry_address, entry);
+      // A page never written may hold a word that the plan refuses.
+      if (entry[31] && entry[23:17] > 7'd80) begin
+        return;
+      end
+    end
+    changed = entry ^ 32'h0001_5A5A;
+    read_ok(ADDR_CARRIER_EN, carrier_en);
+    read_ok(ADDR_UW_LO, uw_lo);
+    read_ok(ADDR_UW_HI, uw_hi);
+    read_ok(ADDR_SCALE, scale);
+    read_ok(ADDR_NCR_MARK, mark);
+    ncr_read({what, ", before"}, time_before);
+
+    // TRAFFIC
+    if (p.meet == MEET_TRAFFIC) begin
+      forever begin
+        @(negedge clk_smp);
+        if ((m_rpt_tvalid === 1'b1 || rd_req != 4'd0) && !(p.ncr && marker_near(64, 64))) begin
+          break;
+        end
+        if (target - position < PULSE_ROOM / 2) begin
+          return;
+        end
+      end
+    end
+    ran = 1'b1;
+    beats_at_pulse = traffic_beats;
+
+    // PULSE
+    access_start = $realtime;
+    if (!p.ncr) begin
+      case (p.cut)
+        CUT_SMP_READ: presetn_cut(p, 1'b0, ADDR_CARRIER_EN, 32'd0);
+        CUT_SMP_WRITE: presetn_cut(p, 1'b1, ADDR_SCALE, scale);
+        CUT_PLAN_WRITE: presetn_cut(p, 1'b1, entry_address, changed);
+        CUT_NCR_READ: presetn_cut(p, 1'b0, ADDR_NCR_TIME, 32'd0);
+        default: begin
+          @(posedge pclk);
+          presetn_pulse(p.offset_ps, p.width_ps);
+        end
+      endcase
+    end else if (p.cut == CUT_NONE) begin
+      ncr_pulse(p.offset_ps, p.width_ps);
+    end else begin
+      // A read of NCR_TIME in progress may return any value.
+      fork
+        begin
+          repeat (p.cut_cycles) @(posedge pclk);
+          ncr_pulse(p.offset_ps, p.width_ps);
+        end
+      join_none
+      cut_address = p.cut == CUT_NCR_READ ? ADDR_NCR_TIME : ADDR_CARRIER_EN;
+      apb_access(1'b0, cut_address, 32'd0, rdata, err);
+      check_response_code(cut_address, err, RESP_OK, {what, ", read in progress"});
+      if (ncr_fall_time < access_start || ncr_fall_time > $realtime) begin
+        fail($sformatf("%s fell outside the read it was meant to meet", what));
+      end
+      if (p.cut == CUT_SMP_READ && rdata !== carrier_en) begin
+        fail($sformatf("%s: CARRIER_EN read %h during the pulse, expected %h", what, rdata, carrier_en));
+      end
+      wait (ncr_pulse_done);
+    end
+
+    // FIRST ACCESS
+    case (p.first)
+      FIRST_STATE: begin
+        read_ok(ADDR_PAGE_STATE, rdata);
+        if (!p.ncr && rdata !== 32'd0) begin
+          fail($sformatf("%s: first PAGE_STATE read %h, expected 0 until the copy is refreshed", what, rdata));
+        end
+        if (p.ncr && rdata !== state) begin
+          fail($sformatf("%s: first PAGE_STATE read %h, expected %h", what, rdata, state));
+        end
+      end
+      FIRST_ID: begin
+        read_ok(ADDR_ID, rdata);
+        if (rdata !== 32'h42504401) begin
+          fail($sformatf("%s: first ID read %h", what, rdata));
+        end
+      end
+      FIRST_SMP_READ: begin
+        read_ok(ADDR_CARRIER_EN, rdata);
+        if (rdata !== carrier_en) begin
+          fail($sformatf("%s: first CARRIER_EN read %h, expected %h", what, rdata, carrier_en));
+        end
+      end
+      FIRST_SMP_WRITE: begin
+        write_ok(ADDR_SCALE, scale);
+      end
+      FIRST_PLAN_WRITE: begin
+        apb_access(1'b1, entry_address, changed, rdata, err);
+        check_response_code(entry_address, err, p.ncr ? RESP_OK : RESP_ERR, {what, ", first plan write"});
+      end
+      FIRST_PLAN_READ: begin
+        read_ok(entry_address, rdata);
+        if (rdata !== entry && !(p.cut == CUT_PLAN_WRITE && rdata === changed)) begin
+          fail($sformatf("%s: first plan read %h, expected %h", what, rdata, entry));
+        end
+      end
+      default: begin
+        ncr_read({what, ", first access"}, rdata);
+        if (p.ncr && rdata !== 32'd0) begin
+          fail($sformatf("%s: first NCR_TIME read %0d, expected 0", what, rdata));
+        end
+      end
+    endcase
+
+    // The slave takes the transfer at the fourth pclk edge after presetn rises, so a pclk-side
+    // answer comes in the fourth access cycle.
+    if (!p.ncr && !(p.first inside {FIRST_SMP_READ, FIRST_SMP_WRITE, FIRST_NCR}) && apb_cycles != 4) begin
+      fail($sformatf("%s: first access ends in access cycle %0d, expected 4", what, apb_cycles));
+    end
+
+    // STATE AFTER THE PULSE
+    if (!p.ncr) begin
+      int tries;
+      tries = 0;
+      forever begin
+        read_ok(ADDR_PAGE_STATE, rdata);
+        if (rdata[4] === 1'b1) begin
+          break;
+        end
+        tries++;
+        if (tries > 20) begin
+          fail($sformatf("%s: PAGE_STATE copy not valid after %0d reads", what, tries));
+          break;
+        end
+      end
+    end else begin
+      read_ok(ADDR_PAGE_STATE, rdata);
+    end
+    // a marker in between may have made the pending page active
+    if (rdata !== state && !(state[2] && rdata === {27'd0, 2'b10, 1'b0, state[3], 1'b1})) begin
+      fail($sformatf("%s: PAGE_STATE %h after the pulse, %h before", what, rdata, state));
+    end
+    read_ok(ADDR_CARRIER_EN, rdata);
+    if (rdata !== carrier_en) begin
+      fail($sformatf("%s: CARRIER_EN %h after the pulse, %h before", what, rdata, carrier_en));
+    end
+    read_ok(ADDR_UW_LO, rdata);
+    if (rdata !== uw_lo) begin
+      fail($sformatf("%s: UW_LO %h after the pulse, %h before", what, rdata, uw_lo));
+    end
+    read_ok(ADDR_UW_HI, rdata);
+    if (rdata !== uw_hi) begin
+      fail($sformatf("%s: UW_HI %h after the pulse, %h before", what, rdata, uw_hi));
+    end
+    read_ok(ADDR_SCALE, rdata);
+    if (rdata !== scale) begin
+      fail($sformatf("%s: SCALE %h after the pulse, %h before", what, rdata, scale));
+    end
+    read_ok(ADDR_NCR_MARK, rdata);
+    if (rdata !== mark && last_marker_time < step_start - 64.0 * period_ns) begin
+      fail($sformatf("%s: NCR_MARK %0d after the pulse, %0d before, with no marker", what, rdata, mark));
+    end
+    ncr_read({what, ", after"}, rdata);
+    if (!p.ncr && rdata < time_before) begin
+      fail($sformatf("%s: NCR_TIME went back from %0d to %0d", what, time_before, rdata));
+    end
+
+    // The plan entry holds the old or the new word, never a mix, and the page takes writes again.
+    if (plan_used) begin
+      read_ok(entry_address, rdata);
+      if (rdata !== entry && rdata !== changed) begin
+        fail($sformatf("%s: plan entry %h holds %h, expected %h or %h", what, entry_address, rdata, entry, changed));
+      end
+      write_ok(entry_address, entry);
+      read_ok(entry_address, rdata);
+      if (rdata !== entry) begin
+        fail($sformatf("%s: plan entry %h holds %h after its rewrite, expected %h", what, entry_address, rdata, entry));
+      end
+    end
+
+    if (p.meet == MEET_TRAFFIC && traffic_beats == beats_at_pulse) begin
+      fail($sformatf("%s: no report or readout response after the pulse", what));
+    end
+  endtask
+
+  task automatic side_pulses(input int target);
+    bit ran;
+    bit chain;
+    chain = apb_chain;
+    apb_chain = 1'b0;
+    while (pulse_next < PULSE_COUNT && target - position > PULSE_ROOM) begin
+      pulse_step(PULSES[pulse_next], target, ran);
+      if (!ran) begin
+        break;
+      end
+      pulse_next++;
+      if (position >= target) begin
+        fail($sformatf("pulse steps ran past stream position %0d", target));
+      end
+    end
+    apb_chain = chain;
   endtask
 
   // COMMAND INTERPRETER
@@ -808,6 +1210,9 @@ module bpd_top_tb;
           hold_at = -1;
         end
         OP_WAIT_POS: begin
+          if (test_name == "resets") begin
+            side_pulses(int'(a));
+          end
           wait (position >= int'(a));
         end
         OP_BEFORE: begin
@@ -1006,6 +1411,7 @@ module bpd_top_tb;
     #1.0;
     rst_ncr_n = 1'b1;
     ncr_release_time = $realtime;
+    ncr_edges = 0;
     presetn = 1'b1;
     drive_reset(0, 1, 2);
     repeat (8) @(posedge pclk);
@@ -1019,6 +1425,12 @@ module bpd_top_tb;
     $display("FIGURE cycles %0d", smp_cycle);
     $display("reports %0d of %0d expected, %0d skipped; reads %0d issued, %0d checked of %0d",
              reports_seen, report_count, reports_skipped, reads_issued, reads_checked, read_count);
+    if (test_name == "resets") begin
+      $display("presetn and rst_ncr_n pulses %0d of %0d", pulse_next, PULSE_COUNT);
+      if (pulse_next != PULSE_COUNT) begin
+        fail($sformatf("only %0d of %0d presetn and rst_ncr_n pulses ran", pulse_next, PULSE_COUNT));
+      end
+    end
     if (reads_issued != read_count) begin
       fail($sformatf("only %0d of %0d reads issued", reads_issued, read_count));
     end

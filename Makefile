@@ -103,10 +103,44 @@ $(BUILD)/%/7_eco_shift.odb: $(BUILD)/%/7_eco_clock.odb $(BUILD)/%/7_route_slow.s
 	$(call TIMED,$(ENV) $(OPENROAD) -log $(BUILD)/$*/7_eco_shift.log flow/eco_shift.tcl,shift_eco)
 
 $(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco_shift.odb flow/finish.tcl flow/eco_procs.tcl flow/eco/%.tcl \
-  flow/stream_gds.py constraints/%.func.sdc $(COMMON)
+  flow/stream_gds.py flow/strict_antenna.tcl flow/antenna_gates.py flow/antenna_ports.tcl $(BUILD)/strict_antenna.drc \
+  constraints/%.func.sdc $(COMMON)
 	$(call TIMED,$(ENV) KLAYOUT=$(KLAYOUT) $(OPENROAD) -log $(BUILD)/$*/8_final.log flow/finish.tcl,finish)
 
 $(TOP)/8_final.odb: $(PART)/8_final.odb
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with a diode credited only from the layer at which
+# it joins the net, and never a driver. The copy is made at run time.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+$(BUILD)/strict_antenna.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "stricter antenna deck: the kit's deck changed"; rm -f $@; exit 1; }
+
+# The stricter deck on each level's finished GDS, a project check beside
+# sign-off, which runs only the kit's deck. Every flagged gate fails it.
+ANTENNA_CHECK := $(BUILD)/checks/antenna
+.PHONY: check-antenna check-antenna-bpd_part check-antenna-bpd_top check-antenna-bad
+check-antenna: check-antenna-bpd_part check-antenna-bpd_top
+check-antenna-bpd_part check-antenna-bpd_top: check-antenna-%: $(BUILD)/strict_antenna.drc flow/antenna_gates.py
+	@mkdir -p $(ANTENNA_CHECK); rm -f $(ANTENNA_CHECK)/$*.lyrdb
+	@test -f $(BUILD)/$*/8_final.gds || { echo "CHECK antenna_$*: FAIL no $(BUILD)/$*/8_final.gds"; exit 1; }
+	@start=$$(date +%s); $(KLAYOUT) -b -r $(BUILD)/strict_antenna.drc -rd input=$(BUILD)/$*/8_final.gds -rd topcell=$* \
+	  -rd report=$(ANTENNA_CHECK)/$*.lyrdb -rd threads=$(THREADS) -rd log=$(ANTENNA_CHECK)/$*.log \
+	  > $(ANTENNA_CHECK)/$*.out 2>&1 || { echo "CHECK antenna_$*: FAIL deck stopped, see $(ANTENNA_CHECK)/$*.out"; exit 1; }; \
+	echo "antenna_$*: deck took $$(( $$(date +%s) - start )) s"
+	@$(PYTHON) flow/antenna_gates.py --report $(ANTENNA_CHECK)/$*.lyrdb --name antenna_$* > $(ANTENNA_CHECK)/$*.txt; \
+	  status=$$?; cat $(ANTENNA_CHECK)/$*.txt; exit $$status
+
+# The report of the stricter deck on release 1.2's top GDS (run 036), which
+# flagged eight gates.
+check-antenna-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@$(PYTHON) flow/antenna_gates.py --report tests/cases/checks/antenna_top_036.lyrdb --name antenna \
+	  > $(CHECK_DIR)/bad/antenna.log 2>&1; \
+	  $(call check_expect_fail,antenna,8 gates flagged,antenna_top_036.lyrdb)
 
 # Clock arrivals of the top per mode and corner, with each partition's
 # registers estimated from its pin and its view (default: global route).
@@ -137,7 +171,8 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.py
 # The views come from the finished partition, so that they carry its clock
 # tree. VIEW_STAGE=5_cts lets the top start before the partition is routed.
 VIEW_STAGE ?= 8_final
-$(PART)/views/bpd_part_%.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl constraints/bpd_part.func.sdc
+$(PART)/views/bpd_part_%.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/clock_procs.tcl flow/clock_tree_paths.py \
+  constraints/bpd_part.func.sdc
 	@mkdir -p $(PART)/views
 	@start=$$(date +%s); set -e; \
 	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) SEED=$(SEED) CORNER=$* VIEW_STAGE=$(VIEW_STAGE) \
@@ -145,7 +180,8 @@ $(PART)/views/bpd_part_%.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl constrain
 	echo "views_$* $$(( $$(date +%s) - start ))" >> $(PART)/times.txt
 
 # Shift-mode views, for the top's shift hold repair (flow/views.tcl).
-$(PART)/views/bpd_part_%_shift.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/budget_view.py \
+$(PART)/views/bpd_part_%_shift.lib: $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/clock_procs.tcl flow/clock_tree_paths.py \
+  flow/budget_view.py \
   constraints/bpd_part.shift.sdc signoff/bpd_part.toml
 	@mkdir -p $(PART)/views
 	@start=$$(date +%s); set -e; \
@@ -171,12 +207,18 @@ signoff:
 	$(MAKE) VIEW_STAGE=8_final part-views || status=1; stamp part_views; \
 	( signoff run signoff/bpd_part.toml --out $(BUILD)/signoff/bpd_part > $(BUILD)/signoff/bpd_part.log 2>&1; \
 	  echo "part_signoff $$(( $$(date +%s) - start )) $$?" >> $(BUILD)/signoff_times.txt ) & part=$$!; \
+	( $(MAKE) check-antenna-bpd_part > $(BUILD)/signoff/antenna_bpd_part.log 2>&1; code=$$?; \
+	  echo "part_antenna $$(( $$(date +%s) - start )) $$code" >> $(BUILD)/signoff_times.txt; exit $$code ) & part_antenna=$$!; \
 	$(MAKE) top-final || status=1; stamp top_final; \
+	( $(MAKE) check-antenna-bpd_top > $(BUILD)/signoff/antenna_bpd_top.log 2>&1; code=$$?; \
+	  echo "top_antenna $$(( $$(date +%s) - start )) $$code" >> $(BUILD)/signoff_times.txt; exit $$code ) & top_antenna=$$!; \
 	wait $$part; tail -n 1 $(BUILD)/signoff/bpd_part.log; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/bpd_part.log || status=1; \
 	signoff run signoff/bpd_top.toml --out $(BUILD)/signoff/bpd_top 2>&1 | tee $(BUILD)/signoff/bpd_top.log; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/bpd_top.log || status=1; stamp top_signoff; \
 	$(MAKE) -k checks || status=1; stamp checks; \
+	wait $$part_antenna || status=1; tail -n 1 $(BUILD)/signoff/antenna_bpd_part.log; \
+	wait $$top_antenna || status=1; tail -n 1 $(BUILD)/signoff/antenna_bpd_top.log; stamp antenna; \
 	exit $$status
 
 # RELEASE

@@ -49,6 +49,9 @@ signoff_step top-early signoff/bpd_top.toml --early build/bpd_top/1_synth.v
 step targets make ci-check
 step targets-bad-input make ci-check-bad
 
+# PROJECT CHECKS ON FILE INPUTS
+step checks-bad-files make check-lib-clocks-bad check-antenna-bad
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

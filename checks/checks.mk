@@ -70,7 +70,8 @@ CHECK_BAD := $(CHECK_DIR)/bad
 check_expect_fail = if [ $$? -eq 0 ] || ! grep -q "^CHECK $(1): FAIL .*$(2)" $(CHECK_BAD)/$(1).log; then \
   echo "$(1) did not fail on $(3)"; exit 1; else grep "^CHECK" $(CHECK_BAD)/$(1).log; fi
 
-checks-bad: $(BUILD)/bpd_part/4_place.odb $(BUILD)/bpd_top/4_place.odb $(BUILD)/bpd_top/2_floorplan.odb
+checks-bad: check-lib-clocks-bad check-antenna-bad $(BUILD)/bpd_part/4_place.odb $(BUILD)/bpd_top/4_place.odb \
+  $(BUILD)/bpd_top/2_floorplan.odb
 	@mkdir -p $(CHECK_BAD)
 	@checks/xprop --work $(CHECK_BAD)/xprop --inject tests/cases/checks/xprop_forced_x.v > $(CHECK_BAD)/xprop.log 2>&1; \
 	  $(call check_expect_fail,xprop,unknown samples. first u_part2.rd_valid,xprop_forced_x.v)
@@ -95,9 +96,14 @@ checks-bad: $(BUILD)/bpd_part/4_place.odb $(BUILD)/bpd_top/4_place.odb $(BUILD)/
 	  --settings flow/settings/bpd_part.tcl --finished > $(CHECK_BAD)/utilization.log 2>&1; \
 	  if [ $$? -eq 0 ] || ! grep -q "^FAIL finished_utilization" $(CHECK_BAD)/utilization.log; then \
 	  echo "utilization did not fail on the placed partition"; exit 1; else grep "^FAIL" $(CHECK_BAD)/utilization.log; fi
+	@echo "checks-bad: every check failed on its bad input"
+
+# The checks whose bad inputs are files alone, which CI runs too.
+check-lib-clocks-bad:
+	@mkdir -p $(CHECK_BAD)
 	@case=tests/cases/checks/clock_tree_paths_short; \
 	  python3 checks/lib_clocks.py --corners slow --top-views $$case --part-views $$case --flat $$case \
 	  > $(CHECK_BAD)/lib_clocks.log 2>&1; \
-	  $(call check_expect_fail,lib_clocks,bpd_top_slow.lib clk_smp min_clock_tree_path rise 2.398 ns against block earliest 3.481 ns,clock_tree_paths_short); \
+	  $(call check_expect_fail,lib_clocks,bpd_top_slow.lib clk_smp min_clock_tree_path rise 2.398 ns against block earliest 3.449 ns,clock_tree_paths_short); \
 	  grep -q "^bpd_part_slow.lib .* clk_smp .* u_part0 .*MISS" $(CHECK_BAD)/lib_clocks.log || { echo "lib_clocks missed no partition view"; exit 1; }
-	@echo "checks-bad: every check failed on its bad input"
+	@echo "check-lib-clocks-bad: the check failed on its bad input"

@@ -174,6 +174,19 @@ if {[setting FLAT_SESSION] ne ""} {
       set values [dict values $pins]
       puts "FLAT arrival $mode $corner $clock block $source [ns [tcl::mathfunc::min {*}$values]]\
         [ns [tcl::mathfunc::max {*}$values]] [llength $values]"
+      # The first cells on the port's net, where the SDC's driving cell has
+      # put its own delay, for views that count from the pin without it.
+      set entry ""
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $clock]] {
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+        dict for {key time} [::clock_arrival::edges [lindex [$leaf vertices] 0] $source max] {
+          if {[lindex $key 0] ne $clock || [lindex $key 2] ne $source} continue
+          if {$entry eq "" || $time < [lindex $entry 0]} { set entry [list $time [get_full_name $leaf]] }
+        }
+      }
+      if {$entry ne ""} {
+        puts "FLAT clock_pin $mode $corner $clock block $source [ns [lindex $entry 0]] [lindex $entry 1]"
+      }
       foreach part $parts {
         set inside {}
         dict for {pin time} $pins {

@@ -144,6 +144,26 @@ def clock_tree_paths(path, level, clocks):
     return found
 
 
+# The views' own arrival at the first cells on each clock pin's net, from
+# the .clocks file beside the view: {(clock, edge): ns}
+def view_loads(path, clocks):
+    if not path.is_file():
+        raise Failed(f"missing {path}")
+    found = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields[:1] == ["load"] and len(fields) == 4:
+            try:
+                found[fields[1], "rise"] = float(fields[2])
+                found[fields[1], "fall"] = float(fields[3])
+            except ValueError:
+                raise Failed(f"{path}: unparsed line '{line}'")
+    for clock in clocks:
+        if (clock, "rise") not in found:
+            raise Failed(f"{path}: no load line of {clock}")
+    return found
+
+
 # FLAT TIMING
 # {(clock, scope, edge): (earliest, latest)} from one session's log
 def flat_arrivals(folder, mode, corner):
@@ -154,6 +174,12 @@ def flat_arrivals(folder, mode, corner):
     if not re.search(rf"^FLAT done {mode} {corner}$", text, re.M):
         raise Failed(f"{path}: the session did not finish")
     found = {}
+    for match in re.finditer(rf"^FLAT clock_pin {mode} {corner} (\S+) (\S+) (\S+) (\S+) \S+$", text, re.M):
+        clock, scope, edge, time = match.groups()
+        try:
+            found["pin", clock, scope, edge] = float(time)
+        except ValueError:
+            found["pin", clock, scope, edge] = f"unparsed line '{match[0]}' in {path}"
     for match in re.finditer(rf"^FLAT arrival {mode} {corner} (\S+) (\S+) (\S+)(.*)$", text, re.M):
         clock, scope, edge, rest = match.groups()
         try:
@@ -199,6 +225,7 @@ def main():
             view = folders[level] / name.format(corner=corner)
             try:
                 paths = clock_tree_paths(view, level, clocks)
+                loads = view_loads(view.with_suffix(".clocks"), clocks)
             except Failed as error:
                 miss(str(error))
                 continue
@@ -211,6 +238,16 @@ def main():
                     miss(found or f"no FLAT arrival line for {mode} {corner} {clock} {place} {edge}")
                     continue
                 target = found[0 if kind == "min" else 1]
+                # Both sides count from the first cell on the pin's net: the
+                # views time the pin without the SDC's driving cell, which
+                # puts its delay at those cells in flat timing.
+                if place == "block":
+                    pin = arrivals.get(("pin", clock, "block", edge))
+                    if not isinstance(pin, float):
+                        miss(pin or f"no FLAT clock_pin line for {mode} {corner} {clock} block {edge}")
+                        continue
+                    target -= pin
+                value -= loads[clock, edge]
                 difference = value - target
                 compared += 1
                 good = abs(difference) <= TOLERANCE + 1e-9

@@ -27,6 +27,82 @@ proc register_arrivals {clock} {
   return $times
 }
 
+# Earliest and latest late arrival of a clock's rising and falling edges at
+# its registers, counted from each edge: {rise_min rise_max fall_min
+# fall_max}. A hardened block's registers count from its clock pin, with the
+# block's own figures from its views stage.
+proc register_span {clock corner mode} {
+  global blocks
+  # The clock's own waveform is in seconds, arrivals in ns.
+  set edge [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
+  set rises {}
+  set falls {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    lappend rises [get_property $pin arrival_max_rise]
+    lappend falls [expr {[get_property $pin arrival_max_fall] - $edge}]
+  }
+  foreach block $blocks {
+    foreach inst [get_cells -quiet -filter "ref_name == $block" *] {
+      set pin [get_pins -quiet [get_full_name $inst]/$clock]
+      if {![llength $pin]} {
+        continue
+      }
+      lassign [view_paths $block $clock $corner $mode] rise_low rise_high fall_low fall_high
+      set rise [get_property $pin arrival_max_rise]
+      set fall [expr {[get_property $pin arrival_max_fall] - $edge}]
+      lappend rises [expr {$rise + $rise_low}] [expr {$rise + $rise_high}]
+      lappend falls [expr {$fall + $fall_low}] [expr {$fall + $fall_high}]
+    }
+  }
+  foreach time [concat $rises $falls] {
+    if {![string is double -strict $time]} {
+      error "$clock: a register without a clock arrival"
+    }
+  }
+  if {![llength $rises]} {
+    error "$clock: no register"
+  }
+  return [list [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] \
+    [tcl::mathfunc::min {*}$falls] [tcl::mathfunc::max {*}$falls]]
+}
+
+# A partition's clock tree paths of one clock, as its views carry them:
+# {rise_min rise_max fall_min fall_max} from its clock pin.
+proc view_paths {block clock {corner slow} {mode func}} {
+  set name ${block}_$corner[expr {$mode eq "func" ? "" : "_$mode"}]
+  set handle [open $::env(BUILD_DIR)/$block/views/$name.clocks]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[lindex $line 0] eq "path" && [lindex $line 1] eq $clock} {
+      return [lrange $line 2 5]
+    }
+  }
+  error "no $clock clock tree paths in $name.clocks"
+}
+
+# The earliest arrival of a clock's rising and falling edge at the first
+# cells on its port's net, which finishing names after the port.
+proc clock_load_arrival {clock} {
+  set edge [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
+  set rises {}
+  set falls {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $clock]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    lappend rises [get_property $pin arrival_max_rise]
+    lappend falls [expr {[get_property $pin arrival_max_fall] - $edge}]
+  }
+  if {![llength $rises]} {
+    error "no load on the net of clock port $clock"
+  }
+  return [list [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::min {*}$falls]]
+}
+
 # A partition's register arrivals of one clock at one corner, as its views
 # stage measured them from the clock pin: mean, minimum and maximum.
 proc view_clock {block clock {corner slow} {mode func}} {

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/eco_procs.tcl
+source flow/strict_antenna.tcl
 
 read_db $out/7_eco_shift.odb
 
@@ -64,6 +65,35 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   connect_supplies
   detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# STRICTER ANTENNA DECK
+# Up to two rounds of diodes where the stricter deck flags gates on the
+# routed layout, then the deck once more. Gates that remain are left to the
+# project's antenna check (run 038: eight gates at the top in release 1.2).
+set handle [open $out/8_final_strict_antenna.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  write_def $out/8_antenna.def
+  if {[lindex [stream_layout $out/8_antenna.def $out/8_antenna.gds] 0]} {
+    puts "finish: GDS for the stricter antenna deck not written"
+    exit 1
+  }
+  set gates [strict_antenna_gates $out/8_antenna.gds $out/8_antenna_$round.lyrdb]
+  puts $handle "round $round: [llength $gates] gates"
+  foreach gate $gates {
+    puts $handle "  gate [join $gate { }]"
+  }
+  flush $handle
+  if {![llength $gates] || $round == 2} {
+    break
+  }
+  set targets [antenna_targets $gates]
+  foreach target $targets {
+    lassign $target inst_name pin net
+    puts $handle "  diode at $inst_name/$pin ([$net getName])"
+  }
+  add_strict_diodes $targets $round
+}
+close $handle
 
 # FILL
 # Plain filler only, since the kit's decap cells can break M1.b.
@@ -140,25 +170,13 @@ adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out/8_final_fast.spef
 
 # GDS
-set tech [file normalize $kit/../libs.tech/klayout/tech/sg13g2.lyt]
-set lefs [list $cell_dir/lef/sg13g2_tech.lef $cell_dir/lef/sg13g2_stdcell.lef]
-set streams [list $cell_dir/gds/sg13g2_stdcell.gds]
-foreach macro $macros {
-  lappend lefs $sram_dir/lef/$macro.lef
-  lappend streams $sram_dir/gds/$macro.gds
+lassign [stream_layout $out/8_final.def $out/8_final.gds] status lefs
+if {$status} {
+  lappend failures "GDS not written"
 }
-foreach block $blocks {
-  lappend lefs $::env(BUILD_DIR)/$block/views/$block.lef
-  lappend streams $::env(BUILD_DIR)/$block/8_final.gds
-}
-set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
-if {[catch {exec $klayout -zz -r flow/stream_gds.py -rd tech=$tech -rd design=$top \
-    -rd def_file=$out/8_final.def -rd lefs=$lefs -rd gds=$streams -rd out=$out/8_final.gds 2>@1} message]} {
-  lappend failures "GDS: $message"
-}
-puts $message
 
 # PICTURES
+set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
 foreach {name width} {8_final.png 800 8_final_large.png 3000} {
   catch {exec $klayout -zz -r flow/picture.py -rd design=$out/8_final.def -rd lefs=$lefs \
     -rd png=$out/$name -rd width=$width 2>@1}

@@ -58,7 +58,8 @@ $(HANDOFF)/bpd_top/bpd_top.v: $(PART)/8_final.odb $(TOP)/8_final.odb
 
 # The top's own Liberty and abstract, written as the partition's are, one
 # corner a session, from its finished database with its nominal SPEF.
-$(TOP)/views/bpd_top_%.lib: $(TOP)/8_final.odb flow/views.tcl constraints/bpd_top.func.sdc
+$(TOP)/views/bpd_top_%.lib: $(TOP)/8_final.odb flow/views.tcl flow/clock_procs.tcl flow/clock_tree_paths.py \
+  constraints/bpd_top.func.sdc
 	@mkdir -p $(TOP)/views
 	$(call handoff_env,bpd_top) CORNER=$* VIEW_STAGE=8_final $(OPENROAD) -log $(TOP)/views/$*.log flow/views.tcl
 

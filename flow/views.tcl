@@ -21,7 +21,10 @@ set ::clock_tree_built [expr {$stage ni {4_place}}]
 # write_timing_model counts the port's driving cell into every arc, so the
 # views are written from the SDC without it.
 rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
+set sdc_driving_cells {}
+proc set_driving_cell {args} {
+  lappend ::sdc_driving_cells $args
+}
 read_constraints $mode
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
@@ -106,4 +109,43 @@ if {![llength $blocks]} {
 
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$top.lef
+}
+
+# CLOCK TREE PATHS
+# write_timing_model leaves the SDC's cell derates out of its clock tree
+# paths (the partition's clk_smp read 1.965 / 2.204 ns at the slow corner,
+# against register arrivals of 2.108 / 2.315 ns), and at the top it ends
+# them at each partition's clock pin (clk_rpt 1.167 / 1.399 ns against
+# 3.87 ns in flat timing, run 036). Every clock pin's paths are set to the
+# earliest and latest register arrival instead, partition registers
+# included, with the SDC's driving cell at the pin as sign-off has it. The
+# driving cell's own delay into the pin's load is taken off, since the
+# chip's tree, which drives the pin, times that from the pin's capacitance.
+set ideal_loads {}
+foreach clock [all_clocks] {
+  dict set ideal_loads [get_name $clock] [clock_load_arrival [get_name $clock]]
+}
+foreach arguments $sdc_driving_cells {
+  set_driving_cell {*}$arguments
+}
+set paths {}
+set handle [open $out/views/$view_name.clocks a]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  lassign [register_span $name $corner $mode] rise_min rise_max fall_min fall_max
+  lassign [dict get $ideal_loads $name] rise_ideal fall_ideal
+  lassign [clock_load_arrival $name] rise_driven fall_driven
+  set rise_drive [expr {$rise_driven - $rise_ideal}]
+  set fall_drive [expr {$fall_driven - $fall_ideal}]
+  set span [list [expr {$rise_min - $rise_drive}] [expr {$rise_max - $rise_drive}] \
+    [expr {$fall_min - $fall_drive}] [expr {$fall_max - $fall_drive}]]
+  lappend paths --path $name {*}$span
+  puts $handle [format "path %s %.4f %.4f %.4f %.4f" $name {*}$span]
+  puts $handle [format "load %s %.4f %.4f" $name $rise_ideal $fall_ideal]
+}
+close $handle
+foreach lib [glob $out/views/$view_name.lib $out/views/${view_name}_budget.lib] {
+  if {[file exists $lib]} {
+    puts [exec python3 flow/clock_tree_paths.py --lib $lib {*}$paths]
+  }
 }

@@ -68,9 +68,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 
 # STRICTER ANTENNA DECK
 # Up to two rounds of diodes where the stricter deck flags gates on the
-# routed layout, then the deck once more. Gates that remain are left to the
-# project's antenna check (run 038: eight gates at the top in release 1.2).
+# routed layout, each followed by the deck. Gates that remain are left to
+# the project's antenna check (release 1.2: eight gates at the top).
 set handle [open $out/8_final_strict_antenna.txt w]
+set diode_pins {}
 for {set round 0} {$round < 3} {incr round} {
   write_def $out/8_antenna.def
   if {[lindex [stream_layout $out/8_antenna.def $out/8_antenna.gds] 0]} {
@@ -86,10 +87,22 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $gates] || $round == 2} {
     break
   }
-  set targets [antenna_targets $gates]
-  foreach target $targets {
+  # A pin that already has a diode of this stage gets no second one. An
+  # SRAM input whose own Metal2 nearly fills the ratio stays flagged with its
+  # diode, which the router joins on Metal3 (run 038).
+  set targets {}
+  foreach target [antenna_targets $gates] {
     lassign $target inst_name pin net
+    if {[dict exists $diode_pins $inst_name/$pin]} {
+      puts $handle "  $inst_name/$pin ([$net getName]) has a diode already"
+      continue
+    }
+    dict set diode_pins $inst_name/$pin 1
+    lappend targets $target
     puts $handle "  diode at $inst_name/$pin ([$net getName])"
+  }
+  if {![llength $targets]} {
+    break
   }
   add_strict_diodes $targets $round
 }

@@ -273,3 +273,4 @@ check: $(PART)/4_place.odb $(TOP)/4_place.odb
 clean:
 	rm -rf $(PART) $(TOP)
 include flow/handoff.mk
+include flow/pictures.mk

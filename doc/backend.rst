@@ -198,6 +198,32 @@ Cells that were placed are locked, the new and resized ones are legalized, and e
 An incremental global route and a detailed route in the finishing session then mend those nets.
 Then up to three rounds of diodes and rerouting run while any antenna violation is left, since the detailed route's own round can leave nets that its reroute breaks again (run 017).
 
+The stricter antenna deck runs next, on a GDS streamed from the routed database (``flow/strict_antenna.tcl``).
+The kit's deck credits a gate with any diode on its net, even one that only a higher metal joins, and the flow's ``check_antennas`` counts the driver's diffusion as well, so neither sees a long wire on a low metal whose protection joins it higher up.
+The stricter copy, which the Makefile makes from the kit's deck at run time (``build/strict_antenna.drc``), counts a layer's area as protected only where a diode joins the net at or below that layer, and never credits a driver.
+
+* The deck's report is read by ``flow/antenna_gates.py``, which lists each flagged gate once at its worst cumulative ratio.
+  The deck reports a gate in the frame of the cell that holds the whole fault, so a gate that the partition alone breaks appears in the partition's cell, and the partition's own finishing repairs it.
+* Each gate in the level's own cell gets one ``sg13g2_antennanp`` beside the input pin that leads to it.
+  At a standard cell that is its nearest input pin.
+  At an SRAM, whose pins stand in one row with the input gates up to 40 um behind them, every input pin within 1 um in x of the nearest gets one.
+  Inside a partition it is the partition's input pin whose net reaches the gate, found from the partition's own database.
+* The diodes are legalized with every other cell held, their nets lose their wires and are routed again, and the deck runs once more.
+  Up to two rounds of diodes are made, no pin gets a second one, and the gates that remain are left to the project's antenna check, which runs the same deck on each level's final GDS.
+* Each round's figures go to ``8_final_strict_antenna.txt``.
+  One run of the deck took about 3 minutes on the partition and 12 to 15 minutes on the top (run 038, 4 and 6 threads).
+
+The diodes do not clear an SRAM input whose own Metal2 nearly fills the ratio.
+The SRAM's LEF gives 13.7 um2 of Metal2 on such a pin, about 188 times the gate polygon that the deck flags, which leaves room for about 4.5 um of Metal2 outside it.
+The router reaches the pin on Metal2 from some 13 um away and joins the diode, like the tie cell, by Metal3, so the deck counts no protection up to Metal2 (run 038: the time-plan SRAM's ``B_ADDR[6]`` at 269.1 and a window SRAM's address input at 237.9 stayed).
+A repair would need the last stretch to the pin on Metal3 with a via down at the pin, or a diode joined on Metal2, which the flow cannot ask of the router today.
+
+On release 1.2 the deck flagged eight gates on the top's GDS, where the kit's deck and sign-off passed (run 036).
+Six lie in the top's own cell: two hold cells on the ``apb_pwdata[16]`` and ``[17]`` input nets and one on a time-plan input, two inputs of the time-plan SRAM, and a relay buffer, at cumulative ratios of 200.2 to 269.1 up to Metal3 or Metal4.
+The seventh is a partition gate behind ``smp_data[24]`` of partition 0 (51.1 up to Metal3, 230.2 up to Metal4).
+The top's wire to that pin runs on Metal4 from the relay of partition 1, and the block diode beside the pin was legalized 69 um away, in the strip, where it joins the net only on Metal5; a diode at the pin in finishing clears it.
+The eighth lies in the partition's own cell, and so in all four partitions: an input of a window SRAM at 237.9 up to Metal2.
+
 Each port's net then takes the port's name.
 A port buffer leaves the driver's net with the port's name, and Verilog takes a net named as a port for the port itself, so the netlist drove each such output twice (run 014).
 
@@ -323,6 +349,14 @@ Hand-off views
 The partition's Liberty and abstract are copies of the views that the top was built with.
 The top's are written by ``flow/views.tcl`` in the same way, one corner a session from ``8_final.odb`` with its nominal SPEF.
 
+* Each Liberty view, the partition's and the top's, carries on every clock pin the earliest and latest register arrival of that clock as its min and max clock tree paths, for both edges, counted from the pin.
+  ``write_timing_model`` gets them wrong in two ways.
+  It leaves the SDC's cell derates (0.95 early, 1.05 late) out of the paths, so the partition's ``clk_smp`` read 1.965 / 2.204 ns at the slow corner where its registers' late arrivals lie at 2.108 / 2.315 ns; without the derates the same session reads 1.962 / 2.208 ns.
+  At the top it ends each path at a partition's clock pin and leaves out the partition's own tree, so ``clk_rpt`` read 1.167 / 1.399 ns against 3.87 ns of insertion in flat timing (run 036).
+  ``flow/views.tcl`` therefore measures the late arrivals at every register clock pin, adds each partition's figures from its views stage to the arrival at its pin, and ``flow/clock_tree_paths.py`` writes them into the view in place of the model's.
+  The paths count from the pin with the driving cell of the SDC left out, as every other arc of the model does.
+  The chip's own tree drives the pin, and its delay into the pin's capacitance (0.0895 pF on ``pclk`` at the top) falls to the chip, which is why flat timing, with a ``sg13g2_buf_4`` at every clock port, reads the ``pclk`` registers 0.20 ns later at the slow corner.
+  ``checks/lib_clocks.py`` compares the views with flat timing within 0.05 ns.
 * ``flow/handoff_extract.tcl`` extracts each finished layout once, with the kit flow's rules, and writes the nominal figures as ``typ`` and the same scaled by 1.12 and 0.88 as ``slow`` and ``fast``.
 * ``write_abstract_lef`` writes no antenna figures, so ``flow/handoff_lef.py`` adds them to each signal pin of the abstract.
   From the finished database it sums the gate and diffusion areas that the cells' LEF gives for the pins on the port's net, and the net's metal and cut area on each layer.

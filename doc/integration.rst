@@ -199,5 +199,5 @@ Open items and what was not checked
 * The stricter antenna deck, run on release 1.2's top GDS, flags 8 gates that the kit's deck and sign-off pass (README); no diodes were added for them.
 * The Liberty models cover mode ``func`` only. Since run 035 they rest on the extraction scaled as sign-off scales it at the slow and fast corners, and on the nominal one at typical.
 * DRC density was not checked.
-* Pulses on ``rst_n`` of any width are specified and tested (Tukums-BPD interface, "Short rst_n pulses"); pulses on ``presetn`` and ``rst_ncr_n`` shorter than one period of their clock were not verified.
+* Pulses of any width on ``rst_n``, ``presetn`` and ``rst_ncr_n`` are specified (Tukums-BPD interface, "Short rst_n pulses", "Short presetn pulses" and "Short rst_ncr_n pulses") and tested in the top testbench's ``resets`` run, down to 0.5 ns, in mid-traffic and with an access in the first cycle after each pulse. Sign-off runs the same bench on the synthesized and the final netlists as well (run 038: 22 of 22 gate-level runs passed on release 1.2's netlists).
 * IR drop was analysed for each level with ideal supplies at its pins, and the chip grid was not modelled.

@@ -55,4 +55,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 036  035-clock-eco                 4     bpd_top   sign-off        +0.336    0         +0.105             0         0        861,630              reset tree sized in the shift ECO; record failed then recorded; flat timing PASS, 0 misses
 037  035-clock-eco                 4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,240              release 1.2: make signoff on run 036 build, SIGNOFF PASS; release run PASS
 037  035-clock-eco                 4     bpd_top   sign-off        +0.336    0         +0.105             0         0        861,630              release 1.2: SIGNOFF PASS, release run PASS; all project checks pass, flat timing 0 misses
+038  038-antenna-and-clock-paths   4     bpd_part  finish          -         -         -                  0         -        -                    run 035 layout, stricter deck: window SRAM input 237.9 left after 4 diodes; views within 0.045 ns
+038  038-antenna-and-clock-paths   4     bpd_top   finish          -         -         -                  0         -        -                    run 035 layout, stricter deck: 6 of 7 gates cleared by diodes, time-plan SRAM B_ADDR[6] 269.1 left
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -127,8 +127,9 @@ check-antenna: check-antenna-bpd_part check-antenna-bpd_top
 check-antenna-bpd_part check-antenna-bpd_top: check-antenna-%: $(BUILD)/strict_antenna.drc flow/antenna_gates.py
 	@mkdir -p $(ANTENNA_CHECK); rm -f $(ANTENNA_CHECK)/$*.lyrdb
 	@test -f $(BUILD)/$*/8_final.gds || { echo "CHECK antenna_$*: FAIL no $(BUILD)/$*/8_final.gds"; exit 1; }
-	@start=$$(date +%s); $(KLAYOUT) -b -r $(BUILD)/strict_antenna.drc -rd input=$(BUILD)/$*/8_final.gds -rd topcell=$* \
-	  -rd report=$(ANTENNA_CHECK)/$*.lyrdb -rd threads=$(THREADS) -rd log=$(ANTENNA_CHECK)/$*.log \
+	@start=$$(date +%s); $(KLAYOUT) -b -r $(BUILD)/strict_antenna.drc -rd input=$(abspath $(BUILD)/$*/8_final.gds) \
+	  -rd topcell=$* -rd report=$(abspath $(ANTENNA_CHECK)/$*.lyrdb) -rd threads=$(THREADS) \
+	  -rd log=$(abspath $(ANTENNA_CHECK)/$*.log) \
 	  > $(ANTENNA_CHECK)/$*.out 2>&1 || { echo "CHECK antenna_$*: FAIL deck stopped, see $(ANTENNA_CHECK)/$*.out"; exit 1; }; \
 	echo "antenna_$*: deck took $$(( $$(date +%s) - start )) s"
 	@$(PYTHON) flow/antenna_gates.py --report $(ANTENNA_CHECK)/$*.lyrdb --name antenna_$* > $(ANTENNA_CHECK)/$*.txt; \

@@ -31,6 +31,9 @@ proc stream_layout {def gds} {
 # be read is an error.
 proc strict_antenna_gates {gds report} {
   global top
+  # KLayout takes a relative report path from the input's folder.
+  set gds [file normalize $gds]
+  set report [file normalize $report]
   set deck $::env(BUILD_DIR)/strict_antenna.drc
   if {![file exists $deck]} {
     error "no stricter antenna deck at $deck"

@@ -57,4 +57,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 037  035-clock-eco                 4     bpd_top   sign-off        +0.336    0         +0.105             0         0        861,630              release 1.2: SIGNOFF PASS, release run PASS; all project checks pass, flat timing 0 misses
 038  038-antenna-and-clock-paths   4     bpd_part  finish          -         -         -                  0         -        -                    run 035 layout, stricter deck: window SRAM input 237.9 left after 4 diodes; views within 0.045 ns
 038  038-antenna-and-clock-paths   4     bpd_top   finish          -         -         -                  0         -        -                    run 035 layout, stricter deck: 6 of 7 gates cleared by diodes, time-plan SRAM B_ADDR[6] 269.1 left
+039  040-release-1.3               4     bpd_part  finish          -         -         -                  0         -        -                    make signoff from empty at 479d96a: stopped on the antenna deck's relative report path
+040  040-release-1.3               4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,259              release 1.3 from empty at ebc1455: SIGNOFF PASS, release run PASS; stricter deck 1 gate (237.9)
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

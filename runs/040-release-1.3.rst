@@ -29,6 +29,7 @@ partition to GDS                1,756
 partition views                 1,807
 partition antenna check         2,078
 partition sign-off              2,520
+top to GDS                      8,447
 ==============================  ==================
 
 The partition's stages took as long as run 035's, plus the stricter deck: its finishing ran the deck twice and put four diodes on the window SRAM's address row.
@@ -58,3 +59,34 @@ stricter antenna deck             1 gate, 237.9 (window SRAM input)
 
 The partition's sign-off figures equal run 035's: the diodes change no timing path.
 Its ``record`` check passed, so nothing was recorded, and ``make release-bpd_part``, started beside the top's flow, ended ``SIGNOFF PASS`` in 333 s.
+
+The top's stages took 6,640 s after the partition's views, finishing 3,039 s of it (run 035: 1,014 s), since the deck ran twice at about 14 and 18 minutes (8 threads, beside the partition's sign-off and release run) and the diodes' nets were routed again.
+Its layout is not run 036's: the timing ECO added or resized 20 cells where run 038's copy of run 036's stages did 15.
+The deck flagged four gates in the top's own cell, all on Metal3 up to 205.9, and one round of eight diodes cleared them; only the partition's own gate remains:
+
+::
+
+    round 0: 4 gates
+      gate 292.315 219.108 205.9 Ant.b_Metal3      time-plan SRAM, A_DIN[15] row
+      gate 618.375 219.108 205.1 Ant.b_Metal3      time-plan SRAM, A_DIN[27] row
+      gate 106.765 348.560 202.7 Ant.b_Metal3      hold cells on apb_pwdata[19] and [17]
+      gate 104.845 344.995 201.0 Ant.b_Metal3
+    round 1: 0 gates
+    stricter antenna deck: 0 gates, 1 more in other cells, 1062 s
+
+The top's sign-off then failed ``slack`` and ``record``; the other 28 checks passed, DRC (926 s) and LVS (817 s) among them:
+
+::
+
+    FAIL  slack        38 of 39 items passed, 131 s
+            fail setup/func/slow_1p08V_125C: -0.64754 ns (at least 0), u_matcher/g_lane[0].h1_carrier[2]_reg/Q
+            to u_matcher/g_lane[0].h2_count_late[16]_reg/D; 16 of 15045 endpoints miss, by 4.347 ns in all
+    FAIL  record       17 of 19 items passed
+            fail excepted_endpoints: 15236, recorded as 15229 (within 0.02)
+    SIGNOFF FAIL bpd_top (not signed off): 28 passed; failed: slack, record
+
+The failing path is the matcher's: 8.6 ns of logic from ``h1_carrier[2]`` through four fanout buffers (two of them ``sg13g2_buf_2``, 0.50 and 0.60 ns each) and some twenty NAND stages, against +0.336 ns on release 1.2's layout.
+The RTL is unchanged, but the views that its placement, repair and tree read now carry other clock tree paths, and the tree builder takes those as the partitions' insertion delay, so every stage from placement on moved.
+That is our reading of the change, not a measured cause: the stages were not compared one by one.
+Release 1.3 is therefore not signed off; the flow's fix to the views stands, and the matcher path needs its own repair (a wider setup margin at placement, or sizing the fanout chain in finishing) before the next release run.
+The project's checks of this run were still running when this record was written.

@@ -59,4 +59,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 038  038-antenna-and-clock-paths   4     bpd_top   finish          -         -         -                  0         -        -                    run 035 layout, stricter deck: 6 of 7 gates cleared by diodes, time-plan SRAM B_ADDR[6] 269.1 left
 039  040-release-1.3               4     bpd_part  finish          -         -         -                  0         -        -                    make signoff from empty at 479d96a: stopped on the antenna deck's relative report path
 040  040-release-1.3               4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,259              release 1.3 from empty at ebc1455: SIGNOFF PASS, release run PASS; stricter deck 1 gate (237.9)
+040  040-release-1.3               4     bpd_top   sign-off        -0.648    -4.347    +0.114             0         0        861,920              slack fails on 16 matcher endpoints, record fails; 28 checks pass; stricter deck 0 own gates
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -89,4 +89,13 @@ The failing path is the matcher's: 8.6 ns of logic from ``h1_carrier[2]`` throug
 The RTL is unchanged, but the views that its placement, repair and tree read now carry other clock tree paths, and the tree builder takes those as the partitions' insertion delay, so every stage from placement on moved.
 That is our reading of the change, not a measured cause: the stages were not compared one by one.
 Release 1.3 is therefore not signed off; the flow's fix to the views stands, and the matcher path needs its own repair (a wider setup margin at placement, or sizing the fanout chain in finishing) before the next release run.
-The project's checks of this run were still running when this record was written.
+The project's antenna check, beside the top's sign-off, ran the deck on both levels' final GDS (partition 270 s, top 1,444 s):
+
+::
+
+    CHECK antenna_bpd_part: FAIL 1 gates flagged, worst ratio 237.9
+    GATE bpd_part 402.140 568.370 237.9 Ant.b_Metal2
+    CHECK antenna_bpd_top: FAIL 1 gates flagged, worst ratio 237.9
+
+So the top's GDS went from eight flagged gates (run 036) to one, the partition's own window SRAM input, which stands in all four partitions.
+The four-state simulation passed; the scan shift, flat timing, Liberty clock and hold-buffer checks were still running when this record was written, so their figures for release 1.3 are not given here.

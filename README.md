@@ -11,7 +11,7 @@ Close views of the same layout: [column](runs/pictures/bpd_top_release_column_03
 
 **Status: signed off. Release 1.2 is the build of run 036 (commit `86b6be1`), and `make signoff` on it (run 037, commit `b40886f`) ends `SIGNOFF PASS` at both levels with every project check of that release passing.** The partition passes 29 checks and the top 30, DRC and LVS among them, in that run and in both release runs (`make -j2 release`: partition 501 s, top 963 s). `signoff/pending` is empty. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.3 is being built. Its flow adds a stricter antenna deck to finishing and to the project's checks, sets the Liberty views' clock tree paths to the block's register arrivals, and corrects flat timing, whose fast sessions had read the slow corner's SPEF (run 038). Its first `make signoff` from empty (run 039, commit `479d96a`) stopped at the partition's finishing on a relative report path of the antenna deck. Run 040 is the same from empty at commit `ebc1455`, the fix: the partition ends `SIGNOFF PASS` (29 checks, setup +0.195 ns, hold +0.069 ns) and its release run passes; the top reached GDS after 8,447 s with none of its own gates left under the stricter deck. The top's sign-off fails `slack` and `record` (28 checks pass, DRC and LVS among them): setup in `func` at the slow corner reads -0.648 ns on 16 matcher endpoints (`u_matcher/g_lane[0].h1_carrier[2]_reg` to `h2_count_late[16]_reg`, a logic path of 8.6 ns behind a chain of four fanout buffers), where release 1.2 had +0.336 ns. The top's layout moved with the new views, whose clock tree paths the tree builder reads for the partitions' pins, and that path's repair came out worse; release 1.3 is therefore not signed off, and release 1.2 stays the signed-off release.
+Release 1.3 is being built. Its flow adds a stricter antenna deck to finishing and to the project's checks, sets the Liberty views' clock tree paths to the block's register arrivals, and corrects flat timing, whose fast sessions had read the slow corner's SPEF (run 038). Its first `make signoff` from empty (run 039, commit `479d96a`) stopped at the partition's finishing on a relative report path of the antenna deck. Run 040 is the same from empty at commit `ebc1455`, the fix: the partition ends `SIGNOFF PASS` (29 checks, setup +0.195 ns, hold +0.069 ns) and its release run passes; the top reached GDS after 8,447 s with none of its own gates left under the stricter deck. The top's sign-off fails `slack` and `record` (28 checks pass, DRC and LVS among them): setup in `func` at the slow corner reads -0.648 ns on 16 matcher endpoints (`u_matcher/g_lane[0].h1_carrier[2]_reg` to `h2_count_late[16]_reg`, a logic path of 8.6 ns behind a chain of four fanout buffers), where release 1.2 had +0.336 ns. The top's layout moved with the new views, whose clock tree paths the tree builder reads for the partitions' pins, and that path's repair came out worse; release 1.3 is therefore not signed off, and release 1.2 stays the signed-off release. The stricter deck on run 040's final GDS flags one gate at each level, the partition's own window SRAM input at 237.9 (in all four partitions), where run 036's top had eight.
 
 - Run 036 is `make signoff` on run 035's build, restarted at the top's shift ECO, so release 1.2 was not made from an empty `build/` at its own commit: run 035 was, at `8e5f482`, which differs only in the top's shift ECO and finishing margin.
 - Wall time of `make signoff` from empty at 8 threads: 1 h 59 min for run 035, alone on a 15-core, 48 GB machine; a clean checkout of `d612661` on another machine of the same size took 3 h 46 min, with the top's detailed route and finishing each about twice as long.

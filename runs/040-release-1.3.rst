@@ -98,4 +98,7 @@ The project's antenna check, beside the top's sign-off, ran the deck on both lev
     CHECK antenna_bpd_top: FAIL 1 gates flagged, worst ratio 237.9
 
 So the top's GDS went from eight flagged gates (run 036) to one, the partition's own window SRAM input, which stands in all four partitions.
-The four-state simulation passed; the scan shift, flat timing, Liberty clock and hold-buffer checks were still running when this record was written, so their figures for release 1.3 are not given here.
+The four-state simulation and the scan shift passed.
+Flat timing failed on the same matcher paths (``func`` setup -0.934 ns at the slow corner, TNS -9.028 ns; hold +0.104 ns at the fast corner; insertion 4.00 / 3.95 ns for ``clk_smp`` / ``clk_rpt``, slow).
+The Liberty check passed on this run's views: ``CHECK lib_clocks: PASS (128 clock tree paths within 0.050 ns at slow and fast, typ not compared)``.
+The hold-buffer and target checks were still running when this record was written.

@@ -25,7 +25,9 @@ proc eco_snapshot {} {
 }
 
 # Timing sessions of the ECO: both corners on the routed layout's extraction.
-proc eco_timing {mode} {
+# With estimate 0 no net gets a placement estimate, so a repair that only
+# resizes keeps each net's extracted wire (see finish.tcl).
+proc eco_timing {mode {estimate 1}} {
   global out place_dont_use
   read_timing {slow fast} [expr {$mode eq "shift" ? "_shift_budget" : "_budget"}]
   set ::clock_tree_built 1
@@ -37,7 +39,9 @@ proc eco_timing {mode} {
   # from placement they keep their wire, where the default wire-load model
   # would drop it (run 021: a new fanout buffer looked fast and came out
   # 0.6 ns slow).
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $out/7_route_$corner.spef
   }

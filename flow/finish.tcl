@@ -36,15 +36,34 @@ if {[llength $eco_swaps]} {
 # buffer that repair_design added for fanout came out 0.6 ns slower than it
 # had estimated (run 021). Placed cells stay where they are, new and resized
 # ones are legalized, and the nets they touch are routed again.
+# Where finish_eco_setup_routed is set, the sizing reads no placement
+# estimate: a resized cell keeps its pins, so its nets keep their extracted
+# wire. With the estimate, each resized net lost its routed wire to a
+# placement estimate, and the top's sizing read +0.338 ns where the routed
+# result gave -0.934 (run 040: the matcher's fanout buffers from
+# g_lane[0].h1_carrier[2] drive 0.11 to 0.16 pF of routed wire each, and
+# the repair left two of them at sg13g2_buf_2). The estimate comes back
+# after the sizing, for the hold cells' new nets.
 if {![info exists finish_eco_setup_margin]} {
   set finish_eco_setup_margin 0.05
 }
+if {![info exists finish_eco_setup_routed]} {
+  set finish_eco_setup_routed 0
+}
 if {$finish_eco_hold_margin ne {}} {
-  eco_timing func
+  eco_timing func [expr {!$finish_eco_setup_routed}]
   report_check_types -max_slew -max_capacitance -violators
   set snapshot [eco_snapshot]
   eco_route_start
   repair_timing -setup -setup_margin $finish_eco_setup_margin -sequence sizeup -skip_pin_swap
+  if {$finish_eco_setup_routed} {
+    puts "timing ECO: setup after sizing on the routed wire"
+    report_worst_slack -max -digits 3
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/7_route_$corner.spef
+    }
+  }
   repair_timing -hold -hold_margin $finish_eco_hold_margin -skip_pin_swap
   eco_repair_electrical
   lassign [eco_release $snapshot] cells nets

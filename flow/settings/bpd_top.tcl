@@ -113,3 +113,7 @@ set eco_reset_margin 0.3                 ;# reset tree sizing in the shift ECO, 
 # +0.143 ns on its own reading, and sign-off read -0.078 ns on the same
 # endpoint (run 032), so it repairs to a wider margin at the top.
 set finish_eco_setup_margin 0.3
+# The sizing there keeps each resized net's extracted wire (see finish.tcl).
+# The partition keeps the placement estimate: its finishing resizes one cell
+# (run 040) and it signs off at +0.195 ns.
+set finish_eco_setup_routed 1

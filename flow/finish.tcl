@@ -4,6 +4,32 @@ source flow/strict_antenna.tcl
 
 read_db $out/7_eco_shift.odb
 
+# SRAM PIN APPROACH
+# The stricter deck on the incoming layout; each flagged SRAM input gets a
+# Metal2 obstruction below it (block_metal2_approach), and the next detailed
+# route takes its net in over a higher metal. On run 040's partition this
+# cleared the window SRAM's A_BIST_ADDR[5] (237.9), which two rounds of
+# diodes had left, with a Metal2 stub of 0.55 um at the pin (run 042).
+set handle [open $out/8_final_strict_antenna.txt w]
+write_def $out/8_antenna.def
+if {[lindex [stream_layout $out/8_antenna.def $out/8_antenna.gds] 0]} {
+  puts "finish: GDS for the stricter antenna deck not written"
+  exit 1
+}
+set gates [strict_antenna_gates $out/8_antenna.gds $out/8_antenna_routed.lyrdb]
+puts $handle "routed: [llength $gates] gates"
+set sram_targets {}
+foreach target [antenna_targets $gates] {
+  lassign $target inst_name pin net
+  set master [[[ord::get_db_block] findInst $inst_name] getMaster]
+  if {[$master isBlock] && [$master getName] ni $blocks} {
+    lappend sram_targets $target
+    puts $handle "  Metal2 obstructed below $inst_name/$pin ([$net getName])"
+  }
+}
+set approach_pending [expr {[llength $sram_targets] ? [block_metal2_approach $sram_targets] : 0}]
+flush $handle
+
 # ECO
 # Swaps listed for the level, each in place and no wider than the cell it
 # replaces, and a detailed route that mends the nets on the swapped pins.
@@ -19,7 +45,7 @@ foreach {name master_name} $eco_swaps {
   puts "ECO: $name [[$inst getMaster] getName] to $master_name"
   $inst swapMaster $master
 }
-if {[llength $eco_swaps]} {
+if {[llength $eco_swaps] || ($approach_pending && $finish_eco_hold_margin eq {})} {
   check_placement -verbose
   detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -89,7 +115,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # Up to two rounds of diodes where the stricter deck flags gates on the
 # routed layout, each followed by the deck. Gates that remain are left to
 # the project's antenna check (release 1.2: eight gates at the top).
-set handle [open $out/8_final_strict_antenna.txt w]
 set diode_pins {}
 for {set round 0} {$round < 3} {incr round} {
   write_def $out/8_antenna.def

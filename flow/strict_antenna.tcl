@@ -198,3 +198,55 @@ proc add_strict_diodes {targets round} {
   detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
   puts "stricter antenna deck: $cells diodes placed, $nets nets routed again"
 }
+
+# An SRAM input whose own Metal2 nearly fills the ratio stays flagged with
+# a diode beside it: the router reaches the pin on Metal2 from beyond the
+# halo and joins the diode on Metal3, so nothing protects the gate up to
+# Metal2 (run 040: a window SRAM's A_BIST_ADDR[5], 237.9, with 12.7 um of
+# Metal2 below the pin). A Metal2 obstruction in the pin's own column, from
+# beyond the halo to 0.8 um short of the macro's edge, leaves the router a
+# higher metal to bring the net in on and a Metal2 stub to the pin. It is
+# no wider than the pin, so the neighbouring pins' columns stay open. The
+# router reads obstructions only at its first run in a session (one made
+# after it was routed through, run 042), so the obstructions go in ahead of
+# finishing's first detailed route, which routes the nets again. Returns
+# the count of pins.
+proc block_metal2_approach {targets} {
+  global halo
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer Metal2]
+  set reach [expr {round(($halo + 2.0) * $scale)}]
+  set short [expr {round(0.8 * $scale)}]
+  eco_route_start
+  set count 0
+  foreach target $targets {
+    lassign $target inst_name pin net
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set macro [$inst getBBox]
+    if {[$box yMin] == [$macro yMin]} {
+      set y0 [expr {[$macro yMin] - $reach}]
+      set y1 [expr {[$macro yMin] - $short}]
+    } elseif {[$box yMax] == [$macro yMax]} {
+      set y0 [expr {[$macro yMax] + $short}]
+      set y1 [expr {[$macro yMax] + $reach}]
+    } else {
+      puts "stricter antenna deck: $inst_name/$pin lies on no horizontal edge, no obstruction"
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # Reconnecting the pin marks the net for the incremental global route.
+    $iterm disconnect
+    $iterm connect $net
+    puts "stricter antenna deck: Metal2 obstructed below $inst_name/$pin ([$net getName])"
+    incr count
+  }
+  global_route -end_incremental
+  return $count
+}

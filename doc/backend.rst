@@ -192,6 +192,12 @@ Global-route parasitics put the clock trunks' wire delays at twice the extracted
 * Finishing then repairs setup (0.05 ns margin, 0.3 ns at the top, by sizing only) and hold (0.1 ns margin) in mode ``func`` on the same SPEFs, and mends each pin over its capacitance or slew limit at the driver of its net: a buffer or another cell takes the next drive strength, and a macro output gets a buffer beside its pin.
 
 A net that a repair changes loses its extracted parasitics and is estimated from placement.
+At the top the sizing for setup is the exception (``finish_eco_setup_routed``): it runs before any net is estimated, so a resized cell, which keeps its pins, keeps its nets' extracted wire.
+With the estimate, each resized net lost its routed wire: on run 040's layout the sizing read +0.338 ns on the matcher's worst paths, where the routed result gave -0.934 ns, because the fanout buffers behind ``u_matcher/g_lane[0].h1_carrier[2]_reg`` drive 0.11 to 0.16 pF of routed wire each and the repair left two of them at ``sg13g2_buf_2``.
+On the routed wire the same repair resized 28 cells, those four buffers to ``sg13g2_buf_4`` and ``sg13g2_buf_8`` among them, and read +0.332 ns (run 042).
+The nets are routed again after the sizing, and on that layout they came out 0.014 to 0.047 pF heavier than before, so the routed result read -0.139 ns in the flow's timing and +0.125 ns in sign-off's (run 042); a second round of sizing on a new extraction would need the extraction in a session of its own (see above) and is not made.
+The estimate comes back after the sizing, for the hold cells' new nets.
+The partition keeps the estimate for its sizing, which resized one cell in run 040.
 ``repair_design`` is not used here: it estimates every net afresh, so it missed two port buffers with 1 mm of wire behind them, and a ``buf_1`` that it added for fanout came out 0.6 ns slower than it had estimated (run 021).
 Buffers are never removed, since every port needs its own.
 Cells that were placed are locked, the new and resized ones are legalized, and every net whose pins changed loses its wires.
@@ -216,7 +222,13 @@ The stricter copy, which the Makefile makes from the kit's deck at run time (``b
 The diodes do not clear an SRAM input whose own Metal2 nearly fills the ratio.
 The SRAM's LEF gives 13.7 um2 of Metal2 on such a pin, about 188 times the gate polygon that the deck flags, which leaves room for about 4.5 um of Metal2 outside it.
 The router reaches the pin on Metal2 from some 13 um away and joins the diode, like the tie cell, by Metal3, so the deck counts no protection up to Metal2 (run 038: the time-plan SRAM's ``B_ADDR[6]`` at 269.1 and a window SRAM's address input at 237.9 stayed).
-A repair would need the last stretch to the pin on Metal3 with a via down at the pin, or a diode joined on Metal2, which the flow cannot ask of the router today.
+The gate at 237.9 is the window SRAM's ``A_BIST_ADDR[5]``, whose net is a tie cell's, with 12.7 um of Metal2 below the pin (run 040).
+
+Finishing therefore runs the deck once more on the incoming routed layout, before anything else, and puts a Metal2 obstruction below each flagged SRAM input (``block_metal2_approach``): in the pin's own column, no wider than the pin so that its neighbours' columns stay open, from beyond the halo to 0.8 um short of the macro's edge.
+The nets lose their wires, and the stage's first detailed route, the timing ECO's, takes them in over Metal3 with a Metal2 stub to the pin.
+The order matters: the router reads obstructions only at its first run in a session, and an obstruction made after it had run was routed straight through (run 042).
+On run 040's partition the obstructions below ``A_BIST_ADDR[5]``, ``A_ADDR[5]``, ``A_BIST_ADDR[2]`` and ``A_BIST_ADDR[4]`` left a stub of 0.55 um at the pin and no gate for the deck (run 042, 4 threads); the same stage with diodes alone had left the gate at 237.9 after two rounds.
+The extra run of the deck costs about 4 minutes on the partition and 14 to 18 minutes on the top.
 
 On release 1.2 the deck flagged eight gates on the top's GDS, where the kit's deck and sign-off passed (run 036).
 Six lie in the top's own cell: two hold cells on the ``apb_pwdata[16]`` and ``[17]`` input nets and one on a time-plan input, two inputs of the time-plan SRAM, and a relay buffer, at cumulative ratios of 200.2 to 269.1 up to Metal3 or Metal4.

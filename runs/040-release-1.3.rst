@@ -88,6 +88,7 @@ The top's sign-off then failed ``slack`` and ``record``; the other 28 checks pas
 The failing path is the matcher's: 8.6 ns of logic from ``h1_carrier[2]`` through four fanout buffers (two of them ``sg13g2_buf_2``, 0.50 and 0.60 ns each) and some twenty NAND stages, against +0.336 ns on release 1.2's layout.
 The RTL is unchanged, but the views that its placement, repair and tree read now carry other clock tree paths, and the tree builder takes those as the partitions' insertion delay, so every stage from placement on moved.
 That is our reading of the change, not a measured cause: the stages were not compared one by one.
+Run 042 measured the cause afterwards, and it was not this: the path was already -0.661 ns on run 040's routed top, and finishing's sizing, reading the resized nets on placement estimates, made it -0.934 ns in the flow's timing (record of runs 041 to 043).
 Release 1.3 is therefore not signed off; the flow's fix to the views stands, and the matcher path needs its own repair (a wider setup margin at placement, or sizing the fanout chain in finishing) before the next release run.
 The project's antenna check, beside the top's sign-off, ran the deck on both levels' final GDS (partition 270 s, top 1,444 s):
 

@@ -60,4 +60,9 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 039  040-release-1.3               4     bpd_part  finish          -         -         -                  0         -        -                    make signoff from empty at 479d96a: stopped on the antenna deck's relative report path
 040  040-release-1.3               4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,259              release 1.3 from empty at ebc1455: SIGNOFF PASS, release run PASS; stricter deck 1 gate (237.9)
 040  040-release-1.3               4     bpd_top   sign-off        -0.648    -4.347    +0.114             0         0        861,920              slack fails on 16 matcher endpoints, record fails; 28 checks pass; stricter deck 0 own gates
+041  041-release-1.3               4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,259              release 1.3 from empty at 8a715cf: SIGNOFF PASS, release run PASS; stricter deck 1 gate (237.9)
+041  041-release-1.3               4     bpd_top   sign-off        +0.125    0         +0.114             0         0        861,969              release 1.3: record re-recorded, release run PASS (30); flat -0.139 ns, 1 miss; own gates 0
+042  041-release-1.3               4     bpd_top   finish          +0.125    0         +0.114             0         -        -                    run 040 layout: sizing on routed wire, sign-off slack only; flow timing -0.139 ns
+042  041-release-1.3               4     bpd_part  finish          -         -         -                  0         -        -                    run 040 layout: Metal2 obstruction below the SRAM input, stricter deck 0 gates (was 237.9)
+043  041-release-1.3               4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              from empty at 60cb401: SIGNOFF PASS, antenna check PASS; top stopped in detailed route
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

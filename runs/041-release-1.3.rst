@@ -1,5 +1,5 @@
 ============================================
-Runs 041 to 043: release 1.3 and its repairs
+Runs 041 to 044: release 1.3 and its repairs
 ============================================
 
 Run 040's top missed setup on the matcher's paths after finishing (-0.648 ns in sign-off).
@@ -144,3 +144,19 @@ Its partition ended ``SIGNOFF PASS`` (29 checks, setup +0.195 ns, hold +0.069 ns
 Its views differ from run 041's by about 0.1 ps, from the rerouted tie nets' coupling.
 The run was stopped during the top's detailed route at 19:05, so that run 041's release steps had the machine: it would have ended after the time left for this release.
 Its top, with the extra run of the deck in finishing (14 to 18 minutes), is not built; the next release is made from this commit or a later one.
+
+Run 044: a second round of sizing on release 1.3's top
+======================================================
+
+A stage run on run 041's finished top (8 threads, not a release): the same sizing as finishing's, on ``8_final.odb`` with ``8_final_slow.spef`` and ``8_final_fast.spef`` and no placement estimate, fillers taken out, the nets of the resized cells routed again, fillers put back, and the result extracted in a session of its own.
+
+::
+
+    worst slack max -0.139                       (flow timing of run 041's 8_final)
+    [INFO RSZ-0051] Resized 6 instances: 6 up, 0 up match, 0 down, 0 VT
+    worst slack max 0.313                        (after sizing, on the routed wire)
+    [INFO DRT-0199]   Number of violations = 0.  (16 nets routed again)
+    worst slack max 0.260                        (new extraction, flow timing)
+
+So one more round on a fresh extraction closes flat timing's miss in the flow's own timing (+0.260 ns, setup only; hold, the stricter deck and sign-off were not run on it).
+Finishing can't make that round itself, because an extraction and a detailed route in one session stopped the router (DRT-1010, run 021): it needs the timing ECO and the rest of finishing split into two stages with an extraction between them, which the next release can carry.

@@ -65,4 +65,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 042  041-release-1.3               4     bpd_top   finish          +0.125    0         +0.114             0         -        -                    run 040 layout: sizing on routed wire, sign-off slack only; flow timing -0.139 ns
 042  041-release-1.3               4     bpd_part  finish          -         -         -                  0         -        -                    run 040 layout: Metal2 obstruction below the SRAM input, stricter deck 0 gates (was 237.9)
 043  041-release-1.3               4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              from empty at 60cb401: SIGNOFF PASS, antenna check PASS; top stopped in detailed route
+044  041-release-1.3               4     bpd_top   finish          +0.260    0         -                  0         -        -                    run 041 final: second sizing round on final extraction, 6 cells; flow timing +0.260 ns
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

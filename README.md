@@ -46,7 +46,7 @@ Each figure below names the run that gave it (`runs/`).
 
 Run 041 is release 1.3 (commit `8a715cf`); run 036 is release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open: flat timing's matcher miss (-0.139 ns, `signoff/pending`), which a second round of sizing on a fresh extraction could close, since finishing's reroute made the sized nets 0.014 to 0.047 pF heavier than it had read; the partition's SRAM input at 237.9 under the stricter deck (`signoff/pending`), repaired on main but not in a release; the partition's insertion delay (2.31 ns to its latest `clk_smp` register), over the plan's 1.8 ns share although the block's total is within 5.1 ns; the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells).
+Open: flat timing's matcher miss (-0.139 ns, `signoff/pending`): finishing's reroute made the sized nets 0.014 to 0.047 pF heavier than it had read, and a second round of sizing on run 041's final extraction read +0.260 ns in the flow's timing (run 044, a stage run, not a release); the partition's SRAM input at 237.9 under the stricter deck (`signoff/pending`), repaired on main but not in a release; the partition's insertion delay (2.31 ns to its latest `clk_smp` register), over the plan's 1.8 ns share although the block's total is within 5.1 ns; the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells).
 
 ## Using the repository
 

@@ -30,7 +30,7 @@ TIMED = @start=$$(date +%s); set -e; $(1); echo "$(2) $$(( $$(date +%s) - start 
 
 .PHONY: part-route part-final top-route top-final top-clocks signoff release release-bpd_part release-bpd_top
 .PHONY: all part top part-synth part-floorplan part-pdn part-place part-views \
-  top-synth top-floorplan top-pdn top-place ci ci-flow ci-check ci-check-bad check clean
+  top-synth top-floorplan top-pdn top-place ci ci-flow ci-flow-bad ci-check ci-check-bad check clean
 
 all: part top
 
@@ -248,6 +248,17 @@ ci:
 ci-flow: $(PART)/4_gplace.odb
 	LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) \
 	  $(OPENROAD) -log $(PART)/ci_flow.log flow/check_flow.tcl
+
+# Each case in tests/cases/flow_check must make the flow check fail on the item that its name begins with.
+ci-flow-bad: $(PART)/4_gplace.odb
+	@for case in tests/cases/flow_check/*.tcl; do \
+	  name=$$(basename $$case .tcl); item=$${name%%_*}; \
+	  FLOW_CHECK_CASE=$$case LEVEL=bpd_part BUILD_DIR=$(BUILD) KIT=$(KIT) THREADS=$(THREADS) \
+	    $(OPENROAD) -log $(PART)/ci_flow_$$name.log flow/check_flow.tcl > /dev/null 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep "^FAIL $$item:" $(PART)/ci_flow_$$name.log; then \
+	    echo "$$case: $$item did not fail"; exit 1; \
+	  fi; \
+	done
 
 ci-check: $(PART)/4_place.odb
 	$(OPENROAD) -python flow/check_targets.py --level bpd_part --odb $(PART)/4_place.odb \

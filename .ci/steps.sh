@@ -39,6 +39,7 @@ signoff_step top-function signoff/bpd_top.toml --only lock,design,bench,coverage
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 step part-flow make ci-flow
+step part-flow-bad-input make ci-flow-bad
 signoff_step part-early signoff/bpd_part.toml --early build/bpd_part/4_gplace.odb
 
 # TOP SYNTHESIS

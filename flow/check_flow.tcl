@@ -15,17 +15,28 @@ proc fail {item message} {
 # CONSTRAINTS
 # Every name in the SDC must match an object, and every endpoint must be timed.
 tee -variable sdc_log -quiet {read_constraints func}
+# A bad input for the check itself changes the constraints here.
+if {[info exists ::env(FLOW_CHECK_CASE)]} {
+  source $::env(FLOW_CHECK_CASE)
+}
 set unmatched [regexp -all -line -inline {.*(?:not found|no valid objects).*} $sdc_log]
 foreach line $unmatched {
   fail sdc_names [string trim $line]
 }
 
-check_setup -unconstrained_endpoints > $out/${stage}_unconstrained.rpt
-set handle [open $out/${stage}_unconstrained.rpt]
+set unconstrained_report $out/${stage}_unconstrained.rpt
+if {[info exists ::env(FLOW_CHECK_CASE)]} {
+  set unconstrained_report $out/${stage}_unconstrained_[file rootname [file tail $::env(FLOW_CHECK_CASE)]].rpt
+}
+check_setup -unconstrained_endpoints > $unconstrained_report
+set handle [open $unconstrained_report]
 set report [read $handle]
 close $handle
-if {[regexp {There are (\d+) unconstrained endpoints} $report -> count]} {
-  fail unconstrained "$count endpoints, listed in ${stage}_unconstrained.rpt"
+# OpenSTA words the count as "There is 1 unconstrained endpoint." or "There are N unconstrained endpoints."
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> count]} {
+  fail unconstrained "$count unconstrained, listed in [file tail $unconstrained_report]"
+} elseif {[string trim $report] ne ""} {
+  fail unconstrained "report not understood, see [file tail $unconstrained_report]"
 }
 
 # MACROS

@@ -111,7 +111,8 @@ Resets
 
 The three resets are asynchronous and active low, and each is synchronized inside the block.
 No order is required between them.
-A port takes transfers from the third edge of its clock after its reset is released.
+The sample and readout ports take transfers from the third edge of their clock after ``rst_n`` is released.
+The APB slave takes its first transfer at the fourth ``pclk`` edge after ``presetn`` rises.
 After ``rst_n`` or ``presetn``, plan writes are refused until ``PAGE_STATE`` bit 4 (copy valid) is set, about 8 ``pclk`` cycles later.
 In mode ``shift`` the tester holds all three inactive.
 

@@ -66,7 +66,7 @@ Readout ports
   The write and the read of one word therefore never collide, and their order is fixed.
 * With round-robin input, a sample is in the history at most 32 ``clk_smp`` cycles after the partition takes it (at most 40 after its word is taken on ``s_smp``). Input that fills the partition's buffer can add up to 8 cycles.
   A response to a request captured within that time may hold the old or the new sample of that lane, but once a response has held the new one, later ones never hold the old.
-* A lane never written since reset reads an undefined value.
+* A lane never written since power-up reads an undefined value.
 * ``rdK_valid`` is low in every other cycle, and ``rdK_data`` is then undefined.
 * A request is ignored, with no ``rdK_valid``, while ``rst_n`` is asserted or in the two ``clk_rpt`` cycles after it, and while the partition's ``cfg_clock_en`` is low.
   After ``cfg_clock_en`` rises, the first request taken is given below.
@@ -113,6 +113,7 @@ Bits       Field         Meaning
 =========  ============  =====================================================
 
 Reports leave in the order in which slots close.
+A report leaves within 12 ``clk_smp`` cycles of the edge that takes the ``s_smp`` word which closes its slot, plus two cycles for each report queued ahead of it.
 A report that finds the 32-entry queue full is dropped, and ``DROPPED`` counts it.
 
 APB port
@@ -124,7 +125,7 @@ Accesses to registers held on ``pclk`` and to the plan end in the second access 
 Accesses to registers in the sample domain cross by handshake and end within 16 ``pclk`` cycles.
 ``paddr[1:0]`` are ignored.
 ``apb_penable`` is not read: the slave takes a transfer's setup phase from ``apb_psel`` while it is idle and counts the access phase itself, as APB's fixed order of phases allows.
-An access to an address not listed ends with ``apb_pslverr`` and changes nothing.
+An access to an address not listed ends in its second access cycle with ``apb_pslverr`` and changes nothing.
 
 Registers
 =========
@@ -149,6 +150,8 @@ Address        Name        Access  Domain  Content
 
 Unlisted bits read as zero and are ignored on write.
 A write to a read-only register ends with ``apb_pslverr``.
+In ``PAGE_STATE``, bits [1] and [3] read zero while [0] and [2] are clear, and [3:0] read zero while [4] is low.
+The page state shown is at most 9 ``pclk`` cycles plus 6 ``clk_smp`` cycles old.
 
 Plan entry
 ----------
@@ -170,9 +173,9 @@ After either reset, plan writes are refused until ``PAGE_STATE`` shows the copy 
 Write outcomes
 --------------
 
-* A plan write ends with ``apb_pslverr`` and writes nothing when its page is the active or the pending page, when the ``pclk`` copy of the page state is not valid, while a ``PAGE_SW`` write is waiting for the copy to show it, or when ``valid`` is set with ``half_width`` over 80.
+* A plan write ends with ``apb_pslverr`` and writes nothing when its page is the active or the pending page, when the ``pclk`` copy of the page state is not valid, while a granted ``PAGE_SW`` write is waiting for the copy to show it, or when ``valid`` is set with ``half_width`` over 80.
 * A plan read of either page is always served.
-* A ``PAGE_SW`` write ends with ``apb_pslverr`` when a switch is already pending, or when it names the active page.
+* A ``PAGE_SW`` write ends with ``apb_pslverr`` when a switch is already pending, or when it names the active page, and then changes nothing.
   Otherwise the page becomes pending, and at the next marker it becomes active.
 * A write to ``CARRIER_EN``, ``UW_LO``, ``UW_HI`` or ``SCALE`` is in force in every partition within 64 ``clk_smp`` cycles of its ``apb_pready``.
   Offsets computed in between may use old or new bytes.
@@ -180,7 +183,7 @@ Write outcomes
   When no earlier setting is still waiting on the bus, partition K therefore sees the write exactly 2K ``clk_smp`` cycles after partition 0, and its ``cfg_clock_en`` rises, or its gating timer starts, that much later.
 * While the sample domain is in reset, an access to a sample-domain register ends in its second access cycle with ``apb_pslverr`` and does nothing.
   The sample domain counts as in reset from the fall of ``rst_n`` until the second ``pclk`` edge after its rise.
-  An access already waiting for the sample domain when ``rst_n`` falls ends with ``apb_pslverr``, unless its answer came first.
+  An access already waiting for the sample domain when ``rst_n`` falls ends with ``apb_pslverr`` and does nothing, unless its answer came first.
 * An access whose setup phase begins within 3 ``pclk`` cycles after ``presetn`` rises is served, but may take up to 16 access cycles.
   From the ``pclk`` edge at which the synchronized ``rst_n`` is released, such accesses are served.
 
@@ -192,7 +195,7 @@ Requests                                        Outcome
 ==============================================  =============================================================
 readout and history write, same word            the response holds the writes up to the capture edge
 port A write and port B read                    never the same address, because port A may not write the live pages
-``PAGE_SW`` and a plan write                    the write is refused from the ``PAGE_SW`` access until the copy shows the pending page, and after that whenever it targets the pending page
+a granted ``PAGE_SW`` and a plan write          the write is refused from the ``PAGE_SW`` access until the copy shows the pending page, and after that whenever it targets the pending page
 ``PAGE_SW`` and a marker in the same cycle      the marker sees the switch only when ``PAGE_SW`` was in force before the marker's word; the order is free within 64 ``clk_smp`` cycles of ``apb_pready``
 report and a full queue                         the report is dropped and ``DROPPED`` counts it
 settings write in mid-traffic                   in force within 64 cycles, offsets in between may mix bytes
@@ -211,7 +214,7 @@ A low pulse on ``rst_n`` of any width therefore clears the sample domain exactly
 * every setting returns to zero, so every carrier is disabled and every partition stops its clocks,
 * no page is active, and the open slots and the queued reports are dropped without a report,
 * ``MALFORMED``, ``DROPPED`` and ``NCR_MARK`` read zero,
-* the plan memory and the history keep their contents.
+* the plan memory and the history keep their contents, but samples whose words were taken on ``s_smp`` in the last 48 ``clk_smp`` cycles before ``rst_n`` falls may be missing from the history, because they are still in cleared registers.
 
 The ``pclk`` side sees the pulse through its own synchronizer, as the write outcomes above give, from the fall of ``rst_n`` until the second ``pclk`` edge after its rise.
 An access whose setup phase is taken at or before that edge is handled as during reset.

@@ -205,21 +205,31 @@ A time-plan entry gives the expected UW end ``E`` as a superframe count and the 
 The window is ``[E - h, E + h]``.
 The count of a hit is that of the sample whose tag it carries.
 It is found from the carrier's current count and tag, because a hit is less than 256 samples old.
+While the count is held at 131,071, a hit's count is taken as 131,071 less its age in samples.
 
 Each sample event of a carrier (one a cycle, from the ingest unit) drives that carrier's slot state:
 
-1. At the carrier's first sample after a marker, its open slot is closed, and slot 0 of the active page is loaded if a page is active and the carrier is enabled.
+1. At the carrier's first sample after a marker, its open slot is closed, and the first valid slot of the active page is loaded if a page is active and the carrier is enabled.
    A hit still in flight when its slot is closed by a marker is not counted.
 2. A slot of a carrier that has been disabled is closed at its next sample event, and the carrier then waits for the next marker.
-3. An open slot closes when the count reaches ``E + h + 4``.
+3. An open slot closes at its first sample whose count is ``E + h + 4`` or more.
    The four samples (128 cycles) cover the detection latency, which is under 64 cycles, so every hit whose count lies in the window is counted.
-4. On a close the next slot's entry is read over port B.
-   An entry whose valid bit is clear is skipped with no report.
-   After slot 7 the carrier waits for the next marker.
+4. On a close the entry of the next valid slot is read over port B.
+   Entries whose valid bit is clear are skipped with no report.
+   After the last valid slot the carrier waits for the next marker.
+
+The valid bit of every entry is also kept in a flop beside the time plan, written together with port A.
+At a close or a marker the matcher takes the carrier's 16 valid bits in the first event stage and picks the next valid slot in the decision cycle, so invalid entries cost no time and port B takes at most one read per sample event.
+The entry then arrives four cycles after the decision, and the slot is open from then on.
+A hit reaches the matcher at least 24 cycles after its sample's event and the carrier's next sample comes 32 cycles later, so the slot is open for every hit whose count lies in its window, whatever the number of invalid entries before it.
+A slot whose entry is still being read counts as open: a marker or a disable at that moment closes it with one report.
+Such a close can only come from input that is not round-robin, with two samples of the carrier within four cycles.
 
 A hit in the window replaces the slot's best hit when its power is strictly greater.
+Where the windows of consecutive slots overlap, a hit counts only for the slot that is open when it arrives.
 Overlapping hits of one carrier in one window, from any offset or bin, thus come down to the single strongest one, and the earliest wins a tie.
 Every closed slot gives one report, flagged ``found`` or not.
+The report waits four cycles after the close, so that an entry read in flight at the close has written the demodulator field, and leaves on ``m_rpt`` as the report queue below allows.
 
 Half-width limit
 ----------------
@@ -250,6 +260,8 @@ Port B is read by the matcher on ``clk_smp``.
 
 * Software writes only the page that is neither active nor pending, and the hardware refuses any other write with ``apb_pslverr``, so the two ports never meet on one address.
 * A page switch requested over APB takes effect at the next marker.
+* The valid bits of both pages are also held in 512 flops on ``pclk``, written with port A and cleared by no reset, like the macro.
+  The matcher reads them on ``clk_smp`` only for the active or pending page, which port A can't write, so they are static while read.
 * After ``rst_n`` no page is active until a switch and a marker.
 
 NCR time
@@ -314,6 +326,7 @@ Resets alone
   Settings return to zero, so every carrier is disabled, and no page is active.
   ``rst_n`` is also synchronized into ``pclk``.
   While the sample domain is in reset, an APB access that needs it ends at once with ``apb_pslverr``, and a transfer in flight is dropped.
+  The falling edge of ``rst_n`` also clears both ``pclk`` request registers at once, through the ``pclk`` copy of ``rst_n``, so a request raised before a pulse shorter than a ``pclk`` cycle never reaches the sample domain after it.
   The ``pclk`` copy of the page state becomes invalid, which locks both pages, and is refreshed once the sample domain runs.
   Port A reads and writes of the inactive page are otherwise unaffected.
 ``presetn`` alone
@@ -328,7 +341,8 @@ Resets alone
   Nothing else is affected.
 
 No port takes a transfer while the logic behind it is in reset.
-Each port takes transfers from the third edge of its clock after its reset is released, and ignores inputs at the first two.
+The sample and readout ports take transfers from the third edge of their clock after ``rst_n`` is released, and ignore inputs at the first two.
+The APB slave takes its first transfer at the fourth ``pclk`` edge after ``presetn`` rises.
 
 Clock offset at the pins
 ------------------------

@@ -104,6 +104,11 @@ to = ["u_ncr.u_sync.*"]
 reason = "NCR count in Gray code, so that one bit changes per clk_ncr cycle. Synthesis may name a bit after the binary count"
 
 [[crossing]]
+scheme = "static"
+from = ["u_timeplan.valid_bits*"]
+reason = "valid bits of the plan entries, written on pclk beside the plan macro's port A and read on clk_smp only for the active or pending page. Plan writes to those pages are refused, so the bits read never change (interface specification, Plan entry)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.hs_*", "*page_sw_page"]
 reason = "access index, direction and write data, held on pclk from before the request rises until its acknowledge is seen, and used in clk_smp only under the synchronized request"

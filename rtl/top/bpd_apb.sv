@@ -199,7 +199,6 @@ module bpd_apb (
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       state <= ST_IDLE;
-      request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
@@ -211,7 +210,6 @@ module bpd_apb (
           if (setup) begin
             if (!is_plan && needs_smp && can_launch) begin
               state <= ST_WAIT;
-              request <= 1'b1;
             end else if (!is_plan && needs_smp) begin
               state <= ST_HOLD;
             end else begin
@@ -232,20 +230,17 @@ module bpd_apb (
             apb_prdata <= '0;
             state <= ST_DONE;
           end else if (can_launch) begin
-            request <= 1'b1;
             state <= ST_WAIT;
           end
         end
         ST_WAIT: begin
           // A sample-domain reset drops the transfer in flight.
           if (!smp_alive) begin
-            request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= '0;
             state <= ST_DONE;
           end else if (ack_pclk) begin
-            request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= smp_error;
             apb_prdata <= smp_rdata;
@@ -269,6 +264,34 @@ module bpd_apb (
                && (((state == ST_IDLE) && setup && !is_plan && needs_smp)
                 || ((state == ST_HOLD) && smp_alive));
 
+  // Requests
+  // Both requests are also cleared the moment rst_n falls, through smp_alive. A request left high by a
+  // short pulse would otherwise reach a sample domain that has already left reset, before any pclk edge
+  // sees the reset.
+  logic request_rst_n;
+
+  assign request_rst_n = rst_apb_n && smp_alive;
+
+  always_ff @(posedge pclk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      request <= 1'b0;
+    end else if (launch) begin
+      request <= 1'b1;
+    end else if (state == ST_WAIT && ack_pclk) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      copy_request <= 1'b0;
+    end else if (copy_request && copy_ack_pclk) begin
+      copy_request <= 1'b0;
+    end else if (!copy_request && !copy_ack_pclk && settle) begin
+      copy_request <= 1'b1;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (launch) begin
       hs_index <= index;
@@ -280,7 +303,6 @@ module bpd_apb (
   // Page state copy, refreshed continually
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
-      copy_request <= 1'b0;
       copy_valid <= 1'b0;
       copy_active_valid <= 1'b0;
       copy_active_page <= 1'b0;
@@ -289,7 +311,6 @@ module bpd_apb (
       switch_wait <= 1'b0;
       switch_armed <= 1'b0;
     end else if (!smp_alive) begin
-      copy_request <= 1'b0;
       copy_valid <= 1'b0;
       copy_active_valid <= 1'b0;
       copy_active_page <= 1'b0;
@@ -299,7 +320,6 @@ module bpd_apb (
       switch_armed <= 1'b0;
     end else begin
       if (copy_request && copy_ack_pclk) begin
-        copy_request <= 1'b0;
         copy_valid <= 1'b1;
         {copy_pending_page, copy_pending_valid, copy_active_page, copy_active_valid} <= smp_page_state;
         if (switch_armed) begin
@@ -307,7 +327,6 @@ module bpd_apb (
           switch_armed <= 1'b0;
         end
       end else if (!copy_request && !copy_ack_pclk && settle) begin
-        copy_request <= 1'b1;
         switch_armed <= switch_wait;
       end
       // A switch waits for a copy whose request was raised after the switch was acknowledged.

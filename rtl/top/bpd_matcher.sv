@@ -22,6 +22,7 @@ module bpd_matcher
   output logic                       plan_ren,
   output logic [8:0]                 plan_addr,
   input        [31:0]                plan_dout,
+  input        [1:0][31:0][7:0]      plan_valid,     // valid bit of each entry, by page, carrier and slot
 
   input                              page_sw_valid,
   input                              page_sw_page,
@@ -34,7 +35,6 @@ module bpd_matcher
 );
 
   localparam logic [1:0] SLOT_IDLE = 2'd0;   // waiting for a marker
-  localparam logic [1:0] SLOT_LOAD = 2'd1;   // entry to be read at the next sample
   localparam logic [1:0] SLOT_READ = 2'd2;   // entry read in flight
   localparam logic [1:0] SLOT_OPEN = 2'd3;
   localparam int BIN_BITS = (LANES == 4) ? 2 : 1;
@@ -74,6 +74,7 @@ module bpd_matcher
   logic [2:0]  ev_slot;
   logic        ev_page;
   logic        ev_disabled;
+  logic [1:0][7:0] ev_entries;   // valid bits of ev_carrier's entries, both pages
 
   // The carrier's state is selected a cycle early.
   // A write-back or entry load at the same edge is forwarded into it.
@@ -84,7 +85,6 @@ module bpd_matcher
   logic       load_waiting;
   logic [4:0] load_carrier;
   logic [1:0] load_state;
-  logic [2:0] load_next_slot;
   logic       forward_write;
   logic       forward_load;
   logic [1:0] select_state;
@@ -107,7 +107,6 @@ module bpd_matcher
       select_disabled = !carrier_en[event_carrier];
     end else if (forward_load) begin
       select_state = load_state;
-      select_slot = load_next_slot;
     end
   end
 
@@ -125,6 +124,7 @@ module bpd_matcher
       ev_slot <= '0;
       ev_page <= 1'b0;
       ev_disabled <= 1'b0;
+      ev_entries <= '0;
     end else begin
       ev_valid <= event_valid;
       ev_carrier <= event_carrier;
@@ -138,12 +138,14 @@ module bpd_matcher
       ev_slot <= select_slot;
       ev_page <= select_page;
       ev_disabled <= select_disabled;
+      ev_entries <= {plan_valid[1][event_carrier], plan_valid[0][event_carrier]};
     end
   end
 
   // EVENT STAGE 2: decide
   logic ev_due;
   logic cur_open;
+  logic cur_live;
   logic cur_allowed;
   logic cur_enabled;
   logic switch_now;
@@ -155,11 +157,33 @@ module bpd_matcher
 
   assign ev_due = {1'b0, ev_count} >= ev_close;
   assign cur_open = ev_state == SLOT_OPEN;
+  assign cur_live = ev_state == SLOT_OPEN || ev_state == SLOT_READ;
   assign cur_allowed = (carrier_en & ev_select) != '0;
   assign cur_enabled = cur_allowed && !ev_disabled;
   assign switch_now = ev_valid && ev_marker && pending_valid;
   assign use_valid = active_valid || switch_now;
   assign use_page = switch_now ? pending_page : active_page;
+
+  // Next valid entry
+  // A marker starts from slot 0 of the page in use, a close from the slot after the closed one. Invalid
+  // entries are passed over in this one step, so the slot opens four cycles after the decision.
+  logic [7:0] page_entries;
+  logic [7:0] later_entries;
+  logic       next_found;
+  logic [2:0] next_slot;
+
+  assign page_entries = ev_restart ? ev_entries[use_page] : ev_entries[ev_page];
+  assign later_entries = ev_restart ? page_entries : page_entries & 8'(8'hFE << ev_slot);
+  assign next_found = later_entries != '0;
+
+  always_comb begin
+    next_slot = 3'd0;
+    for (int j = 7; j >= 0; j--) begin
+      if (later_entries[j]) begin
+        next_slot = 3'(j);
+      end
+    end
+  end
 
   always_comb begin
     dec_write = 1'b0;
@@ -169,34 +193,31 @@ module bpd_matcher
     dec_slot = ev_slot;
     dec_page = ev_page;
     if (ev_restart) begin
-      // First sample after a marker: the old slot closes, slot 0 of the active page loads.
+      // First sample after a marker: the old slot closes, the first valid slot of the page in use loads.
       dec_write = 1'b1;
-      dec_close = cur_open;
-      dec_slot = 3'd0;
+      dec_close = cur_live;
       dec_page = use_page;
-      if (cur_allowed && use_valid) begin
+      if (cur_allowed && use_valid && next_found) begin
         dec_read = 1'b1;
         dec_state = SLOT_READ;
+        dec_slot = next_slot;
       end else begin
         dec_state = SLOT_IDLE;
+        dec_slot = 3'd0;
       end
     end else if (!cur_enabled) begin
       dec_write = 1'b1;
-      dec_close = cur_open;
+      dec_close = cur_live;
       dec_state = SLOT_IDLE;
-    end else if (ev_state == SLOT_LOAD) begin
-      dec_write = 1'b1;
-      dec_read = 1'b1;
-      dec_state = SLOT_READ;
     end else if (cur_open && ev_was_open && ev_due) begin
       dec_write = 1'b1;
       dec_close = 1'b1;
-      if (ev_slot == 3'd7) begin
-        dec_state = SLOT_IDLE;
-      end else begin
+      if (next_found) begin
         dec_read = 1'b1;
         dec_state = SLOT_READ;
-        dec_slot = ev_slot + 3'd1;
+        dec_slot = next_slot;
+      end else begin
+        dec_state = SLOT_IDLE;
       end
     end
   end
@@ -228,36 +249,65 @@ module bpd_matcher
   end
 
   // Report of a closed slot
-  // The carrier field is the plan read's carrier register, which is loaded
-  // from the same event.
-  logic [9:0]          report_slot;
+  // A marker or a disable can close a slot whose entry is still being read. Its report waits four cycles,
+  // until the entry has written the demodulator, and every report waits as long to keep their order.
+  localparam int REPORT_WAIT = 4;
+
+  logic [REPORT_WAIT-1:0]                     close_valid;
+  logic [REPORT_WAIT-1:0][4:0]                close_carrier;
+  logic [REPORT_WAIT-1:0][4:0]                close_slot;   // found, page, slot
+  logic [REPORT_WAIT-1:0][LOG_BINS-1:0]       close_bin;
+  logic [REPORT_WAIT-1:0][23:0]               close_hit;
+  logic [4:0]          report_slot;
+  logic [4:0]          report_demod;
+  logic [4:0]          report_carrier;
   logic [LOG_BINS-1:0] report_bin;
   logic [23:0]         report_hit;
-  logic [4:0]          read_carrier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= '0;
+      close_carrier <= '0;
+      close_slot <= '0;
+      close_bin <= '0;
+      close_hit <= '0;
+    end else begin
+      close_valid <= {close_valid[REPORT_WAIT-2:0], close_event};
+      close_carrier <= {close_carrier[REPORT_WAIT-2:0], ev_carrier};
+      close_slot <= {close_slot[REPORT_WAIT-2:0], best_found[ev_carrier], ev_page, ev_slot};
+      close_bin <= {close_bin[REPORT_WAIT-2:0], best_bin[ev_carrier]};
+      close_hit <= {close_hit[REPORT_WAIT-2:0], best_tag[ev_carrier], best_power[ev_carrier]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
       report_slot <= '0;
+      report_demod <= '0;
+      report_carrier <= '0;
       report_bin <= '0;
       report_hit <= '0;
       close_part <= '0;
     end else begin
-      report_valid <= close_event;
-      report_slot <= {best_found[ev_carrier], ev_page, ev_slot, demod[ev_carrier]};
-      report_bin <= best_bin[ev_carrier];
-      report_hit <= {best_tag[ev_carrier], best_power[ev_carrier]};
+      report_valid <= close_valid[REPORT_WAIT-1];
+      report_slot <= close_slot[REPORT_WAIT-1];
+      report_demod <= demod[close_carrier[REPORT_WAIT-1]];
+      report_carrier <= close_carrier[REPORT_WAIT-1];
+      report_bin <= close_bin[REPORT_WAIT-1];
+      report_hit <= close_hit[REPORT_WAIT-1];
       close_part <= '0;
-      if (close_event) begin
-        close_part[ev_carrier[4:3]] <= 1'b1;
+      if (close_valid[REPORT_WAIT-1]) begin
+        close_part[close_carrier[REPORT_WAIT-1][4:3]] <= 1'b1;
       end
     end
   end
 
-  assign report_data = {report_slot, read_carrier, 4'(report_bin), report_hit};
+  assign report_data = {report_slot, report_demod, report_carrier, 4'(report_bin), report_hit};
 
   // PLAN READ
   logic       read_carrier_valid;
+  logic [4:0] read_carrier;
   logic [2:0] read_slot;
   logic       read_page;
 
@@ -367,9 +417,8 @@ module bpd_matcher
     end
   end
 
-  // Slot after the entry
-  assign load_state = load_used ? SLOT_OPEN : (load_slot == 3'd7) ? SLOT_IDLE : SLOT_LOAD;
-  assign load_next_slot = (load_used || load_slot == 3'd7) ? load_slot : load_slot + 3'd1;
+  // Only entries whose valid bit is set are read. One that reads clear all the same leaves the carrier idle.
+  assign load_state = load_used ? SLOT_OPEN : SLOT_IDLE;
 
   // The entry is taken only if its slot is still waiting for it and no sample event changes it now.
   // Each carrier compares its own state, which keeps a 32-way select off the load enables. The forward
@@ -598,7 +647,6 @@ module bpd_matcher
           was_disabled[c] <= !carrier_en[c];
         end else if (load_take[c]) begin
           slot_state[c] <= load_state;
-          slot[c] <= load_next_slot;
         end else if (hit_here[c]) begin
           best_found[c] <= 1'b1;
           best_power[c] <= hit_power[c / 8];
@@ -609,9 +657,10 @@ module bpd_matcher
     end
   end
 
-  // Window bounds and demodulator are read only while the slot is open, and only a load opens it.
-  // They are therefore written on a matching entry even when a sample event takes the state in that
-  // cycle, which keeps the event decision off their enables.
+  // Window bounds and demodulator are read only while the slot is open or by its report, and only a load
+  // opens it. Every entry read for a carrier therefore writes them, also after a marker or a disable took
+  // its slot, which keeps the event decision off their enables and gives that slot's report its demodulator.
+  // A later read of the carrier can't load before this one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_low <= '0;
@@ -619,7 +668,7 @@ module bpd_matcher
       demod <= '0;
     end else begin
       for (int c = 0; c < 32; c++) begin
-        if (load_match[c] && load_used) begin
+        if (load_valid && load_used && load_carrier == 5'(c)) begin
           window_low[c] <= load_low;
           close_at[c] <= load_close;
           demod[c] <= load_demod;

@@ -1,4 +1,4 @@
-// Burst time plan, two pages of 256 entries in one two-port macro.
+// Burst time plan, two pages of 256 entries in one two-port macro, with the valid bits mirrored in flops.
 module bpd_timeplan (
   input         pclk,
   input         a_men,
@@ -11,7 +11,8 @@ module bpd_timeplan (
   input         b_men,
   input         b_ren,
   input  [8:0]  b_addr,
-  output [31:0] b_dout
+  output [31:0] b_dout,
+  output [1:0][31:0][7:0] valid_bits
 );
 
   bpd_sram_tp512x32 u_plan (
@@ -28,5 +29,18 @@ module bpd_timeplan (
     .b_addr (b_addr),
     .b_dout (b_dout)
   );
+
+  // VALID BITS
+  // Written with the macro on port A and, like the macro, cleared by no reset. The matcher reads them on
+  // clk_smp only for the active or pending page, which port A can't write.
+  logic [511:0] valid_flops;   // indexed like the macro, {page, carrier, slot}
+
+  always_ff @(posedge pclk) begin
+    if (a_men && a_wen) begin
+      valid_flops[a_addr] <= a_din[31];
+    end
+  end
+
+  assign valid_bits = valid_flops;
 
 endmodule

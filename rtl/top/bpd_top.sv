@@ -186,6 +186,7 @@ module bpd_top
   logic        plan_b_ren;
   logic [8:0]  plan_b_addr;
   logic [31:0] plan_b_dout;
+  logic [1:0][31:0][7:0] plan_valid;
   logic        set_valid;
   logic [3:0]  set_field;
   logic [1:0]  set_part;
@@ -240,18 +241,19 @@ module bpd_top
   );
 
   bpd_timeplan u_timeplan (
-    .pclk    (apb_root),
-    .a_men   (plan_a_men),
-    .a_wen   (plan_a_wen),
-    .a_ren   (plan_a_ren),
-    .a_addr  (plan_a_addr),
-    .a_din   (plan_a_din),
-    .a_dout  (plan_a_dout),
-    .clk_smp (smp_root),
-    .b_men   (plan_b_men),
-    .b_ren   (plan_b_ren),
-    .b_addr  (plan_b_addr),
-    .b_dout  (plan_b_dout)
+    .pclk       (apb_root),
+    .a_men      (plan_a_men),
+    .a_wen      (plan_a_wen),
+    .a_ren      (plan_a_ren),
+    .a_addr     (plan_a_addr),
+    .a_din      (plan_a_din),
+    .a_dout     (plan_a_dout),
+    .clk_smp    (smp_root),
+    .b_men      (plan_b_men),
+    .b_ren      (plan_b_ren),
+    .b_addr     (plan_b_addr),
+    .b_dout     (plan_b_dout),
+    .valid_bits (plan_valid)
   );
 
   // RELAY STATIONS AND PARTITIONS
@@ -475,6 +477,7 @@ module bpd_top
     .plan_ren        (plan_b_ren),
     .plan_addr       (plan_b_addr),
     .plan_dout       (plan_b_dout),
+    .plan_valid      (plan_valid),
     .page_sw_valid   (page_sw_valid),
     .page_sw_page    (page_sw_page),
     .page_sw_refused (page_sw_refused),

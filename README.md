@@ -9,7 +9,7 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 Close views of the same layout: [column](runs/pictures/bpd_top_release_column_041.png), [strip entrance](runs/pictures/bpd_top_release_strip_entrance_041.png), [partition 1 with its neighbours](runs/pictures/bpd_top_release_partition1_041.png).
 
-**Status: signed off. Release 1.3 is the build of run 041, one `make signoff` from an empty `build/` at commit `8a715cf`, and its release runs end `SIGNOFF PASS` at both levels** (partition 29 checks in 470 s, top 30 in 934 s, DRC and LVS among them). In the run itself the partition passed all 29 checks and the top 29 of 30: its `record` check failed because the top's figures had moved from release 1.2's (setup +0.125 ns against +0.336 ns recorded), so they were recorded from the run's build with `--record` before the release runs. Two of the project's own checks fail on release 1.3 and stand in `signoff/pending` as misses: flat timing reads the matcher's worst path at -0.139 ns (one endpoint, `func`, slow corner), where sign-off reads +0.125 ns, and the stricter antenna deck flags one SRAM input inside the partition at 237.9 against 200. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: not signed off. Two of the project's own checks fail on release 1.3: flat timing (-0.139 ns on one matcher endpoint) and the stricter antenna deck (one partition SRAM input at 237.9 against 200). Release 1.3 is the build of run 041, one `make signoff` from an empty `build/` at commit `8a715cf`, and its release runs end `SIGNOFF PASS` at both levels** (partition 29 checks in 470 s, top 30 in 934 s, DRC and LVS among them). In the run itself the partition passed all 29 checks and the top 29 of 30: its `record` check failed because the top's figures had moved from release 1.2's (setup +0.125 ns against +0.336 ns recorded), so they were recorded from the run's build with `--record` before the release runs. Both misses stand in `signoff/pending`: flat timing reads the matcher's worst path at -0.139 ns (`func`, slow corner) where sign-off reads +0.125 ns. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
 - Release 1.3 repairs run 040's top (-0.648 ns on the matcher's paths): finishing's setup sizing at the top now keeps each resized net's routed wire, where the placement estimate had read +0.338 ns on a path that came out -0.934 ns in the flow's timing (run 042, `doc/backend.rst`).
 - Wall time of `make signoff` from empty at 8 threads: 3 h 26 min for run 041 (12,337 s: top to GDS 10,221 s, top sign-off 11,120 s), sharing the 15-core, 48 GB machine with a second build and with stage runs for most of it; run 035 took 1 h 59 min alone on a machine of the same size, and a clean checkout of release 1.2 took 3 h 46 min alone on another.

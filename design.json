@@ -93,7 +93,8 @@
       "+test=edges",
       "+test=timer",
       "+test=capture",
-      "+test=restart"
+      "+test=restart",
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

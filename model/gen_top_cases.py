@@ -40,6 +40,7 @@ OP_WAIT_REPORTS = 20
 OP_APB_RD_RANGE = 21
 OP_START_CHECK = 22
 OP_RST_PULSE = 23
+OP_APB_WR_PULSE = 24
 
 OK = 0
 ERR = 1
@@ -919,9 +920,52 @@ def build_resets(knobs):
     s.idle(8 * ROUND)
     s.wait_end()
     s.cmd(OP_NCR_CHECK)
+
+    # the pulses below drop the queue, so every report must be out first
+    s.cmd(OP_WAIT_REPORTS)
+    s._resolve_reads(force=True)
+    pulse_cut_writes(s)
     s.finish()
     check_found(s, "resets")
     return s
+
+
+def pulse_cut_writes(s):
+    """Settings and PAGE_SW writes cut by rst_n pulses, with the stream stopped."""
+    writes = [(top.ADDR_CARRIER_EN, 0x01010101), (top.ADDR_UW_LO, 0xA5C30F96), (top.ADDR_UW_HI, 0x3C5A9669),
+              (top.ADDR_SCALE, 0x5C), (top.ADDR_PAGE_SW, None)]
+    settings = [address for address, _ in writes[:4]]
+
+    # A pulse is (access edge, offset ps, width ps, clk_smp phase ps), where edge 0 takes the setup phase
+    # and the phase is the time from that edge to the next clk_smp edge. The fine set sweeps that edge
+    # from 0.08 to 2.0 ns after the rise of a 0.5 ns pulse, where the sample domain leaves reset soonest
+    # after the fall. Phases are multiples of 40 ps, the grid on which the bench's two clocks meet.
+    fine = [(edge, 100, 500, phase) for edge in (0, 1, 2) for phase in range(680, 2680, 160 if edge == 0 else 320)]
+    coarse = [(3, 100, 500, 800), (3, 100, 500, 2000), (4, 100, 500, 1600), (5, 2000, 500, 4000),
+              (0, 4000, 500, 5000), (0, 9000, 5000, 1000), (1, 14000, 5000, 3000), (2, 19000, 2000, 7000),
+              (0, 12000, 12000, 6000), (1, 500, 1000, 1520)]
+
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, s.model.page_state(), 0x1F, 400)
+    page = 0
+    for edge, offset, width, phase in fine + coarse:
+        for index, (address, data) in enumerate(writes):
+            # another setting is set beforehand, which the pulse must clear too
+            other, value = writes[(index + 1) % 4]
+            s.apb_wr(other, value)
+            if address == top.ADDR_PAGE_SW:
+                data = page
+                page ^= 1
+            normal = s.apply_write(address, data)
+            s.cmd(OP_APB_WR_PULSE, address, data, (edge << 24) | (normal << 16) | phase, (offset << 16) | width)
+            s.model.reset_sample_domain()
+
+            s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x10, 0x10, 400)
+            s.apb_check(top.ADDR_PAGE_STATE)
+            for setting in settings:
+                s.apb_check(setting)
+            s.apb_rd(top.ADDR_CLOCK_EN, 0, 0xF)
+            if address == top.ADDR_PAGE_SW:
+                s.apb_wr(top.ADDR_PAGE_SW, data)
 
 
 def pulse_short_checks(s, pulse_at, offset_ps, width_ps, first):
@@ -1372,6 +1416,214 @@ def build_capture(knobs):
     return s
 
 
+# VALID SLOTS BEHIND INVALID PLAN ENTRIES
+SKIP_HALF = 44      # a burst at the start of one window lies 92 samples before the next one's
+WALK_HALF = 8
+
+
+def skip_page(frame, marker_cases, close_cases, walk_cases):
+    """Plan of one superframe, taking cases from the front of each list while a carrier has room.
+
+    A marker case (k, d) leaves slots 0 to k-1 invalid and opens slot k's window at count d. A close
+    case (k, d) puts k invalid entries behind the carrier's last valid slot and starts the next window
+    d samples after that slot closes. Both have a burst at the first count of the window. A walk case
+    (k, j) closes a slot j samples before the next marker, followed by k invalid entries and a valid
+    slot, or by invalid entries alone when k is None.
+    """
+    entries = {}
+    bursts = []
+    for carrier in range(top.CARRIERS):
+        def valid(slot, end, half):
+            entries[(carrier, slot)] = top.plan_entry(end, half, (carrier + 5 * slot) & 31)
+            return entries[(carrier, slot)]
+
+        slot = -1
+        close = 0
+        if marker_cases:
+            k, d = marker_cases.pop(0)
+            slot = k
+            bursts.append((carrier, slot, d, valid(slot, d + SKIP_HALF, SKIP_HALF)))
+            close = d + 2 * SKIP_HALF + 4
+
+        # a carrier with no marker case starts from slot 0, closing at 44
+        while True:
+            base, start = (slot, close) if slot >= 0 else (0, 44)
+            fits = [(k, d) for k, d in close_cases
+                    if base + k + 1 <= 7 and start + d + 2 * SKIP_HALF + 4 <= frame - 80]
+            if not fits:
+                break
+            k, d = fits[0]
+            close_cases.remove((k, d))
+            if slot < 0:
+                valid(0, 40, 0)
+            slot = base + k + 1
+            bursts.append((carrier, slot, start + d, valid(slot, start + d + SKIP_HALF, SKIP_HALF)))
+            close = start + d + 2 * SKIP_HALF + 4
+
+        for k, j in walk_cases:
+            last = slot + 1 + (k + 1 if k else 0)
+            end = frame - 5 - j - WALK_HALF
+            if last <= 7 and end - WALK_HALF >= close:
+                walk_cases.remove((k, j))
+                valid(slot + 1, end, WALK_HALF)
+                if k:
+                    valid(last, frame + 40, WALK_HALF)
+                break
+    return entries, bursts
+
+
+# CLOSE WHILE THE NEXT ENTRY IS READ
+# Slot 0 of each flight carrier closes at its last sample of the superframe. The inner carrier of a pair
+# sends its next word, which carries the marker, 1 to 4 cycles later (one more at each marker), and the
+# outer one's two words come around these, 3 to 6 cycles apart. Up to 4 cycles the marker finds the next
+# slot's entry still being read, and closes that slot all the same.
+FLIGHT_ROUNDS = 16
+FLIGHT_PAIRS = [(1, 9), (14, 22), (17, 27), (31, 6)]
+
+
+def flight_page():
+    entries = {}
+    later = {}
+    for number, pair in enumerate(FLIGHT_PAIRS):
+        for side, carrier in enumerate(pair):
+            slot = 1 + (2 * number + side) % 7
+            entries[(carrier, 0)] = top.plan_entry(FLIGHT_ROUNDS - 5, 0, carrier)
+            entries[(carrier, slot)] = top.plan_entry(FLIGHT_ROUNDS + 40, 10, (7 * carrier + slot) & 31)
+            later[carrier] = (slot, entries[(carrier, slot)])
+    return entries, later
+
+
+def close_into_markers(s, later):
+    spans = []
+    for number in range(len(FLIGHT_PAIRS) + 1):
+        first = s.position
+        if number == 0:
+            s.rounds(1, marker=True)
+        else:
+            inner, outer = FLIGHT_PAIRS[number - 1]
+            order = [inner, outer] + [c for c in range(top.CARRIERS) if c not in (inner, outer)]
+            s.rounds(1, marker=True, marker_carrier=inner, order=order)
+            spans.append((first, s.position))
+        if number == len(FLIGHT_PAIRS):
+            s.rounds(8)
+            break
+        s.rounds(FLIGHT_ROUNDS - 2)
+        inner, outer = FLIGHT_PAIRS[number]
+        order = [c for c in range(top.CARRIERS) if c not in (inner, outer)] + [outer, inner]
+        s.rounds(1, order=order, gaps={(0, inner): number})
+
+    # the case itself: each marker gives the slot in flight one report, found clear, with its entry's demodulator
+    for (first, last), pair in zip(spans, FLIGHT_PAIRS):
+        for carrier in pair:
+            slot, entry = later[carrier]
+            closed = [top.unpack_report(r.word) for r in s.model.reports
+                      if first <= r.position < last and r.carrier == carrier and r.slot == slot]
+            if [(f["found"], f["page"], f["demodulator"]) for f in closed] != [(0, 1, top.split_entry(entry)["demodulator"])]:
+                raise RuntimeError(f"skip: carrier {carrier} slot {slot} closed by the marker gives {closed}")
+
+
+def build_skip(knobs):
+    fill = 160
+    frame = 420
+    tail = 250
+    flight = FLIGHT_ROUNDS * len(FLIGHT_PAIRS) + 9
+    s = Scenario("skip", 103, knobs, length=fill + 2 * frame + tail + flight + 16)
+    uw = random_uw(s.rng)
+    s.signal.set_uw(uw)
+    delay = knobs.get("settings_delay", 0)
+
+    # two superframes hold every case
+    marker_cases = [(k, d) for k in range(7, 0, -1) for d in range(6)]
+    close_cases = [(k, d) for k in range(6, 0, -1) for d in range(6)]
+    walk_cases = [(k, 0) for k in range(6, 0, -1)] + [(6, 2), (6, 4), (3, 1), (None, 0)]
+    pages = [skip_page(frame, marker_cases, close_cases, walk_cases) for _ in range(2)]
+    if marker_cases or close_cases or walk_cases:
+        raise RuntimeError("skip: cases left over after two superframes")
+
+    # Third superframe on page 0. Slot 0 of carriers 5, 20 and 30 closes at 64 and the carrier is
+    # disabled while the k invalid entries behind it are passed. Every other carrier closes slot 0 at
+    # 204 and opens slot 2 there, with a burst on its first count.
+    disabled = {5: 6, 20: 3, 30: 1}
+    last_page = {}
+    last_bursts = []
+    for carrier in range(top.CARRIERS):
+        if carrier in disabled:
+            last_page[(carrier, 0)] = top.plan_entry(60, 0, carrier)
+            last_page[(carrier, disabled[carrier] + 1)] = top.plan_entry(300, 10, carrier ^ 31)
+        else:
+            last_page[(carrier, 0)] = top.plan_entry(200, 0, carrier)
+            last_page[(carrier, 2)] = top.plan_entry(214, 10, carrier ^ 31)
+            last_bursts.append((carrier, 2, 204, last_page[(carrier, 2)]))
+    pages.append((last_page, last_bursts))
+    mask = 0xFFFFFFFF & ~sum(1 << c for c in disabled)
+
+    expected_tags = {}
+    for number, (entries, bursts) in enumerate(pages):
+        s.expect_marker_in(fill + number * frame)
+        for carrier, slot, count, entry in bursts:
+            s.burst(carrier, count)
+            s.planned.add((carrier, slot, number & 1, entry))
+            expected_tags[(carrier, slot, number & 1, entry)] = (s.next_marker[carrier] + count) & 0xFF
+
+    s.setup_settings(uw, 0x80, 0xFFFFFFFF)
+    s.write_page(0, pages[0][0])
+    s.write_page(1, pages[1][0])
+    s.apb_wr(top.ADDR_PAGE_SW, 0)
+    s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, 0x14, 0x1F, 400)
+    s.cmd(OP_WAIT_SMP, SETTLE)
+    s.cmd(OP_RELEASE)
+    s.rounds(fill)
+
+    # superframe on page 0, page 1 switched in for the next
+    start = s.position
+    s.rounds(frame, marker=True)
+    s.wait_pos(start + 20 * ROUND)
+    s.apb_wr(top.ADDR_PAGE_SW, 1)
+    s.cmd(OP_BEFORE, start + (frame - 20) * ROUND)
+
+    # superframe on page 1, page 0 rewritten for the disables
+    start = s.position
+    s.rounds(frame, marker=True)
+    s.wait_pos(start + 20 * ROUND)
+    s.write_page(0, last_page)
+    s.apb_wr(top.ADDR_PAGE_SW, 0)
+    s.cmd(OP_BEFORE, start + (frame - 20) * ROUND)
+
+    # The disable is written after the three slot 0 closes at count 64 and holds before carrier 30's
+    # next sample.
+    start = s.position
+    disable_at = start + 65 * ROUND - 1
+    s.at(disable_at + delay, lambda: s.model.set_carrier_en(mask))
+    s.rounds(tail, marker=True)
+    s.wait_pos(disable_at)
+    s.apb_wr(top.ADDR_CARRIER_EN, mask, apply=False)
+
+    # page 1 for the closes into an entry read, switched in for the superframes after the tail
+    entries, later = flight_page()
+    s.write_page(1, entries)
+    s.apb_wr(top.ADDR_PAGE_SW, 1)
+    s.cmd(OP_BEFORE, start + (tail - 20) * ROUND)
+    close_into_markers(s, later)
+    s.idle(8 * ROUND)
+    s.wait_end()
+    s.apb_rd(top.ADDR_DROPPED, 0)
+    s.finish()
+
+    # each burst must be the slot's best hit, so that a late slot keeps a weaker one
+    check_found(s, "skip")
+    for report in s.model.reports:
+        fields = top.unpack_report(report.word)
+        key = (report.carrier, report.slot, fields["page"], report.entry)
+        if key in expected_tags and fields["tag"] != expected_tags[key]:
+            raise RuntimeError(f"skip: carrier {report.carrier} slot {report.slot} keeps tag {fields['tag']}, "
+                               f"its burst ends at tag {expected_tags[key]}")
+    closed = {(r.carrier, r.slot) for r in s.model.reports if r.position >= start}
+    for carrier, k in disabled.items():
+        if (carrier, k + 1) not in closed:
+            raise RuntimeError(f"skip: disabled carrier {carrier} closes no slot {k + 1}")
+    return s
+
+
 # CASES
 BUILDERS = {
     "edges": build_edges,
@@ -1385,6 +1637,7 @@ BUILDERS = {
     "timer": build_timer,
     "capture": build_capture,
     "restart": build_restart,
+    "skip": build_skip,
 }
 
 # The interface fixes neither the cycle at which a settings write takes hold (within 64 cycles) nor

@@ -36,6 +36,7 @@ module bpd_top_tb;
   localparam int OP_APB_RD_RANGE = 21;
   localparam int OP_START_CHECK = 22;
   localparam int OP_RST_PULSE = 23;
+  localparam int OP_APB_WR_PULSE = 24;
 
   localparam int RESP_OK = 0;
   localparam int RESP_ERR = 1;
@@ -443,6 +444,17 @@ module bpd_top_tb;
   bit apb_after_reset;
   bit apb_in_smp_reset;
   bit pulse_first = 1'b0;               // next access is set up in the first pclk cycle after an rst_n pulse
+  realtime apb_answer_time = 0;          // pclk edge that registered the last apb_pready
+  realtime pclk_rise_time = 0;
+  realtime smp_rise_time = 0;
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
+
+  always @(posedge clk_smp) begin
+    smp_rise_time = $realtime;
+  end
 
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -489,6 +501,7 @@ module bpd_top_tb;
     forever begin
       @(negedge pclk);
       if (apb_pready === 1'b1) begin
+        apb_answer_time = pclk_rise_time;
         break;
       end
       waited++;
@@ -628,6 +641,65 @@ module bpd_top_tb;
     #(real'(width_ps) / 1000.0);
     rst_n = 1'b1;
     release_watch();
+  endtask
+
+  // WRITE CUT BY AN RST_N PULSE
+  // The pulse falls offset_ps after access edge edge_index of the write (0 is the edge that takes the
+  // setup phase). That edge is picked so that the next clk_smp edge follows it phase_ps later, which
+  // the two clocks reach on a 40 ps grid within 217 pclk cycles.
+  localparam longint PCLK_PERIOD_PS = 20000;
+  realtime cut_fall_time = 0;
+  bit cut_done = 1'b0;
+
+  task automatic pulse_write(input logic [11:0] address, input logic [31:0] data, input int edge_index,
+                             input int phase_ps, input int offset_ps, input int width_ps, input int normal);
+    longint period_ps;
+    longint edge_ps;
+    longint phase;
+    int waited;
+    int expect_code;
+    logic [31:0] rdata;
+    logic err;
+
+    period_ps = longint'(period_ns * 1000.0);
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      edge_ps = longint'($realtime * 1000.0) + longint'(2 + edge_index) * PCLK_PERIOD_PS;
+      phase = (longint'(smp_rise_time * 1000.0) - edge_ps) % period_ps;
+      phase = (phase + period_ps) % period_ps;
+      if ((phase - longint'(phase_ps) + period_ps) % period_ps < 40) begin
+        break;
+      end
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("no pclk edge with clk_smp %0d ps after it", phase_ps));
+        return;
+      end
+    end
+
+    apb_chain = 1'b0;
+    cut_done = 1'b0;
+    fork
+      begin
+        repeat (2 + edge_index) @(posedge pclk);
+        #(real'(offset_ps) / 1000.0);
+        cut_fall_time = $realtime;
+        assert_rst_n();
+        #(real'(width_ps) / 1000.0);
+        rst_n = 1'b1;
+        release_watch();
+        cut_done = 1'b1;
+      end
+    join_none
+    apb_access(1'b1, address, data, rdata, err);
+    wait (cut_done);
+
+    // An answer registered before the fall stands, any later one is an error.
+    expect_code = apb_answer_time < cut_fall_time ? normal : RESP_ERR;
+    check_response_code(address, err, expect_code,
+                        $sformatf("write cut by rst_n at access edge %0d + %0d ps, clk_smp %0d ps after the edge",
+                                  edge_index, offset_ps, phase_ps));
   endtask
 
   task automatic drive_reset(input int which, input int level, input int phase);
@@ -1270,6 +1342,9 @@ module bpd_top_tb;
             rst_n_pulse(int'(a), int'(b));
             pulse_first = 1'b1;
           end
+        end
+        OP_APB_WR_PULSE: begin
+          pulse_write(a[11:0], b, int'(c[31:24]), int'(c[15:0]), int'(d[31:16]), int'(d[15:0]), int'(c[23:16]));
         end
         OP_START_CHECK: begin
           if (first_taken[a] < 0 || first_taken[b] < 0) begin

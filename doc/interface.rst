@@ -249,6 +249,9 @@ sample-domain write, ``PAGE_SW``   takes effect if the sample domain had taken t
 plan write                         may or may not take place, and the entry then holds the old or the new word
 =================================  ==============================================================================
 
+Software writes such a plan entry again before it switches to its page.
+A pulse that falls at the very edge that writes the entry can leave the macro and the copy of its valid bit that the matcher reads (design plan, "Time plan") one old and one new, and only a new write of the entry makes them agree.
+
 The slave ignores ``apb_psel`` at the first three ``pclk`` edges after ``presetn`` rises, the synchronizer releasing at the second, and takes a transfer at the fourth at the earliest.
 The access whose setup phase begins in the first ``pclk`` cycle after the pulse is therefore taken at that fourth edge:
 

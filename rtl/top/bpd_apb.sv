@@ -234,8 +234,9 @@ module bpd_apb (
           end
         end
         ST_WAIT: begin
-          // A sample-domain reset drops the transfer in flight.
-          if (!smp_alive) begin
+          // A sample-domain reset drops the transfer in flight. A request found low was cleared by rst_n: in
+          // capture smp_alive follows the raw pin and can be high again by this edge.
+          if (!smp_alive || !request) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= '0;

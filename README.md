@@ -57,7 +57,7 @@ Flow stages run at 8 threads (`THREADS`, default 8), and a stage repeats exactly
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): sign-off lock, testbenches, coverage and mutants of both levels, the partition through global placement, early sign-off of both levels, and the floorplan and scan target check |
+| `make ci` | the test command (about 15 minutes): sign-off lock, testbenches, coverage and mutants of both levels, the partition through global placement with the flow check (`make ci-flow`) and its bad input (`make ci-flow-bad`, one unconstrained endpoint from `tests/cases/flow_check`), early sign-off of both levels, and the floorplan and scan target check |
 | `make part` | partition to GDS and its views, written from the finished partition |
 | `make top` | top through placement, with the partition's views (`VIEW_STAGE=5_cts` lets the top start before the partition is routed) |
 | `make check` | floorplan and scan targets of both placed levels |

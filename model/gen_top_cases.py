@@ -41,6 +41,7 @@ OP_APB_RD_RANGE = 21
 OP_START_CHECK = 22
 OP_RST_PULSE = 23
 OP_APB_WR_PULSE = 24
+OP_APB_WR_PULSE_BEHIND = 25
 
 OK = 0
 ERR = 1
@@ -1412,8 +1413,51 @@ def build_capture(knobs):
     s.wait_end()
     s.apb_rd(top.ADDR_DROPPED, s.model.scan_dropped(reports_before))
     s.apb_rd(top.ADDR_CLOCK_EN, 0xF)
+    capture_pulse_writes(s)
     s.finish()
     return s
+
+
+def capture_pulse_writes(s):
+    """Settings writes cut by rst_n pulses shorter than a scan_clk cycle, with the stream stopped."""
+    settings = [top.ADDR_CARRIER_EN, top.ADDR_UW_LO, top.ADDR_UW_HI, top.ADDR_SCALE]
+
+    # A pulse is (command, access edge, offset ps, width ps), where edge 0 takes the setup phase. A write
+    # that is not cut is answered at edge 6 in capture, so edges 0 to 5 cut it and edge 6 follows its
+    # answer. The last offset spans the next scan_clk edge and the others fall between two edges.
+    offsets = [(500, 500), (13000, 6000), (26000, 12000), (39000, 500), (30000, 15000)]
+    pulses = [(OP_APB_WR_PULSE, edge, offset, width) for edge in range(7) for offset, width in offsets]
+
+    # A write set up right behind another to the same register first waits up to edge 4 for the
+    # handshake ahead to close, and is cut there by pulses between two edges and across one.
+    pulses += [(OP_APB_WR_PULSE_BEHIND, edge, offset, width) for edge in range(5)
+               for offset, width in ((500, 500), (13000, 6000), (26000, 12000), (1000, 39500), (30000, 15000))]
+
+    for number, (op, edge, offset, width) in enumerate(pulses):
+        # every setting is set beforehand, so that the pulse must clear each one
+        values = [int(s.rng.integers(1, 1 << 32)) for _ in settings]
+        values[3] = values[3] & 0xFF or 0x5C
+        for address, value in zip(settings, values):
+            s.apb_wr(address, value)
+        address = settings[number % 4]
+        data = values[number % 4] ^ 0x00FF00FF
+        if op == OP_APB_WR_PULSE_BEHIND:
+            s.apply_write(address, data ^ 0xFFFFFFFF)
+        normal = s.apply_write(address, data)
+
+        # The first write starts once the acknowledge of the one before has fallen.
+        s.cmd(OP_WAIT_PCLK, 4)
+        s.cmd(op, address, data, (edge << 24) | (normal << 16), (offset << 16) | width)
+        s.model.reset_sample_domain()
+
+        s.cmd(OP_APB_POLL, top.ADDR_PAGE_STATE, s.model.page_state(), 0x1F, 400)
+        for setting in settings:
+            s.apb_check(setting)
+        s.apb_rd(top.ADDR_CLOCK_EN, 0, 0xF)
+        if number == 0:
+            s.apb_check(top.ADDR_MALFORMED)
+            s.apb_rd(top.ADDR_DROPPED, 0)
+            s.apb_rd(top.ADDR_NCR_MARK, 0)
 
 
 # VALID SLOTS BEHIND INVALID PLAN ENTRIES

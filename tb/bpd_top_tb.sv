@@ -37,6 +37,7 @@ module bpd_top_tb;
   localparam int OP_START_CHECK = 22;
   localparam int OP_RST_PULSE = 23;
   localparam int OP_APB_WR_PULSE = 24;
+  localparam int OP_APB_WR_PULSE_BEHIND = 25;
 
   localparam int RESP_OK = 0;
   localparam int RESP_ERR = 1;
@@ -646,26 +647,32 @@ module bpd_top_tb;
   // WRITE CUT BY AN RST_N PULSE
   // The pulse falls offset_ps after access edge edge_index of the write (0 is the edge that takes the
   // setup phase). That edge is picked so that the next clk_smp edge follows it phase_ps later, which
-  // the two clocks reach on a 40 ps grid within 217 pclk cycles.
-  localparam longint PCLK_PERIOD_PS = 20000;
+  // the two clocks reach on a 40 ps grid within 217 pclk cycles. In capture both run on the scan_clk
+  // edges, so the phase is always 0. With behind set, the write follows another write of the inverted
+  // data to the same register at once, so it first waits for the handshake ahead to close. The phase
+  // then holds at the edge of the same number in the write ahead.
   realtime cut_fall_time = 0;
   bit cut_done = 1'b0;
 
   task automatic pulse_write(input logic [11:0] address, input logic [31:0] data, input int edge_index,
-                             input int phase_ps, input int offset_ps, input int width_ps, input int normal);
+                             input int phase_ps, input int offset_ps, input int width_ps, input int normal,
+                             input bit behind);
     longint period_ps;
+    longint pclk_period_ps;
     longint edge_ps;
     longint phase;
     int waited;
     int expect_code;
     logic [31:0] rdata;
     logic err;
+    string what;
 
     period_ps = longint'(period_ns * 1000.0);
+    pclk_period_ps = capture ? 40000 : 20000;
     waited = 0;
     forever begin
       @(posedge pclk);
-      edge_ps = longint'($realtime * 1000.0) + longint'(2 + edge_index) * PCLK_PERIOD_PS;
+      edge_ps = longint'($realtime * 1000.0) + longint'(2 + edge_index) * pclk_period_ps;
       phase = (longint'(smp_rise_time * 1000.0) - edge_ps) % period_ps;
       phase = (phase + period_ps) % period_ps;
       if ((phase - longint'(phase_ps) + period_ps) % period_ps < 40) begin
@@ -679,10 +686,16 @@ module bpd_top_tb;
     end
 
     apb_chain = 1'b0;
+    if (behind) begin
+      apb_chain = 1'b1;
+      apb_access(1'b1, address, ~data, rdata, err);
+      check_response_code(address, err, normal, "write ahead of the cut one");
+      apb_chain = 1'b0;
+    end
     cut_done = 1'b0;
     fork
       begin
-        repeat (2 + edge_index) @(posedge pclk);
+        repeat ((behind ? 1 : 2) + edge_index) @(posedge pclk);
         #(real'(offset_ps) / 1000.0);
         cut_fall_time = $realtime;
         assert_rst_n();
@@ -697,9 +710,10 @@ module bpd_top_tb;
 
     // An answer registered before the fall stands, any later one is an error.
     expect_code = apb_answer_time < cut_fall_time ? normal : RESP_ERR;
+    what = behind ? "write behind another" : "write";
     check_response_code(address, err, expect_code,
-                        $sformatf("write cut by rst_n at access edge %0d + %0d ps, clk_smp %0d ps after the edge",
-                                  edge_index, offset_ps, phase_ps));
+                        $sformatf("%s cut by rst_n at access edge %0d + %0d ps, clk_smp %0d ps after the edge",
+                                  what, edge_index, offset_ps, phase_ps));
   endtask
 
   task automatic drive_reset(input int which, input int level, input int phase);
@@ -1343,8 +1357,9 @@ module bpd_top_tb;
             pulse_first = 1'b1;
           end
         end
-        OP_APB_WR_PULSE: begin
-          pulse_write(a[11:0], b, int'(c[31:24]), int'(c[15:0]), int'(d[31:16]), int'(d[15:0]), int'(c[23:16]));
+        OP_APB_WR_PULSE, OP_APB_WR_PULSE_BEHIND: begin
+          pulse_write(a[11:0], b, int'(c[31:24]), int'(c[15:0]), int'(d[31:16]), int'(d[15:0]), int'(c[23:16]),
+                      op == OP_APB_WR_PULSE_BEHIND);
         end
         OP_START_CHECK: begin
           if (first_taken[a] < 0 || first_taken[b] < 0) begin

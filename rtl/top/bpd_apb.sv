@@ -76,6 +76,7 @@ module bpd_apb (
   logic       copy_ack_pclk;
   logic       request;
   logic       copy_request;
+  logic       held;           // sample-domain access under way since before any rst_n pulse
 
   // Handshake data, deliberately without reset so that presetn never changes what the sample side may be reading
   logic [3:0]  hs_index;
@@ -224,7 +225,7 @@ module bpd_apb (
           state <= ST_DONE;
         end
         ST_HOLD: begin
-          if (!smp_alive) begin
+          if (!smp_alive || !held) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= '0;
@@ -263,7 +264,7 @@ module bpd_apb (
 
   assign launch = can_launch
                && (((state == ST_IDLE) && setup && !is_plan && needs_smp)
-                || ((state == ST_HOLD) && smp_alive));
+                || ((state == ST_HOLD) && smp_alive && held));
 
   // Requests
   // Both requests are also cleared the moment rst_n falls, through smp_alive. A request left high by a
@@ -280,6 +281,18 @@ module bpd_apb (
       request <= 1'b1;
     end else if (state == ST_WAIT && ack_pclk) begin
       request <= 1'b0;
+    end
+  end
+
+  // An access held for the last handshake to close is marked the same way, so that it ends with an error
+  // after a pulse that smp_alive no longer shows at the next edge, as in capture.
+  always_ff @(posedge pclk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      held <= 1'b0;
+    end else if (state == ST_IDLE && setup && !is_plan && needs_smp) begin
+      held <= 1'b1;
+    end else if (state == ST_DONE) begin
+      held <= 1'b0;
     end
   end
 

@@ -327,6 +327,7 @@ Resets alone
   ``rst_n`` is also synchronized into ``pclk``.
   While the sample domain is in reset, an APB access that needs it ends at once with ``apb_pslverr``, and a transfer in flight is dropped.
   The falling edge of ``rst_n`` also clears both ``pclk`` request registers at once, through the ``pclk`` copy of ``rst_n``, so a request raised before a pulse shorter than a ``pclk`` cycle never reaches the sample domain after it.
+  A flag cleared the same way marks the waiting access, which then ends with ``apb_pslverr`` even where that copy is high again at the next edge, as in capture, where it follows ``rst_n`` directly.
   The ``pclk`` copy of the page state becomes invalid, which locks both pages, and is refreshed once the sample domain runs.
   Port A reads and writes of the inactive page are otherwise unaffected.
 ``presetn`` alone

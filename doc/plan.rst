@@ -63,6 +63,7 @@ The eight samples of a partition arrive as a burst of eight consecutive cycles e
 An 8-entry buffer turns them into one sample every 4 cycles.
 With round-robin input it holds at most six entries.
 A sample that finds it full is dropped.
+With input that is not round-robin, which samples a full buffer drops is free.
 A sample of a carrier whose ``cfg_carrier_en`` bit is low is also dropped at the input.
 
 Window

@@ -74,4 +74,14 @@ The deck was made again and the check run by hand on the same GDS:
 The partition's sign-off gave ``SIGNOFF PASS bpd_part: 29 passed`` with the figures of release 1.3 (setup +0.195 ns, hold +0.069 ns, ``record`` passed), and its release run ``SIGNOFF PASS`` in 222 s.
 The stricter deck's gate at 237.9 on the window SRAM's ``A_BIST_ADDR[5]`` is gone, as in run 043.
 
-The top's detailed route converged slowly: 28,806 markers after the first pass, then 14,199, 13,112, 1,689, 1,225, 1,181, 1,130, 1,106, 1,093, 895 and 556, with each pass after the eighth taking about 20 minutes.
+The top grew with the valid-bit flops to a core of 8,908.80 x 748.44 um in a die of 8,939.52 x 778.68 um (6,961,010 um2, goal 7,000,000), and its clock tree and global route came out clean (0 overflow, setup and hold met at both corners).
+Its detailed route converged slowly: it started at 06:57 and reached 0 markers at 10:10, after 25 passes:
+
+::
+
+    28806 14199 13112 1689 1225 1181 1130 1106 1093 895 556 442 251 231 231 219 201 271 35 4 3 2 2 1 0
+
+Each pass from the ninth took about 20 minutes.
+The antenna check then found 71 nets, 105 diodes went in, and the second detailed route stood at 826 markers after two passes when the session ended, which stopped the run.
+So the top has no finished layout, sign-off, flat timing or release from run 046, and release 1.3's figures stand for the top.
+The valid-bit flops sit between x = 77 and 815 um in the top's north-west, where the cells fill 57% of that box; where the router's slow markers lay was not looked at, since the route log gives no places and its report is written only at the end.

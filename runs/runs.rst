@@ -68,5 +68,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 044  041-release-1.3               4     bpd_top   finish          +0.260    0         -                  0         -        -                    run 041 final: second sizing round on final extraction, 6 cells; flow timing +0.260 ns
 045  045-entries-and-resets        4     bpd_part  final           -         -         -                  0         0        -                    c4663c9 partition for main's mends; top at 1ddb369 stopped in detailed route
 046  045-entries-and-resets        4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,259              f9ce71e, run 045's partition: SIGNOFF PASS, release run PASS, stricter deck 0 gates
-046  045-entries-and-resets        4     bpd_top   detailed route  -         -         -                  0         251      -                    main's RTL: 28,806 markers to 251 in 13 passes, not finished at this record
+046  045-entries-and-resets        4     bpd_top   detailed route  -         -         -                  0         0        -                    main's RTL: 0 markers after 25 passes (3 h 13 min); 2nd route after diodes not finished
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

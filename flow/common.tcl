@@ -13,6 +13,9 @@ foreach name {place_clock_ports place_column_modules finish_eco_hold_margin} {
     set $name {}
   }
 }
+if {![info exists grt_metal2_adjustment]} {
+  set grt_metal2_adjustment 0.3
+}
 if {![info exists grt_metal3_adjustment]} {
   set grt_metal3_adjustment 0.3
 }

@@ -133,9 +133,9 @@ proc eco_repair_electrical {} {
 # must be started first: a resize without it crashed in the router's
 # callback (signal 11 in GlobalRouter::addDirtyNet).
 proc eco_route_start {} {
-  global grt_metal3_adjustment grt_upper_adjustment max_layer clock_min_layer
+  global grt_metal2_adjustment grt_metal3_adjustment grt_upper_adjustment max_layer clock_min_layer
   set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
-  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal2 $grt_metal2_adjustment
   set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
   set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
   global_route -start_incremental

@@ -11,12 +11,12 @@ set_dont_use $place_dont_use
 
 # LAYERS
 # Metal1 serves pin access only. The floorplan already set tracks on the
-# cells' grid (0.48 um by 0.42 um). Reductions of 0.65 on Metal2 and 0.5 on
-# Metal3 would speed detailed routing, but they overflowed the partition's
-# north pin gap and the rows under the north macros, where the port nets and
-# their hold cells meet.
+# cells' grid (0.48 um by 0.42 um). Each level sets its reductions
+# (flow/settings): in the partition, 0.65 on Metal2 and 0.5 on Metal3 would
+# speed detailed routing, but they overflowed its north pin gap and the rows
+# under the north macros, where the port nets and their hold cells meet.
 set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal2 $grt_metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $grt_metal3_adjustment
 set_global_routing_layer_adjustment Metal4-$max_layer $grt_upper_adjustment
 

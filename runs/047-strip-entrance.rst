@@ -70,7 +70,7 @@ The first detailed route started at 14:35; its marker counts after each pass, ag
 
 ::
 
-    run 047: 19610 6492 5998 1194 954 780 739
+    run 047: 19610 6492 5998 1194 954 780 739 704 623 431 220 193 181
     run 046: 28806 14199 13112 1689 1225 1181 1130 1106 1093 895 556 442 251 231 231 219 201 271 35 4 3 2 2 1 0
 
-Passes 0 to 6 took 6 to 10 minutes each, with CI's run on the same machine during passes 1 to 3.
+Passes 0 to 8 took 5 to 10 minutes each, with CI's run on the same machine during passes 1 to 3, and the passes from the tenth about 10 minutes each.

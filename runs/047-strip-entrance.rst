@@ -33,6 +33,11 @@ Global routing of run 046's global-route database again with other layer reducti
 
 The top now reduces Metal2 by 0.65 (commit ``832b4bb``); the partition keeps 0.3, the reduction is a per-level setting.
 
+A stage run tried to keep the strip's entrance less full from global placement on: a placement blockage of 40% maximum density over x 1,980 to 2,260 um and y 560 to 764 um, at 6 threads on run 047's power grid.
+Global placement put 18% of the cells of run 046's box there (against 37%), but detailed placement took the blockage as a full one and left the box empty, and the cells went into the column's north-east corner: bins of 20 x 20 um filled 90% or more, counted over x 1,700 to 2,700 um and y 500 to 780 um, were 85 against 45 without the blockage.
+It was stopped after detailed placement and is not in the flow.
+The cells that crowd the entrance are those of the ingest block, the matcher cells that global placement drew east and that go back to the column's edge at their own height, and the clock tree's leaves.
+
 The run
 =======
 

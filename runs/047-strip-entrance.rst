@@ -75,7 +75,12 @@ The first detailed route started at 14:35; its marker counts after each pass, ag
 
 ::
 
-    run 047: 19610 6492 5998 1194 954 780 739 704 623 431 220 193 181
+    run 047: 19610 6492 5998 1194 954 780 739 704 623 431 220 193 181 166 165 139 139 733 101 46 44 44 17 17 11 11 11 6
     run 046: 28806 14199 13112 1689 1225 1181 1130 1106 1093 895 556 442 251 231 231 219 201 271 35 4 3 2 2 1 0
 
 Passes 0 to 8 took 5 to 10 minutes each, with CI's run on the same machine during passes 1 to 3, and the passes from the tenth about 10 minutes each.
+The reduction cut the markers of the early passes by a third to a half, but not the tail: after 28 passes, at 18:00, 6 markers were left, where run 046 had reached 0 after 25 passes in 3 h 16 min.
+So the Metal2 reduction did not shorten the first route as a whole, and the crowded entrance still sets its length.
+The session ended the run there, in the first detailed route, so the top has no finishing, sign-off, flat timing or release from run 047, and release 1.3's figures stand for the top.
+The column's cells fill 56% of it on average at global route (placement density 0.60), and its north-east corner, where the strip's nets enter, is full; a lasting cure is a placement one there, judged at placement and global route before the next route.
+

@@ -70,5 +70,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 046  045-entries-and-resets        4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,259              f9ce71e, run 045's partition: SIGNOFF PASS, release run PASS, stricter deck 0 gates
 046  045-entries-and-resets        4     bpd_top   detailed route  -         -         -                  0         0        -                    main's RTL: 0 markers after 25 passes (3 h 13 min); 2nd route after diodes not finished
 047  047-strip-entrance            4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              832b4bb, same 8_final.odb as run 045: SIGNOFF PASS, stricter deck 0 gates
-047  047-strip-entrance            4     bpd_top   global route    -         -         -                  0         -        -                    Metal2 reduced by 0.65: first detailed route 181 markers after 13 passes (run 046: 231)
+047  047-strip-entrance            4     bpd_top   global route    -         -         -                  0         -        -                    Metal2 by 0.65: 1st detailed route 6 markers after 28 passes (run 046: 0 after 25); not finished
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -14,7 +14,7 @@ Close views of the same layout: [column](runs/pictures/bpd_top_release_column_04
 - Release 1.3 repairs run 040's top (-0.648 ns on the matcher's paths): finishing's setup sizing at the top now keeps each resized net's routed wire, where the placement estimate had read +0.338 ns on a path that came out -0.934 ns in the flow's timing (run 042, `doc/backend.rst`).
 - Wall time of `make signoff` from empty at 8 threads: 3 h 26 min for run 041 (12,337 s: top to GDS 10,221 s, top sign-off 11,120 s), sharing the 15-core, 48 GB machine with a second build and with stage runs for most of it; run 035 took 1 h 59 min alone on a machine of the same size, and a clean checkout of release 1.2 took 3 h 46 min alone on another.
 - Main after release 1.3 mends two faults of its top RTL, which the bench now tests (`test=skip`, and the write pulses in `test=resets` and `test=capture`): the matcher lost the valid slot behind invalid plan entries, and an `rst_n` pulse shorter than a `pclk` cycle let a write that ended with `apb_pslverr` take effect (commits `b2e8f3c`, `1ddb369`, `f9ce71e`; runs 045 and 046). Release 1.3's top figures below are of the RTL before these mends.
-- Main's flow (commit `60cb401` on) runs the stricter deck once more at the start of finishing and puts a Metal2 obstruction below each flagged SRAM input. Its partition, the same in runs 043, 046 and 047, ends `SIGNOFF PASS` with no gate for the deck. The top of main's RTL has no finished layout yet: run 047 (commit `832b4bb`, which reduces the top's Metal2 by 0.65 in global routing) was in its first detailed route when this was written.
+- Main's flow (commit `60cb401` on) runs the stricter deck once more at the start of finishing and puts a Metal2 obstruction below each flagged SRAM input. Its partition, the same in runs 043, 046 and 047, ends `SIGNOFF PASS` with no gate for the deck. The top of main's RTL has no finished layout yet: run 047 (commit `832b4bb`, which reduces the top's Metal2 by 0.65 in global routing) stood at 6 markers after 28 passes of its first detailed route when the session ended it; the markers crowd where the strip's nets enter the column.
 - Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
 Each figure below names the run that gave it (`runs/`).
@@ -30,7 +30,7 @@ Each figure below names the run that gave it (`runs/`).
 | SRAMs | 17 | 17 | 041 |
 | Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,935 um2 (goal 7,000,000) | 041 |
 | Partition utilization | 52% | 52.4% finished (46.7% placed); die 1,014,906 um2 (goal 1,030,000) | 041 |
-| Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028 |
+| Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028, 047 (floorplan) |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
 | Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.093% (supplies ideal at the TopMetal pins) | 041 |
 | Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.98 ns `clk_smp`, 3.95 ns `clk_rpt`, 5.03 ns `scan_clk`; fast 1.86, 1.79 and 2.52 ns; partition alone 2.31 ns to its latest `clk_smp` register (over the plan's 1.8 ns share) | 041 |

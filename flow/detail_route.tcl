@@ -5,6 +5,8 @@ read_db $out/6_grt.odb
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+# A restart point: the top's first detailed route takes over three hours.
+save_stage 7_route_first
 
 # ANTENNAS
 # One more round of diodes where rerouted nets broke the rule again. Each

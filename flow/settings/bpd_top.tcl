@@ -98,16 +98,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# the last one is th
 # 020); the partition's reasons for 0.3 (its north pin gap) do not hold here.
 set grt_metal3_adjustment 0.05
 set grt_upper_adjustment 0.05
-# Metal2 is reduced by 0.65, so that the vertical wires go up to Metal4. At
-# 0.3 the first detailed route took 3 h 16 min and 25 passes (run 046), each
-# pass from the ninth about 20 minutes on one worker: after five passes
-# 1,176 of the 1,225 markers lay within 100 um of the strip's entrance
-# (x 2,100 to 2,200 um, y 650 to 750 um), 53% of them on Metal2, among the
-# ingest and matcher cells and the clock leaves that fill 64% of it. Global
-# routing of run 046's layout with 0.65 left no overflow and moved the
-# vertical demand from 129,212 to 87,798 on Metal2 and from 32,139 to 71,347
-# on Metal4 (run 047).
-set grt_metal2_adjustment 0.65
+# Metal2 keeps the partition's 0.3. With 0.65 (run 047) the first detailed
+# route's early passes left fewer markers, but its tail was no shorter: 6
+# markers after 28 passes, where 0.3 reached none after 25 (run 046).
+set grt_metal2_adjustment 0.3
 
 # A stricter reading of the kit's antenna rule, in which a diode protects a
 # gate only at the metal levels that already join the two, found 5 top nets

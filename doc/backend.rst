@@ -18,7 +18,9 @@ Port hold padding goes on the far side of the buffer.
 The functional clock ports ``clk_smp`` and ``clk_rpt`` get an ``sg13g2_buf_16`` right at the pin instead.
 In run 016 the clock tree step still hung the partitions' pins on the port net itself, behind the port buffer, so a ``buf_4`` at the centre of the loads drove the four partition pins over 6 mm (301 fF, 0.49 ns edge); the partitions' pins now hang on their own buffer behind the port buffer.
 
-Right after global placement, matcher cells that the placer drew into the strip (185 of them in run 020, some 5 mm east of the column) are put back on the column's east edge, and the buffers on their nets are removed, so that repair buffers those nets again from the new places.
+Right after global placement, matcher cells that the placer drew into the strip (185 of them in run 020, some 5 mm east of the column) are put back into the column, and the buffers on their nets are removed, so that repair buffers those nets again from the new places.
+Each goes to the bin of 10 x 10 um nearest to its place on the edge that stays under 70% full.
+Put on the edge itself, they filled one column of bins to 870% where the strip's nets enter, and the top's first detailed route took over three hours (runs 046 and 048); spread, its markers after five passes fell from 1,225 to 155 (run 049).
 The relay registers then carry the distance, with a full cycle and no logic.
 This must come before scan stitching: done after it, each moved flop took its chain across the column's edge and back, the wires across that edge doubled, and global routing overflowed there (run 020).
 

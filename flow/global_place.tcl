@@ -18,7 +18,7 @@ connect_supplies
 
 # COLUMN MODULES
 # Cells of the modules named in place_column_modules that global placement
-# put east of the column go back to its east edge, at the same height. The
+# put east of the column go back into it, near their own height. The
 # buffers that timing-driven placement put on their nets are removed, since
 # they would still run out to the old places and back, and repair at detailed
 # placement buffers those nets again. This comes ahead of scan stitching:
@@ -44,10 +44,65 @@ if {[llength $place_column_modules]} {
     }
     lassign [$inst getLocation] x y
     if {$x + [$master getWidth] > $column_edge} {
-      $inst setLocation [expr {$column_edge - [dbu 20.0] - [$master getWidth]}] $y
-      lappend moved $inst
+      lappend moved [list $x $inst]
     }
   }
+
+  # Each cell goes to the nearest 10 um bin west of the edge that stays
+  # under 70% full. Put on the edge itself, they filled one column of bins
+  # to 870% where the strip's nets enter, and detailed routing there took
+  # over three hours (run 048).
+  set bin [dbu 10.0]
+  set capacity [expr {0.7 * $bin * $bin}]
+  set last_column [expr {($column_edge - [dbu 20.0]) / $bin - 1}]
+  set movers [dict create]
+  foreach item $moved {
+    dict set movers [lindex $item 1] 1
+  }
+  set filled [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $movers $inst] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+    dict incr filled $key [expr {[$box getDX] * [$box getDY]}]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set first_row [expr {[$core yMin] / $bin}]
+  set last_row [expr {[$core yMax] / $bin - 1}]
+  set placed {}
+  foreach item [lsort -integer -index 0 $moved] {
+    set inst [lindex $item 1]
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set row [expr {([lindex [$inst getLocation] 1] + [$master getHeight] / 2) / $bin}]
+    set found 0
+    for {set radius 0} {!$found && $radius < 200} {incr radius} {
+      for {set step 0} {!$found && $step <= $radius} {incr step} {
+        foreach dy [lsort -unique [list [expr {$radius - $step}] [expr {$step - $radius}]]] {
+          set column [expr {$last_column - $step}]
+          set r [expr {$row + $dy}]
+          if {$r < $first_row || $r > $last_row} {
+            continue
+          }
+          set key "$column,$r"
+          set used [expr {[dict exists $filled $key] ? [dict get $filled $key] : 0}]
+          if {$used + $area <= $capacity} {
+            dict incr filled $key $area
+            $inst setLocation [expr {$column * $bin + ($bin - [$master getWidth]) / 2}] [expr {$r * $bin}]
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {!$found} {
+      error "column modules: no room in the column for [$inst getName]"
+    }
+    lappend placed $inst
+  }
+  set moved $placed
   set buffers {}
   set queue $moved
   while {[llength $queue]} {

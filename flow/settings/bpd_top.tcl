@@ -71,7 +71,7 @@ set place_max_wire_length 1000
 set place_clock_ports {clk_smp clk_rpt scan_clk}
 set place_clock_port_master sg13g2_buf_16
 # Matcher cells that global placement drew into the strip, up to 5 mm east
-# of the column, go back to the column's east edge before legalization: in
+# of the column, go back into the column before legalization: in
 # run 016 its h2 registers there missed setup by 0.6 ns. The relay registers
 # then carry the distance, with a full cycle and no logic.
 set place_column_modules {u_matcher}

@@ -204,7 +204,7 @@ proc add_strict_diodes {targets round} {
 # halo and joins the diode on Metal3, so nothing protects the gate up to
 # Metal2 (run 040: a window SRAM's A_BIST_ADDR[5], 237.9, with 12.7 um of
 # Metal2 below the pin). A Metal2 obstruction in the pin's own column, from
-# beyond the halo to 0.8 um short of the macro's edge, leaves the router a
+# beyond the halo to approach_gap short of the macro's edge, leaves the router a
 # higher metal to bring the net in on and a Metal2 stub to the pin. It is
 # no wider than the pin, so the neighbouring pins' columns stay open. The
 # router reads obstructions only at its first run in a session (one made
@@ -212,12 +212,15 @@ proc add_strict_diodes {targets round} {
 # finishing's first detailed route, which routes the nets again. Returns
 # the count of pins.
 proc block_metal2_approach {targets} {
-  global halo
+  global halo approach_gap
   set block [ord::get_db_block]
   set scale [$block getDbUnitsPerMicron]
   set layer [[ord::get_db_tech] findLayer Metal2]
   set reach [expr {round(($halo + 2.0) * $scale)}]
-  set short [expr {round(0.8 * $scale)}]
+  if {![info exists approach_gap]} {
+    set approach_gap 0.8
+  }
+  set short [expr {round($approach_gap * $scale)}]
   eco_route_start
   set count 0
   foreach target $targets {

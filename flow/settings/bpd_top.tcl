@@ -121,3 +121,9 @@ set finish_eco_setup_margin 0.3
 # The partition keeps the placement estimate: its finishing resizes one cell
 # (run 040) and it signs off at +0.195 ns.
 set finish_eco_setup_routed 1
+# Three neighbouring time-plan SRAM inputs flagged by the stricter deck
+# (A_DIN[8], A_BIST_DIN[8], B_BIST_DIN[8], 0.51 um apart) left finishing's
+# route at 2 Metal2 spacing markers after 64 passes with their obstructions
+# 0.8 um short of the macro's edge. At 1.6 um the same route of those nets
+# ended with none after four passes (run 049).
+set approach_gap 1.6

@@ -71,4 +71,8 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 046  045-entries-and-resets        4     bpd_top   detailed route  -         -         -                  0         0        -                    main's RTL: 0 markers after 25 passes (3 h 13 min); 2nd route after diodes not finished
 047  047-strip-entrance            4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              832b4bb, same 8_final.odb as run 045: SIGNOFF PASS, stricter deck 0 gates
 047  047-strip-entrance            4     bpd_top   global route    -         -         -                  0         -        -                    Metal2 by 0.65: 1st detailed route 6 markers after 28 passes (run 046: 0 after 25); not finished
+048  048-column-spread             4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              33ef84e, run 046 files re-dated: SIGNOFF PASS, stricter deck 0 gates
+048  048-column-spread             4     bpd_top   detailed route  -         -         -                  0         -        -                    run 046 repeated pass for pass: 556 markers after 11 passes; stopped for run 049
+049  048-column-spread             4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              328e3f2 and 7d96d7d, run 048 partition: SIGNOFF PASS, release run PASS
+049  048-column-spread             4     bpd_top   finish          -         -         -                  0         0        -                    matcher cells spread: 1st route 0 markers after 10 passes (51 min with antenna round)
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -9,12 +9,12 @@ It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, 
 
 Close views of the same layout: [column](runs/pictures/bpd_top_release_column_041.png), [strip entrance](runs/pictures/bpd_top_release_strip_entrance_041.png), [partition 1 with its neighbours](runs/pictures/bpd_top_release_partition1_041.png).
 
-**Status: not signed off. Main's top RTL carries two mends that no finished layout has yet (runs 046 and 047). Two of the project's own checks fail on release 1.3, the last release: flat timing (-0.139 ns on one matcher endpoint) and the stricter antenna deck (one partition SRAM input at 237.9 against 200). Release 1.3 is the build of run 041, one `make signoff` from an empty `build/` at commit `8a715cf`, and its release runs end `SIGNOFF PASS` at both levels** (partition 29 checks in 470 s, top 30 in 934 s, DRC and LVS among them). In the run itself the partition passed all 29 checks and the top 29 of 30: its `record` check failed because the top's figures had moved from release 1.2's (setup +0.125 ns against +0.336 ns recorded), so they were recorded from the run's build with `--record` before the release runs. Both misses stand in `signoff/pending`: flat timing reads the matcher's worst path at -0.139 ns (`func`, slow corner) where sign-off reads +0.125 ns. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: not signed off. Main's top RTL carries two mends that no finished layout has yet (runs 046 to 049). Two of the project's own checks fail on release 1.3, the last release: flat timing (-0.139 ns on one matcher endpoint) and the stricter antenna deck (one partition SRAM input at 237.9 against 200). Release 1.3 is the build of run 041, one `make signoff` from an empty `build/` at commit `8a715cf`, and its release runs end `SIGNOFF PASS` at both levels** (partition 29 checks in 470 s, top 30 in 934 s, DRC and LVS among them). In the run itself the partition passed all 29 checks and the top 29 of 30: its `record` check failed because the top's figures had moved from release 1.2's (setup +0.125 ns against +0.336 ns recorded), so they were recorded from the run's build with `--record` before the release runs. Both misses stand in `signoff/pending`: flat timing reads the matcher's worst path at -0.139 ns (`func`, slow corner) where sign-off reads +0.125 ns. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
 - Release 1.3 repairs run 040's top (-0.648 ns on the matcher's paths): finishing's setup sizing at the top now keeps each resized net's routed wire, where the placement estimate had read +0.338 ns on a path that came out -0.934 ns in the flow's timing (run 042, `doc/backend.rst`).
 - Wall time of `make signoff` from empty at 8 threads: 3 h 26 min for run 041 (12,337 s: top to GDS 10,221 s, top sign-off 11,120 s), sharing the 15-core, 48 GB machine with a second build and with stage runs for most of it; run 035 took 1 h 59 min alone on a machine of the same size, and a clean checkout of release 1.2 took 3 h 46 min alone on another.
 - Main after release 1.3 mends two faults of its top RTL, which the bench now tests (`test=skip`, and the write pulses in `test=resets` and `test=capture`): the matcher lost the valid slot behind invalid plan entries, and an `rst_n` pulse shorter than a `pclk` cycle let a write that ended with `apb_pslverr` take effect (commits `b2e8f3c`, `1ddb369`, `f9ce71e`; runs 045 and 046). Release 1.3's top figures below are of the RTL before these mends.
-- Main's flow (commit `60cb401` on) runs the stricter deck once more at the start of finishing and puts a Metal2 obstruction below each flagged SRAM input. Its partition, the same in runs 043, 046 and 047, ends `SIGNOFF PASS` with no gate for the deck. The top of main's RTL has no finished layout yet: run 047 (commit `832b4bb`, which reduces the top's Metal2 by 0.65 in global routing) stood at 6 markers after 28 passes of its first detailed route when the session ended it; the markers crowd where the strip's nets enter the column.
+- Main's flow (commit `60cb401` on) runs the stricter deck once more at the start of finishing and puts a Metal2 obstruction below each flagged SRAM input. Its partition, the same in runs 043, 046 and 047, ends `SIGNOFF PASS` with no gate for the deck. The top of main's RTL is in finishing in run 049 (commit `7d96d7d`), not yet signed off. Its placement now spreads the matcher cells that it moves back into the column (commit `328e3f2`), and its first detailed route took 51 minutes with the antenna round, where run 046's first route alone took 3 h 16 min (`runs/048-column-spread.rst`).
 - Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
 Each figure below names the run that gave it (`runs/`).
@@ -47,7 +47,7 @@ Each figure below names the run that gave it (`runs/`).
 
 Run 041 is release 1.3 (commit `8a715cf`); run 036 is release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open: flat timing's matcher miss (-0.139 ns, `signoff/pending`): finishing's reroute made the sized nets 0.014 to 0.047 pF heavier than it had read, and a second round of sizing on run 041's final extraction read +0.260 ns in the flow's timing (run 044, a stage run, not a release); the partition's SRAM input at 237.9 under the stricter deck (`signoff/pending`), repaired on main (no gate in runs 043 and 046) but not in a release; the layout and sign-off of main's top RTL (runs 046 and 047); the partition's insertion delay (2.31 ns to its latest `clk_smp` register), over the plan's 1.8 ns share although the block's total is within 5.1 ns; the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells).
+Open: flat timing's matcher miss (-0.139 ns, `signoff/pending`): finishing's reroute made the sized nets 0.014 to 0.047 pF heavier than it had read, and a second round of sizing on run 041's final extraction read +0.260 ns in the flow's timing (run 044, a stage run, not a release); the partition's SRAM input at 237.9 under the stricter deck (`signoff/pending`), repaired on main (no gate in runs 043 and 046) but not in a release; the layout and sign-off of main's top RTL (runs 046 to 049); the partition's insertion delay (2.31 ns to its latest `clk_smp` register), over the plan's 1.8 ns share although the block's total is within 5.1 ns; the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells).
 
 ## Using the repository
 

@@ -17,16 +17,16 @@ bpd_top,bench_cycles,75038
 bpd_top,bench_planned_bursts,512
 bpd_top,bench_reported_bursts,512
 bpd_top,burst_report_ratio,1
-bpd_top,cell_area_um2,861969
-bpd_top,core_area_um2,6.54843e+06
-bpd_top,die_area_um2,6.83693e+06
-bpd_top,excepted_endpoints,15236
+bpd_top,cell_area_um2,938382
+bpd_top,core_area_um2,6.6677e+06
+bpd_top,die_area_um2,6.96103e+06
+bpd_top,excepted_endpoints,15581
 bpd_top,exceptions,26
-bpd_top,hold_slack_ns,0.113702
+bpd_top,hold_slack_ns,0.122031
 bpd_top,max_delays_ns,65.71
 bpd_top,period_ns,8.68
-bpd_top,power_mw,207.609
-bpd_top,setup_slack_ns,0.125473
-bpd_top,synth_cells,37524
-bpd_top,timed_endpoints,44357
-bpd_top,wire_length_um,3.72487e+06
+bpd_top,power_mw,210.928
+bpd_top,setup_slack_ns,0.46184
+bpd_top,synth_cells,41027
+bpd_top,timed_endpoints,47310
+bpd_top,wire_length_um,3.87782e+06

@@ -85,3 +85,82 @@ The same obstructions and a detailed route of run 049's ``7_eco_shift.odb`` (sta
 The gap is now a setting (``approach_gap``, commit ``7d96d7d``): the top takes 1.6 um, and the partition keeps 0.8 um, with which run 042 cleared the window SRAM's ``A_BIST_ADDR[5]``.
 The top's finishing was run again from ``7_eco_shift.odb``; the partition's files and the top's earlier stages were kept with new dates, since the setting is read only in finishing and the partition's value is unchanged.
 Its first route after the timing ECO ended with no marker after four passes (478, 86, 67, 0).
+The deck then flagged five gates at 200.0 to 212.7, which got diodes, and none after them:
+
+::
+
+    round 0: 5 gates
+      gate 168.555 219.108 212.7 Ant.b_Metal3
+    round 1: 0 gates
+
+The top reached GDS 4,395 s after the restart (with the deck's runs at about 17 minutes each and CI's run beside it).
+
+Sign-off
+--------
+
+The partition passed again (``SIGNOFF PASS bpd_part: 29 passed``, 760 s).
+The top passed 28 of its 30 checks, DRC (784 s) and LVS (727 s) among them:
+
+::
+
+    FAIL  rtl          6 of 7 items passed, 464 s
+            fail pending/*: nothing fails under the pending row bpd_top:rtl: remove the row
+    FAIL  record       13 of 19 items passed, 0 s
+            fail cell_area_um2: 9.3838e+05, recorded as 8.6197e+05 (within 1.72e+04)
+            fail excepted_endpoints: 15581, recorded as 15236 (within 0.02)
+            fail setup_slack_ns: 0.46184, recorded as 0.12547 (within 0.174)
+            fail synth_cells: 41027, recorded as 37524 (within 750)
+    SIGNOFF FAIL bpd_top (not signed off): 28 passed; failed: rtl, record; not applicable: lock, frozen, rebuilt, faults
+
+The row in ``signoff/pending`` had said that release 1.3's top netlist no longer matched main's RTL, which run 049's does; it was removed (commit ``4667904``).
+The top's figures had moved with the RTL mends, and were recorded from this build (``signoff run signoff/bpd_top.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,goals,levels --record``, commit ``dd1443a``).
+The release runs on the same build then passed:
+
+::
+
+    bpd_part 282 s: SIGNOFF PASS bpd_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    bpd_top 725 s: SIGNOFF PASS bpd_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Every one of the project's checks in ``make signoff`` passed:
+
+::
+
+    CHECK antenna_bpd_part: PASS no gate flagged, 31 rules read
+    CHECK antenna_bpd_top: PASS no gate flagged, 31 rules read
+    CHECK xprop: PASS
+    CHECK scan_shift: PASS
+    CHECK flat_timing: PASS
+    CHECK lib_clocks: PASS (128 clock tree paths within 0.050 ns at slow and fast, typ not compared)
+    CHECK hold_buffers: PASS
+    CHECK targets_top: PASS
+
+``make signoff`` itself exited 2, on the top's sign-off.
+
+Before and after
+================
+
+==========================================  ===================================  ===================================
+Figure                                      Release 1.3 (run 041)                Release 1.4 (run 049)
+==========================================  ===================================  ===================================
+top setup, slow (sign-off)                  +0.125 ns (``shift`` +0.454 ns)      +0.462 ns (``shift`` +0.564 ns)
+top hold, fast (sign-off)                   +0.114 ns                            +0.122 ns
+flat setup, ``func``, slow                  -0.139 ns, 1 miss                    +0.312 ns, 0 misses
+matcher's ``g_lane[0].h2_count_late``       -0.139 ns (``[16]``)                 +0.326 ns (``[17]``; ``[16]`` not
+                                                                                 among the reported paths)
+flat hold, fast                             +0.104 ns                            +0.102 ns
+stricter antenna deck                       1 gate at 237.9 (partition SRAM)     no gate at either level
+top placed cells, cell area                 46,713, 861,969 um2                  51,072, 938,382 um2
+top die                                     8,780.16 x 778.68 um                 8,939.52 x 778.68 um
+top IR drop                                 0.093%                               0.095%
+hold buffers, top / as placed               2.29% / 2.23%                        2.10% / 2.15%
+top's detailed route (both rounds)          not kept                             3,087 s at 6 threads
+==========================================  ===================================  ===================================
+
+The worst flat setup path now ends at ``u_matcher/best_tag[139]_reg`` (+0.312 ns).
+The release 1.3 figures are of the RTL before the mends, and its floorplan was narrower by 159.36 um.
+
+Not run
+=======
+
+* ``make signoff`` from an empty ``build/`` at the release commit: run 049 kept files of runs 046 and 048 and of the stage run, as described above.
+* ``make handoff`` and ``make hold-report`` on run 049's build, so the integration notes keep release 1.3's views and figures.

@@ -74,5 +74,5 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 048  048-column-spread             4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              33ef84e, run 046 files re-dated: SIGNOFF PASS, stricter deck 0 gates
 048  048-column-spread             4     bpd_top   detailed route  -         -         -                  0         -        -                    run 046 repeated pass for pass: 556 markers after 11 passes; stopped for run 049
 049  048-column-spread             4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              328e3f2 and 7d96d7d, run 048 partition: SIGNOFF PASS, release run PASS
-049  048-column-spread             4     bpd_top   finish          -         -         -                  0         0        -                    matcher cells spread: 1st route 0 markers after 10 passes (51 min with antenna round)
+049  048-column-spread             4     bpd_top   sign-off        +0.462    0         +0.122             0         0        938,382              release 1.4: rtl and record fixed, release runs PASS (29, 30); flat +0.312 ns; own gates 0
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -5,16 +5,16 @@ It takes 32 carriers of 1.8 Msym/s from the channelizer, one sample a cycle at 1
 The demodulators then fetch the burst from a 256-sample history over a readout port per partition.
 It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, eight carriers each) and a top (`bpd_top`), with 17 SRAMs.
 
-![Release 1.3's routed block (run 041, `make pictures`), 8,780 x 779 um: the four partitions outlined in blue, the time-plan SRAM in the south-west, the top's clock lines and stages in red over the relay strip and the column, taps and roots in green](runs/pictures/bpd_top_release_041.png)
+![Release 1.4's routed block (run 049, `make pictures`), 8,940 x 779 um: the four partitions outlined in blue, the time-plan SRAM in the south-west, the top's clock lines and stages in red over the relay strip and the column, taps and roots in green](runs/pictures/bpd_top_049.png)
 
-Close views of the same layout: [column](runs/pictures/bpd_top_release_column_041.png), [strip entrance](runs/pictures/bpd_top_release_strip_entrance_041.png), [partition 1 with its neighbours](runs/pictures/bpd_top_release_partition1_041.png).
+Close views of the same layout: [column](runs/pictures/bpd_top_column_049.png), [strip entrance](runs/pictures/bpd_top_strip_entrance_049.png), [partition 1 with its neighbours](runs/pictures/bpd_top_partition1_049.png).
 
-**Status: not signed off. Main's top RTL carries two mends that no finished layout has yet (runs 046 to 049). Two of the project's own checks fail on release 1.3, the last release: flat timing (-0.139 ns on one matcher endpoint) and the stricter antenna deck (one partition SRAM input at 237.9 against 200). Release 1.3 is the build of run 041, one `make signoff` from an empty `build/` at commit `8a715cf`, and its release runs end `SIGNOFF PASS` at both levels** (partition 29 checks in 470 s, top 30 in 934 s, DRC and LVS among them). In the run itself the partition passed all 29 checks and the top 29 of 30: its `record` check failed because the top's figures had moved from release 1.2's (setup +0.125 ns against +0.336 ns recorded), so they were recorded from the run's build with `--record` before the release runs. Both misses stand in `signoff/pending`: flat timing reads the matcher's worst path at -0.139 ns (`func`, slow corner) where sign-off reads +0.125 ns. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: release 1.4 ends `SIGNOFF PASS` at both levels in its release runs (partition 29 checks in 282 s, top 30 in 725 s, DRC and LVS among them), and every one of the project's own checks passes on it. It is the build of run 049, made at commit `7d96d7d` by `make signoff` at 6 threads, but not from an empty `build/`:** its partition and the top's stages up to the detailed route were kept from earlier runs and a stage run whose inputs had the same content (`runs/048-column-spread.rst`). A `make signoff` from an empty `build/` at the release commit has not been run. In the run itself the partition passed all 29 checks and the top 28 of 30: `rtl` failed because `signoff/pending` still held the row that release 1.3's netlist no longer matched main's RTL, and `record` because the top's figures had moved with the RTL mends (setup +0.462 ns against +0.125 ns recorded). The row was removed and the figures recorded from the run's build with `--record` (commits `4667904` and `dd1443a`) before the release runs. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
-- Release 1.3 repairs run 040's top (-0.648 ns on the matcher's paths): finishing's setup sizing at the top now keeps each resized net's routed wire, where the placement estimate had read +0.338 ns on a path that came out -0.934 ns in the flow's timing (run 042, `doc/backend.rst`).
-- Wall time of `make signoff` from empty at 8 threads: 3 h 26 min for run 041 (12,337 s: top to GDS 10,221 s, top sign-off 11,120 s), sharing the 15-core, 48 GB machine with a second build and with stage runs for most of it; run 035 took 1 h 59 min alone on a machine of the same size, and a clean checkout of release 1.2 took 3 h 46 min alone on another.
-- Main after release 1.3 mends two faults of its top RTL, which the bench now tests (`test=skip`, and the write pulses in `test=resets` and `test=capture`): the matcher lost the valid slot behind invalid plan entries, and an `rst_n` pulse shorter than a `pclk` cycle let a write that ended with `apb_pslverr` take effect (commits `b2e8f3c`, `1ddb369`, `f9ce71e`; runs 045 and 046). Release 1.3's top figures below are of the RTL before these mends.
-- Main's flow (commit `60cb401` on) runs the stricter deck once more at the start of finishing and puts a Metal2 obstruction below each flagged SRAM input. Its partition, the same in runs 043, 046 and 047, ends `SIGNOFF PASS` with no gate for the deck. The top of main's RTL is in finishing in run 049 (commit `7d96d7d`), not yet signed off. Its placement now spreads the matcher cells that it moves back into the column (commit `328e3f2`), and its first detailed route took 51 minutes with the antenna round, where run 046's first route alone took 3 h 16 min (`runs/048-column-spread.rst`).
+- Release 1.4 carries two mends of the top RTL after release 1.3, which the bench tests (`test=skip`, and the write pulses in `test=resets` and `test=capture`): the matcher lost the valid slot behind invalid plan entries, and an `rst_n` pulse shorter than a `pclk` cycle let a write that ended with `apb_pslverr` take effect (commits `b2e8f3c`, `1ddb369`, `f9ce71e`; runs 045 and 046).
+- Flat timing now passes: the matcher's worst endpoint reads +0.312 ns (`func`, slow corner) where release 1.3 read -0.139 ns on `u_matcher/g_lane[0].h2_count_late[16]_reg`. The stricter antenna deck flags no gate on either level's GDS (release 1.3: the window SRAM's `A_BIST_ADDR[5]` at 237.9).
+- The top's placement spreads the matcher cells that it moves back into the column (commit `328e3f2`), and the top's whole detailed route, antenna round included, took 51 minutes where run 046's first route alone took 3 h 16 min. Finishing keeps 1.6 um of Metal2 open below three neighbouring time-plan SRAM inputs (commit `7d96d7d`), where 0.8 um left two markers that the router never cleared.
+- Wall time of `make signoff` from empty at 8 threads: 3 h 26 min for run 041 (12,337 s), sharing the 15-core, 48 GB machine with a second build; run 035 took 1 h 59 min alone on a machine of the same size. Run 049's top took 4,395 s in finishing and 791 s in sign-off, at 6 threads beside other runs.
 - Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
 Each figure below names the run that gave it (`runs/`).
@@ -23,31 +23,31 @@ Each figure below names the run that gave it (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.195 ns; top +0.125 ns (sign-off); flat -0.139 ns (`func`, one endpoint, a listed miss), +0.422 ns (`shift`) | 041 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.069 ns, top +0.114 ns (sign-off, every mode and corner); flat +0.104 ns at the fast corner in both modes, +0.323 ns (`func`) and +0.338 ns (`shift`) at the slow corner | 041 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.29%, 2.23% as placed (`make hold-report`, `runs/hold_report_041.txt`) | 041 |
-| Placed cells | about 83,000 | 138,249 (4 x 22,884 + 46,713, sign-off's count) | 041 |
-| SRAMs | 17 | 17 | 041 |
-| Outline | rectangle of at least 5:1 | 8,780.16 x 778.68 um, 11.3:1, 6,836,935 um2 (goal 7,000,000) | 041 |
-| Partition utilization | 52% | 52.4% finished (46.7% placed); die 1,014,906 um2 (goal 1,030,000) | 041 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.195 ns; top +0.462 ns (sign-off, `shift` +0.564 ns); flat +0.312 ns (`func`), +0.531 ns (`shift`) | 049 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.069 ns, top +0.122 ns (sign-off, every mode and corner); flat +0.102 ns at the fast corner in both modes, +0.338 ns (`func`) and +0.335 ns (`shift`) at the slow corner | 049 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.10%, 2.15% as placed (`checks/hold_buffers.py` in `make signoff`; `make hold-report` was not run on this build) | 049 |
+| Placed cells | about 83,000 | 142,604 (4 x 22,883 + 51,072, sign-off's count) | 049 |
+| SRAMs | 17 | 17 | 049 |
+| Outline | rectangle of at least 5:1 | 8,939.52 x 778.68 um, 11.5:1, 6,961,025 um2 (goal 7,000,000) | 049 |
+| Partition utilization | 52% | 52.4% finished (46.7% placed); die 1,014,906 um2 (goal 1,030,000) | 049 |
 | Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028, 047 (floorplan) |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.093% (supplies ideal at the TopMetal pins) | 041 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.98 ns `clk_smp`, 3.95 ns `clk_rpt`, 5.03 ns `scan_clk`; fast 1.86, 1.79 and 2.52 ns; partition alone 2.31 ns to its latest `clk_smp` register (over the plan's 1.8 ns share) | 041 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.47 / 0.51 / 0.55 ns (`clk_smp`, `clk_rpt`, `scan_clk`), fast 0.22 / 0.20 / 0.33 ns; in a partition 0.22 to 0.30 / 0.25 to 0.28 / 0.35 ns at all four placements | 041 |
-| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.208 to 0.251 ns at the four partitions in flat timing (slow), 0.102 to 0.154 ns (fast) | 041 |
-| Port budgets | met at all four placements, both modes and corners | met in flat timing; narrowest margin 0.069 ns (`smp_data[23]` of partition 0, `shift` input minimum, fast) | 041 |
-| Scan | four balanced chains per partition and four at the top | block chains of 4,068, 4,063, 4,068 and 4,063 flops shift clean on the final netlists | 041 |
-| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 041 |
-| Antennas | kit rule; stricter deck no gate over 200 | kit deck clean (sign-off); stricter deck: none in the top's own cell (release 1.2: 8 gates on the top's GDS), the partition's window SRAM `A_BIST_ADDR[5]` at 237.9 (a listed miss; cleared by main's finishing in run 043's partition) | 041 |
-| Liberty clock tree paths | equal to the block's register arrivals | all 128 paths of the slow and fast views within 0.050 ns of flat timing (`checks/lib_clocks.py`) | 041 |
-| Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | 041 |
-| Testbench | mutants: 26 of 30 and 14 of 20 | partition 26 of 30 and 17 of 20 (041); top 26 of 30 and 17 of 20 on main's RTL, with the new tests (commit `f9ce71e`) | 041, 046 |
-| Coverage | 90% of lines and branches | partition 100% and 100% (041); top 100% and 99.8% on main's RTL with the new tests (commit `f9ce71e`) | 041, 046 |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.095% (supplies ideal at the TopMetal pins) | 049 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.96 ns `clk_smp`, 3.78 ns `clk_rpt`, 5.04 ns `scan_clk`; fast 1.86, 1.75 and 2.53 ns; partition alone 2.31 ns to its latest `clk_smp` register (over the plan's 1.8 ns share, run 041) | 049 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.52 / 0.34 / 0.57 ns (`clk_smp`, `clk_rpt`, `scan_clk`), fast 0.26 / 0.17 / 0.33 ns; in a partition 0.25 to 0.30 / 0.23 to 0.26 / 0.35 ns at all four placements | 049 |
+| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.143 to 0.186 ns at the four partitions in flat timing (slow), 0.078 to 0.123 ns (fast) | 049 |
+| Port budgets | met at all four placements, both modes and corners | met in flat timing; narrowest margin 0.038 ns (`smp_data[0]` of partition 2, `shift` input minimum, fast) | 049 |
+| Scan | four balanced chains per partition and four at the top | block chains of 4,233, 4,229, 4,233 and 4,229 flops shift clean on the final netlists | 049 |
+| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 049 |
+| Antennas | kit rule; stricter deck no gate over 200 | kit deck clean (sign-off); stricter deck: no gate on either level's GDS (`make check-antenna` in `make signoff`) | 049 |
+| Liberty clock tree paths | equal to the block's register arrivals | all 128 paths of the slow and fast views within 0.050 ns of flat timing (`checks/lib_clocks.py`) | 049 |
+| Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | 049 |
+| Testbench | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 at both levels | 049 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (041); top 100% and 99.8% | 041, 049 |
 
-Run 041 is release 1.3 (commit `8a715cf`); run 036 is release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
+Run 049 is release 1.4 (built at commit `7d96d7d`); run 041 is release 1.3 (commit `8a715cf`), run 036 release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open: flat timing's matcher miss (-0.139 ns, `signoff/pending`): finishing's reroute made the sized nets 0.014 to 0.047 pF heavier than it had read, and a second round of sizing on run 041's final extraction read +0.260 ns in the flow's timing (run 044, a stage run, not a release); the partition's SRAM input at 237.9 under the stricter deck (`signoff/pending`), repaired on main (no gate in runs 043 and 046) but not in a release; the layout and sign-off of main's top RTL (runs 046 to 049); the partition's insertion delay (2.31 ns to its latest `clk_smp` register), over the plan's 1.8 ns share although the block's total is within 5.1 ns; the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells).
+Open: the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells); the partition's insertion delay (2.31 ns to its latest `clk_smp` register, run 041), over the plan's 1.8 ns share although the block's total is within 5.1 ns; a `make signoff` from an empty `build/` at release 1.4's commit, and `make handoff` and `make hold-report` on its build (the integration notes still give release 1.3's views and figures).
 
 ## Using the repository
 

@@ -163,4 +163,4 @@ Not run
 =======
 
 * ``make signoff`` from an empty ``build/`` at the release commit: run 049 kept files of runs 046 and 048 and of the stage run, as described above.
-* ``make handoff`` and ``make hold-report`` on run 049's build, so the integration notes keep release 1.3's views and figures.
+* The integration notes were not brought up to run 049: they keep release 1.3's views and figures. ``make handoff`` and ``make hold-report`` ran on run 049's build (``runs/hold_report_049.txt``).

@@ -25,7 +25,7 @@ Each figure below names the run that gave it (`runs/`).
 |---|---|---|---|
 | Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.195 ns; top +0.462 ns (sign-off, `shift` +0.564 ns); flat +0.312 ns (`func`), +0.531 ns (`shift`) | 049 |
 | Hold at every corner | met, within the hold-buffer budget | partition +0.069 ns, top +0.122 ns (sign-off, every mode and corner); flat +0.102 ns at the fast corner in both modes, +0.338 ns (`func`) and +0.335 ns (`shift`) at the slow corner | 049 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.10%, 2.15% as placed (`checks/hold_buffers.py` in `make signoff`; `make hold-report` was not run on this build) | 049 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.10%, 2.15% as placed (`make hold-report`, `runs/hold_report_049.txt`) | 049 |
 | Placed cells | about 83,000 | 142,604 (4 x 22,883 + 51,072, sign-off's count) | 049 |
 | SRAMs | 17 | 17 | 049 |
 | Outline | rectangle of at least 5:1 | 8,939.52 x 778.68 um, 11.5:1, 6,961,025 um2 (goal 7,000,000) | 049 |
@@ -47,7 +47,7 @@ Each figure below names the run that gave it (`runs/`).
 
 Run 049 is release 1.4 (built at commit `7d96d7d`); run 041 is release 1.3 (commit `8a715cf`), run 036 release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open: the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells); the partition's insertion delay (2.31 ns to its latest `clk_smp` register, run 041), over the plan's 1.8 ns share although the block's total is within 5.1 ns; a `make signoff` from an empty `build/` at release 1.4's commit, and `make handoff` and `make hold-report` on its build (the integration notes still give release 1.3's views and figures).
+Open: the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells); the partition's insertion delay (2.31 ns to its latest `clk_smp` register, run 041), over the plan's 1.8 ns share although the block's total is within 5.1 ns; a `make signoff` from an empty `build/` at release 1.4's commit; the integration notes, which still give release 1.3's views and figures (`make handoff` and `make hold-report` ran on run 049's build, and only the hold report is in `runs/`).
 
 ## Using the repository
 

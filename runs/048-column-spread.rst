@@ -84,7 +84,7 @@ The same obstructions and a detailed route of run 049's ``7_eco_shift.odb`` (sta
 
 The gap is now a setting (``approach_gap``, commit ``7d96d7d``): the top takes 1.6 um, and the partition keeps 0.8 um, with which run 042 cleared the window SRAM's ``A_BIST_ADDR[5]``.
 The top's finishing was run again from ``7_eco_shift.odb``; the partition's files and the top's earlier stages were kept with new dates, since the setting is read only in finishing and the partition's value is unchanged.
-Its first route after the timing ECO ended with no marker after four passes (478, 86, 67, 0).
+Its first route after the timing ECO ended with no marker after four passes (370, 86, 67, 0).
 The deck then flagged five gates at 200.0 to 212.7, which got diodes, and none after them:
 
 ::
@@ -164,3 +164,5 @@ Not run
 
 * ``make signoff`` from an empty ``build/`` at the release commit: run 049 kept files of runs 046 and 048 and of the stage run, as described above.
 * The integration notes were not brought up to run 049: they keep release 1.3's views and figures. ``make handoff`` and ``make hold-report`` ran on run 049's build (``runs/hold_report_049.txt``).
+
+Run 050 (``runs/050-release-from-empty.rst``) then made both: ``make signoff`` from empty at ``48c45f6`` gave the same finished databases, and the integration notes were brought up to its build.

@@ -75,4 +75,6 @@ Run  Record                        Bins  Level     Stage           WNS (ns)  TNS
 048  048-column-spread             4     bpd_top   detailed route  -         -         -                  0         -        -                    run 046 repeated pass for pass: 556 markers after 11 passes; stopped for run 049
 049  048-column-spread             4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              328e3f2 and 7d96d7d, run 048 partition: SIGNOFF PASS, release run PASS
 049  048-column-spread             4     bpd_top   sign-off        +0.462    0         +0.122             0         0        938,382              release 1.4: rtl and record fixed, release runs PASS (29, 30); flat +0.312 ns; own gates 0
+050  050-release-from-empty        4     bpd_part  sign-off        +0.195    0         +0.069             0         0        342,254              48c45f6 from empty at 8 threads: SIGNOFF PASS in the run; 8_final.odb MD5 as run 045
+050  050-release-from-empty        4     bpd_top   sign-off        +0.462    0         +0.122             0         0        938,382              release 1.4 from empty: SIGNOFF PASS (30) and all own checks in the run; same 8_final as 049
 ===  ============================  ====  ========  ==============  ========  ========  =================  ========  =======  ===================  ==================================================================================================

@@ -6,7 +6,7 @@ Tukums-BPD is delivered as one hard block, ``bpd_top``, which holds four placed 
 These notes give what the chip must provide around the block and what it can rely on.
 Each figure names the run in ``runs/`` that gave it.
 Figures marked *estimate* rest on the SRAMs' Liberty and LEF abstracts rather than on their layout.
-The views and figures are those of release 1.3: run 041, one ``make signoff`` from an empty ``build/`` at commit ``8a715cf``, with ``make handoff`` and ``make hold-report`` on its build.
+The views and figures are those of release 1.4: run 050, one ``make signoff`` from an empty ``build/`` at commit ``48c45f6``, with ``make handoff`` and ``make hold-report`` on its build.
 
 Views
 =====
@@ -31,11 +31,12 @@ File                      Content
   The hand-off run checks that each one times the layout exactly as the committed constraints do.
 * No view rests on a typical-only SRAM model, since the kit's SRAM Liberty covers all three corners.
   The SRAMs are the kit's black boxes in DRC and LVS, and the power and IR-drop figures rest on their Liberty power tables, so those figures are *estimates*.
+* ``make hold-report`` gives the hold cells and the hold timing of each level and of the block as placed, per mode and corner. For this release it is ``runs/hold_report_050.txt``: hold cells are 2.19% of the partition's standard-cell area, 2.10% of the top's and 2.15% as placed, against the specification's 10%.
 
 Outline and pins
 ================
 
-The die is 8,780.16 x 778.68 um, 11.3:1 (run 041).
+The die is 8,939.52 x 778.68 um, 11.5:1 (run 050).
 Signals and the block's own grid use Metal1 to TopMetal1, and TopMetal2 carries the supply straps.
 The abstract obstructs every layer up to TopMetal2 over the whole block, apart from the pins, so the chip routes no signal over the block and its grid joins the block only at the supply pins.
 
@@ -43,7 +44,7 @@ The abstract obstructs every layer up to TopMetal2 over the whole block, apart f
 Edge   Ports                                                                Where
 =====  ===================================================================  ======================================================
 north  ``s_smp_tdata``, ``s_smp_tvalid``                                    above the top column
-north  ``clk_smp``, ``clk_rpt``                                             at x = 4,038.6 and 4,039.6 um (run 041, ``bpd_top.lef``)
+north  ``clk_smp``, ``clk_rpt``                                             at x = 4,118.4 and 4,119.4 um (run 050, ``bpd_top.lef``)
 south  ``rdK_req``, ``rdK_addr``, ``rdK_data``, ``rdK_valid``               under partition K (K = 0 to 3)
 south  ``m_rpt_tdata``, ``m_rpt_tvalid``                                    under the top column, east of the time plan
 west   APB, ``pclk``, ``presetn``, ``clk_ncr``, ``rst_ncr_n``, ``rst_n``,   above the time plan
@@ -60,7 +61,7 @@ Item                        Value
 ==========================  ==========================================================================================================================
 supply pins                 ``VDD`` and ``VSS`` on TopMetal2, 5 um straps at 75.6 um pitch and 20 um offset, running east to west over the whole block
 block grid                  Metal1 rails and TopMetal1 straps (4 um at 75.6 um), Metal5 straps over the SRAMs
-power at typical, workload  207.6 mW, of which 4 x 33.5 mW in the partitions (run 041), *estimate*
+power at typical, workload  210.9 mW, of which 4 x 33.5 mW in the partitions (run 050), *estimate*
 ==========================  ==========================================================================================================================
 
 The specification limits the static IR drop to 3% of each rail and shares it 1.5% to each level, because the drops add along the supply path.
@@ -69,9 +70,9 @@ For the chip, the block is one level: the chip grid may drop at most 1.5% of eac
 =======================================  ==================================  ========
 Drop                                     Measured                            Run
 =======================================  ==================================  ========
-top grid, from the TopMetal2 pins        0.093% (1.11 mV)                    041
-partition grid, from its TopMetal1 pins  0.071% (0.86 mV)                    041
-block, the two added                     0.164%                              041
+top grid, from the TopMetal2 pins        0.095% (1.14 mV)                    050
+partition grid, from its TopMetal1 pins  0.071% (0.86 mV)                    050
+block, the two added                     0.166%                              050
 =======================================  ==================================  ========
 
 Each level was analysed with ideal supplies at its own pins, and the figures are *estimates*.
@@ -85,17 +86,17 @@ The setup uncertainty of 3% of each period and the hold uncertainty of 50 ps mus
 
 ============  ===========  ==============================================  ==========================  ===============================
 Pin           Period (ns)  Required at the pin                             Insertion and skew, slow /  Clock tree path in the Liberty,
-                                                                           fast (flat, run 041)        slow, min / max (run 041)
+                                                                           fast (flat, run 050)        slow, min / max (run 050)
 ============  ===========  ==============================================  ==========================  ===============================
-``clk_smp``   8.68         reference of the sample domain                  3.98 / 1.86 ns, skew 0.47   3.493 / 3.923 ns
-                                                                           / 0.22 ns
-``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.95 / 1.79 ns, skew 0.51   3.611 / 3.898 ns
-                           edge, within 0.15 ns of it either way           / 0.20 ns
-``pclk``      20.0         asynchronous                                    1.60 / 0.65 ns, skew 0.08   1.426 / 1.497 ns
-                                                                           / 0.04 ns
-``clk_ncr``   37.03        asynchronous                                    1.49 / 0.63 ns, skew 0.07   1.331 / 1.402 ns, no port
-                                                                           / 0.05 ns                   counts from it
-``scan_clk``  40.0         mode ``shift`` only                             5.03 / 2.52 ns, skew 0.55   not modelled (``func`` only)
+``clk_smp``   8.68         reference of the sample domain                  3.96 / 1.86 ns, skew 0.52   3.407 / 3.931 ns
+                                                                           / 0.26 ns
+``clk_rpt``   17.36        rising edge on every second ``clk_smp`` rising  3.78 / 1.75 ns, skew 0.34   3.588 / 3.740 ns
+                           edge, within 0.15 ns of it either way           / 0.17 ns
+``pclk``      20.0         asynchronous                                    1.75 / 0.72 ns, skew 0.16   1.515 / 1.673 ns
+                                                                           / 0.08 ns
+``clk_ncr``   37.03        asynchronous                                    1.34 / 0.54 ns, skew 0.01   1.247 / 1.259 ns, no port
+                                                                           / 0.02 ns                   counts from it
+``scan_clk``  40.0         mode ``shift`` only                             5.04 / 2.53 ns, skew 0.57   not modelled (``func`` only)
                                                                            / 0.33 ns
 ============  ===========  ==============================================  ==========================  ===============================
 
@@ -103,8 +104,8 @@ The offset between the ``clk_smp`` and ``clk_rpt`` pins is timed as 0.15 ns in b
 A larger offset at the pins eats into the hold margin of the readout hand-offs and the report port, and is not covered.
 Insertion and skew are those of flat timing over the whole block, all within the specification's 5.1 ns and 0.8 ns.
 Each Liberty model's clock tree paths, min and max, rise and fall, are the earliest and latest register arrival of that clock behind the pin, the partitions' registers included, on the sign-off parasitics of its corner, counted from the first cell on the pin's net; the table gives the rising ones at the slow corner.
-All of them lie within 0.050 ns of flat timing at the slow and fast corners (``checks/lib_clocks.py``, run 041; typical is not compared, since flat timing has no typical corner), so the chip's clock tree can balance the block with them.
-Insertion in the table counts from the port and the Liberty's paths from the pin's first load, which is why ``clk_smp`` reads 3.98 ns against 3.923 ns.
+All of them lie within 0.050 ns of flat timing at the slow and fast corners (``checks/lib_clocks.py``, run 050; typical is not compared, since flat timing has no typical corner), so the chip's clock tree can balance the block with them.
+Insertion in the table counts from the port and the Liberty's paths from the pin's first load, which is why ``clk_smp`` reads 3.96 ns against 3.931 ns.
 
 Resets
 ======
@@ -134,8 +135,8 @@ Port budgets
 ============
 
 Budgets are the specification's, in ns, with every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
-The sign-off of run 041 meets all of them, with worst setup slack +0.125 ns in ``func`` and +0.454 ns in ``shift`` at the slow corner and worst hold slack +0.114 ns in both modes at the fast corner.
-Flat timing, with the partition's budgets at all four placements, meets every budget too; the narrowest margin is 0.069 ns (``smp_data[23]`` of partition 0, ``shift`` input minimum, fast).
+The sign-off of run 050 meets all of them, with worst setup slack +0.462 ns in ``func`` and +0.564 ns in ``shift`` at the slow corner and worst hold slack +0.122 ns in both modes at the fast corner.
+Flat timing, with the partition's budgets at all four placements, meets every budget too; the narrowest margin is 0.038 ns (``smp_data[0]`` of partition 2, ``shift`` input minimum, fast).
 
 ======================================  ========  ===============  ================  ============
 Ports                                   Clock     Input min / max  Output min / max  In ``shift``
@@ -161,12 +162,12 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, the functional clocks held l
 Block chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of partitions 0 to 3, then the top's chain ``k``, to ``scan_out[k]``.
 
 =====  ======================  ==========================
-Chain  Shift cycles (run 041)  Shift simulation (run 041)
+Chain  Shift cycles (run 050)  Shift simulation (run 050)
 =====  ======================  ==========================
-0      4,068                   pass
-1      4,063                   pass
-2      4,068                   pass
-3      4,063                   pass
+0      4,233                   pass
+1      4,229                   pass
+2      4,233                   pass
+3      4,229                   pass
 =====  ======================  ==========================
 
 * A lock-up latch (``sg13g2_dllrq_1``, open while the clock of the flop before it is low) stands ahead of each partition's ``scan_out`` and at every change of clock tree inside a chain.
@@ -184,13 +185,13 @@ Figure                                      Value                               
 ==========================================  ===================================================  ============
 figures on each signal pin of the abstract  partial metal and cut area of the pin's net on each  hand-off
                                             layer, gate area, diffusion area
-largest gate area on an input pin           1.45 um2 (``scan_clk``; ``clk_smp`` and ``clk_rpt``  041
+largest gate area on an input pin           1.45 um2 (``scan_clk``; ``clk_smp`` and ``clk_rpt``  050
                                             the same, each a ``sg13g2_buf_16``)
-inputs with no diode inside the block       122 of 134                                           041
-kit deck on the block's GDS                 no violation (sign-off antenna check)                041
-stricter deck on the block's GDS            1 gate at 237.9 against 200, the window SRAM's       041
-                                            ``A_BIST_ADDR[5]`` inside each partition; none in
-                                            the top's own cell (release 1.2: 8 gates)
+inputs with no diode inside the block       130 of 134                                           050
+kit deck on the block's GDS                 no violation (sign-off antenna check)                050
+stricter deck on the block's GDS            no gate over 200, in the partitions or the top's     050
+                                            own cell (release 1.3: 1 gate at 237.9, the window
+                                            SRAM's ``A_BIST_ADDR[5]`` inside each partition)
 ==========================================  ===================================================  ============
 
 The partial metal areas count the whole net on each layer, so they overstate a net that reaches its gate only through a higher layer.
@@ -199,10 +200,10 @@ The chip's antenna check must protect each input pin from the chip's own wire wi
 Open items and what was not checked
 ===================================
 
-* Release 1.3 (run 041) passes sign-off at both levels in its release runs; in ``make signoff`` the top's ``record`` check failed on figures that had moved from release 1.2's and was recorded from the same build. Every figure in these notes is release 1.3's unless it names another run.
-* Two of the project's checks fail on release 1.3: flat timing reads -0.139 ns of setup on one matcher endpoint in ``func`` at the slow corner (sign-off: +0.125 ns), and the stricter antenna deck flags the window SRAM input named above. The first lies inside the block and asks nothing of the chip; the second is a gate inside the block that the chip's wiring does not reach.
+* Release 1.4 (run 050) passes sign-off at both levels in ``make signoff`` from an empty ``build/`` and in its release runs, and every one of the project's own checks passes on it. Every figure in these notes is release 1.4's unless it names another run.
+* The specification's placed-cell count (about 83,000) is not met: the block places 142,604 cells, the clock trees, repairs, scan and tie cells included. It asks nothing of the chip.
 * The top's DRC ran without the kit's extra rules (README); the partition's ran with them.
 * The Liberty models cover mode ``func`` only. They rest on the extraction scaled as sign-off scales it at the slow and fast corners, and on the nominal one at typical.
 * DRC density was not checked.
-* Pulses of any width on ``rst_n``, ``presetn`` and ``rst_ncr_n`` are specified (Tukums-BPD interface, "Short rst_n pulses", "Short presetn pulses" and "Short rst_ncr_n pulses") and tested in the top testbench's ``resets`` run, down to 0.5 ns, in mid-traffic and with an access in the first cycle after each pulse. Sign-off runs the same bench on the synthesized and the final netlists as well (run 041: 22 of 22 gate-level runs passed on release 1.3's netlists).
+* Pulses of any width on ``rst_n``, ``presetn`` and ``rst_ncr_n`` are specified (Tukums-BPD interface, "Short rst_n pulses", "Short presetn pulses" and "Short rst_ncr_n pulses") and tested in the top testbench's ``resets`` run, down to 0.5 ns, in mid-traffic and with an access in the first cycle after each pulse. Sign-off runs the same bench on the synthesized and the final netlists as well (run 050: the top's ``gatesim`` check passed 24 of 24 items on release 1.4's netlists).
 * IR drop was analysed for each level with ideal supplies at its pins, and the chip grid was not modelled.

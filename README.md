@@ -5,16 +5,16 @@ It takes 32 carriers of 1.8 Msym/s from the channelizer, one sample a cycle at 1
 The demodulators then fetch the burst from a 256-sample history over a readout port per partition.
 It is built in IHP SG13G2 as four copies of one hardened partition (`bpd_part`, eight carriers each) and a top (`bpd_top`), with 17 SRAMs.
 
-![Release 1.4's routed block (run 049, `make pictures`), 8,940 x 779 um: the four partitions outlined in blue, the time-plan SRAM in the south-west, the top's clock lines and stages in red over the relay strip and the column, taps and roots in green](runs/pictures/bpd_top_049.png)
+![Release 1.4's routed block (`make pictures` on run 050's build, the same bytes as run 049's), 8,940 x 779 um: the four partitions outlined in blue, the time-plan SRAM in the south-west, the top's clock lines and stages in red over the relay strip and the column, taps and roots in green](runs/pictures/bpd_top_049.png)
 
 Close views of the same layout: [column](runs/pictures/bpd_top_column_049.png), [strip entrance](runs/pictures/bpd_top_strip_entrance_049.png), [partition 1 with its neighbours](runs/pictures/bpd_top_partition1_049.png).
 
-**Status: release 1.4 ends `SIGNOFF PASS` at both levels in its release runs (partition 29 checks in 282 s, top 30 in 725 s, DRC and LVS among them), and every one of the project's own checks passes on it. It is the build of run 049, made at commit `7d96d7d` by `make signoff` at 6 threads, but not from an empty `build/`:** its partition and the top's stages up to the detailed route were kept from earlier runs and a stage run whose inputs had the same content (`runs/048-column-spread.rst`). A `make signoff` from an empty `build/` at the release commit has not been run. In the run itself the partition passed all 29 checks and the top 28 of 30: `rtl` failed because `signoff/pending` still held the row that release 1.3's netlist no longer matched main's RTL, and `record` because the top's figures had moved with the RTL mends (setup +0.462 ns against +0.125 ns recorded). The row was removed and the figures recorded from the run's build with `--record` (commits `4667904` and `dd1443a`) before the release runs. RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
+**Status: `make signoff` from an empty `build/` at commit `48c45f6` (run 050, 8 threads, 3 h 3 min) ended `SIGNOFF PASS` at both levels in the run itself (partition 29 checks, top 30, DRC and LVS among them), every one of the project's own checks passed, and the release runs on its build passed too (partition 29 checks in 321 s, top 30 in 701 s). This is release 1.4. One target stays open in `signoff/pending`: the placed-cell count (below).** Run 050 rebuilt the same finished databases and netlists as run 049, which had first made release 1.4 from kept stages (`runs/048-column-spread.rst`), MD5 for MD5 at both levels (`runs/050-release-from-empty.rst`). RTL freeze is declared at commit `0845a9a`: later RTL changes need a reason from a report, a review or a failing test.
 
 - Release 1.4 carries two mends of the top RTL after release 1.3, which the bench tests (`test=skip`, and the write pulses in `test=resets` and `test=capture`): the matcher lost the valid slot behind invalid plan entries, and an `rst_n` pulse shorter than a `pclk` cycle let a write that ended with `apb_pslverr` take effect (commits `b2e8f3c`, `1ddb369`, `f9ce71e`; runs 045 and 046).
 - Flat timing now passes: the matcher's worst endpoint reads +0.312 ns (`func`, slow corner) where release 1.3 read -0.139 ns on `u_matcher/g_lane[0].h2_count_late[16]_reg`. The stricter antenna deck flags no gate on either level's GDS (release 1.3: the window SRAM's `A_BIST_ADDR[5]` at 237.9).
 - The top's placement spreads the matcher cells that it moves back into the column (commit `328e3f2`), and the top's whole detailed route, antenna round included, took 51 minutes where run 046's first route alone took 3 h 16 min. Finishing keeps 1.6 um of Metal2 open below three neighbouring time-plan SRAM inputs (commit `7d96d7d`), where 0.8 um left two markers that the router never cleared.
-- Wall time of `make signoff` from empty at 8 threads: 3 h 26 min for run 041 (12,337 s), sharing the 15-core, 48 GB machine with a second build; run 035 took 1 h 59 min alone on a machine of the same size. Run 049's top took 4,395 s in finishing and 791 s in sign-off, at 6 threads beside other runs.
+- Wall time of `make signoff` from empty at 8 threads: 3 h 3 min for run 050 (11,022 s) alone on the 15-core, 48 GB machine, of which the top's detailed route took 41 minutes and its finishing 65, three runs of the stricter antenna deck included; run 041 took 3 h 26 min beside a second build.
 - Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
 Each figure below names the run that gave it (`runs/`).
@@ -23,31 +23,31 @@ Each figure below names the run that gave it (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.195 ns; top +0.462 ns (sign-off, `shift` +0.564 ns); flat +0.312 ns (`func`), +0.531 ns (`shift`) | 049 |
-| Hold at every corner | met, within the hold-buffer budget | partition +0.069 ns, top +0.122 ns (sign-off, every mode and corner); flat +0.102 ns at the fast corner in both modes, +0.338 ns (`func`) and +0.335 ns (`shift`) at the slow corner | 049 |
-| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.10%, 2.15% as placed (`make hold-report`, `runs/hold_report_049.txt`) | 049 |
-| Placed cells | about 83,000 | 142,604 (4 x 22,883 + 51,072, sign-off's count) | 049 |
-| SRAMs | 17 | 17 | 049 |
-| Outline | rectangle of at least 5:1 | 8,939.52 x 778.68 um, 11.5:1, 6,961,025 um2 (goal 7,000,000) | 049 |
-| Partition utilization | 52% | 52.4% finished (46.7% placed); die 1,014,906 um2 (goal 1,030,000) | 049 |
+| Clock `clk_smp` | 115.2 MHz (8.68 ns), slow corner | partition +0.195 ns; top +0.462 ns (sign-off, `shift` +0.564 ns); flat +0.312 ns (`func`), +0.531 ns (`shift`) | 050 |
+| Hold at every corner | met, within the hold-buffer budget | partition +0.069 ns, top +0.122 ns (sign-off, every mode and corner); flat +0.102 ns at the fast corner in both modes, +0.338 ns (`func`) and +0.335 ns (`shift`) at the slow corner | 050 |
+| Hold buffers | under 10% of cell area per level and as placed | partition 2.19%, top 2.10%, 2.15% as placed (`make hold-report`, `runs/hold_report_050.txt`) | 050 |
+| Placed cells | about 83,000 | 142,604 (4 x 22,883 + 51,072, sign-off's count) | 050 |
+| SRAMs | 17 | 17 | 050 |
+| Outline | rectangle of at least 5:1 | 8,939.52 x 778.68 um, 11.5:1, 6,961,025 um2 (goal 7,000,000) | 050 |
+| Partition utilization | 52% | 52.4% finished (46.7% placed); die 1,014,906 um2 (goal 1,030,000) | 050 |
 | Channels between partitions | at most 30 um | 19.7 um (partition origins 1,708.32 um apart, partitions 1,688.64 um wide) | 028, 047 (floorplan) |
 | Layers | partitions Metal1 to Metal5, grid Metal5 and TopMetal1; top adds TopMetal1 | as specified (floorplan check) | CI |
-| Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.095% (supplies ideal at the TopMetal pins) | 049 |
-| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.96 ns `clk_smp`, 3.78 ns `clk_rpt`, 5.04 ns `scan_clk`; fast 1.86, 1.75 and 2.53 ns; partition alone 2.31 ns to its latest `clk_smp` register (over the plan's 1.8 ns share, run 041) | 049 |
-| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.52 / 0.34 / 0.57 ns (`clk_smp`, `clk_rpt`, `scan_clk`), fast 0.26 / 0.17 / 0.33 ns; in a partition 0.25 to 0.30 / 0.23 to 0.26 / 0.35 ns at all four placements | 049 |
-| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.143 to 0.186 ns at the four partitions in flat timing (slow), 0.078 to 0.123 ns (fast) | 049 |
-| Port budgets | met at all four placements, both modes and corners | met in flat timing; narrowest margin 0.038 ns (`smp_data[0]` of partition 2, `shift` input minimum, fast) | 049 |
-| Scan | four balanced chains per partition and four at the top | block chains of 4,233, 4,229, 4,233 and 4,229 flops shift clean on the final netlists | 049 |
-| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 049 |
-| Antennas | kit rule; stricter deck no gate over 200 | kit deck clean (sign-off); stricter deck: no gate on either level's GDS (`make check-antenna` in `make signoff`) | 049 |
-| Liberty clock tree paths | equal to the block's register arrivals | all 128 paths of the slow and fast views within 0.050 ns of flat timing (`checks/lib_clocks.py`) | 049 |
-| Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | 049 |
-| Testbench | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 at both levels | 049 |
-| Coverage | 90% of lines and branches | partition 100% and 100% (041); top 100% and 99.8% | 041, 049 |
+| Static IR drop | within 3% per rail, 1.5% per level | partition 0.071%, top 0.095% (supplies ideal at the TopMetal pins) | 050 |
+| Insertion delay | at most 5.1 ns (plan: 3.3 top, 1.8 partition) | flat timing, slow: 3.96 ns `clk_smp`, 3.78 ns `clk_rpt`, 5.04 ns `scan_clk`; fast 1.86, 1.75 and 2.53 ns; partition alone 2.31 ns to its latest `clk_smp` register (over the plan's 1.8 ns share, run 041) | 050 |
+| Skew | 0.5 ns in a partition, 0.8 ns across the block | flat timing, slow: block 0.52 / 0.34 / 0.57 ns (`clk_smp`, `clk_rpt`, `scan_clk`), fast 0.26 / 0.17 / 0.33 ns; in a partition 0.25 to 0.30 / 0.23 to 0.26 / 0.35 ns at all four placements | 050 |
+| `clk_smp` to `clk_rpt` at the history | at most 0.3 ns | 0.143 to 0.186 ns at the four partitions in flat timing (slow), 0.078 to 0.123 ns (fast) | 050 |
+| Port budgets | met at all four placements, both modes and corners | met in flat timing; narrowest margin 0.038 ns (`smp_data[0]` of partition 2, `shift` input minimum, fast) | 050 |
+| Scan | four balanced chains per partition and four at the top | block chains of 4,233, 4,229, 4,233 and 4,229 flops shift clean on the final netlists | 050 |
+| Routing | no overflow, no DRC marker | 0 overflow and 0 router markers at both levels; DRC and LVS clean at both levels (the top's without the kit's extra rules) | 050 |
+| Antennas | kit rule; stricter deck no gate over 200 | kit deck clean (sign-off); stricter deck: no gate on either level's GDS (`make check-antenna` in `make signoff`) | 050 |
+| Liberty clock tree paths | equal to the block's register arrivals | all 128 paths of the slow and fast views within 0.050 ns of flat timing (`checks/lib_clocks.py`) | 050 |
+| Bursts reported | ratio of reported to planned bursts exactly 1.0 | 512 of 512 (top bench, `test=workload`) | 050 |
+| Testbench | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 at both levels | 050 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (041); top 100% and 99.8% | 041, 050 |
 
-Run 049 is release 1.4 (built at commit `7d96d7d`); run 041 is release 1.3 (commit `8a715cf`), run 036 release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
+Run 050 is release 1.4 (built from empty at commit `48c45f6`, with the same databases as run 049 at `7d96d7d`); run 041 is release 1.3 (commit `8a715cf`), run 036 release 1.2 (commit `86b6be1`), run 033 release 1.1 (commit `d31c02c`) and run 028 release 1.0 (commit `61a2fa8`).
 
-Open: the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells); the partition's insertion delay (2.31 ns to its latest `clk_smp` register, run 041), over the plan's 1.8 ns share although the block's total is within 5.1 ns; a `make signoff` from an empty `build/` at release 1.4's commit; the integration notes, which still give release 1.3's views and figures (`make handoff` and `make hold-report` ran on run 049's build, and only the hold report is in `runs/`).
+Open: the placed-cell count, over the specification's 83,000 since release 1.0 (the count includes the tree, repair, scan and tie cells); the partition's insertion delay (2.31 ns to its latest `clk_smp` register, run 041), over the plan's 1.8 ns share although the block's total is within 5.1 ns.
 
 ## Using the repository
 

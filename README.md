@@ -13,7 +13,7 @@ Close views of the same layout: [column](runs/pictures/bpd_top_column_049.png), 
 
 - Release 1.4 carries two mends of the top RTL after release 1.3, which the bench tests (`test=skip`, and the write pulses in `test=resets` and `test=capture`): the matcher lost the valid slot behind invalid plan entries, and an `rst_n` pulse shorter than a `pclk` cycle let a write that ended with `apb_pslverr` take effect (commits `b2e8f3c`, `1ddb369`, `f9ce71e`; runs 045 and 046).
 - Flat timing now passes: the matcher's worst endpoint reads +0.312 ns (`func`, slow corner) where release 1.3 read -0.139 ns on `u_matcher/g_lane[0].h2_count_late[16]_reg`. The stricter antenna deck flags no gate on either level's GDS (release 1.3: the window SRAM's `A_BIST_ADDR[5]` at 237.9).
-- The top's placement spreads the matcher cells that it moves back into the column (commit `328e3f2`), and the top's whole detailed route, antenna round included, took 51 minutes where run 046's first route alone took 3 h 16 min. Finishing keeps 1.6 um of Metal2 open below three neighbouring time-plan SRAM inputs (commit `7d96d7d`), where 0.8 um left two markers that the router never cleared.
+- The top's placement spreads the matcher cells that it moves back into the column (commit `328e3f2`), and the top's whole detailed route, antenna round included, took 51 minutes in run 049 beside other runs and 41 in run 050 alone, where run 046's first route alone took 3 h 16 min. Finishing keeps 1.6 um of Metal2 open below three neighbouring time-plan SRAM inputs (commit `7d96d7d`), where 0.8 um left two markers that the router never cleared.
 - Wall time of `make signoff` from empty at 8 threads: 3 h 3 min for run 050 (11,022 s) alone on the 15-core, 48 GB machine, of which the top's detailed route took 41 minutes and its finishing 65, three runs of the stricter antenna deck included; run 041 took 3 h 26 min beside a second build.
 - Flat timing reads top paths 2 to 3% slower than the top's sign-off, because sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and the flow and flat timing read the kit's own (revision 0.1.4). The flow keeps the kit's, the slower of the two.
 
